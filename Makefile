@@ -186,7 +186,7 @@ early: $(if $(filter %.odb,$(EARLY_INPUT.$(LEVEL))),gp,synth)
 	signoff run signoff/$(LEVEL).toml --early $(EARLY_INPUT.$(LEVEL))
 
 bench:
-	signoff run signoff/$(LEVEL).toml --only lock,design,bench
+	signoff run signoff/$(LEVEL).toml --only lock,design,bench,coverage
 
 # Mutants draw over every module of the level, so the top's run covers the
 # partitions' RTL through the top-level bench.

@@ -34,7 +34,7 @@ result         1          set_load, set_delta, est_loaded and the log entry
 
 The ports are listed in Ports and Registers, section 5. Every output is
 driven by a flip-flop, and every input is registered at the partition edge
-before any other logic. est_log_data bits [31:24] are tied to zero. scan_out
+before any other logic. est_log_data bits [31:23] are tied to zero. scan_out
 is tied low, and scan_en, scan_mode and scan_in are unused until scan is
 inserted after synthesis. The partition has no clock gate.
 
@@ -196,21 +196,18 @@ reader's lane (2a+1) otherwise. The other lane keeps its delay, and the
 leading lane gets the increment that makes its delay exceed the other's by
 |offset|. When that would take the leading lane beyond 1023, it is set to
 1023 and the other lane takes the excess. With Lc and Oc the current delays
-of the leading and the other lane, as 12-bit two's complement values, the
-settings are found in these steps:
+of the leading and the other lane, as read on dlyN_delay (unsigned, 0 to
+1023), the settings are found in these steps:
 
 #. The targets are TL = Oc + |offset| and TO = Oc.
 #. When TL > 1023, TO becomes 1023 - |offset| and TL becomes 1023.
-#. A target outside 0 to 1023 is saturated into that range, and the clamp
-   flag is set.
-#. The increments TL - Lc and TO - Oc are saturated to the 12-bit two's
-   complement range, and the clamp flag is set when either is cut.
 
 set_delta of the leading lane carries TL - Lc and that of the other lane
-TO - Oc, which is zero unless step 2 or 3 applied. Both lanes load in the
-same cycle, even when an increment is zero. Note that |offset| is at most
-992, so with both delays inside 0 to 1023 the clamp flag cannot be set. It
-marks a lane that reports a delay outside its range.
+TO - Oc, which is zero unless step 2 applied. Both lanes load in the same
+cycle, even when an increment is zero. Because |offset| is at most 992,
+both targets lie in 0 to 1023 and every increment lies in -1023 to 1023,
+so set_delta (12-bit two's complement) carries it exactly and is never
+saturated.
 
 8. Result
 =========
@@ -231,12 +228,12 @@ bits     field
 [20:11]  y0 bits [21:12]
 [21]     aborted
 [22]     fit guard
-[23]     clamp
+[23]     reserved, zero
 [31:24]  zero
 =======  ==========================================================
 
 An aborted estimate writes the entry 0x0020_0000, with offset and peak
-zero. A flagged estimate has the offset 32 (d + w) and the clamp bit zero.
+zero. A flagged estimate has the offset 32 (d + w).
 
 9. Control
 ==========
@@ -382,16 +379,17 @@ assumed 200 ps.
 ================
 
 The reference model (model/estimator_model.py) gives the log entry,
-increments, clamp flag and the cycle of every output for a sequence of
-inputs. Its generator (model/estimator_cases.py) writes the cases in
+increments and the cycle of every output for a sequence of inputs. Its
+generator (model/estimator_cases.py) writes the cases in
 tests/cases/estimator/, each a list of timed inputs and expected outputs.
 The unit testbench in tests/estimator/ replays each case against
 tsa_estimator. It compares est_busy, est_loaded, est_log_valid, set_load
 and cap_read in every cycle, and est_log_data, set_delta and cap_addr in
 the cycles in which they are valid, and checks each load against the
-latency bound of the case. tests/estimator/run also regenerates the cases
-to check that they match the model, and runs one case with a wrong
-expectation, which must fail.
+latency bound of the case. A case that sets a delay beyond 1023 is refused,
+because such a delay cannot reach the port. tests/estimator/run also
+regenerates the cases to check that they match the model, and runs one case
+with a wrong expectation and one with a delay of 1024, which must both fail.
 
 The test signals are the PR1 (1 + D) 2T preamble, the pattern ++-- at one
 sample per bit cell with the +2 level at 48 LSB. Band-limited, it is the
@@ -407,8 +405,7 @@ guard        constant second reader, noise alone, exact ties between two points,
              quotients on an exact half, a peak below and at FLOOR, a negative
              peak
 settings     either lane leading, the other lane taking the excess, delays
-             outside the range (clamp), an increment cut to 12 bits, NOMINAL
-             beyond -29 and 29
+             at 0 and 1023, an increment of -1023, NOMINAL beyond -29 and 29
 contention   both heads started in one cycle, one cycle apart, and five to seven
              cycles apart
 abort        aborts through the whole estimate, while holding or waiting for

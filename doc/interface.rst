@@ -226,7 +226,7 @@ bits     field
 [20:11]  peak, bits [21:12] of the winning correlation point
 [21]     aborted: the read gate rose again during the estimate
 [22]     fit guard: divisor zero or more, or peak below FLOOR
-[23]     clamp: the increment was cut at the end of the delay range
+[23]     reserved, zero
 [31:24]  sequence number
 =======  ==========================================================
 
@@ -259,7 +259,7 @@ out_data1       out    8      later bit-cell sample
 out_valid       out    2      out_data0 and out_data1 valid; [1] only with [0]
 out_index0      out    3      number of out_data0's cell since set_load, modulo 8
 out_index1      out    3      number of out_data1's cell
-out_delay       out    12     delay, signed, 1/32 sample
+out_delay       out    10     delay, unsigned, 1/32 sample
 out_locked      out    1      loop locked
 out_overrun     out    1      pulse: a cell was dropped
 out_clamp       out    1      pulse: the read pointer was clamped
@@ -339,7 +339,7 @@ cap0_addr       out    6      lane 0 capture buffer word address
 cap0_rdata      in     28     lane 0 capture buffer word
 set0_load       out    1      lane 0 settings load (set1\_ to set3\_ alike)
 set0_delta      out    12     lane 0 delay increment
-dly0_delay      in     12     lane 0 out_delay (dly1\_ to dly3\_ alike)
+dly0_delay      in     10     lane 0 out_delay (dly1\_ to dly3\_ alike)
 est_start       in     2      pulse per head: capture ended, start the estimate
 est_abort       in     2      pulse per head: read gate rose again, abort
 est_busy        out    2      estimate of the head running

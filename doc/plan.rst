@@ -296,11 +296,11 @@ partition are given below by edge.
 =========  =====  ==================================================  ====  =====
 partition  edge   groups (pins)                                       pins  layer
 =========  =====  ==================================================  ====  =====
-lane       east   cap\_ (35), set\_ (13), out\_ (39), cfg\_ (77)      164   M4
+lane       east   cap\_ (35), set\_ (13), out\_ (37), cfg\_ (77)      162   M4
 lane       south  adc\_ (14), clk_core (1), core_rst_n (1),           28    M5
                   seq\_ (2), scan\_ (10)
-estimator  west   cap0\_ to cap3\_ (140), set0\_ to set3\_ (52),       322   M4
-                  dly0\_ to dly3\_ (48), est\_ (42), cfg\_ (28),
+estimator  west   cap0\_ to cap3\_ (140), set0\_ to set3\_ (52),       314   M4
+                  dly0\_ to dly3\_ (40), est\_ (42), cfg\_ (28),
                   clk_core (1), core_rst_n (1), scan\_ (10)
 =========  =====  ==================================================  ====  =====
 
@@ -314,8 +314,8 @@ adc\_ sits at the west end followed by seq\_ and core_rst_n, clk_core sits at
 the middle and scan\_ just east of it. The estimator's west edge runs from
 north to south with est\_ and cfg\_, the groups of lane 1, those of lane 0,
 clk_core and core_rst_n at the channel's end, those of lane 2, those of lane 3
-and scan\_. At four M4 tracks (192 nm) per pin the lane's east pins take 31.5
-um and the estimator's 61.8 um of its 74.52 um edge. On the top, the 57 west
+and scan\_. At four M4 tracks (192 nm) per pin the lane's east pins take 31.1
+um and the estimator's 60.3 um of its 74.52 um edge. On the top, the 57 west
 pins at two M4 tracks (96 nm) each take 5.5 um of the centre channel's 10 um
 mouth.
 
@@ -337,21 +337,21 @@ The nets through that cut are counted below.
 ===========================  ================================================  =====
 nets                         groups                                            count
 ===========================  ================================================  =====
-lane 0 east pins             cap\_ 35, set\_ 13, out\_ 39, cfg_select 1,       96
+lane 0 east pins             cap\_ 35, set\_ 13, out\_ 37, cfg_select 1,       94
                              cfg_rdata 8
-lane 2 east pins             as lane 0                                         96
+lane 2 east pins             as lane 0                                         94
 cfg\_ broadcast              shared by all four lanes                          68
 south pins of lanes 0 and 2  core_rst_n 2, seq\_ 4, scan_en, scan_mode and     20
                              scan_in 6, scan_out 8
 converter buses              adc_lane1, adc_lane3                              28
 clock                        clk_core trunk                                    1
-total                        .                                                 309
+total                        .                                                 305
 ===========================  ================================================  =====
 
 The channel's horizontal layers are M4 at a 48 nm pitch and M6 at 64 nm, which
 give 208 and 156 tracks across 10 um. M2 is left to rails and cell pins, and
 M5 and M7 run across the channel. With the clock trunk at double width and
-spacing (five M6 tracks) the cut needs 313 of 364 tracks, or 86%. The
+spacing (five M6 tracks) the cut needs 309 of 364 tracks, or 85%. The
 platform's global routing derates every layer by 25%, which would leave 273
 tracks and report overflow here, although the channel holds only straight runs
 with no pin access inside it. The top's global routing therefore sets a region

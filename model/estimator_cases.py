@@ -123,7 +123,9 @@ class Case:
         self.inputs.floor = value & 0xFFFF
 
     def delay(self, lane, value):
-        self.inputs.delay[lane] = value & 0xFFF
+        if not 0 <= value <= model.DELAY_MAX:
+            raise ValueError("%s: delay %d outside 0 to %d" % (self.name, value, model.DELAY_MAX))
+        self.inputs.delay[lane] = value
 
     def buffer(self, lane, words):
         self.model.buffers[lane] = list(words)
@@ -324,7 +326,7 @@ def guard_case(rng):
 
 
 def settings_case(rng):
-    case = Case("settings", "leading lane, excess, clamp")
+    case = Case("settings", "leading lane and excess")
     case.open()
     phase = 0.8
 
@@ -342,15 +344,6 @@ def settings_case(rng):
         (29, 30.2, 1023, 1023),
         (-29, -30.4, 0, 0),
         (0, 0.0, 1023, 0),
-        (10, 9.9, 1500, 200),
-        (10, 10.1, 200, 1500),
-        (-10, -9.9, 0x800, 100),
-        (-10, -10.2, 100, 0xF00),
-        (12, 12.2, 0xC00, 0x900),
-        (12, 11.8, 1024, 1023),
-        (-12, -12.3, 0xFFF, 5),
-        (10, 10.1, 0x830, 100),
-        (-10, -10.1, 100, 0x830),
     ]
     head = 0
     for d, offset, delay_first, delay_second in runs:

@@ -84,7 +84,7 @@ def fit(points, floor):
 
 
 def settings(offset, delay_first, delay_second):
-    """Increments of the first and second lane, and the clamp flag."""
+    """Increments of the first and second lane."""
     first_leads = offset >= 0
     leading = delay_first if first_leads else delay_second
     other = delay_second if first_leads else delay_first
@@ -96,31 +96,23 @@ def settings(offset, delay_first, delay_second):
         target_other = DELAY_MAX - magnitude
         target_leading = DELAY_MAX
 
-    clamp = False
-    for target in (target_leading, target_other):
-        if target < 0 or target > DELAY_MAX:
-            clamp = True
-    target_leading = saturate(target_leading, 0, DELAY_MAX)
-    target_other = saturate(target_other, 0, DELAY_MAX)
-
-    increments = []
-    for target, current in ((target_leading, leading), (target_other, other)):
-        increment = target - current
-        if increment < -2048 or increment > 2047:
-            clamp = True
-        increments.append(saturate(increment, -2048, 2047))
-
+    increment_leading = target_leading - leading
+    increment_other = target_other - other
     if first_leads:
-        return increments[0], increments[1], clamp
-    return increments[1], increments[0], clamp
+        return increment_leading, increment_other
+    return increment_other, increment_leading
 
 
 def estimate(first, second, nominal_raw, floor, delay_first, delay_second):
     """Result of one estimate from the two capture buffers of a head.
 
     Buffers are lists of 64 words of 28 bits. The delays are the lanes'
-    12-bit out_delay values, taken as signed numbers.
+    out_delay values, from 0 to 1023.
     """
+    for delay in (delay_first, delay_second):
+        if not 0 <= delay <= DELAY_MAX:
+            raise ValueError("delay %d outside 0 to %d" % (delay, DELAY_MAX))
+
     d = nominal_offset(nominal_raw)
     sums = correlate(first, second, d)
     points = peak_points(sums, d)
@@ -139,27 +131,23 @@ def estimate(first, second, nominal_raw, floor, delay_first, delay_second):
         "offset": offset,
         "peak": centre,
         "guard": guard,
-        "clamp": False,
         "load": not guard,
         "delta_first": 0,
         "delta_second": 0,
     }
     if not guard:
-        delta_first, delta_second, clamp = settings(
-            offset, signed(delay_first, 12), signed(delay_second, 12))
+        delta_first, delta_second = settings(offset, delay_first, delay_second)
         result["delta_first"] = delta_first
         result["delta_second"] = delta_second
-        result["clamp"] = clamp
-    result["entry"] = log_entry(offset, centre, False, guard, result["clamp"])
+    result["entry"] = log_entry(offset, centre, False, guard)
     return result
 
 
-def log_entry(offset, peak, aborted, guard, clamp):
+def log_entry(offset, peak, aborted, guard):
     entry = offset & 0x7FF
     entry |= ((peak >> 12) & 0x3FF) << 11
     entry |= int(aborted) << 21
     entry |= int(guard) << 22
-    entry |= int(clamp) << 23
     return entry
 
 

@@ -49,7 +49,7 @@ OUTPUT_FIELDS = (
     ("out_valid", 2),
     ("out_index0", 3),
     ("out_index1", 3),
-    ("out_delay", 12),
+    ("out_delay", 10),
     ("out_locked", 1),
     ("out_overrun", 1),
     ("out_clamp", 1),

@@ -62,9 +62,10 @@ load_ff   = 10
 # ----------------------------------------------------------------------------
 [[allow]]
 what   = "constant_output"
-names  = ["est_log_data[24]", "est_log_data[25]", "est_log_data[26]", "est_log_data[27]",
+names  = ["est_log_data[23]",
+          "est_log_data[24]", "est_log_data[25]", "est_log_data[26]", "est_log_data[27]",
           "est_log_data[28]", "est_log_data[29]", "est_log_data[30]", "est_log_data[31]"]
-reason = "The log entry's sequence number field is zero at the estimator's port. The top inserts the sequence number, as the interface specification states for est_log_data."
+reason = "The log entry's sequence number field is zero at the estimator's port, since the top inserts the sequence number, as the interface specification states for est_log_data. Bit 23 is reserved and zero, since an increment between two delays in 0 to 1023 is never cut."
 
 [[allow]]
 what   = "unread_input"

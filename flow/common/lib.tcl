@@ -151,7 +151,11 @@ proc swap_scan_flops {} {
     foreach inst [$block getInsts] {
         set name [$inst getName]
         if {![regexp {^DFFHQNx([1-3])_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> drive flavour]} continue
-        if {[lsearch -glob $skip $name] >= 0} continue
+        set excluded 0
+        foreach pattern $skip {
+            if {[string match $pattern $name]} { set excluded 1; break }
+        }
+        if {$excluded} continue
 
         set nets {}
         foreach pin {CLK D QN} { dict set nets $pin [[$inst findITerm $pin] getNet] }

@@ -22,8 +22,10 @@ export ADDITIONAL_LIBS         = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x28.lib
 # ----------------------------------------------------------------------------
 # 56% is the specification's utilization, set for die cost. It sizes the
 # core from the synthesized area with the scan flops already swapped in.
+# The core is two thirds as tall as it is wide, so that the 2 x 2 lane array
+# leaves the east region of the 2:1 die for the estimator and the logs.
 export CORE_UTILIZATION        = 56
-export CORE_ASPECT_RATIO       = 1.0
+export CORE_ASPECT_RATIO       = 0.67
 export MAX_ROUTING_LAYER       = M6
 export MACRO_PLACEMENT_TCL     = $(FLOW_LEVEL)/macros.tcl
 export MACRO_PLACE_HALO        = 2.16 2.16

@@ -24,7 +24,10 @@ export SDC_FILE                = constraints/tsa_top.sdc
 # builds leave in build/NAME/results. Until those exist, views written from
 # the planned outlines and the port budgets stand in.
 export PLANNED_VIEWS           = build/tsa_top/views
-views_of = $(if $(wildcard build/$(1)/results/$(1).lef),build/$(1)/results,$(PLANNED_VIEWS))
+# A level's own views are taken only when the LEF and all three Liberty
+# files exist, so that a top run never mixes planned and built views.
+view_files = $(foreach file,$(1).lef $(1)_slow.lib $(1)_typical.lib $(1)_fast.lib,build/$(1)/results/$(file))
+views_of = $(if $(filter 4,$(words $(wildcard $(call view_files,$(1))))),build/$(1)/results,$(PLANNED_VIEWS))
 export LANE_VIEWS             ?= $(call views_of,tsa_lane)
 export ESTIMATOR_VIEWS        ?= $(call views_of,tsa_estimator)
 

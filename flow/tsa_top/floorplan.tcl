@@ -17,6 +17,7 @@ set ::env(CORE_AREA) [layout_um [dict get $layout core]]
 unset -nocomplain ::env(CORE_UTILIZATION)
 
 lassign [layout_um [lrange [dict get $layout die] 2 3]] width height
+puts "Floorplan: lane views from $::env(LANE_VIEWS), estimator views from $::env(ESTIMATOR_VIEWS)"
 puts "Floorplan: die $width x $height um"
 foreach {name place} [dict get $layout place] {
     lassign $place x y orientation

@@ -13,11 +13,10 @@ module tsa_est_result (
     input  wire               guard,
     input  wire [9:0]         peak,
     input  wire               first_leads,
-    input  wire signed [11:0] leading,
-    input  wire signed [11:0] other,
+    input  wire [9:0]         leading,
+    input  wire [9:0]         other,
     input  wire [9:0]         target_leading,
     input  wire [9:0]         target_other,
-    input  wire               clamp,
 
     output wire [1:0]         done,
 
@@ -28,45 +27,40 @@ module tsa_est_result (
     output reg  [11:0]        set3_delta,
     output reg  [1:0]         loaded,
     output reg  [1:0]         log_valid,
-    output reg  [23:0]        log_data
+    output reg  [22:0]        log_data
 );
 
     // ------------------------------------------------------------------------
-    // Increments, cut to 12 bits
+    // Increments
     // ------------------------------------------------------------------------
 
-    wire [12:0] leading_change;
-    wire [12:0] other_change;
+    // Target and delay both lie in 0 to 1023, so the difference lies in
+    // -1023 to 1023. A missing carry out marks a negative one.
+    wire [9:0] leading_sum;
+    wire       leading_carry;
+    wire [9:0] other_sum;
+    wire       other_carry;
 
-    tsa_est_adder #(.WIDTH(13)) u_leading (
-        .a         ({3'b000, target_leading}),
-        .b         (~{leading[11], leading}),
+    tsa_est_adder #(.WIDTH(10)) u_leading (
+        .a         (target_leading),
+        .b         (~leading),
         .carry_in  (1'b1),
-        .sum       (leading_change),
-        .carry_out ()
+        .sum       (leading_sum),
+        .carry_out (leading_carry)
     );
 
-    tsa_est_adder #(.WIDTH(13)) u_other (
-        .a         ({3'b000, target_other}),
-        .b         (~{other[11], other}),
+    tsa_est_adder #(.WIDTH(10)) u_other (
+        .a         (target_other),
+        .b         (~other),
         .carry_in  (1'b1),
-        .sum       (other_change),
-        .carry_out ()
+        .sum       (other_sum),
+        .carry_out (other_carry)
     );
 
-    wire        leading_cut   = leading_change[12] != leading_change[11];
-    wire        other_cut     = other_change[12] != other_change[11];
-    wire [11:0] leading_delta = leading_cut ? {leading_change[12], {11{~leading_change[12]}}}
-                                            : leading_change[11:0];
-    wire [11:0] other_delta   = other_cut ? {other_change[12], {11{~other_change[12]}}}
-                                          : other_change[11:0];
+    wire [11:0] leading_delta = {{2{~leading_carry}}, leading_sum};
+    wire [11:0] other_delta   = {{2{~other_carry}}, other_sum};
     wire [11:0] first_delta   = first_leads ? leading_delta : other_delta;
     wire [11:0] second_delta  = first_leads ? other_delta : leading_delta;
-
-    // other_cut is left out of the clamp flag. The other lane's increment
-    // can only be cut when its target was already outside the range, which
-    // has set the flag.
-    wire        clamp_out     = ~guard & (clamp | leading_cut);
 
     // ------------------------------------------------------------------------
     // Arbitration: a completion first, then head 0's aborted entry
@@ -109,9 +103,9 @@ module tsa_est_result (
             set3_delta <= second_delta;
         end
         if (complete) begin
-            log_data <= {clamp_out, guard, 1'b0, peak, offset};
+            log_data <= {guard, 1'b0, peak, offset};
         end else if (write_aborted != 2'b00) begin
-            log_data <= 24'h200000;
+            log_data <= 23'h200000;
         end
     end
 

@@ -16,10 +16,10 @@ module tsa_est_settings (
     input  wire               fit_end,
     input  wire [9:0]         fit_peak,
 
-    input  wire [11:0]        delay0,
-    input  wire [11:0]        delay1,
-    input  wire [11:0]        delay2,
-    input  wire [11:0]        delay3,
+    input  wire [9:0]         delay0,
+    input  wire [9:0]         delay1,
+    input  wire [9:0]         delay2,
+    input  wire [9:0]         delay3,
 
     output reg                valid,
     output reg                head,
@@ -27,11 +27,10 @@ module tsa_est_settings (
     output reg                guard,
     output reg  [9:0]         peak,
     output reg                first_leads,
-    output reg  signed [11:0] leading,
-    output reg  signed [11:0] other,
+    output reg  [9:0]         leading,
+    output reg  [9:0]         other,
     output reg  [9:0]         target_leading,
-    output reg  [9:0]         target_other,
-    output reg                clamp
+    output reg  [9:0]         target_other
 );
 
     // ------------------------------------------------------------------------
@@ -54,28 +53,29 @@ module tsa_est_settings (
     // ------------------------------------------------------------------------
 
     wire        fit_kill     = fit_head ? abort_now[1] : abort_now[0];
-    wire [11:0] delay_first  = fit_head ? delay2 : delay0;
-    wire [11:0] delay_second = fit_head ? delay3 : delay1;
+    wire [9:0]  delay_first  = fit_head ? delay2 : delay0;
+    wire [9:0]  delay_second = fit_head ? delay3 : delay1;
     wire        lead_in      = ~fit_offset[10];
-    wire [10:0] magnitude_next;
+    wire [9:0]  magnitude_next;
 
-    tsa_est_adder #(.WIDTH(11)) u_magnitude (
-        .a         (fit_offset ^ {11{fit_offset[10]}}),
-        .b         (11'd0),
+    // The offset lies from -992 to 991, so |offset| fits in 10 bits.
+    tsa_est_adder #(.WIDTH(10)) u_magnitude (
+        .a         (fit_offset[9:0] ^ {10{fit_offset[10]}}),
+        .b         (10'd0),
         .carry_in  (fit_offset[10]),
         .sum       (magnitude_next),
         .carry_out ()
     );
 
-    reg               split_valid;
-    reg               split_head;
-    reg        [10:0] split_offset;
-    reg               split_guard;
-    reg        [9:0]  split_peak;
-    reg               split_first_leads;
-    reg        [10:0] magnitude;
-    reg signed [11:0] split_leading;
-    reg signed [11:0] split_other;
+    reg        split_valid;
+    reg        split_head;
+    reg [10:0] split_offset;
+    reg        split_guard;
+    reg [9:0]  split_peak;
+    reg        split_first_leads;
+    reg [9:0]  magnitude;
+    reg [9:0]  split_leading;
+    reg [9:0]  split_other;
 
     always @(posedge clk) begin
         if (!reset_n) begin
@@ -100,33 +100,19 @@ module tsa_est_settings (
     // Targets, the excess moved to the other lane
     // ------------------------------------------------------------------------
 
-    wire        split_kill = split_head ? abort_now[1] : abort_now[0];
-    wire [12:0] reach;
-    wire [12:0] room;
+    wire       split_kill = split_head ? abort_now[1] : abort_now[0];
+    wire [9:0] reach;
+    wire       over;
 
-    tsa_est_adder #(.WIDTH(13)) u_reach (
-        .a         ({split_other[11], split_other}),
-        .b         ({2'b00, magnitude}),
+    // A sum beyond 1023 carries out. The leading lane then stops at 1023 and
+    // the other lane gives way by the excess, to 1023 - |offset| (~magnitude).
+    tsa_est_adder #(.WIDTH(10)) u_reach (
+        .a         (split_other),
+        .b         (magnitude),
         .carry_in  (1'b0),
         .sum       (reach),
-        .carry_out ()
+        .carry_out (over)
     );
-
-    tsa_est_adder #(.WIDTH(13)) u_room (
-        .a         (13'd1023),
-        .b         (~{2'b00, magnitude}),
-        .carry_in  (1'b1),
-        .sum       (room),
-        .carry_out ()
-    );
-
-    // Beyond 1023 the leading lane stops there and the other lane gives
-    // way by the excess, which leaves it at 1023 - |offset|.
-    wire        over        = ~reach[12] & (reach[11:10] != 2'b00);
-    wire        leading_low = ~over & reach[12];
-    wire        other_low   = ~over & split_other[11];
-    wire        other_high  = ~over & ~split_other[11] & split_other[10];
-    wire [9:0]  other_raw   = over ? room[9:0] : split_other[9:0];
 
     always @(posedge clk) begin
         if (!reset_n) begin
@@ -144,9 +130,8 @@ module tsa_est_settings (
         first_leads    <= split_first_leads;
         leading        <= split_leading;
         other          <= split_other;
-        target_leading <= over ? 10'd1023 : leading_low ? 10'd0 : reach[9:0];
-        target_other   <= other_low ? 10'd0 : other_high ? 10'd1023 : other_raw;
-        clamp          <= leading_low | other_low | other_high;
+        target_leading <= over ? 10'd1023 : reach;
+        target_other   <= over ? ~magnitude : split_other;
     end
 
 endmodule

@@ -31,10 +31,10 @@ module tsa_estimator (
     output wire [11:0] set3_delta,
 
     // lane delays
-    input  wire [11:0] dly0_delay,
-    input  wire [11:0] dly1_delay,
-    input  wire [11:0] dly2_delay,
-    input  wire [11:0] dly3_delay,
+    input  wire [9:0]  dly0_delay,
+    input  wire [9:0]  dly1_delay,
+    input  wire [9:0]  dly2_delay,
+    input  wire [9:0]  dly3_delay,
 
     // sequencer and log
     input  wire [1:0]  est_start,
@@ -63,10 +63,10 @@ module tsa_estimator (
     reg [5:0]  nominal0;
     reg [5:0]  nominal1;
     reg [15:0] floor_level;
-    reg [11:0] delay0;
-    reg [11:0] delay1;
-    reg [11:0] delay2;
-    reg [11:0] delay3;
+    reg [9:0]  delay0;
+    reg [9:0]  delay1;
+    reg [9:0]  delay2;
+    reg [9:0]  delay3;
     reg        reset_n;
     reg [1:0]  start_request;
     reg [1:0]  abort_request;
@@ -220,11 +220,10 @@ module tsa_estimator (
     wire               target_guard;
     wire [9:0]         target_peak;
     wire               first_leads;
-    wire signed [11:0] leading;
-    wire signed [11:0] other;
+    wire [9:0]         leading;
+    wire [9:0]         other;
     wire [9:0]         target_leading;
     wire [9:0]         target_other;
-    wire               clamp;
 
     tsa_est_settings u_settings (
         .clk            (clk_core),
@@ -251,8 +250,7 @@ module tsa_estimator (
         .leading        (leading),
         .other          (other),
         .target_leading (target_leading),
-        .target_other   (target_other),
-        .clamp          (clamp)
+        .target_other   (target_other)
     );
 
     // ------------------------------------------------------------------------
@@ -260,7 +258,7 @@ module tsa_estimator (
     // ------------------------------------------------------------------------
 
     wire [3:0]  set_load;
-    wire [23:0] log_data;
+    wire [22:0] log_data;
 
     tsa_est_result u_result (
         .clk            (clk_core),
@@ -276,7 +274,6 @@ module tsa_estimator (
         .other          (other),
         .target_leading (target_leading),
         .target_other   (target_other),
-        .clamp          (clamp),
         .done           (done),
         .set_load       (set_load),
         .set0_delta     (set0_delta),
@@ -292,7 +289,7 @@ module tsa_estimator (
     assign set1_load    = set_load[1];
     assign set2_load    = set_load[2];
     assign set3_load    = set_load[3];
-    assign est_log_data = {8'h00, log_data};
+    assign est_log_data = {9'h000, log_data};
 
     // Scan flops are swapped in after synthesis.
     assign scan_out = 4'b0000;

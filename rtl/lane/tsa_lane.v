@@ -28,7 +28,7 @@ module tsa_lane (
     output wire [1:0]  out_valid,
     output wire [2:0]  out_index0,
     output wire [2:0]  out_index1,
-    output wire [11:0] out_delay,
+    output wire [9:0]  out_delay,
     output wire        out_locked,
     output wire        out_overrun,
     output wire        out_clamp,
@@ -111,7 +111,7 @@ module tsa_lane (
 
     // Scan flip-flops are inserted after synthesis
     assign scan_out  = 4'b0000;
-    assign out_delay = {2'b00, delay};
+    assign out_delay = delay;
 
     // ------------------------------------------------------------------------
     // Port registers and capture

@@ -135,10 +135,10 @@ module tsa_top (
     wire [2:0]  out_index1_lane1;
     wire [2:0]  out_index1_lane2;
     wire [2:0]  out_index1_lane3;
-    wire [11:0] out_delay0;
-    wire [11:0] out_delay1;
-    wire [11:0] out_delay2;
-    wire [11:0] out_delay3;
+    wire [9:0]  out_delay0;
+    wire [9:0]  out_delay1;
+    wire [9:0]  out_delay2;
+    wire [9:0]  out_delay3;
     wire [3:0]  out_locked;
     wire [3:0]  out_overrun;
     wire [3:0]  out_clamp;

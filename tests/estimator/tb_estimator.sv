@@ -19,7 +19,7 @@ module tb_estimator;
     reg  [5:0]  cfg_nominal0 = 6'd0;
     reg  [5:0]  cfg_nominal1 = 6'd0;
     reg  [15:0] cfg_floor = 16'd0;
-    reg  [11:0] dly_delay [0:3];
+    reg  [9:0]  dly_delay [0:3];
 
     wire [3:0]  cap_read;
     wire [5:0]  cap_addr [0:3];
@@ -170,7 +170,10 @@ module tb_estimator;
             cfg_floor = first_arg[15:0];
         end else if (command == "delay") begin
             count = $sscanf(text, "%d %s %d %h", line_cycle, command, first_arg, second_arg);
-            dly_delay[first_arg] = second_arg[11:0];
+            if (second_arg < 0 || second_arg > 1023) begin
+                fail($sformatf("lane %0d delay %0d outside 0 to 1023", first_arg, second_arg));
+            end
+            dly_delay[first_arg] = second_arg[9:0];
         end else if (command == "start") begin
             count = $sscanf(text, "%d %s %d", line_cycle, command, first_arg);
             est_start[first_arg] = 1'b1;
@@ -261,10 +264,10 @@ module tb_estimator;
     endtask
 
     initial begin
-        dly_delay[0] = 12'd0;
-        dly_delay[1] = 12'd0;
-        dly_delay[2] = 12'd0;
-        dly_delay[3] = 12'd0;
+        dly_delay[0] = 10'd0;
+        dly_delay[1] = 10'd0;
+        dly_delay[2] = 10'd0;
+        dly_delay[3] = 10'd0;
         start_cycle[0] = 0;
         start_cycle[1] = 0;
         for (count = 0; count < 4; count = count + 1) begin

@@ -8,7 +8,7 @@ module tb_lane;
 
     localparam MAX_CYCLES   = 4096;
     localparam INPUT_BITS   = 106;
-    localparam OUTPUT_BITS  = 79;
+    localparam OUTPUT_BITS  = 77;
 
     reg clk_core = 1'b0;
 
@@ -52,7 +52,7 @@ module tb_lane;
     wire [1:0]  out_valid;
     wire [2:0]  out_index0;
     wire [2:0]  out_index1;
-    wire [11:0] out_delay;
+    wire [9:0]  out_delay;
     wire        out_locked;
     wire        out_overrun;
     wire        out_clamp;
@@ -101,6 +101,7 @@ module tb_lane;
         .scan_out    (scan_out)
     );
 
+`ifdef LOOP_PROBE
     // The twin sees one sample changed, for the loop latency check
     tsa_lane twin (
         .clk_core    (clk_core),
@@ -139,6 +140,7 @@ module tb_lane;
         .scan_in     (4'b0000),
         .scan_out    ()
     );
+`endif
 
     // ------------------------------------------------------------------------
     // Vectors: a cycle count, then input, expected output and mask per cycle
@@ -157,15 +159,21 @@ module tb_lane;
     // Loop latency: the first issued cell of the twin whose products differ
     // was at the interpolator input one cycle before its product register.
     // The sign of one sample is flipped, so any nonzero coefficient changes
-    // the cell by at least two LSB.
+    // the cell by at least two LSB. The probe reaches inside the lane, so it
+    // is built only with LOOP_PROBE defined.
     integer     input_differs;
     integer     position_differs;
 
+`ifdef LOOP_PROBE
     wire product_differs = (dut.u_interpolator.product_valid[0] &&
                             dut.u_interpolator.product_rows0 !== twin.u_interpolator.product_rows0) ||
                            (dut.u_interpolator.product_valid[1] &&
                             dut.u_interpolator.product_rows1 !== twin.u_interpolator.product_rows1);
     wire phase_differs   = (dut.u_phase.position !== twin.u_phase.position);
+`else
+    wire product_differs = 1'b0;
+    wire phase_differs   = 1'b0;
+`endif
 
     function string field_report(input [OUTPUT_BITS-1:0] difference);
         string names [0:11];
@@ -176,7 +184,7 @@ module tb_lane;
             names  = '{"cap_rdata", "out_data0", "out_data1", "out_valid", "out_index0",
                        "out_index1", "out_delay", "out_locked", "out_overrun", "out_clamp",
                        "cfg_rdata", "scan_out"};
-            widths = '{28, 8, 8, 2, 3, 3, 12, 1, 1, 1, 8, 4};
+            widths = '{28, 8, 8, 2, 3, 3, 10, 1, 1, 1, 8, 4};
             field_report = "";
             offset = OUTPUT_BITS;
             for (index = 0; index < 12; index = index + 1) begin
@@ -190,12 +198,18 @@ module tb_lane;
 
     initial begin
         if (!$value$plusargs("case=%s", case_file)) begin
-            $display("FAIL no +case= given");
+            $display("BENCH FAIL: no +case=FILE");
             $finish;
         end
         if (!$value$plusargs("perturb=%d", perturb_cycle)) begin
             perturb_cycle = -1;
         end
+`ifndef LOOP_PROBE
+        if (perturb_cycle >= 0) begin
+            $display("BENCH FAIL: +perturb needs a build with LOOP_PROBE defined");
+            $finish;
+        end
+`endif
         if (!$value$plusargs("locked=%d", locked_cycle)) begin
             locked_cycle = -1;
         end
@@ -203,7 +217,7 @@ module tb_lane;
         $readmemh(case_file, vectors);
         cycles = vectors[0];
         if (cycles <= 0 || cycles > MAX_CYCLES) begin
-            $display("FAIL %s: bad cycle count %0d", case_file, cycles);
+            $display("BENCH FAIL: %s has a bad cycle count %0d", case_file, cycles);
             $finish;
         end
 
@@ -267,7 +281,7 @@ module tb_lane;
 
         if (perturb_cycle >= 0) begin
             if (input_differs < 0 || position_differs < 0) begin
-                $display("FAIL loop latency: perturbation at cycle %0d not seen (input %0d, position %0d)",
+                $display("MISMATCH loop latency: perturbation at cycle %0d not seen (input %0d, position %0d)",
                          perturb_cycle, input_differs, position_differs);
                 errors = errors + 1;
             end else begin
@@ -276,12 +290,13 @@ module tb_lane;
             end
         end
 
+        $display("case %s: %0d cycles, %0d cells", case_file, cycles, cells);
         if (unlocked > 0) begin
-            $display("FAIL %s: out_locked low in %0d cycles from cycle %0d", case_file, unlocked, locked_cycle);
+            $display("BENCH FAIL: out_locked low in %0d cycles from cycle %0d", unlocked, locked_cycle);
         end else if (errors == 0) begin
-            $display("PASS %s: %0d cycles, %0d cells", case_file, cycles, cells);
+            $display("BENCH PASS");
         end else begin
-            $display("FAIL %s: %0d mismatching cycles of %0d", case_file, errors, cycles);
+            $display("BENCH FAIL: %0d mismatching cycles of %0d", errors, cycles);
         end
         $finish;
     end

@@ -31,10 +31,10 @@ module tsa_estimator (
     output wire [11:0] set3_delta,
 
     // lane delays
-    input  wire [11:0] dly0_delay,
-    input  wire [11:0] dly1_delay,
-    input  wire [11:0] dly2_delay,
-    input  wire [11:0] dly3_delay,
+    input  wire [9:0]  dly0_delay,
+    input  wire [9:0]  dly1_delay,
+    input  wire [9:0]  dly2_delay,
+    input  wire [9:0]  dly3_delay,
 
     // sequencer and log
     input  wire [1:0]  est_start,

@@ -28,7 +28,7 @@ module tsa_lane (
     output wire [1:0]  out_valid,
     output wire [2:0]  out_index0,
     output wire [2:0]  out_index1,
-    output wire [11:0] out_delay,
+    output wire [9:0]  out_delay,
     output wire        out_locked,
     output wire        out_overrun,
     output wire        out_clamp,
@@ -104,7 +104,7 @@ module tsa_lane (
     assign out_valid = valid_drive;
     assign out_index0 = index0_drive;
     assign out_index1 = index1_drive;
-    assign out_delay = 12'd0;
+    assign out_delay = 10'd0;
     assign out_locked = locked_drive;
     assign out_overrun = overrun_drive;
     assign out_clamp = clamp_drive;
