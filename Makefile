@@ -5,9 +5,16 @@
 LEVELS          := tsa_lane tsa_estimator tsa_top
 PARTITIONS      := tsa_lane tsa_estimator
 LEVEL           ?= tsa_lane
-NUM_CORES       ?= 4
 FLOW_HOME       ?= /opt/orfs/flow
 ABSTRACT_SOURCE ?= 3_place
+
+# Threads are pinned for each level, because placement and routing repeat
+# exactly only at a fixed thread count, and the count is part of each stage
+# key. A level built for another level's floorplan gets its own count too.
+THREADS.tsa_lane      := 8
+THREADS.tsa_estimator := 4
+THREADS.tsa_top       := 8
+override NUM_CORES    := $(THREADS.$(LEVEL))
 
 define newline
 
