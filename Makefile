@@ -156,7 +156,7 @@ final:     $(RESULTS)/6_final.gds
 abstract:  $(RESULTS)/$(LEVEL).lef
 
 # make place-tsa_estimator is make place LEVEL=tsa_estimator.
-STAGE_TARGETS := synth floorplan gp place cts route final abstract check picture paths early bench mutants signoff-level
+STAGE_TARGETS := synth floorplan gp place cts route final abstract check check-abstract picture paths early bench mutants signoff-level
 $(foreach level,$(LEVELS),$(foreach stage,$(STAGE_TARGETS),$(eval \
     .PHONY: $(stage)-$(level)$(newline)$(stage)-$(level): ; +$$(MAKE) $(stage) LEVEL=$(level))))
 
@@ -167,7 +167,7 @@ $(foreach level,$(LEVELS),$(foreach stage,$(STAGE_TARGETS),$(eval \
 PLACED = $(lastword $(wildcard $(RESULTS)/3_3_place_gp.odb $(RESULTS)/3_place.odb \
                                 $(RESULTS)/4_cts.odb $(RESULTS)/6_final.odb))
 
-.PHONY: check early bench mutants signoff-level picture paths
+.PHONY: check check-abstract early bench mutants signoff-level picture paths
 paths:
 	$(ORFS) PATHS_ODB=$(PLACED) RUN_SCRIPT=flow/common/paths.tcl RUN_LOG_NAME_STEM=paths run
 
@@ -178,10 +178,16 @@ CHECKS = $(BUILD)/reports/checks/$(strip \
          $(if $(findstring 3_3_place_gp,$(PLACED)),global_place, \
          $(if $(findstring 6_final,$(PLACED)),route,detail_place)))
 
+CHECK_SCRIPT = scripts/$(if $(filter tsa_top,$(LEVEL)),check_top,check_floorplan).tcl
+
 check: gp
 	python3 scripts/check_reports.py $(CHECKS)
-	$(ORFS) PLACED_ODB=$(PLACED) RUN_SCRIPT=scripts/check_floorplan.tcl \
-	    RUN_LOG_NAME_STEM=check_floorplan run
+	$(ORFS) PLACED_ODB=$(PLACED) RUN_SCRIPT=$(CHECK_SCRIPT) \
+	    RUN_LOG_NAME_STEM=$(basename $(notdir $(CHECK_SCRIPT))) run
+
+# One lane abstract must serve all four positions of the top.
+check-abstract: abstract
+	$(ORFS) RUN_SCRIPT=scripts/check_abstract.tcl RUN_LOG_NAME_STEM=check_abstract run
 
 # Early sign-off reads the lane's placed database and the other levels'
 # synthesized netlists, as CI builds no more of them.
@@ -200,9 +206,11 @@ bench:
 mutants:
 	signoff run signoff/$(LEVEL).toml --only mutants --out build/signoff/$(LEVEL).mutants -j 6
 
+# The top's own check reads every level's sign-off report for its IR share,
+# so the check follows the sign-off run, and runs even when that fails.
 signoff-level: final
-	$(if $(filter $(LEVEL),$(PARTITIONS)),+$(MAKE) check)
-	signoff run signoff/$(LEVEL).toml
+	status=0; signoff run signoff/$(LEVEL).toml || status=1; \
+	$(MAKE) check || status=1; exit $$status
 
 # ============================================================================
 # Project targets

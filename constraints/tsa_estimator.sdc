@@ -58,7 +58,18 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
 if {![info exists ::env(WRITING_VIEWS)] || !$::env(WRITING_VIEWS)} {
     set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports clk_core]
 }
-set_load 10 [all_outputs]
+
+# Each output drives the top's wire to its farthest user, at 0.19 fF/um on
+# M4 plus 2 fF of pins, so the estimator sizes its own port drivers.
+proc wire_load {ports distance} {
+    set_load [expr {2.0 + 0.19 * $distance}] $ports
+}
+
+#         ports                                                      um
+wire_load [get_ports {cap*_read cap*_addr}]                          121
+wire_load [get_ports {set*_load set*_delta}]                         138
+wire_load [get_ports -filter "direction == output" est_*]            101
+wire_load [get_ports scan_out]                                       41
 
 # ----------------------------------------------------------------------------
 # clk_core port budgets
@@ -97,8 +108,10 @@ output_budget $core [get_ports -filter "direction == output" est_*]  $outside  -
 output_budget $core [get_ports scan_out]                             $outside  -15
 
 # scan_en and scan_mode are static in both signed-off modes. In the flow mode
-# they arrive from the top's south-edge pins and leave the estimator the rest
-# of the cycle for its enable trees.
+# they arrive from the top's south-edge pins and are timed against the shift
+# clock of 10 ns, 11 core cycles, since they change only while shifting.
 if {$mode eq "flow"} {
     input_budget $core [get_ports {scan_en scan_mode}]               150       5
+    set_multicycle_path -setup 11 -from [get_ports {scan_en scan_mode}]
+    set_multicycle_path -hold  10 -from [get_ports {scan_en scan_mode}]
 }

@@ -172,11 +172,16 @@ set_output_delay {*}$ahb  -max $scan_ahb  [get_ports {scan_out[14]}]
 set_output_delay {*}$ahb  -min 0          [get_ports {scan_out[14]}]
 
 # scan_en and scan_mode are static in both signed-off modes. In the flow mode
-# they reach registers of both clocks and get the whole cycle for their trees.
+# they reach registers of both clocks and are bounded by the 10 ns shift
+# period, since they change only while shifting. The bound names the ports,
+# so it also takes precedence over the clock crossing's. Hold stays at the
+# launch edge, so the shift paths still get hold repair. The partitions time
+# the same ports at 11 core cycles in their own flow mode.
 if {$mode eq "flow"} {
     set scan_controls [get_ports {scan_en scan_mode}]
     set_input_delay {*}$core -max 0 $scan_controls
     set_input_delay {*}$core -min 0 $scan_controls
     set_input_delay {*}$ahb  -max 0 -add_delay $scan_controls
     set_input_delay {*}$ahb  -min 0 -add_delay $scan_controls
+    set_max_delay 10000 -from $scan_controls
 }

@@ -63,6 +63,13 @@ its 682 ps, and the longest between partitions, out_delay of lane 0 to the
 estimator, needs 148 ps of 482 ps. The budgets therefore leave the top a
 wide setup margin, and hold sets their minimums.
 
+The channels hold no cells, so a partition output must drive the whole wire
+to its farthest user without a repeater. Each partition output is therefore
+loaded with 2 fF of pins plus 0.19 fF/um (the platform's M4 capacitance)
+over the longer distance of its row in the tables below, and the partition
+sizes its own port driver for that load. A lane's out_data0 at 189 um, for
+example, is loaded with 38 fF.
+
 1.2 Lane
 --------
 
@@ -93,8 +100,12 @@ scan_en, scan_mode                     in   top ports                      119, 
 =====================================  ===  =============================  =========  =====  =====
 
 scan_en and scan_mode are held by case analysis in func and shift and are
-timed only in the flow mode, where the lane gets 532 ps for its enable
-trees.
+timed only in the flow mode, which only the flow uses. There their setup
+check is moved to the eleventh core edge, since they change only while
+shifting at 10 ns, and their hold check stays at the launch edge, so that
+the flow still repairs hold on the shift paths. The multicycle path has no
+effect on any signed-off figure, because both signed-off modes hold the two
+ports constant.
 
 1.3 Estimator
 -------------

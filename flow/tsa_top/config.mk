@@ -71,6 +71,10 @@ export SCAN_EXCLUDE            = *_sync.stage1*
 # Placement
 # ----------------------------------------------------------------------------
 export PLACE_DENSITY           = 0.55
+# Rows lie only in the east region and the centre channel's west mouth, so a
+# repair buffer that lands over a partition may be 100 um from the nearest
+# site. The legalizer is allowed that far instead of failing.
+export DETAIL_PLACEMENT_ARGS   = -max_displacement {2000 400}
 export POST_GLOBAL_PLACE_TCL   = $(FLOW_LEVEL)/global_place.tcl
 
 # ----------------------------------------------------------------------------

@@ -1,0 +1,73 @@
+# ============================================================================
+# make_cases.tcl : faulty inputs for check_top.tcl and check_abstract.tcl
+# ============================================================================
+# Run in openroad with CASES_DIR (output folder), ABSTRACT_DIR (the lane's
+# views) and TOP_ODB (a placed top database) set. Each case breaks exactly
+# one target, and the check that covers it must fail on it.
+
+set cases $::env(CASES_DIR)
+file mkdir $cases
+
+# ----------------------------------------------------------------------------
+# Lane pin off track
+# ----------------------------------------------------------------------------
+# cap_read moves up by half an M4 pitch (24 nm).
+set folder [file join $cases off_track]
+file mkdir $folder
+foreach corner {slow typical fast} {
+    file copy -force [file join $::env(ABSTRACT_DIR) tsa_lane_$corner.lib] $folder
+}
+set channel [open [file join $::env(ABSTRACT_DIR) tsa_lane.lef]]
+set lines [split [read $channel] \n]
+close $channel
+set pin [lsearch -regexp $lines {^\s*PIN cap_read\s*$}]
+set line [lsearch -start $pin -regexp $lines {^\s*RECT\s}]
+if {$pin < 0 || $line < 0} {
+    error "make_cases.tcl: no RECT for cap_read"
+}
+lassign [regexp -inline -all {\S+} [lindex $lines $line]] keyword x0 y0 x1 y1
+set lines [lreplace $lines $line $line [format "        RECT %s %.3f %s %.3f ;" \
+    $x0 [expr {$y0 + 0.024}] $x1 [expr {$y1 + 0.024}]]]
+set channel [open [file join $folder tsa_lane.lef] w]
+puts -nonewline $channel [join $lines \n]
+close $channel
+puts "make_cases: $folder/tsa_lane.lef, cap_read at y $y0 + 0.024 um"
+
+# ----------------------------------------------------------------------------
+# South-west lane not mirrored
+# ----------------------------------------------------------------------------
+# u_lane2 turns to R0 in the same outline.
+read_db $::env(TOP_ODB)
+set inst [[ord::get_db_block] findInst u_lane2]
+lassign [$inst getLocation] x y
+$inst setPlacementStatus PLACED
+$inst setOrient R0
+$inst setLocation $x $y
+$inst setPlacementStatus LOCKED
+write_db [file join $cases wrong_orientation.odb]
+puts "make_cases: $cases/wrong_orientation.odb, u_lane2 R0"
+
+# ----------------------------------------------------------------------------
+# Sign-off reports
+# ----------------------------------------------------------------------------
+# Only the ir check of each level, with the drop per rail in percent. The
+# first set adds up to 2.8% on VDD and the second to 3.3%.
+proc write_report {folder level vdd vss} {
+    file mkdir [file join $folder $level]
+    set channel [open [file join $folder $level report.json] w]
+    puts $channel [format {{"name": "%s", "verdict": "FAIL", "checks": {"ir": {"status": "pass", "items": [
+  {"name": "drop/VDD", "status": "pass", "text": "%s %% (at most 3)"},
+  {"name": "drop/VSS", "status": "pass", "text": "%s %% (at most 3)"}]}}}} $level $vdd $vss]
+    close $channel
+}
+
+foreach {set_name top lane estimator} {
+    within    {1.9 1.5} {0.9 0.6} {0.4 0.3}
+    high_drop {2.5 1.5} {0.8 0.6} {0.4 0.3}
+} {
+    set folder [file join $cases signoff_$set_name]
+    write_report $folder tsa_top       {*}$top
+    write_report $folder tsa_lane      {*}$lane
+    write_report $folder tsa_estimator {*}$estimator
+    puts "make_cases: $folder"
+}
