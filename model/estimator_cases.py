@@ -9,6 +9,8 @@ import os
 import random
 import sys
 
+import numpy as np
+
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import estimator_model as model
@@ -84,6 +86,57 @@ def half_round_patterns(rng, sign):
 
 def random_words(rng):
     return [rng.getrandbits(28) for _ in range(64)]
+
+
+def ordered_by(top, below, bit):
+    """True when bit alone orders top above below.
+
+    The two agree above the bit and in the bit under it, and the bits
+    further down compare the other way, so a carry would have to cross
+    the pair of bits.
+    """
+    lower = (1 << (bit - 1)) - 1
+    return (top >> (bit + 1) == below >> (bit + 1)
+            and (top >> bit) & 1 == 1 and (below >> bit) & 1 == 0
+            and (top >> (bit - 1)) & 1 == (below >> (bit - 1)) & 1
+            and below & lower >= top & lower)
+
+
+def points_of(first, second, d):
+    window = slice(model.WINDOW_START, model.WINDOW_START + model.WINDOW_LENGTH)
+    sums = {lag: int(np.dot(first[window], np.roll(second, -lag)[window])) for lag in range(d - 2, d + 3)}
+    return model.peak_points(sums, d)
+
+
+def near_tie(rng, d, high, low, bit):
+    """Signals of -1, 0 and +1 whose peak, point high, is ordered above the
+    next point, low, by the given bit alone."""
+    while True:
+        first = np.array(rng.choices((-1, 0, 1), k=256))
+        second = np.array(rng.choices((-1, 0, 1), k=256))
+        points = points_of(first, second, d)
+        others = [points[p] for p in range(4) if p not in (high, low)]
+        if (points[high] >= 0 and ordered_by(points[high], points[low], bit)
+                and all(points[low] > other for other in others)):
+            return pack([int(value) for value in first]), pack([int(value) for value in second])
+
+
+def small_words(rng, amplitude):
+    return pack([rng.randint(-amplitude, amplitude) for _ in range(256)])
+
+
+def straddle_patterns(rng, d, high, low):
+    """Period-4 patterns whose peak, point high, lies above 2^19 and the
+    next point, low, below it, ordered by bit 19 alone."""
+    lag = (d + 2, d - 1, d, d + 1)
+    while True:
+        first = [max(-64, min(63, rng.choice((1, -1)) * rng.randint(40, 64))) for _ in range(4)]
+        second = [max(-64, min(63, rng.choice((1, -1)) * rng.randint(40, 64))) for _ in range(4)]
+        points = [40 * sum(first[i] * second[(i + lag[p]) % 4] for i in range(4)) for p in range(4)]
+        others = [points[p] for p in range(4) if p not in (high, low)]
+        if (0 <= points[high] < 1 << 20 and ordered_by(points[high], points[low], 19)
+                and all(points[low] > other for other in others)):
+            return first, second
 
 
 # ----------------------------------------------------------------------------
@@ -566,8 +619,51 @@ def random_case(rng):
     return case
 
 
+def small_case(rng):
+    case = Case("small", "small signals and near ties",
+                bound=CONTENDED_BOUND)
+    case.open()
+    case.floor(0)
+
+    # Near ties between every ordered pair of points
+    for head in range(2):
+        for high in range(4):
+            for low in range(4):
+                for bit in (2, 4):
+                    if high != low:
+                        d = rng.randint(-29, 29)
+                        first, second = near_tie(rng, d, high, low, bit)
+                        run_alone(case, head, first, second, d, delays=(300, 700))
+
+    # Random small signals, the heads overlapping
+    for count in range(40):
+        head = count % 2
+        case.wait_idle((head,))
+        amplitude = rng.choice((1, 2, 3))
+        delays = (rng.randint(0, 1023), rng.randint(0, 1023))
+        head_estimate(case, head, small_words(rng, amplitude), small_words(rng, amplitude),
+                      rng.randint(-29, 29), delays=delays, gap=rng.randint(1, 4))
+        case.step(rng.randint(0, 40))
+    case.wait_idle()
+    case.step(3)
+    return case
+
+
+def large_case(rng):
+    case = Case("large", "peaks either side of 2^19")
+    case.open()
+    case.floor(0)
+    for head in range(2):
+        for high in range(1, 4):
+            for low in range(high):
+                d = rng.randint(-29, 29)
+                first, second = straddle_patterns(rng, d, high, low)
+                run_alone(case, head, periodic(first), periodic(second), d, delays=(512, 512))
+    return case
+
+
 CASES = [offsets_case, guard_case, settings_case, contention_case,
-         abort_case, reset_case, random_case]
+         abort_case, reset_case, random_case, small_case, large_case]
 
 
 def main():

@@ -7,11 +7,13 @@ import argparse
 import os
 import sys
 
+import numpy as np
+
 HERE = os.path.dirname(os.path.abspath(__file__))
 sys.path.insert(0, HERE)
 
-from lane_model import INPUT_FIELDS, OUTPUT_FIELDS, LaneModel  # noqa: E402
-from lane_signal import sector, sectors  # noqa: E402
+from lane_model import INPUT_FIELDS, OUTPUT_FIELDS, TAPS, LaneModel  # noqa: E402
+from lane_signal import LEVEL, SPAN, bits_2t, pr1_targets, sector, sectors  # noqa: E402
 
 ROOT = os.path.dirname(HERE)
 CASES = os.path.join(ROOT, "tests", "cases", "lane")
@@ -30,6 +32,22 @@ def pack(fields, values):
     for name, width in fields:
         word = (word << width) | (values[name] & ((1 << width) - 1))
     return word
+
+
+def sweep(samples, first, last, delay, noise, seed):
+    """2T preamble whose cell period moves linearly from first to last."""
+    periods = first + (last - first) * np.arange(samples) / samples
+    times = np.concatenate(([0.0], np.cumsum(1.0 / periods)[:-1])) - delay / first
+    targets = pr1_targets(bits_2t(int(times[-1]) + 2 * SPAN))
+    signal = np.zeros(samples)
+    for k in range(len(targets)):
+        near = np.abs(times - k) < SPAN
+        if not near.any():
+            continue
+        t = times[near] - k
+        signal[near] += LEVEL * targets[k] * np.sinc(t) * np.cos(np.pi * t / (2 * SPAN)) ** 2
+    signal += np.random.default_rng(seed).normal(0.0, noise, samples)
+    return np.clip(np.rint(signal), -64, 63).astype(int)
 
 
 class Case:
@@ -155,8 +173,8 @@ def table():
 
 
 def stress():
-    # Signal faster than the lane can follow, gains 0: backlog, overrun and
-    # clamp; then a capture read collision, a load, a reset and a restart
+    # Signal faster than the lane can follow, gains 0: backlog and overrun;
+    # then a capture read collision, a load, a reset and a restart
     case = Case(1500, cell_period=0.8, delay=0.3, noise=1.0, seed=15, preamble=4000)
     case.set(range(case.cycles), cfg_gain_p=0, cfg_gain_i=0, cfg_lock=60)
     case.gate(80, acquire=1000)
@@ -180,13 +198,60 @@ def reacquire():
     return case
 
 
+def faster():
+    # The cell period falls from 1.00 to 0.55 samples, past what the lane
+    # can issue, so the integrator reaches its lower limit and positions
+    # fall behind and are clamped
+    case = Case(4000, samples=sweep(2 * 4000 + 4, 1.0, 0.55, 0.3, 0.5, 31))
+    case.set(range(case.cycles), cfg_gain_p=2, cfg_gain_i=3)
+    case.gate(40, acquire=3950)
+    return case
+
+
+def slower():
+    # The cell period rises from 1.00 to 1.60 samples, and the integrator
+    # holds at its upper limit
+    case = Case(3000, samples=sweep(2 * 3000 + 4, 1.0, 1.6, 0.3, 0.5, 31))
+    case.set(range(case.cycles), cfg_gain_p=1, cfg_gain_i=2)
+    case.gate(40, acquire=2950)
+    return case
+
+
+def table_walk():
+    # Every entry of the phase table written, then all read back, so that a
+    # write that disturbs another entry shows. Then the complement, and the
+    # defaults after a reset. Cells go on through the written rows.
+    case = Case(1400, cell_period=1.0, delay=0.62, seed=16)
+    case.gate(50)
+    t = 100
+    entries = [(phase, tap) for phase in range(32) for tap in range(TAPS)] + [(31, TAPS)]
+    for mask in (0x00, 0xFF):
+        for phase, tap in entries:
+            case.write_table(t, phase, tap, ((37 * phase + 101 * tap + 0x5A) & 0xFF) ^ mask)
+            t += 1
+        for phase, tap in entries:
+            case.read_table(t, phase, tap)
+            t += 1
+        t += 80
+    case.set(range(t, t + 3), core_rst_n=0)
+    t += 40
+    for phase in range(32):
+        for tap in range(TAPS):
+            case.read_table(t, phase, tap)
+            t += 1
+    return case
+
+
 CASE_LIST = {
-    "rate100": rate100,
-    "rate098": rate098,
-    "loads": loads,
-    "table": table,
-    "stress": stress,
-    "reacquire": reacquire,
+    "rate100":    (rate100, "rate 1.00 with two loads"),
+    "rate098":    (rate098, "rate 0.98 with two loads"),
+    "loads":      (loads, "load limits and close loads"),
+    "table":      (table, "phase table writes and reads"),
+    "stress":     (stress, "backlog, overrun and restart"),
+    "reacquire":  (reacquire, "lock on a second sector"),
+    "faster":     (faster, "period sweep to the lower limit"),
+    "slower":     (slower, "period sweep to the upper limit"),
+    "table_walk": (table_walk, "every phase table entry written and read"),
 }
 
 
@@ -199,12 +264,18 @@ def main():
 
     os.makedirs(args.out, exist_ok=True)
     for name in args.names:
-        lines, events = CASE_LIST[name]().run(args.taps)
+        make, description = CASE_LIST[name]
+        lines, events = make().run(args.taps)
+        banner = [
+            "// " + "=" * 76,
+            "// %s.hex : %s, from model/lane_cases.py" % (name, description),
+            "// " + "=" * 76,
+        ]
         path = os.path.join(args.out, name + ".hex")
         with open(path, "w") as handle:
-            handle.write("\n".join(lines) + "\n")
+            handle.write("\n".join(banner + lines) + "\n")
         summary = " ".join("%s=%d" % item for item in sorted(events.items()))
-        print("%-8s %5d cycles  %s" % (name, len(lines) - 1, summary))
+        print("%-10s %5d cycles  %s" % (name, len(lines) - 1, summary))
 
 
 if __name__ == "__main__":

@@ -24,6 +24,23 @@ name  = "fakeram7_256x32"
 model = ["sim/fakeram7_256x32.v"]
 
 # ----------------------------------------------------------------------------
+# Unit testbench
+# ----------------------------------------------------------------------------
+# Cases from the reference model, checked at every output in every cycle.
+[[extra_bench]]
+top      = "tb_estimator"
+files    = ["tests/estimator/tb_estimator.sv"]
+plusargs = ["+case=tests/cases/estimator/offsets.txt",
+            "+case=tests/cases/estimator/random.txt",
+            "+case=tests/cases/estimator/guard.txt",
+            "+case=tests/cases/estimator/settings.txt",
+            "+case=tests/cases/estimator/contention.txt",
+            "+case=tests/cases/estimator/abort.txt",
+            "+case=tests/cases/estimator/reset.txt",
+            "+case=tests/cases/estimator/small.txt",
+            "+case=tests/cases/estimator/large.txt"]
+
+# ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------
 # One SDC serves both modes. It reads SIGNOFF_MODE.

@@ -111,6 +111,7 @@ module tb_estimator;
     integer    loads = 0;
     integer    bound = 0;
     integer    latency_max = 0;
+    integer    reset_edges = 0;
     integer    start_cycle [0:1];
     integer    line_cycle;
     integer    count;
@@ -286,7 +287,9 @@ module tb_estimator;
         next_line();
 
         // Inputs change half a cycle after the edge that starts their cycle,
-        // and outputs are compared at the same point.
+        // and outputs are compared at the same point. Comparison starts once
+        // two edges have seen core_rst_n low, because the registers hold
+        // their start-up values until the partition's reset stage has acted.
         while (!finished) begin
             est_start = 2'b00;
             est_abort = 2'b00;
@@ -304,10 +307,13 @@ module tb_estimator;
                 fail("case ends without an end line");
                 finished = 1'b1;
             end
-            if (cycle > 0) begin
+            if (reset_edges >= 2) begin
                 compare();
             end
             if (!finished) begin
+                if (!core_rst_n && reset_edges < 2) begin
+                    reset_edges = reset_edges + 1;
+                end
                 @(posedge clk);
                 cycle = cycle + 1;
                 @(negedge clk);

@@ -247,7 +247,8 @@ module tb_lane;
                         $display("  mask     %020x", mask);
                     end
                 end
-                if (mask[34:33] == 2'b11) begin
+                // Cells counted while out_valid is compared
+                if (mask[OUTPUT_BITS-45 -: 2] == 2'b11) begin
                     cells = cells + out_valid[0] + out_valid[1];
                 end
             end
