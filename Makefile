@@ -204,7 +204,7 @@ bench:
 # Mutants draw over every module of the level, so the top's run covers the
 # partitions' RTL through the top-level bench.
 mutants:
-	signoff run signoff/$(LEVEL).toml --only mutants --out build/signoff/$(LEVEL).mutants -j 6
+	signoff run signoff/$(LEVEL).toml --only mutants --out build/signoff/$(LEVEL).mutants -j 4
 
 # The top's own check reads every level's sign-off report for its IR share,
 # so the check follows the sign-off run, and runs even when that fails.
@@ -215,12 +215,13 @@ signoff-level: final
 # ============================================================================
 # Project targets
 # ============================================================================
-# CI: the benches, the top's mutants, the lane through global placement with
+# CI: the benches with coverage, every level's mutants, the lane through global placement with
 # its own checks, and early sign-off of every level. The steps run side by
 # side, each into its own log, and the last line counts them. The lane's
 # early sign-off waits for its check, which builds the placed database it
 # reads.
-TEST_STEPS := bench-tsa_lane bench-tsa_estimator bench-tsa_top mutants-tsa_top \
+TEST_STEPS := mutants-tsa_top mutants-tsa_lane mutants-tsa_estimator \
+              bench-tsa_lane bench-tsa_estimator bench-tsa_top \
               check-tsa_lane early-tsa_lane early-tsa_estimator early-tsa_top
 TEST_JOBS  ?= 4
 TEST_LOGS  := build/test

@@ -60,9 +60,10 @@ if {![info exists ::env(WRITING_VIEWS)] || !$::env(WRITING_VIEWS)} {
 }
 
 # Each output drives the top's wire to its farthest user, at 0.19 fF/um on
-# M4 plus 2 fF of pins, so the estimator sizes its own port drivers.
+# M4 plus 2 fF of pins and at least the budgets' 10 fF, so the estimator
+# sizes its own port drivers.
 proc wire_load {ports distance} {
-    set_load [expr {2.0 + 0.19 * $distance}] $ports
+    set_load [expr {max(10.0, 2.0 + 0.19 * $distance)}] $ports
 }
 
 #         ports                                                      um
