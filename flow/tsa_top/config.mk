@@ -81,3 +81,8 @@ export POST_GLOBAL_PLACE_TCL   = $(FLOW_LEVEL)/global_place.tcl
 # Clock tree
 # ----------------------------------------------------------------------------
 export POST_CTS_TCL            = $(FLOW_LEVEL)/post_cts.tcl
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+export PRE_GLOBAL_ROUTE_TCL    = $(FLOW_LEVEL)/route.tcl
