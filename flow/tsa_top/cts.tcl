@@ -90,11 +90,15 @@ foreach iterm [$port_net getITerms] {
 # The tree builder's long-wire repair and later timing repair would buffer
 # the trunk wherever a legal site is left, which is far east of the channel,
 # so the trunk and its two buffers are kept as built and the tree builder
-# runs without -repair_clock_nets. Clock wires are estimated on M5 rather
-# than at the platform's 51 ohm/um.
+# runs without -repair_clock_nets.
 set_dont_touch [get_nets [list [$port_net getName] clk_core_trunk]]
 set_dont_touch [get_cells {clk_core_root clk_core_top_tap}]
-set_wire_rc -clock -layer M5
+
+# Clock wires are estimated as the trunk is routed, at double width on M6
+# and M7, which halves M7's 12.5 ohm/um. Estimated on single-width M5, as in
+# the partitions, the trunk came out three times as slow as that and made
+# every crossing look 300 ps late.
+set_wire_rc -clock -resistance 6.3e-3 -capacitance 1.8e-1
 
 # The unbuffered trunk is routed at double width and spacing, which halves
 # its resistance.
@@ -117,3 +121,12 @@ foreach inst [insts_of ICG*] {
 set ::env(CTS_ARGS) [list -sink_clustering_enable \
     -buf_list $::env(CTS_BUF_LIST) -clk_nets $tree_nets]
 puts "Clock trunk: [llength [$trunk getITerms]] pins on the trunk, tree nets $tree_nets"
+
+# ----------------------------------------------------------------------------
+# Legalization
+# ----------------------------------------------------------------------------
+# Rows lie only in the east region and the centre channel's west mouth, so
+# a repair buffer placed over a partition may be 100 um from a site. Every
+# legalization in the top, the stock steps' own included, may move a cell
+# that far instead of failing.
+source $::env(FLOW_LEVEL)/legalize.tcl

@@ -1,5 +1,5 @@
 # ============================================================================
-# post_cts.tcl : skew log clocks onto the register tree
+# post_cts.tcl : skew log clocks onto the tree, setup repair
 # ============================================================================
 
 source $::env(FLOW_COMMON)/lib.tcl
@@ -62,8 +62,24 @@ if {$parked ne "NULL" && [llength [$parked getITerms]] == 0} {
 }
 
 # ----------------------------------------------------------------------------
-# Timing repair
+# Setup repair
 # ----------------------------------------------------------------------------
-if {[file exists $::env(FLOW_COMMON)/post_cts.tcl]} {
-    source $::env(FLOW_COMMON)/post_cts.tcl
-}
+# The trunk is one long wire routed at double width on M6 and M7, which the
+# placement estimate (single width on M5) makes about three times as slow,
+# so every partition and the top's tap look far later here than they are.
+# Hold is therefore repaired only at global routing, from the routed layers,
+# and this step repairs setup alone.
+source /opt/signoff/sdc.tcl
+set ::clock_tree_built 1
+read_sdc $::env(LEVEL_SDC)
+
+estimate_parasitics -placement
+repair_timing_helper -setup
+detailed_placement
+check_placement -verbose
+global_connect
+
+estimate_parasitics -placement
+write_clock_latency $::env(REPORTS_DIR)/clock_latency.rpt
+report_worst_slack -max
+report_worst_slack -min
