@@ -55,7 +55,8 @@
       "+test=ahb_reset",
       "+test=gates",
       "+test=bad_reader",
-      "+test=delay_range"
+      "+test=delay_range",
+      "+test=exact_cells"
     ]
   },
   "spec": "doc/plan.rst",

@@ -175,6 +175,19 @@ int  window_start      = -1;
 int  window_end        = -1;
 int  window_words      [2] = '{0, 0};
 
+// Twin readers give equal A and B cells, and an inverted second reader
+// gives opposite decisions
+localparam int PAIR_OFF      = 0;
+localparam int PAIR_EQUAL    = 1;
+localparam int PAIR_OPPOSITE = 2;
+
+int  pair_mode         [2] = '{PAIR_OFF, PAIR_OFF};
+int  pair_words        [2] = '{0, 0};
+int  pair_faults       [2] = '{0, 0};
+
+// Heads whose stream is not held to the channel levels
+bit  segment_off       [2] = '{1'b0, 1'b0};
+
 function automatic int min_int(input int a, input int b);
     return (a < b) ? a : b;
 endfunction
@@ -198,6 +211,7 @@ always @(posedge clk_core) begin
     bit          contended;
     logic [6:0]  early;
     logic [6:0]  late;
+    bit          mismatch;
 
     core_cycle = core_cycle + 1;
 
@@ -228,7 +242,7 @@ always @(posedge clk_core) begin
             // out any word that the packer emitted before its clear.
             if (segment_open[h] && !rg_aligned[h])
                 check_segment(h);
-            if (!segment_open[h] && rg_aligned[h] && aligned_before[h]) begin
+            if (!segment_open[h] && rg_aligned[h] && aligned_before[h] && !segment_off[h]) begin
                 segment_open[h]      = 1'b1;
                 segment_cells[h]     = 0;
                 segment_start[h]     = core_cycle;
@@ -248,6 +262,21 @@ always @(posedge clk_core) begin
 
             if (valid && core_cycle >= window_start && core_cycle < window_end)
                 window_words[h] = window_words[h] + 1;
+
+            if (valid && pair_mode[h] != PAIR_OFF) begin
+                pair_words[h] = pair_words[h] + 1;
+                if (pair_mode[h] == PAIR_EQUAL)
+                    mismatch = (word[7:0] != word[15:8]) || (word[23:16] != word[31:24]);
+                else
+                    mismatch = (decide(word[7:0]) != -decide(word[15:8]))
+                               || (decide(word[23:16]) != -decide(word[31:24]));
+                if (mismatch) begin
+                    if (pair_faults[h] < 4)
+                        fail($sformatf("head %0d word 0x%08h, A and B cells do not pair as the readers give them",
+                                       h, word));
+                    pair_faults[h] = pair_faults[h] + 1;
+                end
+            end
 
             gate_low_cycles[h] = rg_gate[h] ? 0 : gate_low_cycles[h] + 1;
             if (gate_low_cycles[h] > IDLE_SETTLE && rst_core_n && (valid || rg_aligned[h]))
@@ -275,10 +304,13 @@ always @(posedge clk_core) begin
         rg_gate[h] <= gate_request[h];
     end
 
-    // Converter samples for the next cycle, earlier sample in [6:0]
+    // Converter samples for the next cycle, earlier sample in [6:0]. A twin
+    // second reader keeps the first reader's pair, noise included.
     for (int lane = 0; lane < 4; lane++) begin
-        early = reader_sample(lane / 2, lane % 2, 2.0 * (core_cycle + 1));
-        late  = reader_sample(lane / 2, lane % 2, 2.0 * (core_cycle + 1) + 1.0);
+        if (lane % 2 == 0 || reader_mode[lane / 2][1] != READER_TWIN) begin
+            early = reader_sample(lane / 2, lane % 2, 2.0 * (core_cycle + 1));
+            late  = reader_sample(lane / 2, lane % 2, 2.0 * (core_cycle + 1) + 1.0);
+        end
         adc_lane[lane] <= {late, early};
         if (2 * (core_cycle + 1) + 1 < HISTORY_SAMPLES) begin
             sample_history[lane][2 * (core_cycle + 1)]     = $signed(early);
@@ -496,6 +528,7 @@ initial begin
         "gates":            run_gates();
         "bad_reader":       run_bad_reader();
         "delay_range":      run_delay_range();
+        "exact_cells":      run_exact_cells();
         default:            fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

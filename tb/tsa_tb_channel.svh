@@ -16,6 +16,9 @@ localparam int  BIT_START     = 64;       // bit time at sample 0
 localparam int  READER_NORMAL   = 0;
 localparam int  READER_CONSTANT = 1;
 localparam int  READER_NOISE    = 2;
+localparam int  READER_RANDOM   = 3;     // uniform within +-reader_value, no channel
+localparam int  READER_TWIN     = 4;     // second reader repeats the first one's samples
+localparam int  READER_PATTERN  = 5;     // capture_pattern over the capture, zero elsewhere
 
 // ----------------------------------------------------------------------------
 // Channel state, one set per head
@@ -35,6 +38,9 @@ int  reader_mode   [2][2];
 int  reader_value  [2][2];   // constant reader output, LSB
 real reader_gain   [2][2];
 int  reader_offset [2][2];   // DC offset, LSB
+
+byte    capture_pattern [2][2][256];
+longint pattern_start   [2];   // sample time of the pattern's first sample
 
 // Windowed duobinary pulse. The Hann window keeps the pulse exactly
 // zero at every other bit instant, so the samples there are 0 or +-2 units.
@@ -73,6 +79,7 @@ task automatic channel_init();
             reader_gain[h][r]   = 1.0;
             reader_offset[h][r] = 0;
         end
+        pattern_start[h] = -1000000;
     end
 endtask
 
@@ -120,6 +127,16 @@ task automatic set_timing(input int h, input real new_rate, input real phase,
     anchor_bit[h]    = $floor(start_bit) + 1.0 - phase * new_rate;
 endtask
 
+// New rate from a point a few cycles ahead, with no jump in bit time
+task automatic slide_rate(input int h, input real new_rate);
+    real start_time;
+    start_time     = 2.0 * (core_cycle + 4);
+    anchor_bit[h]  = bit_time(h, 0, start_time);
+    anchor_time[h] = start_time;
+    rate[h]        = new_rate;
+    dither_amp[h]  = 0.0;
+endtask
+
 // ----------------------------------------------------------------------------
 // Samples
 // ----------------------------------------------------------------------------
@@ -156,11 +173,15 @@ function automatic logic [6:0] quantize(input real x);
 endfunction
 
 function automatic logic [6:0] reader_sample(input int h, input int reader, input real t);
-    real noise;
+    real    noise;
+    longint index;
     noise = (noise_sigma[h] > 0.0) ? noise_sigma[h] * gaussian() : 0.0;
+    index = longint'(t) - pattern_start[h];
     case (reader_mode[h][reader])
         READER_CONSTANT: return reader_value[h][reader][6:0];
         READER_NOISE:    return quantize(noise);
+        READER_RANDOM:   return 7'($urandom_range(2 * reader_value[h][reader]) - reader_value[h][reader]);
+        READER_PATTERN:  return (index >= 0 && index < 256) ? capture_pattern[h][reader][index][6:0] : 7'd0;
         default:         return quantize(reader_gain[h][reader] * waveform(h, bit_time(h, reader, t))
                                          + reader_offset[h][reader] + noise);
     endcase

@@ -22,6 +22,18 @@ localparam real WORKLOAD_RATE       = 0.99995;
 localparam int  REPOSITION_CYCLES   = 201;
 localparam real RELEASE_TARGET      = 0.5;
 
+// Pulse fits, second reader at lags d-2 to d+2
+localparam int  PULSE_SAMPLE        = 100;
+localparam int  PULSE_PLUS  [5]     = '{4, 5, 5, 0, 4};
+localparam int  PULSE_MINUS [5]     = '{5, 4, 0, 5, 5};
+
+// Fast channel and constant input
+localparam int  FAST_PREAMBLE       = 4500;
+localparam int  RAMP_CYCLES         = 3000;    // the loop follows a steady ramp, not steps
+localparam int  HOLD_INPUT          = -30;
+localparam int  HOLD_SETTLE         = 250;     // lock level decays after the step
+localparam int  HOLD_CYCLES         = 400;
+
 localparam int  KIND_NORMAL  = 0;
 localparam int  KIND_FLAGGED = 1;
 localparam int  KIND_ABORTED = 2;
@@ -139,6 +151,14 @@ endtask
 // Reset and sectors
 // ----------------------------------------------------------------------------
 
+// Second readers repeat the first readers' samples from before the reset,
+// so both lanes of a head start from the same state.
+task automatic reset_all_twin();
+    for (int h = 0; h < 2; h++)
+        reader_mode[h][1] = READER_TWIN;
+    reset_all();
+endtask
+
 task automatic reset_all();
     rst_core_n = 1'b0;
     hresetn    = 1'b0;
@@ -161,11 +181,13 @@ task automatic set_head(input int h, input real new_skew, input real new_rate, i
     set_timing(h, new_rate, 0.0, amplitude, period);
 endtask
 
-function automatic void add_record(input int h, input int kind, input bit loose);
+task automatic add_record(input int h, input int kind, input bit loose);
     int i;
     i = record_count[h];
     if (i >= RECORDS)
         return;
+    if (!rg_gate[h])
+        fail($sformatf("bench: head %0d estimate recorded before its gate reached the port", h));
     record_kind[h][i]    = kind;
     record_truth[h][i]   = skew[h];
     record_nominal[h][i] = nominal_of(nominal_raw[h]);
@@ -173,7 +195,16 @@ function automatic void add_record(input int h, input int kind, input bit loose)
     record_capture[h][i] = 2 * longint'(gate_cycle[h] + CAPTURE_LAG);
     record_loose[h][i]   = loose;
     record_count[h]      = i + 1;
-endfunction
+endtask
+
+// A request made in the first half of a cycle would miss the stamp of
+// gate_cycle that the caller reads one falling edge later, so it waits for
+// the falling edge first. AHB tasks return at hclk edges.
+task automatic raise_gate(input int h);
+    if (clk_core)
+        @(negedge clk_core);
+    gate_request[h] = 1'b1;
+endtask
 
 // Preamble ahead of both readers, then the gate once both are inside it
 task automatic open_sector(input int h, input int preamble_cycles = PREAMBLE_CYCLES,
@@ -192,7 +223,7 @@ task automatic open_sector(input int h, input int preamble_cycles = PREAMBLE_CYC
     preamble_start[h] = start;
     while (min_int(bit_now(h, 0), bit_now(h, 1)) < start + 40)
         wait_core(1);
-    gate_request[h] = 1'b1;
+    raise_gate(h);
     wait_core(1);
 endtask
 
@@ -423,6 +454,25 @@ task automatic run_estimate_offsets();
     int  index;
     reset_all();
 
+    // Cells released on the reposition boundary. The offset lies 0.014 from a
+    // whole sample and the fit rounds it away, so the two lanes of a head
+    // release 0.014 apart. Nine loads step across the boundary in steps of
+    // that size with no noise, so one of them straddles it. The sign of the
+    // skew decides which lane numbers the sector one cell ahead, so both
+    // signs on both heads give each packer a shift in each direction. This
+    // part runs first, so that the lanes' delays follow from noise-free
+    // estimates alone.
+    for (int sign = 1; sign >= -1; sign -= 2) begin
+        set_head(0, 4.014 * sign, 1.0, 0.0, 1.0, 0.0);
+        set_head(1, -4.014 * sign, 1.0, 0.0, 1.0, 0.0);
+        set_nominal(4 * sign, -4 * sign);
+        for (int step = -4; step <= 4; step++) begin
+            start_both("estimate_offsets, cells on the release boundary", 0.014 * step, 0.014 * step);
+            wait_core(60);
+            stop_both();
+        end
+    end
+
     // 30 offsets around six nominals, then NOMINAL beyond both limits, which
     // acts as 29 or -29 and puts the truth 1.5 inside it
     for (int sector = 0; sector < 16; sector++) begin
@@ -461,20 +511,6 @@ task automatic run_estimate_offsets();
     stop_both();
     expect_cells(0, cells[0] + 1000, "estimate_offsets, instants near half a sample");
     expect_cells(1, cells[1] + 1000, "estimate_offsets, instants near half a sample");
-
-    // Cells released on the reposition boundary. The offset lies 0.014 from a
-    // whole sample and the fit rounds it away, so the two lanes of a head
-    // release 0.014 apart. Five loads step across the boundary in steps of
-    // that size with no noise, so one of them straddles it.
-    set_head(0, 4.014, 1.0, 0.0, 1.0, 0.0);
-    set_head(1, -4.014, 1.0, 0.0, 1.0, 0.0);
-    set_nominal(4, -4);
-    for (int step = 0; step < 5; step++) begin
-        start_both("estimate_offsets, cells on the release boundary", 0.014 * (step - 3),
-                   0.014 * (step - 3));
-        wait_core(60);
-        stop_both();
-    end
 
     check_entries(0, "estimate_offsets");
     check_entries(1, "estimate_offsets");
@@ -1201,6 +1237,28 @@ task automatic run_bad_reader();
     if (rg_error != 2'b00)
         fail($sformatf("rg_error %b with no cause set", rg_error));
 
+    // An inverted second reader at the skew of the last load, with the peak
+    // below FLOOR, leaves head 0 tracking at the delays that match it. Its
+    // packer scores -16 for the pairing and 0 for both shifts on the
+    // preamble, a tie that keeps the pairing, and every B decision must
+    // then be the negation of the A decision.
+    set_head(0, 4.0, 1.0, 0.0, 1.0, 1.0);
+    set_nominal(4, -7);
+    set_floor(4000);
+    reader_gain[0][1] = -1.0;
+    pair_mode[0]      = PAIR_OPPOSITE;
+    open_sector(0);
+    add_record(0, KIND_FLAGGED, 1'b1);
+    wait_core(500);
+    close_sector(0);
+    wait_core(8);
+    pair_mode[0]      = PAIR_OFF;
+    reader_gain[0][1] = 1.0;
+    if (pair_words[0] < 200)
+        fail($sformatf("bad_reader: head 0 delivered %0d words from an inverted reader, expected 200",
+                       pair_words[0]));
+    reg_write(ADDR_ERROR, 32'hFFFF_FFFF);
+
     // Readers at 1/24 and 1/64 of the nominal level with no floor give
     // divisors from a few hundred down to tens, where every quotient bit of
     // the fit counts. The gates fall in the estimate, so the heads never
@@ -1231,6 +1289,74 @@ task automatic run_bad_reader();
         reader_gain[h][0] = 1.0;
         reader_gain[h][1] = 1.0;
     end
+
+    // A unit pulse on the first reader makes each correlation point one
+    // sample of the second reader. Points (4, 5, 5, 0) and (5, 4, 0, 5) give
+    // a divisor of 1 and numerators of +1 and -1, so the dividend 33 leaves
+    // a remainder of 1 after the first quotient bit, and any wrong
+    // remainder bit above bit 0 changes the quotient of 16.
+    for (int h = 0; h < 2; h++)
+        for (int r = 0; r < 2; r++) begin
+            reader_mode[h][r] = READER_PATTERN;
+            for (int n = 0; n < 256; n++)
+                capture_pattern[h][r][n] = 0;
+        end
+    for (int round = 0; round < 2; round++) begin
+        set_nominal(round - 1, 2 - round);
+        for (int h = 0; h < 2; h++) begin
+            int d;
+            d = (h == 0) ? round - 1 : 2 - round;
+            capture_pattern[h][0][PULSE_SAMPLE] = 1;
+            for (int j = 0; j < 5; j++)
+                capture_pattern[h][1][PULSE_SAMPLE + d - 2 + j] = (h == round) ? PULSE_PLUS[j] : PULSE_MINUS[j];
+            raise_gate(h);
+            wait_core(1);
+            add_record(h, KIND_NORMAL, 1'b1);
+            pattern_start[h] = record_capture[h][record_count[h] - 1];
+            wait_core(60);
+        end
+        for (int h = 0; h < 2; h++) begin
+            while (core_cycle < gate_cycle[h] + CAPTURE_LAG + CAPTURE_PAIRS + 10)
+                wait_core(1);
+            close_sector(h);
+        end
+        wait_core(120);
+        note_load(0);
+        note_load(1);
+        for (int h = 0; h < 2; h++)
+            for (int n = 0; n < 256; n++)
+                capture_pattern[h][1][n] = 0;
+    end
+
+    // Small random samples on all four readers keep every correlation sum
+    // within a few tens, so divisors are small and the quotients spread.
+    // About half of these estimates are flagged.
+    for (int round = 0; round < 8; round++) begin
+        for (int h = 0; h < 2; h++)
+            for (int r = 0; r < 2; r++) begin
+                reader_mode[h][r]  = READER_RANDOM;
+                reader_value[h][r] = 1 + round % 3;
+            end
+        set_nominal(round % 5 - 2, 2 - round % 5);
+        for (int h = 0; h < 2; h++) begin
+            raise_gate(h);
+            wait_core(1);
+            add_record(h, KIND_EITHER, 1'b1);
+            wait_core(60);
+        end
+        for (int h = 0; h < 2; h++) begin
+            while (core_cycle < gate_cycle[h] + CAPTURE_LAG + CAPTURE_PAIRS + 10)
+                wait_core(1);
+            close_sector(h);
+        end
+        wait_core(120);
+        note_load(0);
+        note_load(1);
+    end
+    for (int h = 0; h < 2; h++)
+        for (int r = 0; r < 2; r++)
+            reader_mode[h][r] = READER_NORMAL;
+
     set_floor(256);
     check_entries(0, "bad_reader");
     check_entries(1, "bad_reader");
@@ -1295,4 +1421,82 @@ task automatic run_delay_range();
     check_entries(0, "delay_range");
     check_entries(1, "delay_range");
     reg_expect(ADDR_ERROR, 32'h0, "delay_range: no error cause");
+endtask
+
+// ============================================================================
+// exact_cells
+// ============================================================================
+
+task automatic run_exact_cells();
+    logic [31:0] data;
+    int          rises;
+    int          unlocked;
+    reset_all_twin();
+
+    // Twin readers from reset: the two lanes of a head see the same samples,
+    // load the same zero increment and must deliver equal cells. The rate
+    // walks the release phase across a sample boundary.
+    set_head(0, 0.0, 0.9995, 0.1, 2600.0, 1.0);
+    set_head(1, 0.0, 0.9995, 0.1, 2900.0, 1.0);
+    set_nominal(0, 0);
+    pair_mode = '{PAIR_EQUAL, PAIR_EQUAL};
+    start_both("exact_cells, twin readers");
+    wait_core(2500);
+    stop_both();
+    pair_mode = '{PAIR_OFF, PAIR_OFF};
+    for (int h = 0; h < 2; h++) begin
+        reader_mode[h][1] = READER_NORMAL;
+        if (pair_words[h] < 2000)
+            fail($sformatf("exact_cells: head %0d delivered %0d words from twin readers, expected 2000",
+                           h, pair_words[h]));
+    end
+
+    // A skew of -1.4 samples leaves lane 3 at a delay of 45/32. The bit rate
+    // then rises to 1.8 per sample, beyond the 1.5 cells that a lane issues
+    // per sample at its shortest period, so cells are dropped, positions are
+    // clamped, and late backlog cells read the oldest samples of the window.
+    // Every drop is a packer slip, so no word leaves. A constant input then
+    // gives equal cells and a timing error of zero, and with LOCK at 1 any
+    // cell that is not exactly twice the input unlocks its lane.
+    reg_write(ADDR_LOOP, 32'h302);
+    segment_off[1] = 1'b1;
+    set_head(1, -1.4, 1.0, 0.0, 1.0, 0.5);
+    set_nominal(0, -1);
+    rises = aligned_rises[1];
+    open_sector(1, FAST_PREAMBLE);
+    add_record(1, KIND_NORMAL, 1'b0);
+    wait_aligned(1, rises, "exact_cells, fast channel");
+    reg_write(ADDR_ERROR, 32'hFFFF_FFFF);
+    for (int step = 1; step <= RAMP_CYCLES; step++) begin
+        slide_rate(1, 1.0 / (1.0 - 0.45 * step / RAMP_CYCLES));
+        wait_core(1);
+    end
+    reg_read(ADDR_ERROR, data);
+    if (data[9:8] != 2'b11)
+        fail($sformatf("exact_cells: ERROR 0x%08h, the fast channel must drop cells and clamp on head 1",
+                       data));
+    reg_write(ADDR_LOCK, 32'd1);
+    for (int r = 0; r < 2; r++) begin
+        reader_mode[1][r]  = READER_CONSTANT;
+        reader_value[1][r] = HOLD_INPUT;
+    end
+    wait_core(HOLD_SETTLE);
+    unlocked = 0;
+    for (int i = 0; i < HOLD_CYCLES; i++) begin
+        unlocked += !rg_locked[1];
+        wait_core(1);
+    end
+    if (unlocked > 0)
+        fail($sformatf("exact_cells: head 1 unlocked in %0d of %0d cycles of a constant input",
+                       unlocked, HOLD_CYCLES));
+    close_sector(1);
+    wait_core(8);
+    for (int r = 0; r < 2; r++)
+        reader_mode[1][r] = READER_NORMAL;
+    segment_off[1] = 1'b0;
+    reg_write(ADDR_LOOP, 32'h803);
+    reg_write(ADDR_LOCK, 32'd24);
+
+    check_entries(0, "exact_cells");
+    check_entries(1, "exact_cells");
 endtask
