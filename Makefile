@@ -213,6 +213,21 @@ signoff-level: final
 	$(MAKE) check || status=1; exit $$status
 
 # ============================================================================
+# Flat timing
+# ============================================================================
+# Every level's routed netlist and SPEF timed flat in OpenSTA, one session for
+# each mode and corner, then the partition crossings beside their budgets.
+# The table is written even when timing fails.
+.PHONY: flat crossings
+flat:
+	NUM_CORES=$(NUM_CORES) FLOW_HOME=$(FLOW_HOME) scripts/flat_timing.sh; timing=$$?; \
+	python3 scripts/crossing_table.py build/flat; crossings=$$?; \
+	[ $$timing -eq 0 ] && [ $$crossings -eq 0 ]
+
+crossings:
+	python3 scripts/crossing_table.py build/flat
+
+# ============================================================================
 # Project targets
 # ============================================================================
 # CI: the benches with coverage, every level's mutants, the lane through global placement with
@@ -254,6 +269,7 @@ signoff:
 	+$(MAKE) signoff-level-tsa_lane ABSTRACT_SOURCE=6_final
 	+$(MAKE) signoff-level-tsa_estimator ABSTRACT_SOURCE=6_final
 	+$(MAKE) signoff-level-tsa_top ABSTRACT_SOURCE=6_final
+	+$(MAKE) flat LEVEL=tsa_top
 
 help:
 	@echo "make STAGE LEVEL=NAME, or make STAGE-NAME"

@@ -17,8 +17,8 @@ Each row below gives the failing case, its severity, the fix and the run or
 test that covers it.
 
 Bench runs are those of the top-level testbench (workload, estimate_offsets,
-contention, slow_rate, registers, core_reset, ahb_reset, gates, bad_reader and
-delay_range). tests/lane and tests/estimator are the unit benches of the two
+contention, slow_rate, registers, core_reset, ahb_reset, gates, bad_reader,
+delay_range and exact_cells). tests/lane and tests/estimator are the unit benches of the two
 partitions. Timing is covered by the sign-off runs of each level and by the
 flat timing script across both levels.
 
@@ -195,7 +195,8 @@ B2    A lane whose backlog was left full    high      The preamble pattern phase
       never locked.
 ====  ====================================  ========  ========================================  ==========================
 
-The centre channel's tightest cut needs 86% of its horizontal tracks after the
-fix of S6. Top-level global routing with the channel adjustment of *Reader
-Skew Aligner: Design Plan*, section 4.3, must show no overflow there before
-the floorplan is frozen.
+The centre channel's tightest cut needs 85% of its horizontal tracks after the
+fix of S6. The partitions block only M1 to M6, so the top routes the excess
+over the lanes on M7 (*Reader Skew Aligner: Design Plan*, section 4.3).
+Top-level global routing must show no overflow there before the floorplan is
+frozen.

@@ -204,6 +204,19 @@ estimate, because the phase table in flip-flops is half of it. The top's
 own logic is under half of its estimate, since it has no wide datapath.
 Neither was padded or cut. The outlines of section 4 still rest on the
 estimates, and the flow sizes each partition from its synthesized area.
+The outlines that the flow derived from the synthesized areas are given
+below (run record "Routed Partitions").
+
+=========  =====================  ==================  =====================
+level      outline (um)           core (um)           sized utilization
+=========  =====================  ==================  =====================
+lane       98.50 x 68.04          96.34 x 65.88       56.0%, ten row steps
+estimator  67.93 x 68.04          65.77 x 65.88       62.0%
+top        301.54 x 150.77        .                   .
+=========  =====================  ==================  =====================
+
+The lane's core is 0.68 as tall as it is wide, close to the 0.67 of section
+4.1, and the die grows by 10% in each direction over the estimate.
 
 4. Floorplan
 ============
@@ -354,9 +367,9 @@ M5 and M7 run across the channel. With the clock trunk at double width and
 spacing (five M6 tracks) the cut needs 309 of 364 tracks, or 85%. The
 platform's global routing derates every layer by 25%, which would leave 273
 tracks and report overflow here, although the channel holds only straight runs
-with no pin access inside it. The top's global routing therefore sets a region
-adjustment of 10% on M4 and M6 over the channels (328 tracks) and keeps the
-platform's derating elsewhere. The vertical channels carry fewer than 230 nets
+with no pin access inside it. The partitions block only M1 to M6, so the
+top's global routing keeps the platform's derating everywhere and takes the
+excess over the lanes on M7. The vertical channels carry fewer than 230 nets
 each (estimate) on M5 and M7, which also give 364 tracks, and are not
 critical.
 

@@ -83,6 +83,11 @@ what   = "unread_input"
 names  = ["scan_mode"]
 reason = "The lane has no reset synchronizer for scan_mode to bypass, and its clock gates take scan_en. The port stands in the RTL so that the abstract matches every partition's scan interface."
 
+[[allow]]
+what   = "unread_input"
+names  = ["cfg_slice[0]"]
+reason = "SLICER is set in output units and the lane slices at half of it, so the field's lowest bit is below the slicer's resolution, as the lane specification states."
+
 # ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
