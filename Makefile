@@ -228,6 +228,14 @@ crossings:
 	python3 scripts/crossing_table.py build/flat
 
 # ============================================================================
+# Scan
+# ============================================================================
+# Every chain of every level's final netlist, traced and shifted in Icarus.
+.PHONY: scan
+scan:
+	FLOW_HOME=$(FLOW_HOME) python3 scripts/scan_shift.py
+
+# ============================================================================
 # Project targets
 # ============================================================================
 # CI: the benches with coverage, every level's mutants, the lane through global placement with
@@ -264,12 +272,17 @@ step-%:
 	if [ $$result = FAIL ]; then tail -25 $(TEST_LOGS)/$*.log | sed 's/^/    /'; fi
 
 # Every level to GDS from its own build, partitions first with views from
-# their routed databases, and sign-off of each. Runs for hours, outside CI.
+# their routed databases, sign-off of each, then flat timing and the scan
+# chains. A failing step does not stop the later ones, and the target fails
+# at the end. Runs for hours, outside CI.
 signoff:
-	+$(MAKE) signoff-level-tsa_lane ABSTRACT_SOURCE=6_final
-	+$(MAKE) signoff-level-tsa_estimator ABSTRACT_SOURCE=6_final
-	+$(MAKE) signoff-level-tsa_top ABSTRACT_SOURCE=6_final
-	+$(MAKE) flat LEVEL=tsa_top
+	status=0; \
+	$(MAKE) signoff-level-tsa_lane ABSTRACT_SOURCE=6_final || status=1; \
+	$(MAKE) signoff-level-tsa_estimator ABSTRACT_SOURCE=6_final || status=1; \
+	$(MAKE) signoff-level-tsa_top ABSTRACT_SOURCE=6_final || status=1; \
+	$(MAKE) flat LEVEL=tsa_top || status=1; \
+	$(MAKE) scan || status=1; \
+	exit $$status
 
 help:
 	@echo "make STAGE LEVEL=NAME, or make STAGE-NAME"
@@ -277,4 +290,6 @@ help:
 	@echo "  checks: check paths picture early bench signoff-level"
 	@echo "  levels: $(LEVELS)"
 	@echo "make test       CI: benches, lane to global placement, own and early checks"
-	@echo "make signoff    every level to GDS and sign-off"
+	@echo "make signoff    every level to GDS and sign-off, flat timing and scan"
+	@echo "make flat       flat timing of the routed levels and the crossing table"
+	@echo "make scan       scan chains of every final netlist, traced and shifted"

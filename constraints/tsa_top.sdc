@@ -184,4 +184,10 @@ if {$mode eq "flow"} {
     set_input_delay {*}$ahb  -max 0 -add_delay $scan_controls
     set_input_delay {*}$ahb  -min 0 -add_delay $scan_controls
     set_max_delay 10000 -from $scan_controls
+
+    # The chain ports carry data only while shifting, and in this mode they
+    # would otherwise be timed from the top's mean register arrival into
+    # lanes that are clocked earlier, so they take the shift period too.
+    set_max_delay 10000 -from [get_ports scan_in*]
+    set_max_delay 10000 -to   [get_ports scan_out*]
 }

@@ -26,6 +26,8 @@ run    commit      level          stage reached   WNS (ps)  TNS (ps)   hold    o
 3      5c40fd2     tsa_top        global route    -166      .          +9      0         .      712
 4      d099d73     tsa_lane       global place    +19.35    0          .       0.195     .      3,670
 5      7f29c3b     tsa_estimator  sign-off        +17.9     0          +14.1   0         0      2,735
+6      e86252e     tsa_lane       sign-off        +8.2      0          +12.6   0         0      3,835
+7      e86252e     tsa_estimator  sign-off        +19.8     0          +13.6   0         0      2,733
 =====  ==========  =============  ==============  ========  =========  ======  ========  =====  ===========
 
 Hold is the worst hold slack in ps after the tree's hold repair. Run 3 used
@@ -35,8 +37,9 @@ flow-mode setup at the top after the clock tree, and its hold figure is
 after hold repair. Run 4 is the lane as CI builds it, at the commit named.
 Run 5 took the estimator to a routed GDS and through a whole sign-off run.
 Its figures are sign-off's own, with extracted parasitics: setup at SS and
-the worst hold over the corners (FF). The lane's detailed routing had not converged
-when the session ended.
+the worst hold over the corners (FF). Runs 6 and 7 rebuilt both partitions
+from synthesis and took them through sign-off, whose figures they give in
+the same way.
 
 2. Records
 ==========
@@ -49,4 +52,5 @@ record                                      subject
 trial_synthesis.rst                         tap count, cells per unit and unplaced timing
 first_placement.rst                         runs 1 to 4, placement of every level
 estimator_signoff.rst                       run 5, the estimator routed and signed off
+routed_partitions.rst                       runs 6 and 7, both partitions rebuilt and signed off
 ==========================================  ==========================================================

@@ -1,4 +1,6 @@
 name,figure,value
+tsa_estimator,bench_lane_samples_per_cycle,1.9998
+tsa_estimator,bench_settings_latency_cycles,63
 tsa_estimator,cell_area_um2,2732.66
 tsa_estimator,core_area_um2,4333.06
 tsa_estimator,die_area_um2,4622.09
