@@ -91,6 +91,9 @@ foreach iterm [$port_net getITerms] {
 # the trunk wherever a legal site is left, which is far east of the channel,
 # so the trunk and its two buffers are kept as built and the tree builder
 # runs without -repair_clock_nets.
+# global_connect skips cells marked dont-touch, so the two buffers reach
+# the supply nets first.
+global_connect
 set_dont_touch [get_nets [list [$port_net getName] clk_core_trunk]]
 set_dont_touch [get_cells {clk_core_root clk_core_top_tap}]
 
