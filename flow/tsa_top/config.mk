@@ -41,6 +41,8 @@ export LOG_RAM_LIB             = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
 export ADDITIONAL_LEFS         = $(LOG_RAM_LEF) \
                                  $(LANE_VIEWS)/tsa_lane.lef \
                                  $(ESTIMATOR_VIEWS)/tsa_estimator.lef
+export ADDITIONAL_GDS          = build/tsa_lane/results/6_final.gds \
+                                 build/tsa_estimator/results/6_final.gds
 export ADDITIONAL_LIBS         = $(LOG_RAM_LIB) \
                                  $(LANE_VIEWS)/tsa_lane_slow.lib \
                                  $(ESTIMATOR_VIEWS)/tsa_estimator_slow.lib
@@ -93,3 +95,8 @@ export PRE_GLOBAL_ROUTE_TCL    = $(FLOW_LEVEL)/route.tcl
 # The repair is left out until the top's tree is balanced to the partitions,
 # and the misses stand in the pending list.
 export SKIP_INCREMENTAL_REPAIR = 1
+
+# ----------------------------------------------------------------------------
+# Finishing
+# ----------------------------------------------------------------------------
+export PRE_FINAL_REPORT_TCL    = $(FLOW_LEVEL)/final.tcl

@@ -1,0 +1,9 @@
+# ============================================================================
+# final.tcl : top-level final report set-up
+# ============================================================================
+
+# The platform gives M8 and M9 no resistance, which stops the report's IR
+# analysis of the power mesh (PSM-0021). They take the extraction rules'
+# values.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
