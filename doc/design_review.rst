@@ -200,3 +200,22 @@ fix of S6. The partitions block only M1 to M6, so the top routes the excess
 over the lanes on M7 (*Reader Skew Aligner: Design Plan*, section 4.3).
 Top-level global routing must show no overflow there before the floorplan is
 frozen.
+
+5. Findings of the First Top Pass
+=================================
+
+The first routed top (run record "Top Routed on Final Partition Views")
+found the fault below in the clock plan. It is open.
+
+====  ====================================  ========  ========================================  ==========================
+case  failing case                          severity  fix in the specification                  covered by
+====  ====================================  ========  ========================================  ==========================
+T1    The trunk is one unbuffered wire from high      A buffer at the crossing of the centre    sign-off slack at the top,
+      the west mouth to the top's tap, and            and vertical channels feeds the four      flat timing, crossing
+      the top's tree below the tap has five           lanes at equal length, and the top's      table
+      levels. The top's registers are                 tap is placed so that its registers sit
+      clocked about 150 ps after the                  at the partitions' register latency,
+      partitions' registers, so crossings             with a shallower tree.
+      into the top miss hold by up to
+      155 ps.
+====  ====================================  ========  ========================================  ==========================

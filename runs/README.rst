@@ -28,6 +28,7 @@ run    commit      level          stage reached   WNS (ps)  TNS (ps)   hold    o
 5      7f29c3b     tsa_estimator  sign-off        +17.9     0          +14.1   0         0      2,735
 6      e86252e     tsa_lane       sign-off        +8.2      0          +12.6   0         0      3,835
 7      e86252e     tsa_estimator  sign-off        +19.8     0          +13.6   0         0      2,733
+8      d2ada0c     tsa_top        sign-off        -30.6     -55.6      -110.2  0         0      1,003
 =====  ==========  =============  ==============  ========  =========  ======  ========  =====  ===========
 
 Hold is the worst hold slack in ps after the tree's hold repair. Run 3 used
@@ -39,7 +40,9 @@ Run 5 took the estimator to a routed GDS and through a whole sign-off run.
 Its figures are sign-off's own, with extracted parasitics: setup at SS and
 the worst hold over the corners (FF). Runs 6 and 7 rebuilt both partitions
 from synthesis and took them through sign-off, whose figures they give in
-the same way.
+the same way. Run 8 is the top on the final views of runs 6 and 7. Its
+DRC figure is the detailed router's count, since its sign-off run left drc
+out, and its area is the top's own cell area.
 
 2. Records
 ==========
@@ -53,4 +56,5 @@ trial_synthesis.rst                         tap count, cells per unit and unplac
 first_placement.rst                         runs 1 to 4, placement of every level
 estimator_signoff.rst                       run 5, the estimator routed and signed off
 routed_partitions.rst                       runs 6 and 7, both partitions rebuilt and signed off
+top_first_pass.rst                          run 8, the top routed on the final views, flat timing
 ==========================================  ==========================================================
