@@ -202,9 +202,11 @@ bench:
 	signoff run signoff/$(LEVEL).toml --only lock,design,bench,coverage
 
 # Mutants draw over every module of the level, so the top's run covers the
-# partitions' RTL through the top-level bench.
+# partitions' RTL through the top-level bench. The check runs on one core:
+# with four, one CI run in three stopped on "Text file busy", the race
+# between a worker writing its run script and another worker's fork.
 mutants:
-	signoff run signoff/$(LEVEL).toml --only mutants --out build/signoff/$(LEVEL).mutants -j 4
+	signoff run signoff/$(LEVEL).toml --only mutants --out build/signoff/$(LEVEL).mutants -j 1
 
 # The top's own check reads every level's sign-off report for its IR share,
 # so the check follows the sign-off run, and runs even when that fails.
