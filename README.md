@@ -67,4 +67,4 @@ The project needs the machine's `signoff` command (the sign-off tool), OpenROAD 
 
 Thread counts are pinned per level in the Makefile, so a stage repeats exactly. build/ holds every result and is never committed.
 
-The partitions' figures come from the flow and sign-off runs of commit e86252e, the lane's verdict from its sign-off rerun with the pending list of 2472396. The top's figures come from commit d2ada0c, whose flow equals that of the run (run 8). The status is that of the commit that adds this text. CI on a clean clone of 3ac9ade passed 10 of 10 steps of make test in 10 minutes. A clean-clone run of b218924 passed every step but the top's mutants, whose run stopped on "Text file busy" (a race between the sign-off command's parallel workers, which write and start their run scripts), so the mutants checks now run on one core, which makes CI slower; that change was not yet through a clean-clone run when this text was written.
+The partitions' figures come from the flow and sign-off runs of commit e86252e, the lane's verdict from its sign-off rerun with the pending list of 2472396. The top's figures come from commit d2ada0c, whose flow equals that of the run (run 8). The status is that of the commit that adds this text. CI on a clean clone of 3ac9ade passed 10 of 10 steps of make test in 10 minutes. A clean-clone run of b218924 passed every step but the top's mutants, whose run stopped on "Text file busy" (a race between the sign-off command's parallel workers, which write and start their run scripts), so the mutants checks now run on one core. A clean-clone run of 23e6b25 then passed 10 of 10 steps in 28 minutes.
