@@ -273,7 +273,6 @@ cfg_gain_p      in     4      LOOP[3:0]
 cfg_gain_i      in     4      LOOP[11:8]
 cfg_slice       in     8      SLICER[7:0]
 cfg_rate        in     12     RATE[11:0]
-cfg_acquire     in     12     ACQUIRE[11:0] (unused by the lane, sequencer only)
 cfg_lock        in     8      LOCK[7:0]
 scan_en         in     1      scan shift enable
 scan_mode       in     1      scan mode

@@ -37,8 +37,8 @@ output register       tsa_lane_output         out\_ ports
 The ports are listed in Reader Skew Aligner: Ports and Registers, section 4.
 scan_out is tied low, and scan_in and scan_mode are unused, because scan
 flip-flops are inserted after synthesis. scan_en drives only the test enable
-of the phase table's clock gates. cfg_acquire is unused, since the sequencer
-drives seq_acquire.
+of the phase table's clock gates. ACQUIRE is read by the
+sequencer alone, which drives seq_acquire, so the lane has no port for it.
 
 TAPS, the number of interpolator taps, is a parameter of the RTL. It is 6
 (section 13).

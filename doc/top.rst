@@ -147,7 +147,7 @@ log windows    Writes end with OKAY and change nothing.
 
 The configuration bus owns PHASE_ADDR and turns each PHASE_DATA access into
 one bus cycle on the lanes' cfg\_ inputs. The settings cfg_gain_p,
-cfg_gain_i, cfg_slice, cfg_rate, cfg_acquire and cfg_lock, and the
+cfg_gain_i, cfg_slice, cfg_rate and cfg_lock, and the
 estimator's cfg_nominal0, cfg_nominal1 and cfg_floor, are driven directly by
 the register flip-flops.
 

@@ -23,7 +23,7 @@ DEFAULTS = {
     "cap_read": 0, "cap_addr": 0, "set_load": 0, "set_delta": 0,
     "cfg_select": 0, "cfg_write": 0, "cfg_read": 0, "cfg_index": 0, "cfg_wdata": 0,
     "cfg_gain_p": 3, "cfg_gain_i": 8, "cfg_slice": 96, "cfg_rate": 0,
-    "cfg_acquire": 320, "cfg_lock": 24,
+    "cfg_lock": 24,
 }
 
 

@@ -38,7 +38,6 @@ INPUT_FIELDS = (
     ("cfg_gain_i", 4),
     ("cfg_slice", 8),
     ("cfg_rate", 12),
-    ("cfg_acquire", 12),
     ("cfg_lock", 8),
 )
 

@@ -15,7 +15,6 @@ set corners   {slow typical fast}
 
 # Inputs that may have no setup or hold arc, with the reason.
 set untimed {
-    cfg_acquire*   "unused by the lane, since the sequencer drives seq_acquire"
     {cfg_slice[0]} "unused, since the slicer compares with half the level rounded down"
     scan_mode      "unused by the lane, whose clock gates take scan_en"
 }

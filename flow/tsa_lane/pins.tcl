@@ -30,7 +30,7 @@ foreach group {
     {set_load set_delta*}
     {out_data0* out_data1* out_valid* out_index0* out_index1* out_delay* out_locked out_overrun out_clamp}
     {cfg_select cfg_write cfg_read cfg_index* cfg_wdata* cfg_rdata* cfg_gain_p* cfg_gain_i*
-     cfg_slice* cfg_rate* cfg_acquire* cfg_lock*}
+     cfg_slice* cfg_rate* cfg_lock*}
 } {
     set names {}
     foreach pattern $group { lappend names {*}[port_bits $pattern] }

@@ -131,7 +131,7 @@ proc lane_pins {ports width height} {
         {cap_*} {set_*}
         {out_data0 out_data1 out_valid out_index0 out_index1 out_delay out_locked out_overrun out_clamp}
         {cfg_select cfg_write cfg_read cfg_index cfg_wdata cfg_rdata cfg_gain_p cfg_gain_i
-         cfg_slice cfg_rate cfg_acquire cfg_lock}
+         cfg_slice cfg_rate cfg_lock}
     } {
         set offset [expr {[edge_pins east [matching $ports $group] $offset 192] + 1000}]
     }

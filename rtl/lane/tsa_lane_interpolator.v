@@ -53,8 +53,11 @@ module tsa_lane_interpolator #(
     reg  [1:0]          tree_valid;
     reg  [2:0]          tree_index0;
     reg  [2:0]          tree_index1;
-    reg  [2*WIDTH-1:0]  tree_rows0;
-    reg  [2*WIDTH-1:0]  tree_rows1;
+    // Each tree row without its two low bits: the carry row's are zero for
+    // every input, so the sum row's carry nothing into bits 5 and up, the
+    // only ones that the saturation reads
+    reg  [2*WIDTH-5:0]  tree_rows0;
+    reg  [2*WIDTH-5:0]  tree_rows1;
 
     wire [PRODUCTS-1:0] products0;
     wire [PRODUCTS-1:0] products1;
@@ -62,8 +65,8 @@ module tsa_lane_interpolator #(
     wire [TREE_ROWS*WIDTH-1:0] tree_in1;
     wire [2*WIDTH-1:0]  tree_out0;
     wire [2*WIDTH-1:0]  tree_out1;
-    wire [WIDTH-1:0]    total0;
-    wire [WIDTH-1:0]    total1;
+    wire [WIDTH-3:0]    total0;
+    wire [WIDTH-3:0]    total1;
     wire [7:0]          saturated0;
     wire [7:0]          saturated1;
     wire [8:0]          half_level;
@@ -148,16 +151,16 @@ module tsa_lane_interpolator #(
     always @(posedge clk) begin
         tree_index0 <= product_index0;
         tree_index1 <= product_index1;
-        tree_rows0  <= tree_out0;
-        tree_rows1  <= tree_out1;
+        tree_rows0  <= {tree_out0[2*WIDTH-1:WIDTH+2], tree_out0[WIDTH-1:2]};
+        tree_rows1  <= {tree_out1[2*WIDTH-1:WIDTH+2], tree_out1[WIDTH-1:2]};
     end
 
     // Carry propagation; the rounding was folded into the constant, so the
     // cell is saturated and sliced at once, thresholds at half the level
-    assign total0     = tree_rows0[WIDTH-1:0] + tree_rows0[2*WIDTH-1:WIDTH];
-    assign total1     = tree_rows1[WIDTH-1:0] + tree_rows1[2*WIDTH-1:WIDTH];
-    assign saturated0 = saturate(total0[WIDTH-1:5]);
-    assign saturated1 = saturate(total1[WIDTH-1:5]);
+    assign total0     = tree_rows0[WIDTH-3:0] + tree_rows0[2*WIDTH-5:WIDTH-2];
+    assign total1     = tree_rows1[WIDTH-3:0] + tree_rows1[2*WIDTH-5:WIDTH-2];
+    assign saturated0 = saturate(total0[WIDTH-3:3]);
+    assign saturated1 = saturate(total1[WIDTH-3:3]);
     assign half_level = {2'b00, slice[7:1]};
 
     always @(posedge clk) begin

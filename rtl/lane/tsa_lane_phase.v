@@ -59,7 +59,9 @@ module tsa_lane_phase #(
     reg  [23:0] triple;
     reg  [22:0] remainder;
     reg  [20:0] distance;
-    reg  [20:0] base;
+    // The reposition base above its nine low bits, which are always 1,
+    // since the target is a multiple of 512
+    reg  [11:0] base;
 
     wire        halted;
     wire        issue;
@@ -163,7 +165,7 @@ module tsa_lane_phase #(
     // Next cell, index and backlog
     always @(posedge clk) begin
         if (reposition == 3'd7) begin
-            position <= base + last_remainder[20:0];
+            position <= {base, 9'd1} + last_remainder[20:0];
         end else if (issue) begin
             position <= next_position;
         end else if (!halted) begin
@@ -265,7 +267,7 @@ module tsa_lane_phase #(
             single   <= {1'b0, period, 7'd0};
             triple   <= {1'b0, period_triple, 7'd0};
             distance <= position - target + (SAMPLE << 1);
-            base     <= target - (SAMPLE << 1) + 21'd1;
+            base     <= target[20:9] - 12'd64;
         end else if (reposition != 3'd2) begin
             single   <= single >> 2;
             triple   <= triple >> 2;

@@ -7,7 +7,7 @@
 module tb_lane;
 
     localparam MAX_CYCLES   = 4096;
-    localparam INPUT_BITS   = 106;
+    localparam INPUT_BITS   = 94;
     localparam OUTPUT_BITS  = 77;
 
     reg clk_core = 1'b0;
@@ -38,13 +38,11 @@ module tb_lane;
     wire [3:0]  cfg_gain_i;
     wire [7:0]  cfg_slice;
     wire [11:0] cfg_rate;
-    wire [11:0] cfg_acquire;
     wire [7:0]  cfg_lock;
 
     assign {core_rst_n, adc_sample, seq_capture, seq_acquire, cap_read, cap_addr,
             set_load, set_delta, cfg_select, cfg_write, cfg_read, cfg_index,
-            cfg_wdata, cfg_gain_p, cfg_gain_i, cfg_slice, cfg_rate, cfg_acquire,
-            cfg_lock} = stimulus;
+            cfg_wdata, cfg_gain_p, cfg_gain_i, cfg_slice, cfg_rate, cfg_lock} = stimulus;
 
     wire [27:0] cap_rdata;
     wire [7:0]  out_data0;
@@ -93,7 +91,6 @@ module tb_lane;
         .cfg_gain_i  (cfg_gain_i),
         .cfg_slice   (cfg_slice),
         .cfg_rate    (cfg_rate),
-        .cfg_acquire (cfg_acquire),
         .cfg_lock    (cfg_lock),
         .scan_en     (1'b0),
         .scan_mode   (1'b0),
@@ -133,7 +130,6 @@ module tb_lane;
         .cfg_gain_i  (cfg_gain_i),
         .cfg_slice   (cfg_slice),
         .cfg_rate    (cfg_rate),
-        .cfg_acquire (cfg_acquire),
         .cfg_lock    (cfg_lock),
         .scan_en     (1'b0),
         .scan_mode   (1'b0),

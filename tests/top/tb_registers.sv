@@ -356,7 +356,7 @@ module tb_registers;
         check("access", "cfg_gain_i lane 2", {28'd0, dut.u_lane2.cfg_gain_i}, 32'd10);
         check("access", "cfg_slice lane 1", {24'd0, dut.u_lane1.cfg_slice}, 32'd77);
         check("access", "cfg_rate lane 0", {20'd0, dut.u_lane0.cfg_rate}, 32'd1234);
-        check("access", "cfg_acquire lane 3", {20'd0, dut.u_lane3.cfg_acquire}, 32'd555);
+        check("access", "acquire_time", {20'd0, dut.acquire_time}, 32'd555);
         check("access", "cfg_lock lane 2", {24'd0, dut.u_lane2.cfg_lock}, 32'd33);
         check("access", "cfg_floor", {16'd0, dut.u_estimator.cfg_floor}, 32'd4321);
         check("access", "cfg_nominal1", {26'd0, dut.u_estimator.cfg_nominal1}, 32'h3F);

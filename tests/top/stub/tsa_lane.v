@@ -44,7 +44,6 @@ module tsa_lane (
     input  wire [3:0]  cfg_gain_i,
     input  wire [7:0]  cfg_slice,
     input  wire [11:0] cfg_rate,
-    input  wire [11:0] cfg_acquire,
     input  wire [7:0]  cfg_lock,
 
     // scan
