@@ -37,3 +37,12 @@ export MACRO_ROWS_HALO_Y       = 2.16
 # ----------------------------------------------------------------------------
 export PLACE_DENSITY           = 0.64
 
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+# Global routing takes M2 at 0.65 and M3 at 0.5, so that more wires go up to
+# M4 to M6. On the lane's routed tree, the platform's flat 0.25 left M2 at
+# 55% and M5 at 2%; these gave 72% and 10% of the smaller M2 capacity, and 1%
+# more wire.
+export GRT_LAYER_ADJUSTMENTS   = M2 0.65 M3 0.5 M4 0.4 M5 0.1 M6 0.1

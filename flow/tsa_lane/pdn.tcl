@@ -11,7 +11,13 @@ partition_grid
 # ----------------------------------------------------------------------------
 # Capture buffer
 # ----------------------------------------------------------------------------
-# The M5 straps cross the buffer and drop onto its M4 supply rails.
+# The buffer's 2 mW enters through its eight M4 rails a net. The core's M5
+# straps stop at its halo, so with the M4 to M5 connection alone the rails
+# met only the few straps at its edges (22 vias a net over the buffer, and a
+# static drop of 2.5% there). M5 straps at 1.08 um over it, joined to the M6
+# straps above, give 126 vias a net.
 define_pdn_grid -name capture_buffer -voltage_domains CORE -macro -cells fakeram7_64x28 \
     -halo [lrepeat 4 $::env(MACRO_ROWS_HALO_X)]
+add_pdn_stripe -grid capture_buffer -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
 add_pdn_connect -grid capture_buffer -layers {M4 M5}
+add_pdn_connect -grid capture_buffer -layers {M5 M6}
