@@ -83,3 +83,45 @@ hold   = { scan_en = 0, scan_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "The top's own scan flops are swapped in at the floorplan and stitched by clock domain after global placement. The partitions arrive with their chains stitched."
+
+# ----------------------------------------------------------------------------
+# Unread inputs
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_hburst*", "ahb_hprot*"]
+reason = "The slave serves each transfer on its own, whatever burst it belongs to, and grants every access alike, so HBURST and HPROT carry nothing that it uses."
+
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_htrans[0]"]
+reason = "The slave accepts a transfer whenever HTRANS[1] is high (NONSEQ or SEQ) and treats IDLE and BUSY alike, so HTRANS[0] is not needed."
+
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_hwdata[31]", "ahb_hwdata[30]", "ahb_hwdata[29]", "ahb_hwdata[28]", "ahb_hwdata[27]", "ahb_hwdata[26]", "ahb_hwdata[25]", "ahb_hwdata[24]", "ahb_hwdata[23]", "ahb_hwdata[22]", "ahb_hwdata[21]", "ahb_hwdata[20]"]
+reason = "No register field lies above bit 19 (PHASE_DATA mask at 19:16), so HWDATA[31:20] reach no register and synthesis removes the bridge's copies of them."
+
+# ----------------------------------------------------------------------------
+# Clock domain crossings
+# ----------------------------------------------------------------------------
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ahb_bridge.request", "u_ahb_bridge.acknowledge"]
+reason = "Four-phase handshake of the AHB bridge. Each level is held until the other side's two-flop synchronizer has returned it."
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ahb_bridge.held_address", "u_ahb_bridge.held_write", "u_ahb_bridge.held_wdata"]
+reason = "The hclk side loads the command only while the request is low and holds it until the acknowledge returns, and clk_core takes it only on the synchronized request."
+
+[[crossing]]
+scheme = "qualified"
+from   = ["bridge_rdata"]
+reason = "The core side holds the read data from raising the acknowledge until the request falls, and hclk takes it only on the synchronized acknowledge."
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["rst_core_n"]
+reason = "rst_core_n is asserted asynchronously and released through two-flop synchronizers in clk_core and, as the core-down flag, in hclk."
