@@ -80,7 +80,7 @@ abstract.previous  = $(if $(filter 6_final,$(ABSTRACT_SOURCE)),final,place)
 # whose clock latency the estimator's tree is padded to.
 BLOCKS.tsa_top                = $(PARTITIONS)
 CLOCK_REFERENCE.tsa_estimator = tsa_lane
-views            = build/$(1)/results/$(1).lef \
+views            = build/$(1)/results/$(1).lef build/$(1)/results/$(1)_latency_slow.txt \
                    $(foreach corner,slow typical fast,build/$(1)/results/$(1)_$(corner).lib)
 
 define stage_key

@@ -210,12 +210,13 @@ found the fault below in the clock plan. It is open.
 ====  ====================================  ========  ========================================  ==========================
 case  failing case                          severity  fix in the specification                  covered by
 ====  ====================================  ========  ========================================  ==========================
-T1    The trunk is one unbuffered wire from high      A buffer at the crossing of the centre    sign-off slack at the top,
-      the west mouth to the top's tap, and            and vertical channels feeds the four      flat timing, crossing
-      the top's tree below the tap has five           lanes at equal length, and the top's      table
-      levels. The top's registers are                 tap is placed so that its registers sit
-      clocked about 150 ps after the                  at the partitions' register latency,
-      partitions' registers, so crossings             with a shallower tree.
-      into the top miss hold by up to
-      155 ps.
+T1    The trunk is one unbuffered wire from high      Buffers in a clock island at the          sign-off slack at the top,
+      the west mouth to the top's tap, and            crossing of the centre and vertical       flat timing, crossing
+      the top's tree below the tap has five           channels start three branches: the four   table
+      levels. The top's registers are                 lanes at equal length, the estimator and
+      clocked about 150 ps after the                  the top's tap. After the tree, buffers
+      partitions' registers, so crossings             ahead of the early branches bring the
+      into the top miss hold by up to                 three within 15 ps at SS, measured on a
+      155 ps.                                         trial global route with each
+                                                      partition's routed latency.
 ====  ====================================  ========  ========================================  ==========================

@@ -363,8 +363,8 @@ total                        .                                                 3
 
 The channel's horizontal layers are M4 at a 48 nm pitch and M6 at 64 nm, which
 give 208 and 156 tracks across 10 um. M2 is left to rails and cell pins, and
-M5 and M7 run across the channel. With the clock trunk at double width and
-spacing (five M6 tracks) the cut needs 309 of 364 tracks, or 85%. The
+M5 and M7 run across the channel. With the clock trunk at double spacing
+(three M6 tracks) the cut needs 307 of 364 tracks, or 84%. The
 platform's global routing derates every layer by 25%, which would leave 273
 tracks and report overflow here, although the channel holds only straight runs
 with no pin access inside it. The partitions block only M1 to M6, so the
@@ -461,22 +461,32 @@ given in *Reader Skew Aligner: Port Budgets*.
 6. Clock Tree
 =============
 
-clk_core enters at the centre channel's west mouth, where one root buffer
-(BUFx12) drives the trunk. Because the channels contain no other cells, the
-trunk along the centre channel is one unbuffered wire on M6 at double width
-and spacing. It taps the four lanes' clock pins at the middle of their south
-edges and ends at the estimator's clock pin on its west edge and at the first
-buffers of the top's own tree, which sit in the east region beside the
-channel's end. Lanes 0 and 2 tap the trunk at the same point from opposite
-sides of the channel, as do lanes 1 and 3, and the two tap points are about
-101 um apart, which adds about 10 ps of skew between the columns (estimate).
+clk_core enters at the centre channel's west mouth, where the root buffer
+(BUFx16f) drives the trunk east along the channel to a clock island where
+the centre and vertical channels cross. The island is 16 rows tall (4.32 x
+9.94 um), carries the grid's straps, and holds only the trunk's buffers, kept
+there by an exclusive region. Three buffers in it start the branches:
+
+=============  ==========  ==================================================
+branch         buffer      sinks
+=============  ==========  ==================================================
+lanes          BUFx16f     the four lanes' clock pins, 54 um west and east
+estimator      BUFx12f     the estimator's clock pin on its west edge
+tap            BUFx12f     the top's tap at the centroid of its registers
+=============  ==========  ==================================================
+
+The lanes' clock pins lie at the middle of their south edges, so the island
+reaches all four over equal wire. The trunk and branches keep the default
+width at double spacing, and the channels hold no other cells, so these nets
+are not buffered again. The top's own tree is built from the tap.
 
 The four lanes have equal internal latency because they share one abstract.
-The estimator's tree is built to the lane's latency. The top's own registers
-and the log SRAM clock pins are balanced to the trunk's arrival plus the
-lane's internal latency. SRAM clock pins are hung on the register tree of
-their level. About 300 ps of insertion delay from the clk_core port to a lane
-register is expected at SS (estimate).
+Each partition's view comes with its mean register latency from the routed
+database at each corner. After the tree is built, a trial global route gives
+the arrival at each branch: the lanes' and estimator's pins plus their
+internal latency, and the mean of the top's own registers. Buffers go ahead
+of each early branch's first buffer until the three lie within 15 ps of the
+latest at SS. SRAM clock pins are hung on the register tree of their level.
 
 The port registers of each top interface sit on one branch within 30 ps of
 their mean arrival, since the budgets count from that mean. hclk enters on the

@@ -25,6 +25,7 @@ set interfaces {
 
 set channel_limit_um   10.0
 set mouth_um           6.0
+set island_limit_um2   45.0
 set macro_grid_nm      48
 set slvt_limit_pct     25.0
 set copies             {tsa_lane 4 tsa_estimator 1}
@@ -198,9 +199,34 @@ set channels [list \
 lassign [dict get $channels centre] cx0 cy0 cx1 cy1
 set mouth_box [list $cx0 $cy0 [expr {$cx0 + $mouth}] $cy1]
 
-# Boxes that a shape overlaps outside the mouth.
+# The clock island is the region of that name, and must lie where the
+# centre and vertical channels cross, with no larger area than the limit.
+lassign [dict get $channels vertical] vx0 vy0 vx1 vy1
+set crossing [list $vx0 $cy0 $vx1 $cy1]
+set island_box {}
+set island_faults {}
+set region [$block findRegion clock_island]
+if {$region ne "NULL"} {
+    foreach box [$region getBoundaries] { set island_box [corners $box] }
+    lassign $island_box ix0 iy0 ix1 iy1
+    if {$ix0 < $vx0 || $ix1 > $vx1 || $iy0 < $cy0 || $iy1 > $cy1} {
+        lappend island_faults "island [join [lmap v $island_box {um $v}] { }] outside the crossing"
+    }
+    if {($ix1 - $ix0) * ($iy1 - $iy0) > $island_limit_um2 * $unit * $unit} {
+        lappend island_faults "island larger than $island_limit_um2 um2"
+    }
+}
+
+proc inside {box outer} {
+    lassign $box x0 y0 x1 y1
+    lassign $outer ox0 oy0 ox1 oy1
+    return [expr {$x0 >= $ox0 && $x1 <= $ox1 && $y0 >= $oy0 && $y1 <= $oy1}]
+}
+
+# Boxes that a shape overlaps outside the mouth and the island.
 proc channel_hits {box} {
-    global channels mouth_box
+    global channels mouth_box island_box
+    if {[llength $island_box] && [inside $box $island_box]} { return {} }
     set hits {}
     dict for {name channel} $channels {
         if {![overlap $box $channel]} continue
@@ -239,9 +265,16 @@ proc fed_by_port {inst} {
 set inside {}
 set mouth_cells 0
 set mouth_other {}
+set island_cells 0
 foreach inst [$block getInsts] {
     if {[is_macro $inst]} continue
     set box [corners [$inst getBBox]]
+    if {[llength $island_box] && [overlap $box $island_box] && ![is_physical $inst]} {
+        incr island_cells
+        if {!([is_repeater $inst] && [string match clk_core_* [$inst getName]])} {
+            lappend island_faults "[$inst getName] in the island"
+        }
+    }
     if {[llength [channel_hits $box]]} {
         lappend inside "[$inst getName] ([join [channel_hits $box] /])"
     } elseif {[overlap $box $mouth_box] && ![is_physical $inst]} {
@@ -255,9 +288,9 @@ foreach inst [$block getInsts] {
 # channels' blockages, so cells are judged once the placement is legalized.
 set legal [expr {![string match *3_3_place_gp* $database]}]
 if {$legal} {
-    set judged [concat $rows $inside $mouth_other]
+    set judged [concat $rows $inside $mouth_other $island_faults]
     set cell_detail "[llength $inside] cells in channels, $mouth_cells cells in the mouth,\
-        [llength $mouth_other] of them not port or clock buffers"
+        [llength $mouth_other] of them not port or clock buffers, $island_cells clock buffers in the island"
 } else {
     set judged $rows
     set cell_detail "cells not judged before legalization ([llength $inside] over channels now)"

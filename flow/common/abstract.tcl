@@ -27,6 +27,12 @@ if {$stage_number >= 6 && [file exists $::env(RESULTS_DIR)/6_final.spef]} {
 } else {
     estimate_parasitics -placement
 }
+
+# Mean register latency, which the top's tree is balanced against
+set channel [open $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_latency_$corner.txt w]
+puts $channel [format "clk_core %s %.1f" $corner [mean_clock_arrival clk_core]]
+close $channel
+
 set_clock_latency -source 0 [all_clocks]
 
 write_timing_model -library_name $::env(DESIGN_NAME)_$corner \

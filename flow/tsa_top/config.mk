@@ -89,13 +89,6 @@ export POST_CTS_TCL            = $(FLOW_LEVEL)/post_cts.tcl
 # ----------------------------------------------------------------------------
 export PRE_GLOBAL_ROUTE_TCL    = $(FLOW_LEVEL)/route.tcl
 
-# The top's registers are clocked about 150 ps after the partitions' on the
-# unbuffered trunk, so 858 crossings into the top missed hold by up to
-# 145 ps at global routing, and the repair there added ten buffers a minute.
-# The repair is left out until the top's tree is balanced to the partitions,
-# and the misses stand in the pending list.
-export SKIP_INCREMENTAL_REPAIR = 1
-
 # ----------------------------------------------------------------------------
 # Finishing
 # ----------------------------------------------------------------------------

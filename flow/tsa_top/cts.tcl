@@ -8,26 +8,28 @@ set db     [ord::get_db]
 set block  [ord::get_db_block]
 set layout [top_layout]
 
-# A trunk buffer is snapped to the site of the row that holds (x, y) and
-# fixed there.
-proc add_buffer {name input output x y} {
+# A trunk buffer is snapped to a site of the row nearest (x, y) and fixed
+# there.
+proc add_buffer {name master input output x y} {
     set block  [ord::get_db_block]
-    set master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+    set master [[ord::get_db] findMaster $master]
     set x [dbu $x]
     set y [dbu $y]
     set found ""
+    set best 0
     foreach row [$block getRows] {
         set box [$row getBBox]
-        if {$y >= [$box yMin] && $y < [$box yMax] && $x >= [$box xMin] && $x < [$box xMax]} {
+        set dx [expr {max(0, [$box xMin] - $x, $x + [$master getWidth] - [$box xMax])}]
+        set dy [expr {max(0, [$box yMin] - $y, $y - [$box yMax] + 1)}]
+        if {$found eq "" || $dx + $dy < $best} {
             set found $row
-            break
+            set best [expr {$dx + $dy}]
         }
     }
-    if {$found eq ""} {
-        error "cts.tcl: no row under $name"
-    }
+    set box  [$found getBBox]
     set site [[$found getSite] getWidth]
     lassign [$found getOrigin] row_x row_y
+    set x [expr {min(max($x, [$box xMin]), [$box xMax] - [$master getWidth])}]
     set x [expr {$row_x + $site * (($x - $row_x) / $site)}]
 
     set inst [odb::dbInst_create $block $master $name]
@@ -39,77 +41,105 @@ proc add_buffer {name input output x y} {
     return $inst
 }
 
+proc clock_net {name} {
+    set net [odb::dbNet_create [ord::get_db_block] $name]
+    $net setSigType CLOCK
+    return $net
+}
+
 # ----------------------------------------------------------------------------
 # Root and trunk
 # ----------------------------------------------------------------------------
-# clk_core enters at the channel's west mouth. One buffer there drives the
-# trunk, a single unbuffered wire along the channel that reaches the four
-# lanes' clock pins and ends at the estimator's clock pin. The channel
-# holds no other cells, so the trunk is not buffered again.
+# clk_core enters at the centre channel's west mouth, where the root buffer
+# drives the trunk east to the clock island at the channel crossing. There
+# three buffers start the branches: the four lanes, whose pins lie 54 um
+# west and east of the island, the estimator's west edge, and the top's tap.
+# The channels hold no other cells, so these nets are not buffered again.
 set port_net [[$block findBTerm clk_core] getNet]
-set trunk    [odb::dbNet_create $block clk_core_trunk]
-set top_net  [odb::dbNet_create $block clk_core_top]
-$trunk setSigType CLOCK
-$top_net setSigType CLOCK
+set trunk    [clock_net clk_core_trunk]
 
 lassign [layout_um [dict get $layout core]] core_left
 set middle [layout_um [dict get $layout channel_middle]]
-add_buffer clk_core_root $port_net $trunk [expr {$core_left + 1.0}] [expr {$middle - 0.135}]
+add_buffer clk_core_root BUFx16f_ASAP7_75t_L $port_net $trunk \
+    [expr {$core_left + 1.0}] [expr {$middle - 0.135}]
+
+lassign [layout_um [dict get $layout clock_island]] island_left island_bottom island_right island_top
+set island_middle [expr {($island_left + $island_right) / 2}]
+set island_region [$block findRegion clock_island]
+set ::clock_branches {}
+foreach {branch master offset} {
+    lanes     BUFx16f_ASAP7_75t_L -0.6
+    estimator BUFx12f_ASAP7_75t_L  1.2
+    tap       BUFx12f_ASAP7_75t_L  2.8
+} {
+    set net  [clock_net clk_core_$branch]
+    set inst [add_buffer clk_core_${branch}_branch $master $trunk $net \
+        [expr {$island_middle + $offset}] [expr {$middle - 0.135}]]
+    $island_region addInst $inst
+    dict set ::clock_branches $branch $inst
+}
 
 # ----------------------------------------------------------------------------
-# Top tap
+# Branch sinks
 # ----------------------------------------------------------------------------
-# The top's own tree starts at a buffer just north of the estimator, where
-# the trunk ends. Every sink of clk_core other than the partitions moves to
-# it, and the skew logs' clock pins are parked until the register tree is
-# built, so that they join it as ordinary leaves.
-lassign [layout_um [lrange [dict get $layout place u_estimator] 0 1]] estimator_x estimator_y
-set estimator_top [expr {$estimator_y + [microns [[$db findMaster tsa_estimator] getHeight]]}]
-add_buffer clk_core_top_tap $trunk $top_net [expr {$estimator_x + 1.0}] [expr {$estimator_top + 2.5}]
-
-set parked [odb::dbNet_create $block clk_core_log_parked]
+# The top's registers move to its own tree, and the skew logs' clock pins
+# are parked until that tree is built, so that they join it as ordinary
+# leaves.
+set top_net [clock_net clk_core_top]
+set parked  [odb::dbNet_create $block clk_core_log_parked]
 set ::parked_log_clocks {}
+set sink_x 0.0
+set sink_y 0.0
+set sinks 0
 foreach iterm [$port_net getITerms] {
     set inst [$iterm getInst]
     if {[$inst getName] eq "clk_core_root"} continue
     set master [[$inst getMaster] getName]
     $iterm disconnect
-    if {$master in {tsa_lane tsa_estimator}} {
-        $iterm connect $trunk
+    if {$master eq "tsa_lane"} {
+        $iterm connect [$block findNet clk_core_lanes]
+    } elseif {$master eq "tsa_estimator"} {
+        $iterm connect [$block findNet clk_core_estimator]
     } elseif {$master eq "fakeram7_256x32"} {
         $iterm connect $parked
         lappend ::parked_log_clocks [$inst getName]
     } else {
         $iterm connect $top_net
+        lassign [$inst getLocation] x y
+        set sink_x [expr {$sink_x + $x}]
+        set sink_y [expr {$sink_y + $y}]
+        incr sinks
     }
 }
+
+# The tap sits at the centroid of the top's registers.
+set tap_x [microns [expr {round($sink_x / $sinks)}]]
+set tap_y [microns [expr {round($sink_y / $sinks)}]]
+add_buffer clk_core_top_tap BUFx12f_ASAP7_75t_L [$block findNet clk_core_tap] $top_net $tap_x $tap_y
 
 # ----------------------------------------------------------------------------
 # Trunk protection
 # ----------------------------------------------------------------------------
 # The tree builder's long-wire repair and later timing repair would buffer
-# the trunk wherever a legal site is left, which is far east of the channel,
-# so the trunk and its two buffers are kept as built and the tree builder
-# runs without -repair_clock_nets.
-# global_connect skips cells marked dont-touch, so the two buffers reach
-# the supply nets first.
+# the trunk and branches wherever a legal site is left, far from the
+# channels, so they are kept as built and the tree builder runs without
+# -repair_clock_nets. global_connect skips cells marked dont-touch, so the
+# buffers reach the supply nets first.
 global_connect
-set_dont_touch [get_nets [list [$port_net getName] clk_core_trunk]]
-set_dont_touch [get_cells {clk_core_root clk_core_top_tap}]
+set ::trunk_nets [list [$port_net getName] clk_core_trunk clk_core_lanes clk_core_estimator clk_core_tap]
+set_dont_touch [get_nets $::trunk_nets]
+set_dont_touch [get_cells {clk_core_root clk_core_*_branch clk_core_top_tap}]
 
-# Clock wires are estimated as the trunk is routed, at double width on M6
-# and M7, which halves M7's 12.5 ohm/um. Estimated on single-width M5, as in
-# the partitions, the trunk came out three times as slow as that and made
-# every crossing look 300 ps late.
-set_wire_rc -clock -resistance 6.3e-3 -capacitance 1.8e-1
+# Clock wires are estimated on M6, where the router takes the trunk and the
+# branches, the longest clock nets.
+set_wire_rc -clock -layer M6
 
-# The unbuffered trunk is routed at double width and spacing, which halves
-# its resistance.
-create_ndr -name clock_trunk \
-    -width   {M4 0.048 M5 0.048 M6 0.064 M7 0.064} \
-    -spacing {M4 0.080 M5 0.080 M6 0.080 M7 0.080}
-assign_ndr -ndr clock_trunk -net clk_core_trunk
-
+# The trunk and branches keep the default width, which meets the lanes' M5
+# clock pins cleanly, at double spacing.
+create_ndr -name clock_trunk -spacing {M4 0.048 M5 0.048 M6 0.064 M7 0.064}
+foreach name [lrange $::trunk_nets 1 end] {
+    assign_ndr -ndr clock_trunk -net $name
+}
 # ----------------------------------------------------------------------------
 # Tree nets
 # ----------------------------------------------------------------------------
@@ -123,7 +153,7 @@ foreach inst [insts_of ICG*] {
 }
 set ::env(CTS_ARGS) [list -sink_clustering_enable \
     -buf_list $::env(CTS_BUF_LIST) -clk_nets $tree_nets]
-puts "Clock trunk: [llength [$trunk getITerms]] pins on the trunk, tree nets $tree_nets"
+puts "Clock trunk: tap at $tap_x $tap_y for $sinks registers, tree nets $tree_nets"
 
 # ----------------------------------------------------------------------------
 # Legalization

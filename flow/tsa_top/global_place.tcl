@@ -38,6 +38,51 @@ foreach bterm [$block getBTerms] {
 }
 puts "Port buffers: $moved moved beside their pins"
 
+# ----------------------------------------------------------------------------
+# Clock island
+# ----------------------------------------------------------------------------
+# The global placer is done, so the island's blockage gives way to its
+# exclusive region.
+set island [lindex [[$block findRegion clock_island] getBoundaries] 0]
+foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {[$box xMin] == [$island xMin] && [$box yMin] == [$island yMin] &&
+        [$box xMax] == [$island xMax] && [$box yMax] == [$island yMax]} {
+        odb::dbBlockage_destroy $blockage
+    }
+}
+odb::dbGroup_create [$block findRegion clock_island] clock_island
+
 if {[file exists $::env(FLOW_COMMON)/global_place.tcl]} {
     source $::env(FLOW_COMMON)/global_place.tcl
 }
+
+# ----------------------------------------------------------------------------
+# Chain inputs
+# ----------------------------------------------------------------------------
+# The top's own chains are stitched after the port buffers went in, so each
+# of their scan_in ports gets its buffer here, beside the pin.
+foreach chain [scan_chain_plan] {
+    set bterm [$block findBTerm [lindex $chain 1]]
+    set net   [$bterm getNet]
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { lappend loads $iterm }
+    }
+    set name  [string map {[ _ ] {}} [$bterm getName]]_buffer
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] $name]
+    set fed   [odb::dbNet_create $block ${name}_net]
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $fed
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $fed
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    puts "Scan: [$bterm getName] buffered by $name"
+}
+global_connect

@@ -95,21 +95,49 @@ proc top_layout {} {
     dict set layout channel vertical [list [expr {$west_x + $lane_width}] $south_y $east_x $core_top]
     dict set layout channel east     [list $array_right $south_y $estimator_x $core_top]
     dict set layout channel_middle $channel_middle
+
+    # Clock island where the centre and vertical channels cross, 16 rows
+    # tall so that the M6 supply pair on the channel's mid-line lies over it
+    set island_rows   16
+    set island_bottom [ceil_to [expr {$channel_middle - $island_rows * 270 / 2}] 270 $core_bottom]
+    set island_left   [ceil_to [expr {$west_x + $lane_width}] 54 $core_left]
+    set island_right  [floor_to $east_x 54 $core_left]
+    dict set layout clock_island [list $island_left $island_bottom \
+        $island_right [expr {$island_bottom + $island_rows * 270}]]
     return $layout
+}
+
+# A box less a hole inside it, as up to four boxes.
+proc box_without {box hole} {
+    lassign $box x1 y1 x2 y2
+    lassign $hole hx1 hy1 hx2 hy2
+    if {$hx1 >= $x2 || $hx2 <= $x1 || $hy1 >= $y2 || $hy2 <= $y1} {
+        return [list $box]
+    }
+    set pieces {}
+    if {$hx1 > $x1} { lappend pieces [list $x1 $y1 $hx1 $y2] }
+    if {$hx2 < $x2} { lappend pieces [list $hx2 $y1 $x2 $y2] }
+    set left  [expr {max($x1, $hx1)}]
+    set right [expr {min($x2, $hx2)}]
+    if {$hy1 > $y1} { lappend pieces [list $left $y1 $right $hy1] }
+    if {$hy2 < $y2} { lappend pieces [list $left $hy2 $right $y2] }
+    return $pieces
 }
 
 # Channel areas that hold no cells and no supply straps below M7. The first
 # 6 um of the centre channel stay open for the converter and clock port
-# buffers.
-proc channel_keepouts {layout} {
+# buffers, and the clock island for the trunk's buffers.
+proc channel_keepouts {layout {island_margin 0}} {
     set mouth 6000
+    lassign [dict get $layout clock_island] ix1 iy1 ix2 iy2
+    set hole [list $ix1 [expr {$iy1 - $island_margin}] $ix2 [expr {$iy2 + $island_margin}]]
     set boxes {}
     foreach {name box} [dict get $layout channel] {
         lassign $box x1 y1 x2 y2
         if {$name eq "centre"} {
             set x1 [expr {$x1 + $mouth}]
         }
-        lappend boxes [list $x1 $y1 $x2 $y2]
+        lappend boxes {*}[box_without [list $x1 $y1 $x2 $y2] $hole]
     }
     return $boxes
 }

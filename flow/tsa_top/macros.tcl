@@ -83,3 +83,17 @@ proc cut_row {row keepouts} {
 foreach row [[ord::get_db_block] getRows] {
     cut_row $row $keepouts
 }
+
+# ----------------------------------------------------------------------------
+# Clock island
+# ----------------------------------------------------------------------------
+# The island's rows take only the trunk's buffers. A blockage keeps the
+# global placer out, and after it an exclusive region keeps out every
+# other cell. The buffers join the region itself: as members of its group
+# they fail the legality check. The region gets its group, without which
+# the legalizer ignores it, only after global placement, which fails on a
+# region whose group is still empty (GPL-0304).
+set island [odb::dbRegion_create $block clock_island]
+$island setRegionType EXCLUSIVE
+odb::dbBox_create $island {*}[dict get $layout clock_island]
+create_blockage -region [layout_um [dict get $layout clock_island]]

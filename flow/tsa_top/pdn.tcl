@@ -16,8 +16,10 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # ----------------------------------------------------------------------------
 # The channels' M5 and M6 tracks are left to the buses, so obstructions keep
 # the grid's straps out of them until the grid is built.
+# The island's straps reach four rows past it on either side, since the
+# rails of its outer rows were otherwise left without a strap (PDN-0179).
 set ::channel_obstructions {}
-foreach box [channel_keepouts $layout] {
+foreach box [channel_keepouts $layout 1080] {
     foreach layer {M5 M6} {
         lappend ::channel_obstructions [odb::dbObstruction_create [ord::get_db_block] \
             [[[ord::get_db] getTech] findLayer $layer] {*}$box]

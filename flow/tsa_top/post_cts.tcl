@@ -62,6 +62,100 @@ if {$parked ne "NULL" && [llength [$parked getITerms]] == 0} {
 }
 
 # ----------------------------------------------------------------------------
+# Branch balance
+# ----------------------------------------------------------------------------
+# Each branch's registers are clocked at the arrival on its pin plus the
+# partition's own mean register latency from its routed view, or at the
+# top's own register mean. Early branches get buffers ahead of their first
+# buffer until all three lie within 15 ps of the latest at the slow corner.
+# A pad adds about 25 ps, so a tighter bound would pad the branches in turn
+# without end.
+source /opt/signoff/sdc.tcl
+set ::clock_tree_built 1
+read_sdc $::env(LEVEL_SDC)
+set_propagated_clock [all_clocks]
+
+proc view_latency {level} {
+    set views [expr {$level eq "tsa_lane" ? $::env(LANE_VIEWS) : $::env(ESTIMATOR_VIEWS)}]
+    set file [file join $views ${level}_latency_slow.txt]
+    if {![file exists $file]} {
+        error "post_cts.tcl: $file is missing, so the top's tree can't be balanced to $level"
+    }
+    set channel [open $file]
+    set latency [lindex [read $channel] end]
+    close $channel
+    return $latency
+}
+
+proc pin_arrival {name} {
+    set vertex [lindex [[get_pins $name] vertices] 0]
+    set arrival [::clock_arrival::at_vertex $vertex rise]
+    return [expr {1e12 * [dict get $arrival clk_core slow]}]
+}
+
+proc branch_arrivals {} {
+    estimate_parasitics -global_routing
+    sta::worst_slack_cmd max
+    set lanes 0.0
+    foreach lane {u_lane0 u_lane1 u_lane2 u_lane3} {
+        set lanes [expr {$lanes + [pin_arrival $lane/clk_core] / 4}]
+    }
+    return [dict create \
+        lanes     [expr {$lanes + $::lane_latency}] \
+        estimator [expr {[pin_arrival u_estimator/clk_core] + $::estimator_latency}] \
+        tap       [mean_clock_arrival clk_core slow]]
+}
+
+# A pad goes in front of the branch's first buffer, beside it.
+proc pad_branch {branch count} {
+    set block [ord::get_db_block]
+    set first [expr {$branch eq "tap" ? [$block findInst clk_core_top_tap] : [dict get $::clock_branches $branch]}]
+    set input [$first findITerm A]
+    set feed  [$input getNet]
+    set name  clk_core_${branch}_pad$count
+    set net   [clock_net ${name}_net]
+    unset_dont_touch [get_cells [$first getName]]
+    unset_dont_touch [get_nets [$feed getName]]
+    $input disconnect
+    $input connect $net
+    lassign [$first getLocation] x y
+    set row [expr {($count % 2 ? 1 : -1) * (($count + 1) / 2)}]
+    set pad [add_buffer $name BUFx4_ASAP7_75t_L $feed $net [microns $x] \
+        [expr {[microns $y] + 0.135 + 0.27 * $row}]]
+    if {$branch ne "tap"} {
+        [$block findRegion clock_island] addInst $pad
+    }
+    global_connect
+    set_dont_touch [get_cells [list [$first getName] $name]]
+    set_dont_touch [get_nets [list [$feed getName] [$net getName]]]
+}
+
+# Arrivals come from a trial global route, since the placement estimate
+# puts every clock net on one layer. On M6 it put the top's registers 63 ps
+# after the lanes', and global routing 99 ps.
+set ::lane_latency      [view_latency tsa_lane]
+set ::estimator_latency [view_latency tsa_estimator]
+set pads [dict create lanes 0 estimator 0 tap 0]
+global_route
+for {set round 0} {$round < 24} {incr round} {
+    set arrivals [branch_arrivals]
+    set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+    puts "Clock balance $round: [dict map {branch time} $arrivals {format %.1f $time}]"
+    set early {}
+    dict for {branch time} $arrivals {
+        if {$latest - $time > 15.0} { lappend early $branch }
+    }
+    if {![llength $early]} break
+    global_route -start_incremental
+    foreach branch $early {
+        dict incr pads $branch
+        pad_branch $branch [dict get $pads $branch]
+    }
+    global_route -end_incremental
+}
+puts "Clock balance: pads $pads"
+
+# ----------------------------------------------------------------------------
 # Setup repair
 # ----------------------------------------------------------------------------
 # The trunk is one long wire routed at double width on M6 and M7, which the
@@ -69,10 +163,6 @@ if {$parked ne "NULL" && [llength [$parked getITerms]] == 0} {
 # so every partition and the top's tap look far later here than they are.
 # Hold is therefore repaired only at global routing, from the routed layers,
 # and this step repairs setup alone.
-source /opt/signoff/sdc.tcl
-set ::clock_tree_built 1
-read_sdc $::env(LEVEL_SDC)
-
 estimate_parasitics -placement
 repair_timing_helper -setup
 detailed_placement

@@ -48,6 +48,23 @@ write_db [file join $cases wrong_orientation.odb]
 puts "make_cases: $cases/wrong_orientation.odb, u_lane2 R0"
 
 # ----------------------------------------------------------------------------
+# Logic cell in the clock island
+# ----------------------------------------------------------------------------
+# u_lane2 turns back, and the first flip-flop of the top moves onto the
+# island's lowest row.
+$inst setPlacementStatus PLACED
+$inst setOrient MX
+$inst setLocation $x $y
+$inst setPlacementStatus LOCKED
+set island [lindex [[[ord::get_db_block] findRegion clock_island] getBoundaries] 0]
+foreach flop [[ord::get_db_block] getInsts] {
+    if {[string match SDFH* [[$flop getMaster] getName]]} break
+}
+$flop setLocation [$island xMin] [$island yMin]
+write_db [file join $cases island_logic.odb]
+puts "make_cases: $cases/island_logic.odb, [$flop getName] in the clock island"
+
+# ----------------------------------------------------------------------------
 # Sign-off reports
 # ----------------------------------------------------------------------------
 # Only the ir check of each level, with the drop per rail in percent. The
