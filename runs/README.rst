@@ -29,6 +29,9 @@ run    commit      level          stage reached   WNS (ps)  TNS (ps)   hold    o
 6      e86252e     tsa_lane       sign-off        +8.2      0          +12.6   0         0      3,835
 7      e86252e     tsa_estimator  sign-off        +19.8     0          +13.6   0         0      2,733
 8      d2ada0c     tsa_top        sign-off        -30.6     -55.6      -110.2  0         0      1,003
+9      926176a     tsa_lane       sign-off        +12.8     0          +12.2   0         0      3,839
+10     926176a     tsa_estimator  sign-off        +17.9     0          +12.8   0         0      2,733
+11     926176a     tsa_top        sign-off        -112.3    -173.6     +3.7    0         0      1,067
 =====  ==========  =============  ==============  ========  =========  ======  ========  =====  ===========
 
 Hold is the worst hold slack in ps after the tree's hold repair. Run 3 used
@@ -42,7 +45,10 @@ the worst hold over the corners (FF). Runs 6 and 7 rebuilt both partitions
 from synthesis and took them through sign-off, whose figures they give in
 the same way. Run 8 is the top on the final views of runs 6 and 7. Its
 DRC figure is the detailed router's count, since its sign-off run left drc
-out, and its area is the top's own cell area.
+out, and its area is the top's own cell area. Runs 9 to 11 rebuilt every
+level with the lane's RTL fixes and the top's balanced clock, with full
+sign-off runs. Run 11's setup figure is output setup at three scan ports;
+its own register paths have +116.8 ps.
 
 2. Records
 ==========
@@ -57,4 +63,5 @@ first_placement.rst                         runs 1 to 4, placement of every leve
 estimator_signoff.rst                       run 5, the estimator routed and signed off
 routed_partitions.rst                       runs 6 and 7, both partitions rebuilt and signed off
 top_first_pass.rst                          run 8, the top routed on the final views, flat timing
+second_pass.rst                             runs 9 to 11, lane rebuild and the balanced top clock
 ==========================================  ==========================================================

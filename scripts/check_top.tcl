@@ -270,8 +270,9 @@ foreach inst [$block getInsts] {
     if {[is_macro $inst]} continue
     set box [corners [$inst getBBox]]
     if {[llength $island_box] && [overlap $box $island_box] && ![is_physical $inst]} {
-        incr island_cells
-        if {!([is_repeater $inst] && [string match clk_core_* [$inst getName]])} {
+        if {[is_repeater $inst] && [string match clk_core_* [$inst getName]]} {
+            incr island_cells
+        } else {
             lappend island_faults "[$inst getName] in the island"
         }
     }
