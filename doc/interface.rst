@@ -85,8 +85,8 @@ bits       scan_in                             scan_out
 [14]       .                                   top hclk chain
 =========  ==================================  ===============================
 
-In functional use scan_en and scan_mode are held low. In shift mode both are
-high, both clocks run at 100 MHz, the reset synchronizers are bypassed and
+In functional use scan_en and scan_mode are held low, and every scan_out bit
+is then low. In shift mode both are high, both clocks run at 100 MHz, the reset synchronizers are bypassed and
 every clock gate is enabled.
 
 2. Clocks and Resets

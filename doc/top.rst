@@ -384,6 +384,11 @@ bits       scan_in                         scan_out
 
 The chains of the top are stitched after synthesis and then use
 scan_in[10:8] and scan_out[14:12]. scan_en and scan_mode go to every partition.
+Every scan_out bit passes an AND gate with scan_mode, in the RTL for [11:0]
+and in the stitched netlist for [14:12], so the ports stay low in functional
+use and carry no path in the functional mode. Run 11 had timed the chain
+ends in that mode against the scan ports' 273 ps budget, and the lane 2
+compare path into scan_out[4] missed it by 112 ps.
 
 11. Latency
 ===========

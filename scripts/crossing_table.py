@@ -17,6 +17,26 @@ SESSIONS = [(mode, corner) for mode in ("func", "shift") for corner in ("slow", 
 COLUMNS = ["instance", "port", "direction", "kind", "setup_ps", "setup_other", "hold_ps", "hold_other"]
 NO_TIMING = ("unloaded", "untimed")
 
+# Pins that carry no timed path by design, as (modes, instance, port,
+# reason), with glob patterns. Any other pin without timing fails, and so
+# does an entry that no pin matches.
+WITHOUT_TIMING = [
+    (("func",), "*", "scan_out[[]*",
+     "the top gates every chain output with scan_mode, which is low in the functional mode"),
+    (("func", "shift"), "u_lane*", "cfg_slice[[]0]",
+     "bit 0 of the slice setting is read by no lane unit (an allowed unread input of the lane)"),
+    (("func", "shift"), "u_estimator", "est_busy[[]*",
+     "the estimate's busy state is observed by the estimator's own bench; the top's sequencers do not need it"),
+]
+
+
+def without_timing(mode, instance, port):
+    for index, (modes, instance_pattern, port_pattern, reason) in enumerate(WITHOUT_TIMING):
+        if mode in modes and fnmatch.fnmatchcase(instance, instance_pattern) \
+                and fnmatch.fnmatchcase(port, port_pattern):
+            return index
+    return None
+
 
 class Unparsed(Exception):
     pass
@@ -204,6 +224,7 @@ def main():
         return budget_of(entries[level_of[instance]], direction, port)
 
     rows = []
+    excused = {}
     for (instance, name), ports in groups.items():
         records = {session: [sessions[session][(instance, p)] for p in ports if (instance, p) in sessions[session]]
                    for session in SESSIONS}
@@ -214,7 +235,11 @@ def main():
             label = " ".join(session)
             for record in session_records:
                 if record["kind"] in NO_TIMING:
-                    note(failures, (label, instance, name, f"has no timing ({record['kind']})"), None)
+                    entry = without_timing(session[0], instance, record["port"])
+                    if entry is None:
+                        note(failures, (label, instance, name, f"has no timing ({record['kind']})"), None)
+                    else:
+                        excused.setdefault(entry, set()).add(f"{instance}/{name}")
                 for key, check in (("setup_ps", "setup"), ("hold_ps", "hold")):
                     if record["kind"] == "data" and record[key] != "-" and record[key] < 0:
                         note(failures, (label, instance, name, f"{check} slack"), record[key])
@@ -260,6 +285,14 @@ def main():
         "",
     ]
     lines += table(header, rows)
+    for index, (modes, instance_pattern, port_pattern, reason) in enumerate(WITHOUT_TIMING):
+        if index not in excused:
+            note(failures, ("all", instance_pattern, port_pattern, "is listed as without timing but no such pin lacks it"), None)
+    if excused:
+        lines += ["", "The following pins carry no timed path by design:", ""]
+        for index in sorted(excused):
+            modes, _, _, reason = WITHOUT_TIMING[index]
+            lines.append(f"- {', '.join(sorted(excused[index]))} ({' and '.join(modes)} mode): {reason}")
     messages = failure_lines(failures)
     if messages:
         lines += ["", "The following crossings fail:", ""]

@@ -35,6 +35,9 @@ wire         ahb_hready;
 wire         ahb_hreadyout;
 wire         ahb_hresp;
 wire  [31:0] ahb_hrdata;
+logic        scan_en = 1'b0;
+logic        scan_mode = 1'b0;
+logic [10:0] scan_in = 11'h0;
 wire  [14:0] scan_out;
 
 // Single slave on the bus, so the bus ready is its own ready
@@ -69,9 +72,9 @@ tsa_top dut (
     .ahb_hreadyout (ahb_hreadyout),
     .ahb_hresp     (ahb_hresp),
     .ahb_hrdata    (ahb_hrdata),
-    .scan_en       (1'b0),
-    .scan_mode     (1'b0),
-    .scan_in       (11'h0),
+    .scan_en       (scan_en),
+    .scan_mode     (scan_mode),
+    .scan_in       (scan_in),
     .scan_out      (scan_out)
 );
 
@@ -170,6 +173,8 @@ bit  aligned_before    [2] = '{1'b0, 1'b0};
 
 int  locked_changes    = 0;
 logic [1:0] locked_before = 2'b00;
+
+int  scan_faults       = 0;
 
 int  window_start      = -1;
 int  window_end        = -1;
@@ -295,6 +300,13 @@ always @(posedge clk_core) begin
             && (eq_act0_valid || eq_act1_valid || rg_aligned != 0 || rg_locked != 0 || rg_error != 0))
             fail($sformatf("core in reset but eq valid %b%b rg_aligned %b rg_locked %b rg_error %b",
                            eq_act1_valid, eq_act0_valid, rg_aligned, rg_locked, rg_error));
+
+        // Scan ports in functional use
+        if (!scan_mode && scan_out !== 15'b0) begin
+            if (scan_faults < 4)
+                fail($sformatf("scan_mode low but scan_out %015b", scan_out));
+            scan_faults = scan_faults + 1;
+        end
     end
 
     // Read gates, stamped with the port cycle that first holds them

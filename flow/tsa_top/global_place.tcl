@@ -85,4 +85,37 @@ foreach chain [scan_chain_plan] {
     $buffer setPlacementStatus PLACED
     puts "Scan: [$bterm getName] buffered by $name"
 }
+# ----------------------------------------------------------------------------
+# Chain outputs
+# ----------------------------------------------------------------------------
+# As the RTL does for the partitions' chain outputs, each of the top's own
+# chain ends reaches its scan_out port through an AND gate with scan_mode,
+# ahead of the port's buffer, so the port stays low in the functional mode.
+set mode_net [[$block findBTerm scan_mode] getNet]
+foreach iterm [$mode_net getITerms] {
+    if {[regexp {^input\d+$} [[$iterm getInst] getName]]} {
+        set mode_net [[[$iterm getInst] findITerm Y] getNet]
+    }
+}
+foreach chain [scan_chain_plan] {
+    set output [lindex $chain 2]
+    set name   [string map {[ _ ] {}} $output]
+    set buffer [$block findInst ${name}_buffer]
+    if {$buffer eq "NULL"} {
+        error "global_place.tcl: no port buffer ${name}_buffer for $output"
+    }
+    set chain_net [[$buffer findITerm A] getNet]
+    set gate  [odb::dbInst_create $block [[ord::get_db] findMaster AND2x2_ASAP7_75t_L] ${name}_gate]
+    set gated [odb::dbNet_create $block ${name}_gated]
+    [$buffer findITerm A] disconnect
+    [$gate findITerm A] connect $chain_net
+    [$gate findITerm B] connect $mode_net
+    [$gate findITerm Y] connect $gated
+    [$buffer findITerm A] connect $gated
+    lassign [$buffer getLocation] x y
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
+    puts "Scan: $output gated by scan_mode through ${name}_gate"
+}
+
 global_connect

@@ -631,11 +631,14 @@ module tsa_top (
         .mismatch    (lane_mismatch)
     );
 
-    // The top's chains are stitched after synthesis. They replace the ties
+    // The chain outputs reach the scan ports only in scan mode, so that the
+    // ports stay low in the functional mode instead of following the last
+    // flip-flop of each chain. The top's own chains are stitched after
+    // synthesis, where the flow gates [14:12] alike; they replace the ties
     // on [14:12] and take scan_in[10:8].
-    assign scan_out[3:0] = lane0_scan_out;
-    assign scan_out[7:4] = lane_mismatch;
-    assign scan_out[11:8] = estimator_scan_out;
+    assign scan_out[3:0] = lane0_scan_out & {4{scan_mode}};
+    assign scan_out[7:4] = lane_mismatch & {4{scan_mode}};
+    assign scan_out[11:8] = estimator_scan_out & {4{scan_mode}};
     assign scan_out[14:12] = 3'b000;
 
 endmodule
