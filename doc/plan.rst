@@ -296,9 +296,12 @@ under their pins, and the scan compare logic in the south part. Every macro
 keeps a 2 um halo.
 
 Partitions route on M1 to M6 and the top on M1 to M7. M8 and M9 carry power
-only. The channels contain no cells, except that the first 6 um of the centre
-channel's west mouth hold the clock root buffer and the converter ports'
-buffers.
+only. The channels contain no cells, with three exceptions. The first 6 um of
+the centre channel's west mouth hold the clock root buffer and the converter
+ports' buffers, the clock island holds the trunk's buffers (section 6), and
+two repeater bays in the vertical channel hold the repeaters of lanes 0 and
+2 (section 5.3). Each bay spans the channel's width beside the east pins of
+its lane, from the centre channel's edge to 1 um past the highest pin.
 
 4.2 Pins
 --------
@@ -438,11 +441,18 @@ setup of the port register or SRAM pin at an input. The top's wire gets the
 remaining 482 ps. Budgets count from the mean clock arrival at the port
 registers, so the clock tree's latency is not charged to them.
 
-Because the channels contain no cells, a wire that crosses them is one
-unbuffered run. The longest, the cfg\_ broadcast to lanes 0 and 2, is about
-220 um long, and about 170 um of it lies in channels. On M6 with a BUFx4-sized
-driver it takes about 100 ps at SS (estimate), so setup leaves a wide margin
-and the budgets are set by slew and hold.
+A wire between lane 0 or 2 and the east region is about 110 um of channel,
+and the cfg\_ broadcast to those lanes about 220 um. Unbuffered, such nets
+reached 682 ps of slew at SS in run 11, against the limit of 320 ps, and
+the lanes' port buffers saw up to 990 ps. Every signal net between lane 0
+or 2 and a terminal east of the vertical channel therefore has a repeater
+in the repeater bay beside the lane. A lane output drives a BUFx6f there,
+which drives the rest of the net, and each lane input is driven by a
+BUFx4f of its own, so the long run lies between the repeater and the east
+region on every such net. The lane's south pins lie in the centre channel
+45 um west of the bay, and their repeaters sit in the bay's rows next to
+the centre channel. Nets that stay west of the vertical channel, such as
+the converter buses from the west mouth, and the clock trunk have none.
 
 Every budget also has a minimum for hold. The earliest arrival must cover the
 hold time of the receiving register or SRAM pin plus 8 ps of uncertainty and

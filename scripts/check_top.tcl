@@ -217,6 +217,22 @@ if {$region ne "NULL"} {
     }
 }
 
+# Repeater bays are the regions of that name. Each must lie in the vertical
+# channel beside lane 0 or lane 2, clear of the centre channel.
+set bay_boxes {}
+foreach region [$block getRegions] {
+    if {![string match repeater_bay_* [$region getName]]} continue
+    foreach box [$region getBoundaries] {
+        set bay [corners $box]
+        lappend bay_boxes $bay
+        lassign $bay bx0 by0 bx1 by1
+        set beside [expr {($by0 >= $l0y0 && $by1 <= $l0y1) || ($by0 >= $l2y0 && $by1 <= $l2y1)}]
+        if {$bx0 < $vx0 || $bx1 > $vx1 || !$beside} {
+            lappend island_faults "[$region getName] [join [lmap v $bay {um $v}] { }] not beside lane 0 or 2 in the vertical channel"
+        }
+    }
+}
+
 proc inside {box outer} {
     lassign $box x0 y0 x1 y1
     lassign $outer ox0 oy0 ox1 oy1
@@ -225,8 +241,11 @@ proc inside {box outer} {
 
 # Boxes that a shape overlaps outside the mouth and the island.
 proc channel_hits {box} {
-    global channels mouth_box island_box
+    global channels mouth_box island_box bay_boxes
     if {[llength $island_box] && [inside $box $island_box]} { return {} }
+    foreach bay $bay_boxes {
+        if {[inside $box $bay]} { return {} }
+    }
     set hits {}
     dict for {name channel} $channels {
         if {![overlap $box $channel]} continue
@@ -266,9 +285,19 @@ set inside {}
 set mouth_cells 0
 set mouth_other {}
 set island_cells 0
+set bay_cells 0
 foreach inst [$block getInsts] {
     if {[is_macro $inst]} continue
     set box [corners [$inst getBBox]]
+    foreach bay $bay_boxes {
+        if {[overlap $box $bay] && ![is_physical $inst]} {
+            if {[is_repeater $inst]} {
+                incr bay_cells
+            } else {
+                lappend island_faults "[$inst getName] in a repeater bay"
+            }
+        }
+    }
     if {[llength $island_box] && [overlap $box $island_box] && ![is_physical $inst]} {
         if {[is_repeater $inst] && [string match clk_core_* [$inst getName]]} {
             incr island_cells
@@ -291,7 +320,7 @@ set legal [expr {![string match *3_3_place_gp* $database]}]
 if {$legal} {
     set judged [concat $rows $inside $mouth_other $island_faults]
     set cell_detail "[llength $inside] cells in channels, $mouth_cells cells in the mouth,\
-        [llength $mouth_other] of them not port or clock buffers, $island_cells clock buffers in the island"
+        [llength $mouth_other] of them not port or clock buffers, $island_cells clock buffers in the island, $bay_cells repeaters in [llength $bay_boxes] bays"
 } else {
     set judged $rows
     set cell_detail "cells not judged before legalization ([llength $inside] over channels now)"

@@ -39,19 +39,24 @@ foreach bterm [$block getBTerms] {
 puts "Port buffers: $moved moved beside their pins"
 
 # ----------------------------------------------------------------------------
-# Clock island
+# Clock island and repeater bays
 # ----------------------------------------------------------------------------
-# The global placer is done, so the island's blockage gives way to its
-# exclusive region.
-set island [lindex [[$block findRegion clock_island] getBoundaries] 0]
-foreach blockage [$block getBlockages] {
-    set box [$blockage getBBox]
-    if {[$box xMin] == [$island xMin] && [$box yMin] == [$island yMin] &&
-        [$box xMax] == [$island xMax] && [$box yMax] == [$island yMax]} {
-        odb::dbBlockage_destroy $blockage
+# The global placer is done, so the blockages over the island and the bays
+# go. The island's exclusive region gets its group, and the bays stay open.
+foreach name {clock_island repeater_bay_north repeater_bay_south} {
+    set region [$block findRegion $name]
+    set box [lindex [$region getBoundaries] 0]
+    foreach blockage [$block getBlockages] {
+        set other [$blockage getBBox]
+        if {[$other xMin] == [$box xMin] && [$other yMin] == [$box yMin] &&
+            [$other xMax] == [$box xMax] && [$other yMax] == [$box yMax]} {
+            odb::dbBlockage_destroy $blockage
+        }
+    }
+    if {$name eq "clock_island"} {
+        odb::dbGroup_create $region $name
     }
 }
-odb::dbGroup_create [$block findRegion clock_island] clock_island
 
 if {[file exists $::env(FLOW_COMMON)/global_place.tcl]} {
     source $::env(FLOW_COMMON)/global_place.tcl
@@ -118,4 +123,148 @@ foreach chain [scan_chain_plan] {
     puts "Scan: $output gated by scan_mode through ${name}_gate"
 }
 
+# ----------------------------------------------------------------------------
+# Repeaters of lanes 0 and 2
+# ----------------------------------------------------------------------------
+# Lanes 0 and 2 reach the east region over about 110 um of channel, which
+# holds no cells, and in run 11 such nets without a repeater reached 682 ps
+# of slew at SS (the limit is 320 ps). Each signal net between one of these
+# lanes and a terminal east of the vertical channel therefore gets a
+# repeater in the bay beside the lane: a lane output drives the repeater,
+# which drives the net's other terminals, and a lane input is driven by a
+# repeater of its own on the net. Nets that stay west of the channel, such
+# as the converter ports' from the west mouth, and the clock are left as
+# they are. The repeaters go to the bay row nearest their lane pin, packed
+# from the lane's side. They stay open to resizing, since a dont-touch
+# load stops repair_design from buffering the net ahead of it (RSZ-3006).
+source $::env(FLOW_LEVEL)/layout.tcl
+set layout [top_layout]
+set db [ord::get_db]
+
+proc bay_rows {box} {
+    lassign $box x1 y1 x2 y2
+    set rows {}
+    foreach row [[ord::get_db_block] getRows] {
+        set r [$row getBBox]
+        if {[$r xMin] >= $x1 && [$r xMax] <= $x2 && [$r yMin] >= $y1 && [$r yMax] <= $y2} {
+            lappend rows $row
+        }
+    }
+    return $rows
+}
+
+# Occupied x intervals of each bay row, taps and end caps first.
+proc bay_occupancy {rows} {
+    set occupied {}
+    foreach row $rows {
+        dict set occupied [$row getName] {}
+    }
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst getPlacementStatus] eq "NONE"} continue
+        set b [$inst getBBox]
+        foreach row $rows {
+            set r [$row getBBox]
+            if {[$b yMin] >= [$r yMax] || [$b yMax] <= [$r yMin]} continue
+            if {[$b xMin] >= [$r xMax] || [$b xMax] <= [$r xMin]} continue
+            dict lappend occupied [$row getName] [list [$b xMin] [$b xMax]]
+        }
+    }
+    return $occupied
+}
+
+# The first free site from the row's west end that takes a cell of the
+# given width, or "" when the row is full.
+proc free_site {row intervals width} {
+    set site [[$row getSite] getWidth]
+    set r [$row getBBox]
+    set x [$r xMin]
+    foreach interval [lsort -integer -index 0 $intervals] {
+        lassign $interval x0 x1
+        if {$x + $width <= $x0} break
+        if {$x1 > $x} {
+            set x [expr {[$r xMin] + $site * int(ceil(double($x1 - [$r xMin]) / $site))}]
+        }
+    }
+    if {$x + $width > [$r xMax]} { return "" }
+    return $x
+}
+
+set repeated 0
+foreach {lane side} {u_lane0 north u_lane2 south} {
+    set inst   [$block findInst $lane]
+    set bay    [dict get $layout repeater_bay $side]
+    set east   [lindex $bay 2]
+    set rows   [bay_rows $bay]
+    set occupied [bay_occupancy $rows]
+    set count 0
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND}} continue
+        set net [$iterm getNet]
+        set pin [[$iterm getMTerm] getName]
+        if {$net eq "NULL" || $pin eq "clk_core"} continue
+        set others {}
+        set crosses 0
+        foreach other [$net getITerms] {
+            if {$other eq $iterm} continue
+            lappend others $other
+            if {[[[$other getInst] getBBox] xMax] > $east} { set crosses 1 }
+        }
+        foreach bterm [$net getBTerms] {
+            lappend others $bterm
+            if {[[[lindex [$bterm getBPins] 0] getBBox] xMax] > $east} { set crosses 1 }
+        }
+        if {!$crosses} continue
+
+        set output [$iterm isOutputSignal]
+        set master [$db findMaster [expr {$output ? "BUFx6f_ASAP7_75t_L" : "BUFx4f_ASAP7_75t_L"}]]
+        set name   channel_repeater_${lane}_[string map {[ _ ] {}} $pin]
+        set repeater [odb::dbInst_create $block $master $name]
+        set fed    [odb::dbNet_create $block ${name}_net]
+        if {$output} {
+            foreach other $others {
+                if {[string match *dbBTerm* $other]} {
+                    $other connect $fed
+                } else {
+                    $other disconnect
+                    $other connect $fed
+                }
+            }
+            [$repeater findITerm A] connect $net
+            [$repeater findITerm Y] connect $fed
+        } else {
+            $iterm disconnect
+            $iterm connect $fed
+            [$repeater findITerm A] connect $net
+            [$repeater findITerm Y] connect $fed
+        }
+
+        # The bay row nearest the pin with room for the repeater.
+        set p [$iterm getBBox]
+        set pin_y [expr {([$p yMin] + [$p yMax]) / 2}]
+        set placed 0
+        foreach row [lsort -command [list apply {{y a b} {
+            set da [expr {abs(([[$a getBBox] yMin] + [[$a getBBox] yMax]) / 2 - $y)}]
+            set db [expr {abs(([[$b getBBox] yMin] + [[$b getBBox] yMax]) / 2 - $y)}]
+            expr {$da < $db ? -1 : ($da > $db ? 1 : 0)}
+        }} $pin_y] $rows] {
+            set x [free_site $row [dict get $occupied [$row getName]] [$master getWidth]]
+            if {$x eq ""} continue
+            $repeater setOrient [$row getOrient]
+            $repeater setLocation $x [[$row getBBox] yMin]
+            $repeater setPlacementStatus PLACED
+            dict lappend occupied [$row getName] [list $x [expr {$x + [$master getWidth]}]]
+            set placed 1
+            break
+        }
+        if {!$placed} {
+            error "global_place.tcl: repeater bay $side is full at $name"
+        }
+        incr count
+    }
+    puts "Repeaters: $count for $lane in bay $side ([llength $rows] rows)"
+    incr repeated $count
+}
+if {$repeated == 0} {
+    error "global_place.tcl: no repeater placed in the bays"
+}
 global_connect

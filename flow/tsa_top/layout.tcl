@@ -104,7 +104,52 @@ proc top_layout {} {
     set island_right  [floor_to $east_x 54 $core_left]
     dict set layout clock_island [list $island_left $island_bottom \
         $island_right [expr {$island_bottom + $island_rows * 270}]]
+
+    # Repeater bays in the vertical channel beside the east pins of lanes 0
+    # and 2, from the centre channel's edge to 1 um past the highest pin, in
+    # whole rows. Every net between those lanes and the east region gets a
+    # repeater there, beside its lane pin.
+    set reach [expr {[lindex [lane_east_pin_span] 1] + 1000}]
+    dict set layout repeater_bay north [list $island_left [ceil_to $north_y 270 $core_bottom] \
+        $island_right [ceil_to [expr {$north_y + $reach}] 270 $core_bottom]]
+    dict set layout repeater_bay south [list $island_left \
+        [floor_to [expr {$channel_bottom - $reach}] 270 $core_bottom] \
+        $island_right [floor_to $channel_bottom 270 $core_bottom]]
     return $layout
+}
+
+# The lowest and highest y of the lane's signal pins on its east edge, in
+# the lane's own coordinates.
+proc lane_east_pin_span {} {
+    set master [[ord::get_db] findMaster tsa_lane]
+    set width  [$master getWidth]
+    set low  ""
+    set high ""
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] in {POWER GROUND}} continue
+        foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] {
+                if {[$box xMax] != $width} continue
+                if {$low eq "" || [$box yMin] < $low} { set low [$box yMin] }
+                if {$high eq "" || [$box yMax] > $high} { set high [$box yMax] }
+            }
+        }
+    }
+    if {$low eq ""} {
+        error "layout.tcl: tsa_lane has no signal pin on its east edge"
+    }
+    return [list $low $high]
+}
+
+# The places in the channels that hold cells: the clock island and the
+# repeater bays.
+proc channel_holes {layout {margin 0}} {
+    set holes {}
+    foreach box [concat [list [dict get $layout clock_island]] [dict values [dict get $layout repeater_bay]]] {
+        lassign $box x1 y1 x2 y2
+        lappend holes [list $x1 [expr {$y1 - $margin}] $x2 [expr {$y2 + $margin}]]
+    }
+    return $holes
 }
 
 # A box less a hole inside it, as up to four boxes.
@@ -126,18 +171,25 @@ proc box_without {box hole} {
 
 # Channel areas that hold no cells and no supply straps below M7. The first
 # 6 um of the centre channel stay open for the converter and clock port
-# buffers, and the clock island for the trunk's buffers.
-proc channel_keepouts {layout {island_margin 0}} {
+# buffers, the clock island for the trunk's buffers and the repeater bays
+# for the repeaters of lanes 0 and 2. A margin widens the holes in y.
+proc channel_keepouts {layout {margin 0}} {
     set mouth 6000
-    lassign [dict get $layout clock_island] ix1 iy1 ix2 iy2
-    set hole [list $ix1 [expr {$iy1 - $island_margin}] $ix2 [expr {$iy2 + $island_margin}]]
     set boxes {}
     foreach {name box} [dict get $layout channel] {
         lassign $box x1 y1 x2 y2
         if {$name eq "centre"} {
             set x1 [expr {$x1 + $mouth}]
         }
-        lappend boxes {*}[box_without [list $x1 $y1 $x2 $y2] $hole]
+        set pieces [list [list $x1 $y1 $x2 $y2]]
+        foreach hole [channel_holes $layout $margin] {
+            set kept {}
+            foreach piece $pieces {
+                lappend kept {*}[box_without $piece $hole]
+            }
+            set pieces $kept
+        }
+        lappend boxes {*}$pieces
     }
     return $boxes
 }

@@ -97,3 +97,18 @@ set island [odb::dbRegion_create $block clock_island]
 $island setRegionType EXCLUSIVE
 odb::dbBox_create $island {*}[dict get $layout clock_island]
 create_blockage -region [layout_um [dict get $layout clock_island]]
+
+# ----------------------------------------------------------------------------
+# Repeater bays
+# ----------------------------------------------------------------------------
+# The bays' rows take the repeaters of lanes 0 and 2, which go in after
+# global placement, and a blockage keeps the global placer out until then.
+# Each bay is also recorded as a region without a group, which the placers
+# ignore. As an exclusive region with a group it made the legalizer move
+# every repeater out of the bay, into the west mouth.
+foreach {side box} [dict get $layout repeater_bay] {
+    set bay [odb::dbRegion_create $block repeater_bay_$side]
+    $bay setRegionType EXCLUSIVE
+    odb::dbBox_create $bay {*}$box
+    create_blockage -region [layout_um $box]
+}

@@ -65,6 +65,15 @@ write_db [file join $cases island_logic.odb]
 puts "make_cases: $cases/island_logic.odb, [$flop getName] in the clock island"
 
 # ----------------------------------------------------------------------------
+# Logic cell in a repeater bay
+# ----------------------------------------------------------------------------
+# The same flip-flop moves on to the north bay's lowest row instead.
+set bay [lindex [[[ord::get_db_block] findRegion repeater_bay_north] getBoundaries] 0]
+$flop setLocation [$bay xMin] [$bay yMin]
+write_db [file join $cases bay_logic.odb]
+puts "make_cases: $cases/bay_logic.odb, [$flop getName] in the north repeater bay"
+
+# ----------------------------------------------------------------------------
 # Sign-off reports
 # ----------------------------------------------------------------------------
 # Only the ir check of each level, with the drop per rail in percent. The
