@@ -265,6 +265,7 @@ module tb_packer;
     integer     cycle;
     integer     data_kind;
     integer     words_before;
+    integer     released_cell;
     string      kind_name;
 
     initial begin
@@ -487,6 +488,36 @@ module tb_packer;
         slice_level = 8'd96;
         level_lsb = 96;
         second_numbering = 0;
+
+        // --------------------------------------------------------------------
+        // Core reset in mid-traffic
+        // --------------------------------------------------------------------
+
+        // The reset comes with a shift in use and cells arriving throughout.
+        // Cells sampled in reset are dropped, and those of the first cycle
+        // after it start a new alignment with the lanes' own numbering.
+        second_numbering = 1;
+        restart(0, 0);
+        repeat (30) emit(2, 2, 0, 0);
+
+        core_rst_n = 1'b0;
+        emit(2, 2, 0, 0);
+        clear_monitor();
+        repeat (2) emit(2, 2, 0, 0);
+        check("reset_release", "no words in reset", words, 32'd0);
+
+        core_rst_n = 1'b1;
+        second_numbering = 0;
+        clear_monitor();
+        released_cell = first_next;
+        repeat (40) emit(2, 2, 0, 0);
+        idle(6);
+        check("reset_release", "first cell after release", first_cell, (released_cell + 2 * HELD) % 16);
+        check("reset_release", "words after release", words, 32'd40 - HELD);
+        check("reset_release", "first word latency", first_word_edge - first_cell_edge, 32'd21);
+        check("reset_release", "pairs", bad_pairs, 32'd0);
+        check("reset_release", "gaps", gaps, 32'd0);
+        check("reset_release", "slips", slips, 32'd0);
 
         check("occupancy", "at most five cells outside a clear", {31'd0, (most_cells <= 5)}, 32'd1);
 

@@ -882,6 +882,9 @@ module tb_registers;
     task automatic test_scan;
         scan_in = 11'b101_1100_0110;
         #100;
+        check("scan", "outputs low with scan_mode low", {17'd0, scan_out}, 32'd0);
+        scan_mode = 1'b1;
+        #100;
         check("scan", "lane 0 chains and no mismatch", {17'd0, scan_out}, {17'd0, 3'b000, 4'b1100, 4'b0000, 4'b0110});
         dut.u_lane2.scan_fault = 4'b0010;
         #100;
@@ -891,6 +894,7 @@ module tb_registers;
         #100;
         check("scan", "lane 3 chain 3 mismatch", {28'd0, scan_out[7:4]}, 32'b1000);
         dut.u_lane3.scan_fault = 4'b0000;
+        scan_mode = 1'b0;
         scan_in = 11'd0;
     endtask
 
