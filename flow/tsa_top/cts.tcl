@@ -8,8 +8,8 @@ set db     [ord::get_db]
 set block  [ord::get_db_block]
 set layout [top_layout]
 
-# A trunk buffer is snapped to a site of the row nearest (x, y) and fixed
-# there.
+# A trunk buffer is snapped to a free site of the row nearest (x, y) and
+# fixed there.
 proc add_buffer {name master input output x y} {
     set block  [ord::get_db_block]
     set master [[ord::get_db] findMaster $master]
@@ -31,6 +31,25 @@ proc add_buffer {name master input output x y} {
     lassign [$found getOrigin] row_x row_y
     set x [expr {min(max($x, [$box xMin]), [$box xMax] - [$master getWidth])}]
     set x [expr {$row_x + $site * (($x - $row_x) / $site)}]
+
+    # Taps and end caps stay where they are, so the buffer steps east of
+    # any that it would cover (a row's west end holds its end cap).
+    set width [$master getWidth]
+    set moved 1
+    while {$moved} {
+        set moved 0
+        foreach inst [$block getInsts] {
+            if {[[$inst getMaster] getType] ni {CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST}} continue
+            set cell [$inst getBBox]
+            if {[$cell yMin] >= [$box yMax] || [$cell yMax] <= [$box yMin]} continue
+            if {[$cell xMin] >= $x + $width || [$cell xMax] <= $x} continue
+            set x [expr {$row_x + $site * int(ceil(double([$cell xMax] - $row_x) / $site))}]
+            set moved 1
+        }
+    }
+    if {$x + $width > [$box xMax]} {
+        error "cts.tcl: no free site for $name in [$found getName]"
+    }
 
     set inst [odb::dbInst_create $block $master $name]
     [$inst findITerm A] connect $input

@@ -42,7 +42,9 @@ puts "Port buffers: $moved moved beside their pins"
 # Clock island and repeater bays
 # ----------------------------------------------------------------------------
 # The global placer is done, so the blockages over the island and the bays
-# go. The island's exclusive region gets its group, and the bays stay open.
+# give way to their exclusive regions, whose groups stay empty. The
+# legalizer then keeps every other cell out, and the fixed buffers and
+# repeaters that join each region itself stay where they are put.
 foreach name {clock_island repeater_bay_north repeater_bay_south} {
     set region [$block findRegion $name]
     set box [lindex [$region getBoundaries] 0]
@@ -53,9 +55,7 @@ foreach name {clock_island repeater_bay_north repeater_bay_south} {
             odb::dbBlockage_destroy $blockage
         }
     }
-    if {$name eq "clock_island"} {
-        odb::dbGroup_create $region $name
-    }
+    odb::dbGroup_create $region $name
 }
 
 if {[file exists $::env(FLOW_COMMON)/global_place.tcl]} {
@@ -135,8 +135,10 @@ foreach chain [scan_chain_plan] {
 # repeater of its own on the net. Nets that stay west of the channel, such
 # as the converter ports' from the west mouth, and the clock are left as
 # they are. The repeaters go to the bay row nearest their lane pin, packed
-# from the lane's side. They stay open to resizing, since a dont-touch
-# load stops repair_design from buffering the net ahead of it (RSZ-3006).
+# from the lane's side, each with its own width free beside it so that it
+# can be sized up in place. They are fixed against the legalizer but not
+# marked dont-touch, since a dont-touch load stops repair_design from
+# buffering the net ahead of it (RSZ-3006).
 source $::env(FLOW_LEVEL)/layout.tcl
 set layout [top_layout]
 set db [ord::get_db]
@@ -193,6 +195,7 @@ set repeated 0
 foreach {lane side} {u_lane0 north u_lane2 south} {
     set inst   [$block findInst $lane]
     set bay    [dict get $layout repeater_bay $side]
+    set region [$block findRegion repeater_bay_$side]
     set east   [lindex $bay 2]
     set rows   [bay_rows $bay]
     set occupied [bay_occupancy $rows]
@@ -247,12 +250,14 @@ foreach {lane side} {u_lane0 north u_lane2 south} {
             set db [expr {abs(([[$b getBBox] yMin] + [[$b getBBox] yMax]) / 2 - $y)}]
             expr {$da < $db ? -1 : ($da > $db ? 1 : 0)}
         }} $pin_y] $rows] {
-            set x [free_site $row [dict get $occupied [$row getName]] [$master getWidth]]
+            set room [expr {2 * [$master getWidth]}]
+            set x [free_site $row [dict get $occupied [$row getName]] $room]
             if {$x eq ""} continue
             $repeater setOrient [$row getOrient]
             $repeater setLocation $x [[$row getBBox] yMin]
-            $repeater setPlacementStatus PLACED
-            dict lappend occupied [$row getName] [list $x [expr {$x + [$master getWidth]}]]
+            $repeater setPlacementStatus FIRM
+            $region addInst $repeater
+            dict lappend occupied [$row getName] [list $x [expr {$x + $room}]]
             set placed 1
             break
         }

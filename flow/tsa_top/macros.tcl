@@ -102,10 +102,11 @@ create_blockage -region [layout_um [dict get $layout clock_island]]
 # Repeater bays
 # ----------------------------------------------------------------------------
 # The bays' rows take the repeaters of lanes 0 and 2, which go in after
-# global placement, and a blockage keeps the global placer out until then.
-# Each bay is also recorded as a region without a group, which the placers
-# ignore. As an exclusive region with a group it made the legalizer move
-# every repeater out of the bay, into the west mouth.
+# global placement. As for the island, a blockage keeps the global placer
+# out, and after it an exclusive region with an empty group keeps out every
+# cell but the fixed repeaters, which join the region itself. With the
+# region alone, and no group, the legalizer had filled free bay sites with
+# repair buffers and packer registers.
 foreach {side box} [dict get $layout repeater_bay] {
     set bay [odb::dbRegion_create $block repeater_bay_$side]
     $bay setRegionType EXCLUSIVE
