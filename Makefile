@@ -57,8 +57,9 @@ LEVEL_SCRIPTS    = $(wildcard flow/$(LEVEL)/*.tcl)
 COMMON_INPUTS    = $(CONFIG) flow/common/flow.mk
 
 synth.inputs     = $(SOURCES) $(wildcard constraints/$(LEVEL).sdc) \
-                   flow/common/synth.tcl flow/common/synth_report.tcl
-floorplan.inputs = flow/common/lib.tcl $(LEVEL_SCRIPTS) $(foreach block,$(BLOCKS.$(LEVEL)),$(call views,$(block)))
+                   flow/common/synth.tcl flow/common/synth_report.tcl \
+                   $(if $(filter built,$(BLOCK_VIEWS)),$(foreach block,$(BLOCKS.$(LEVEL)),$(call views,$(block))))
+floorplan.inputs = flow/common/lib.tcl $(LEVEL_SCRIPTS)
 gp.inputs        = flow/common/global_place.tcl
 place.inputs     = flow/common/detail_place.tcl
 cts.inputs       = flow/common/post_cts.tcl \
@@ -76,7 +77,7 @@ route.previous     = cts
 final.previous     = route
 abstract.previous  = $(if $(filter 6_final,$(ABSTRACT_SOURCE)),final,place)
 
-# Hardened blocks whose views a level's floorplan reads, and the level
+# Hardened blocks whose views a level reads, and the level
 # whose clock latency the estimator's tree is padded to.
 BLOCKS.tsa_top                = $(PARTITIONS)
 CLOCK_REFERENCE.tsa_estimator = tsa_lane
@@ -86,7 +87,7 @@ views            = build/$(1)/results/$(1).lef build/$(1)/results/$(1)_latency_s
 define stage_key
 $(KEYS)/$(1).key: $(if $($(1).previous),$(KEYS)/$($(1).previous).key) FORCE
 	@mkdir -p $(KEYS)
-	@{ echo '$(ORFS_ARGS) $(if $(filter abstract,$(1)),$(ABSTRACT_SOURCE))'; \
+	@{ echo '$(ORFS_ARGS) $(if $(filter abstract,$(1)),$(ABSTRACT_SOURCE))$(if $(and $(filter synth,$(1)),$(BLOCKS.$(LEVEL))),$(BLOCK_VIEWS))'; \
 	   cat $$(filter %.key,$$^) $$(sort $$($(1).inputs)) $(COMMON_INPUTS); } \
 	   | sha256sum > $$@.next
 	@if cmp -s $$@.next $$@; then rm $$@.next; \
@@ -106,7 +107,12 @@ $(RESULTS)/1_synth.odb: $(KEYS)/synth.key
 	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
 	@touch $@
 
-$(KEYS)/floorplan.key: $(foreach block,$(BLOCKS.$(LEVEL)),abstract-$(block))
+# The synthesized database already holds the hardened blocks' LEF views,
+# which later stages do not read again, so the views enter at synthesis.
+# Early sign-off asks for the planned views instead, which the top's
+# configuration takes while no built views exist, as in CI.
+BLOCK_VIEWS     ?= built
+$(KEYS)/synth.key: $(if $(filter built,$(BLOCK_VIEWS)),$(foreach block,$(BLOCKS.$(LEVEL)),abstract-$(block)))
 $(KEYS)/cts.key: $(foreach level,$(CLOCK_REFERENCE.$(LEVEL)),cts-$(level))
 
 $(RESULTS)/2_floorplan.odb: $(KEYS)/floorplan.key | $(RESULTS)/1_synth.odb
@@ -195,7 +201,8 @@ EARLY_INPUT.tsa_lane      = $(RESULTS)/3_3_place_gp.odb
 EARLY_INPUT.tsa_estimator = $(RESULTS)/1_2_yosys.v
 EARLY_INPUT.tsa_top       = $(RESULTS)/1_2_yosys.v
 
-early: $(if $(filter %.odb,$(EARLY_INPUT.$(LEVEL))),gp,synth)
+early:
+	$(MAKE) $(if $(filter %.odb,$(EARLY_INPUT.$(LEVEL))),gp,synth) BLOCK_VIEWS=planned
 	signoff run signoff/$(LEVEL).toml --early $(EARLY_INPUT.$(LEVEL))
 
 bench:
