@@ -84,7 +84,8 @@ def cell_kind(cell_type):
         return "other"
     kinds = {"SDFH": "scan", "SDFL": "scan_other", "ICG": "gate", "BUF": "buffer", "HB": "buffer",
              "INV": "inverter", "CKINVDC": "inverter", "DFFHQN": "flop", "DFFHQ": "flop",
-             "DFFLQN": "flop", "DFFLQ": "flop", "DFFASRHQN": "flop", "DHL": "latch", "DLL": "latch"}
+             "DFFLQN": "flop", "DFFLQ": "flop", "DFFASRHQN": "flop", "DHL": "latch", "DLL": "latch",
+             "AND": "and"}
     return kinds.get(match.group(1), "logic")
 
 
@@ -312,6 +313,15 @@ def trace_chain(netlist, chain):
         elif kind in ("buffer", "inverter"):
             result["parity"] ^= kind == "inverter"
             bit = netlist.pin(cell, "A")
+        elif kind == "and" and netlist.cells[cell]["type"].startswith("AND2"):
+            # The chain outputs are gated by scan_mode, which is high in
+            # shift, so the gate passes its other input.
+            inputs = [netlist.pin(cell, pin) for pin in ("A", "B")]
+            gated = [netlist.root(input_bit, False) == ("scan_mode", 0) for input_bit in inputs]
+            if gated.count(True) != 1:
+                errors.append("starts at %s (%s), not gated by scan_mode alone" % (cell, netlist.cells[cell]["type"]))
+                break
+            bit = inputs[gated.index(False)]
         else:
             errors.append("starts at %s (%s)" % (cell, netlist.cells[cell]["type"]))
             break
