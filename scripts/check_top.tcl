@@ -286,6 +286,7 @@ set mouth_cells 0
 set mouth_other {}
 set island_cells 0
 set bay_cells 0
+set bay_other 0
 foreach inst [$block getInsts] {
     if {[is_macro $inst]} continue
     set box [corners [$inst getBBox]]
@@ -295,6 +296,7 @@ foreach inst [$block getInsts] {
                 incr bay_cells
             } else {
                 lappend island_faults "[$inst getName] in a repeater bay"
+                incr bay_other
             }
         }
     }
@@ -320,7 +322,7 @@ set legal [expr {![string match *3_3_place_gp* $database]}]
 if {$legal} {
     set judged [concat $rows $inside $mouth_other $island_faults]
     set cell_detail "[llength $inside] cells in channels, $mouth_cells cells in the mouth,\
-        [llength $mouth_other] of them not port or clock buffers, $island_cells clock buffers in the island, $bay_cells repeaters in [llength $bay_boxes] bays"
+        [llength $mouth_other] of them not port or clock buffers, $island_cells clock buffers in the island, $bay_cells repeaters and $bay_other other cells in [llength $bay_boxes] bays"
 } else {
     set judged $rows
     set cell_detail "cells not judged before legalization ([llength $inside] over channels now)"
