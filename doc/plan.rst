@@ -611,3 +611,12 @@ The goal on settings_latency_cycles is checked against the largest value that
 any run prints, so every run that prints it counts uncontended estimates only.
 The run or test that covers each review finding is named in *Reader Skew
 Aligner: Design Review*.
+
+10. RTL Freeze
+==============
+
+The RTL of every level is frozen at commit e98d2fa, whose change gates each
+scan_out bit with scan_mode. Every later change to rtl/ needs a reason from
+a sign-off report, a review finding or a failing test, given in its commit.
+The estimator's est_busy output stays unread at the top, as the sequencers
+do not need it, and the crossing table lists it with that reason.

@@ -32,6 +32,11 @@ run    commit      level          stage reached   WNS (ps)  TNS (ps)   hold    o
 9      926176a     tsa_lane       sign-off        +12.8     0          +12.2   0         0      3,839
 10     926176a     tsa_estimator  sign-off        +17.9     0          +12.8   0         0      2,733
 11     926176a     tsa_top        sign-off        -112.3    -173.6     +3.7    0         0      1,067
+12     e8c95c6     tsa_lane       sign-off        +12.4     0          +11.7   0         0      3,839
+13     e8c95c6     tsa_estimator  sign-off        +17.9     0          +12.8   0         0      2,733
+14     ea3311e     tsa_top        global route    .         .          -131    .         .      .
+15     25f3a51     tsa_top        sign-off        +94.3     0          +2.5    0         .      1,141
+16     fa61265     tsa_top        sign-off        +133.1    0          +7.8    0         0      1,165
 =====  ==========  =============  ==============  ========  =========  ======  ========  =====  ===========
 
 Hold is the worst hold slack in ps after the tree's hold repair. Run 3 used
@@ -48,7 +53,12 @@ DRC figure is the detailed router's count, since its sign-off run left drc
 out, and its area is the top's own cell area. Runs 9 to 11 rebuilt every
 level with the lane's RTL fixes and the top's balanced clock, with full
 sign-off runs. Run 11's setup figure is output setup at three scan ports;
-its own register paths have +116.8 ps.
+its own register paths have +116.8 ps. Runs 12 to 16 form the third pass.
+Run 14 was stopped during hold repair at global routing, whose worst miss
+its hold figure gives, with the commit's flow and the tap fix of commit
+25f3a51 uncommitted. Run 15 was placed and routed on the planned partition
+views, so its figures are not comparable, and its DRC failed where the
+built lanes' GDS overlapped at the planned places.
 
 2. Records
 ==========
@@ -64,4 +74,5 @@ estimator_signoff.rst                       run 5, the estimator routed and sign
 routed_partitions.rst                       runs 6 and 7, both partitions rebuilt and signed off
 top_first_pass.rst                          run 8, the top routed on the final views, flat timing
 second_pass.rst                             runs 9 to 11, lane rebuild and the balanced top clock
+third_pass.rst                              runs 12 to 16, lane grid, gated scan outputs, repeater bays
 ==========================================  ==========================================================

@@ -20,25 +20,25 @@ tsa_lane,core_area_um2,6332.39
 tsa_lane,die_area_um2,6686.97
 tsa_lane,excepted_endpoints,0
 tsa_lane,exceptions,2
-tsa_lane,hold_slack_ns,0.01224
+tsa_lane,hold_slack_ns,0.011671
 tsa_lane,period_ns,0.909
-tsa_lane,power_mw,13.7985
-tsa_lane,setup_slack_ns,0.012775
+tsa_lane,power_mw,13.7981
+tsa_lane,setup_slack_ns,0.012375
 tsa_lane,synth_cells,27599
 tsa_lane,timed_endpoints,13850
-tsa_lane,wire_length_um,123113
+tsa_lane,wire_length_um,123109
 tsa_top,bench_lane_samples_per_cycle,1.9998
 tsa_top,bench_settings_latency_cycles,63
-tsa_top,cell_area_um2,1067.1
+tsa_top,cell_area_um2,1164.77
 tsa_top,core_area_um2,43455.1
 tsa_top,die_area_um2,45300.5
 tsa_top,excepted_endpoints,292
 tsa_top,exceptions,8
-tsa_top,hold_slack_ns,0.00366
+tsa_top,hold_slack_ns,0.007755
 tsa_top,max_delays_ns,10.909
 tsa_top,period_ns,0.909
-tsa_top,power_mw,76.8996
-tsa_top,setup_slack_ns,-0.11229
-tsa_top,synth_cells,6289
-tsa_top,timed_endpoints,6509
-tsa_top,wire_length_um,125853
+tsa_top,power_mw,77.1764
+tsa_top,setup_slack_ns,0.133103
+tsa_top,synth_cells,6280
+tsa_top,timed_endpoints,6494
+tsa_top,wire_length_um,126572
