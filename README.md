@@ -63,4 +63,4 @@ The project needs the machine's `signoff` command (the sign-off tool), OpenROAD 
 
 Thread counts are pinned per level in the Makefile, so a stage repeats exactly. build/ holds every result and is never committed.
 
-All figures come from runs 12, 13 and 16, built with the flows of commits e8c95c6 (lane and estimator) and fa61265 (top); the own checks were rerun on the same databases with the scripts of the commit that adds this text, and the pending list and this text were written afterwards. The status is that of that commit.
+All figures come from runs 12, 13 and 16, built with the flows of commits e8c95c6 (lane and estimator) and fa61265 (top); the own checks were rerun on the same databases with the scripts of the commit that adds this text, and the pending list and this text were written afterwards. The status is that of that commit. A clean-clone CI run of c88f513 passed 10 of 10 steps of make test in 15 minutes.
