@@ -39,6 +39,7 @@ modes = ["func"]
 input_ns = [0.0, 0.320]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
+against = "pin"                    # the converter launches beside clk_core, so its data counts from that pin
 
 [[timing.port]]
 name = "eq_*"
@@ -69,5 +70,10 @@ figure = "bench_lane_samples_per_cycle"
 min = 1.99
 
 [[goal]]
-figure = "bench_max_settings_latency_cycles"
+figure = "bench_settings_latency_cycles"
 max = 96
+
+# Outline at RTL freeze: 2:1 around the partitions placed at their utilization
+[[goal]]
+figure = "die_area_um2"
+max = 45400
