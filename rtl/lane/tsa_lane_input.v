@@ -63,9 +63,20 @@ module tsa_lane_input (
         end
     end
 
+    // Converter pair, taken on the falling edge. The converter launches
+    // beside clk_core at the top's west pins, while this register's clock
+    // arrives a full tree's latency later, so a rising-edge register here
+    // would miss hold by about that latency. The falling edge sits in the
+    // middle of the data's valid window at every corner, and the rising-edge
+    // register below takes the pair in the same cycle as before.
+    reg [13:0] sample_fall;
+    always @(negedge clk) begin
+        sample_fall <= adc_sample;
+    end
+
     // Data and settings
     always @(posedge clk) begin
-        pair        <= adc_sample;
+        pair        <= sample_fall;
         acquire     <= seq_acquire;
         delta       <= set_delta;
         table_index <= cfg_index;

@@ -19,10 +19,11 @@ module tb_lane;
     // ------------------------------------------------------------------------
 
     reg [INPUT_BITS-1:0] stimulus;
+    reg [13:0]           adc_sample;
     reg [13:0]           twin_sample;
 
     wire        core_rst_n;
-    wire [13:0] adc_sample;
+    wire [13:0] vector_sample;
     wire        seq_capture;
     wire        seq_acquire;
     wire        cap_read;
@@ -40,7 +41,7 @@ module tb_lane;
     wire [11:0] cfg_rate;
     wire [7:0]  cfg_lock;
 
-    assign {core_rst_n, adc_sample, seq_capture, seq_acquire, cap_read, cap_addr,
+    assign {core_rst_n, vector_sample, seq_capture, seq_acquire, cap_read, cap_addr,
             set_load, set_delta, cfg_select, cfg_write, cfg_read, cfg_index,
             cfg_wdata, cfg_gain_p, cfg_gain_i, cfg_slice, cfg_rate, cfg_lock} = stimulus;
 
@@ -97,6 +98,27 @@ module tb_lane;
         .scan_in     (4'b0000),
         .scan_out    (scan_out)
     );
+
+    // ------------------------------------------------------------------------
+    // Converter
+    // ------------------------------------------------------------------------
+
+    // The converter launches each pair 160 ps (+launch_ps, 0 to 320 ps) after
+    // the rising edge that opens the pair's cycle, and the lane takes it on
+    // the falling edge. A pair driven at the falling edge would race that
+    // register. +launch_shift moves every pair by whole cycles, which the
+    // bench must fail.
+    real    launch_ns;
+    integer launch_ps;
+    integer launch_shift;
+    reg [13:0] launch_pair;
+    reg [13:0] launch_twin;
+
+    always @(posedge clk_core) begin
+        #(launch_ns);
+        adc_sample  = launch_pair;
+        twin_sample = launch_twin;
+    end
 
 `ifdef LOOP_PROBE
     // The twin sees one sample changed, for the loop latency check
@@ -192,6 +214,24 @@ module tb_lane;
         end
     endfunction
 
+    // Pair of a vector row, and the twin's with one sign flipped
+    task launch(input integer index);
+        integer row;
+        begin
+            row = index + launch_shift;
+            if (row < 0) begin
+                row = 0;
+            end else if (row >= cycles) begin
+                row = cycles - 1;
+            end
+            launch_pair = vectors[3*row + 1][INPUT_BITS-2 -: 14];
+            launch_twin = launch_pair;
+            if (row == perturb_cycle) begin
+                launch_twin[6] = ~launch_twin[6];
+            end
+        end
+    endtask
+
     initial begin
         if (!$value$plusargs("case=%s", case_file)) begin
             $display("BENCH FAIL: no +case=FILE");
@@ -209,6 +249,17 @@ module tb_lane;
         if (!$value$plusargs("locked=%d", locked_cycle)) begin
             locked_cycle = -1;
         end
+        if (!$value$plusargs("launch_ps=%d", launch_ps)) begin
+            launch_ps = 160;
+        end
+        if (launch_ps < 0 || launch_ps > 320) begin
+            $display("BENCH FAIL: +launch_ps=%0d is outside the converter's 0 to 320 ps", launch_ps);
+            $finish;
+        end
+        launch_ns = launch_ps / 1000.0;
+        if (!$value$plusargs("launch_shift=%d", launch_shift)) begin
+            launch_shift = 0;
+        end
 
         $readmemh(case_file, vectors);
         cycles = vectors[0];
@@ -222,6 +273,9 @@ module tb_lane;
         cells            = 0;
         input_differs    = -1;
         position_differs = -1;
+
+        // Pair 0 goes out after the rising edge before the first falling one
+        launch(0);
 
         for (cycle = 0; cycle < cycles; cycle = cycle + 1) begin
             @(negedge clk_core);
@@ -266,12 +320,9 @@ module tb_lane;
                 end
             end
 
-            // Inputs of this cycle
-            stimulus    = vectors[3*cycle + 1][INPUT_BITS-1:0];
-            twin_sample = stimulus[INPUT_BITS-2 -: 14];
-            if (cycle == perturb_cycle) begin
-                twin_sample[6] = ~twin_sample[6];
-            end
+            // Inputs of this cycle, and the pair of the next
+            stimulus = vectors[3*cycle + 1][INPUT_BITS-1:0];
+            launch(cycle + 1);
         end
 
         @(negedge clk_core);
