@@ -37,7 +37,18 @@ def pack(fields, values):
 def sweep(samples, first, last, delay, noise, seed):
     """2T preamble whose cell period moves linearly from first to last."""
     periods = first + (last - first) * np.arange(samples) / samples
-    times = np.concatenate(([0.0], np.cumsum(1.0 / periods)[:-1])) - delay / first
+    return drifting(periods, delay, noise, seed)
+
+
+def glide(samples, knots, delay, noise, seed):
+    """2T preamble whose cell period runs straight between (sample, period) knots."""
+    where, values = zip(*knots)
+    return drifting(np.interp(np.arange(samples), where, values), delay, noise, seed)
+
+
+def drifting(periods, delay, noise, seed):
+    samples = len(periods)
+    times = np.concatenate(([0.0], np.cumsum(1.0 / periods)[:-1])) - delay / periods[0]
     targets = pr1_targets(bits_2t(int(times[-1]) + 2 * SPAN))
     signal = np.zeros(samples)
     for k in range(len(targets)):
@@ -217,6 +228,18 @@ def slower():
     return case
 
 
+def slow_loads():
+    # Loads while the cell period rises from 1.36 to 1.49 samples, so that
+    # every reposition after a load divides by a period whose triple needs
+    # 17 bits
+    case = Case(3900, samples=glide(2 * 3900 + 4, [(0, 1.0), (2400, 1.36), (7804, 1.50)], 0.3, 0.5, 32))
+    case.set(range(case.cycles), cfg_gain_p=1, cfg_gain_i=2)
+    case.gate(40, acquire=3850)
+    for t, delta in ((1300, 45), (1700, -17), (2100, 300), (2500, -90), (2900, 120), (3300, -60), (3700, 500)):
+        case.load(t, delta)
+    return case
+
+
 def table_walk():
     # Every entry of the phase table written, then all read back, so that a
     # write that disturbs another entry shows. Then the complement, and the
@@ -251,6 +274,7 @@ CASE_LIST = {
     "reacquire":  (reacquire, "lock on a second sector"),
     "faster":     (faster, "period sweep to the lower limit"),
     "slower":     (slower, "period sweep to the upper limit"),
+    "slow_loads": (slow_loads, "loads at periods above 4/3 sample"),
     "table_walk": (table_walk, "every phase table entry written and read"),
 }
 

@@ -39,6 +39,7 @@ plusargs = ["+case=tests/cases/lane/rate100.hex",
             "+case=tests/cases/lane/reacquire.hex +locked=900",
             "+case=tests/cases/lane/faster.hex",
             "+case=tests/cases/lane/slower.hex",
+            "+case=tests/cases/lane/slow_loads.hex",
             "+case=tests/cases/lane/table_walk.hex"]
 
 # ----------------------------------------------------------------------------

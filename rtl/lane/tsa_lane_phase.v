@@ -81,7 +81,7 @@ module tsa_lane_phase #(
     wire [2:0]  ready_count;
     wire [12:0] delay_sum;
     wire [20:0] target;
-    wire [15:0] period_triple;
+    wire [16:0] period_triple;
     wire [24:0] less_single;
     wire [24:0] less_double;
     wire [24:0] less_triple;
@@ -250,7 +250,7 @@ module tsa_lane_phase #(
     // second the offset of 256 periods that keeps the remainder positive, and
     // four more take two quotient bits each from parallel trials.
     assign target        = {newest + 7'd12, 14'd0} - {2'b00, delay, 9'd0} - OFFSET;
-    assign period_triple = {1'b0, period} + {period, 1'b0};
+    assign period_triple = {2'b00, period} + {1'b0, period, 1'b0};
 
     assign less_single    = {2'b00, remainder} - {2'b00, single};
     assign less_double    = {2'b00, remainder} - {1'b0, single, 1'b0};
@@ -265,7 +265,7 @@ module tsa_lane_phase #(
         if (reposition == 3'd1) begin
             divisor  <= period;
             single   <= {1'b0, period, 7'd0};
-            triple   <= {1'b0, period_triple, 7'd0};
+            triple   <= {period_triple, 7'd0};
             distance <= position - target + (SAMPLE << 1);
             base     <= target[20:9] - 12'd64;
         end else if (reposition != 3'd2) begin
