@@ -113,16 +113,29 @@ event           core domain                                      hclk domain
 ==============  ===============================================  ===============================================
 rst_core_n      lanes, estimator, sequencer, packers and         every transfer to the block, including one in
 alone           register file return to their reset values;      flight, ends with an ERROR response until the
-                eq\_ valid and rg\_ outputs are low; the skew    core domain has left reset and the slave has
-                log contents are kept and LOG_COUNT returns to   seen the request return to zero
-                zero
+                eq\_ valid and rg\_ outputs are low from the     core domain has left reset and the slave has
+                third clk_core rising edge after rst_core_n      seen the request return to zero
+                falls; the skew log contents are kept and
+                LOG_COUNT returns to zero
 hresetn alone   keeps running with its programmed registers;     the slave returns to idle with ahb_hreadyout
-                a transfer in flight completes in the core       high; the held address, data and direction
-                domain and its response is dropped               registers keep their values
+                a transfer whose address phase was sampled       high; the held address, data and direction
+                before hresetn is asserted completes in the      registers keep their values
+                core domain, so a write lands, and its
+                response is dropped
 ==============  ===============================================  ===============================================
 
 The core side of the bridge ignores a request that is already high when the
-core domain leaves reset until it has seen the request low.
+core domain leaves reset until it has seen the request low. The first
+transfer served after a core reset is one whose address phase is sampled at
+the fourth hclk rising edge after rst_core_n rises. A transfer sampled at an
+earlier edge ends with an ERROR response.
+
+rg_gate is sampled by a port register without reset. After a core reset the
+sequencer takes a rise only when that register samples the gate high at the
+fourth clk_core rising edge after rst_core_n rises or later, having sampled
+it low at the edge before. A gate held high through the release, or first
+sampled high at one of the first three edges, starts nothing, and the head
+stays idle until the gate falls and rises again.
 
 3. Register Map
 ===============
@@ -205,10 +218,15 @@ any tap index at or above the tap count) to tap 0 of the next phase, and
 from phase 31 to phase 0. The phase table is reset to the built-in table
 that the project's generator gives for the lane's tap count.
 
-A firmware write to a RW register takes effect in the cycle after it
-completes in the core domain. The sequencer and the lanes read the
-registers every cycle, so a write during an estimate or during tracking is
-seen by the next operation that reads it.
+A transfer reaches the core domain in the clk_core cycle that begins at the
+fourth rising edge after hclk edge H + 1, where H is the hclk edge that
+samples its address phase, when no earlier transfer is still in the bridge.
+A write to a RW register is in effect from that cycle. The sequencer and the
+lanes read the registers every cycle. An estimate reads NOMINAL in its
+est_start cycle (section 6) and FLOOR 49 cycles later, in the cycle before
+its fit starts, or later by the wait when the other head holds the fit unit.
+A write that takes effect after the cycle in which the estimate reads the
+register leaves that estimate unchanged and is used by the next one.
 
 3.2 Skew Log
 ------------
@@ -230,10 +248,17 @@ bits     field
 [31:24]  sequence number
 =======  ==========================================================
 
-A hardware write and an AHB read of the same log in one cycle are ordered
-write first. The read completes one cycle later and returns the written
-value when the addresses match. AHB writes to the log windows end with an
-OKAY response and change nothing.
+The hardware write of an entry takes the log RAM port in the cycle after
+est_log_valid, which is the first cycle of rg_aligned[a] for an estimate
+that loads. An AHB read takes the port in the cycle in which it reaches the
+core domain (section 3.1). A hardware write and an AHB read of the same log
+in one cycle are ordered write first, and the read takes the port one cycle
+later. The outcomes of a read of the entry's address are therefore fixed as
+follows: a read that reaches the core before the write's cycle returns the
+old word, and one that reaches it in that cycle or later returns the new
+entry. A read of another address in the write's cycle returns its stored
+word. AHB writes to the log windows end with an OKAY response and change
+nothing.
 
 4. Lane Partition
 =================
@@ -368,7 +393,8 @@ aborted bit set and offset and peak zero.
 
 Each head has a read-gate sequencer with four states. The table gives what
 moves it. rg_gate is sampled by a port register, and the state follows one
-cycle later.
+cycle later. est_start is high 132 cycles after the first cycle in which
+rg_gate is high at the port.
 
 ==========  ================================  ===========================================
 state       entered when                      actions
@@ -419,6 +445,13 @@ without the check. A slip clear keeps the shift, and a slip during the
 scoring starts it again.
 
 The settings latency is counted from the converter sample that the last
-capture word holds, at the adc\_ ports, to the first cycle of rg_aligned. It
-is at most 96 cycles for an uncontended estimate, and at most 106 when the
-other head holds the fit unit.
+capture word holds, at the adc\_ ports, to the first cycle of rg_aligned.
+Every uncontended estimate gives 63 cycles, against the requirement's 96.
+
+A fit holds the estimator's fit unit for six cycles, so two estimates
+compete for it only when their gates are first high at the port less than
+six cycles apart. The head whose gate came second, or head 1 when both came
+in one cycle, then waits for the rest of the other head's fit, and its
+latency is 69 - k cycles for gates k cycles apart. The other head keeps 63
+cycles. The bound with contention is 78 cycles, the budget of Reader Skew
+Aligner: Design Plan, section 5.2.

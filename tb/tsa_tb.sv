@@ -93,10 +93,6 @@ task automatic fail(input string message);
         $display("BENCH FAIL %s cycle %0d: %s", test_name, core_cycle, message);
 endtask
 
-function automatic void note(input string message);
-    $display("note %s cycle %0d: %s", test_name, core_cycle, message);
-endfunction
-
 // Tests act on the falling edge, so that the bench's own rising-edge
 // process applies their requests in a known cycle.
 task automatic wait_core(input int cycles);
@@ -136,10 +132,10 @@ end
 
 localparam int CAPTURE_PAIRS       = 128;
 localparam int CAPTURE_LAG         = 3;     // gate port cycle to first captured pair
-localparam int UNCONTENDED_LIMIT   = 96;
-localparam int CONTENDED_LIMIT     = 106;
-localparam int CONTENTION_SPAN     = 40;
-localparam int RESET_SETTLE        = 8;
+localparam int SETTINGS_LATENCY    = 63;     // every uncontended estimate
+localparam int CONTENDED_LIMIT     = 78;
+localparam int FIT_CYCLES          = 6;      // a fit holds the estimator's fit unit
+localparam int RESET_EDGES         = 3;      // rst_core_n falling to outputs low
 localparam int IDLE_SETTLE         = 160;
 localparam int SEGMENT_CELLS       = 32768;
 localparam int LOCK_SETTLE         = 16;     // cycles of rg_locked before cells are judged
@@ -158,6 +154,11 @@ int  slicer_level      = 96;
 int  aligned_rises     [2] = '{0, 0};
 int  aligned_cycle     [2] = '{0, 0};
 int  worst_latency     = -1;
+int  worst_contended   = -1;
+int  contended_loads   = 0;
+
+real core_edge_ns      = 0.0;
+real core_step_ns      = 1.0;
 
 bit  segment_open      [2] = '{1'b0, 1'b0};
 int  segment_cells     [2] = '{0, 0};
@@ -213,12 +214,16 @@ always @(posedge clk_core) begin
     logic [31:0] word;
     logic        valid;
     int          latency;
+    int          distance;
+    int          expected;
     bit          contended;
     logic [6:0]  early;
     logic [6:0]  late;
     bit          mismatch;
 
-    core_cycle = core_cycle + 1;
+    core_cycle   = core_cycle + 1;
+    core_step_ns = $realtime - core_edge_ns;
+    core_edge_ns = $realtime;
 
     // Output monitors
     if (monitors_on) begin
@@ -230,16 +235,26 @@ always @(posedge clk_core) begin
                 aligned_rises[h] = aligned_rises[h] + 1;
                 aligned_cycle[h] = core_cycle;
                 latency = core_cycle - (gate_cycle[h] + CAPTURE_LAG + CAPTURE_PAIRS - 1);
-                contended = (gate_cycle[1 - h] > gate_cycle[h] - CONTENTION_SPAN)
-                            && (gate_cycle[1 - h] < gate_cycle[h] + CONTENTION_SPAN);
-                if (!contended && latency > UNCONTENDED_LIMIT)
-                    fail($sformatf("head %0d settings latency %0d cycles, limit %0d", h, latency,
-                                   UNCONTENDED_LIMIT));
+
+                // Estimates compete for the fit unit only when their gates
+                // are less than one fit apart. The head that comes second,
+                // head 1 on a tie, waits for the rest of the other's fit.
+                distance  = gate_cycle[h] - gate_cycle[1 - h];
+                contended = (distance > -FIT_CYCLES) && (distance < FIT_CYCLES);
+                expected  = SETTINGS_LATENCY;
+                if (contended && (distance > 0 || (distance == 0 && h == 1)))
+                    expected = SETTINGS_LATENCY + FIT_CYCLES - distance;
+                if (latency != expected)
+                    fail($sformatf("head %0d settings latency %0d cycles, expected %0d with the gates %0d cycles apart",
+                                   h, latency, expected, distance));
                 if (contended && latency > CONTENDED_LIMIT)
-                    fail($sformatf("head %0d settings latency %0d cycles with contention, limit %0d",
-                                   h, latency, CONTENDED_LIMIT));
-                if (!contended && latency > worst_latency)
-                    worst_latency = latency;
+                    fail($sformatf("head %0d settings latency %0d cycles with contention, limit %0d", h,
+                                   latency, CONTENDED_LIMIT));
+                if (contended) begin
+                    contended_loads = contended_loads + 1;
+                    worst_contended = max_int(worst_contended, latency);
+                end else
+                    worst_latency = max_int(worst_latency, latency);
                 note_load(h);
             end
 
@@ -296,7 +311,9 @@ always @(posedge clk_core) begin
         reset_low_cycles = rst_core_n ? 0 : reset_low_cycles + 1;
         if (!rst_core_n)
             lane_delay = '{0, 0, 0, 0};
-        if (reset_low_cycles > RESET_SETTLE
+        // This process reads the outputs before each edge updates them, so
+        // a reset that acts at the third edge is seen from the fourth.
+        if (reset_low_cycles > RESET_EDGES
             && (eq_act0_valid || eq_act1_valid || rg_aligned != 0 || rg_locked != 0 || rg_error != 0))
             fail($sformatf("core in reset but eq valid %b%b rg_aligned %b rg_locked %b rg_error %b",
                            eq_act1_valid, eq_act0_valid, rg_aligned, rg_locked, rg_error));
@@ -474,10 +491,12 @@ endtask
 // AHB response monitor
 // ----------------------------------------------------------------------------
 
-bit error_first_cycle = 1'b0;
-int hreset_low_edges  = 0;
+bit  error_first_cycle = 1'b0;
+int  hreset_low_edges  = 0;
+real hclk_edge_ns      = 0.0;
 
 always @(posedge hclk) begin
+    hclk_edge_ns = $realtime;
     if (monitors_on && hresetn) begin
         if (error_first_cycle && !(ahb_hresp && ahb_hreadyout))
             fail($sformatf("ERROR response not completed: hresp %b hreadyout %b", ahb_hresp, ahb_hreadyout));
@@ -510,6 +529,8 @@ task automatic finish_run();
             check_segment(h);
     if (worst_latency >= 0)
         $display("FIGURE settings_latency_cycles %0d", worst_latency);
+    if (worst_contended >= 0)
+        $display("FIGURE settings_latency_contended_cycles %0d", worst_contended);
     if (error_count == 0)
         $display("BENCH PASS");
     else

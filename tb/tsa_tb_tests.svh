@@ -19,7 +19,10 @@ localparam real WORKLOAD_RATE       = 0.99995;
 
 // A gate that rises in cycle g gives est_start in g+132, set_load 60 cycles
 // later and the reposition boundary c0 nine cycles after that.
+localparam int  EST_START_CYCLES    = 132;
+localparam int  FLOOR_TAKEN_CYCLES  = 49;      // est_start to the cycle whose FLOOR the fit uses
 localparam int  REPOSITION_CYCLES   = 201;
+localparam int  NO_AIM              = -1000;
 localparam real RELEASE_TARGET      = 0.5;
 
 // Pulse fits, second reader at lags d-2 to d+2
@@ -82,6 +85,58 @@ function automatic int nominal_for(input real offset);
         d = -29;
     return d;
 endfunction
+
+// ----------------------------------------------------------------------------
+// AHB transfers in core cycles
+// ----------------------------------------------------------------------------
+
+// Cycles are numbered as core_cycle numbers them, by the rising edge that
+// ends them. This is the number of the last edge at or before time_ns.
+function automatic int core_cycle_at(input real time_ns);
+    return core_cycle + int'($floor((time_ns - core_edge_ns) / core_step_ns));
+endfunction
+
+// Core cycle that a single transfer reaches when it is presented after the
+// hclk edge that lies the given number of edges past the last one. A
+// register write is in effect from that cycle, and a log read takes the RAM
+// port in it unless a hardware write does. The bridge raises its request one
+// hclk period after the address phase, and the cycle begins at the fourth
+// core edge after that.
+function automatic int transfer_core_cycle(input int edges);
+    return core_cycle_at(hclk_edge_ns + HCLK_PERIOD_NS * (edges + 2)) + 5;
+endfunction
+
+// hclk and clk_core edges fall at fixed times, so a transfer reaches some
+// core cycles and steps over others.
+function automatic bit transfer_can_reach(input int cycle);
+    for (int edges = 0; transfer_core_cycle(edges) <= cycle; edges++)
+        if (transfer_core_cycle(edges) == cycle)
+            return 1'b1;
+    return 1'b0;
+endfunction
+
+// First cycle of rg_aligned, and of the log write, for an uncontended
+// estimate whose gate reaches the port in cycle gate
+function automatic int aligned_cycle_of(input int gate);
+    return gate + CAPTURE_LAG + CAPTURE_PAIRS - 1 + SETTINGS_LATENCY;
+endfunction
+
+// One transfer, presented so that it reaches the core in the given cycle.
+// The bus must be idle, so that no earlier handshake holds the bridge.
+task automatic ahb_at_cycle(input int cycle, input logic write, input logic [11:0] address,
+                            input logic [31:0] wdata, output logic [31:0] rdata);
+    ahb_next_edge();
+    while (transfer_core_cycle(0) < cycle)
+        ahb_next_edge();
+    if (transfer_core_cycle(0) != cycle)
+        fail($sformatf("bench: no hclk edge presents a transfer for core cycle %0d", cycle));
+    xfer_set(0, write, address, wdata);
+    ahb_run(1, 1'b1);
+    if (xfer_resp[0] != RESP_OKAY)
+        fail($sformatf("%s of 0x%03h aimed at core cycle %0d ended with %s", write ? "write" : "read",
+                       address, cycle, response_name(xfer_resp[0])));
+    rdata = xfer_rdata[0];
+endtask
 
 // ----------------------------------------------------------------------------
 // Lane delays and release phase
@@ -206,12 +261,15 @@ task automatic raise_gate(input int h);
     gate_request[h] = 1'b1;
 endtask
 
-// Preamble ahead of both readers, then the gate once both are inside it
+// Preamble ahead of both readers, then the gate once both are inside it.
+// With aim set, the gate waits up to three cycles more, until a transfer
+// can reach the core aim cycles after the gate's cycle.
 task automatic open_sector(input int h, input int preamble_cycles = PREAMBLE_CYCLES,
-                           input real target = RELEASE_TARGET);
+                           input real target = RELEASE_TARGET, input int aim = NO_AIM);
     int start;
     int lowest;
     int lead;
+    int waited;
     start  = max_int(bit_now(h, 0), bit_now(h, 1)) + KERNEL_SPAN + 24;
     lowest = min_int(bit_now(h, 0), bit_now(h, 1));
     lead   = int'((start + 40 - lowest) / (2.0 * rate[h])) + 2;
@@ -223,6 +281,16 @@ task automatic open_sector(input int h, input int preamble_cycles = PREAMBLE_CYC
     preamble_start[h] = start;
     while (min_int(bit_now(h, 0), bit_now(h, 1)) < start + 40)
         wait_core(1);
+    if (aim != NO_AIM) begin
+        wait_core(1);
+        waited = 0;
+        while (!transfer_can_reach(core_cycle + 2 + aim) && waited < 4) begin
+            wait_core(1);
+            waited = waited + 1;
+        end
+        if (waited == 4)
+            fail("bench: no gate cycle lets a transfer meet the log write");
+    end
     raise_gate(h);
     wait_core(1);
 endtask
@@ -520,15 +588,21 @@ endtask
 // contention
 // ============================================================================
 
+// Gates in one cycle, one cycle apart in both orders, three apart, and on
+// both sides of the fit's span, where the heads stop competing
 task automatic run_contention();
-    int rises [2];
-    int gate;
-    int lead  [3] = '{0, 1, -3};    // head 0's gate ahead of head 1's, cycles
+    int  rises [2];
+    int  gate;
+    int  lead  [6] = '{0, 1, -3, -1, 5, -6};    // head 0's gate ahead of head 1's, cycles
+    real skews [6][2] = '{'{7.4, -4.6}, '{5.2, 4.5}, '{3.0, 13.6}, '{-2.3, -9.8}, '{-6.1, 2.4},
+                          '{1.7, -15.3}};
+    int  contended_rounds;
     reset_all();
 
-    for (int round = 0; round < 3; round++) begin
-        set_head(0, 7.4 - 2.2 * round, 1.0, 0.0, 1.0, 1.0);
-        set_head(1, -4.6 + 9.1 * round, 1.0, 0.0, 1.0, 1.0);
+    contended_rounds = 0;
+    for (int round = 0; round < 6; round++) begin
+        set_head(0, skews[round][0], 1.0, 0.0, 1.0, 1.0);
+        set_head(1, skews[round][1], 1.0, 0.0, 1.0, 1.0);
         set_nominal(nominal_for(skew[0]), nominal_for(skew[1]));
         rises[0] = aligned_rises[0];
         rises[1] = aligned_rises[1];
@@ -569,7 +643,12 @@ task automatic run_contention();
                            round, aligned_cycle[1], aligned_cycle[0]));
         wait_core(40);
         stop_both();
+        if (lead[round] > -FIT_CYCLES && lead[round] < FIT_CYCLES)
+            contended_rounds = contended_rounds + 1;
     end
+    if (contended_loads != 2 * contended_rounds)
+        fail($sformatf("contention: %0d loads counted as contended, expected %0d", contended_loads,
+                       2 * contended_rounds));
     check_entries(0, "contention");
     check_entries(1, "contention");
 endtask
@@ -757,62 +836,101 @@ task automatic registers_phase_table();
     reg_write(ADDR_PHASE_ADDR, 32'h0);
 endtask
 
-// Reads of the entry that the estimate is about to write, back to back with
-// a neighbour, while the hardware writes it. Each read must give the old or
-// the new word, never another, and never the old after the new.
-task automatic registers_log_collision(input int round);
+// A log read aimed at the cycle of the entry's RAM write, one cycle either
+// side, and at the neighbouring word in that cycle. The write goes first, so
+// the read in its cycle and after it returns the new entry, the one before
+// it the old word, and the neighbour read its stored word.
+int log_collisions = 0;
+
+task automatic registers_log_collision(input int round, input int aim, input bit neighbour);
     logic [31:0] old_word;
     logic [31:0] new_word;
-    logic [31:0] neighbour;
-    int          sequence_number;
+    logic [31:0] data;
+    logic [11:0] address;
     int          rises;
-    int          saw_old;
-    int          saw_new;
-    bit          settled;
-    int          stop_cycle;
 
-    sequence_number = log_base[0] + record_count[0];
-    reg_read(log_address(0, sequence_number), old_word);
-    reg_read(log_address(0, sequence_number + 1), neighbour);
+    address = log_address(0, log_base[0] + record_count[0] + (neighbour ? 1 : 0));
+    reg_read(address, old_word);
     rises = aligned_rises[0];
     set_head(0, 2.3 + 1.1 * round, 1.0, 0.0, 1.0, 1.0);
     set_nominal(nominal_for(skew[0]), nominal_for(skew[1]));
-    open_sector(0);
+    open_sector(0, PREAMBLE_CYCLES, RELEASE_TARGET, aligned_cycle_of(0) + aim);
     add_record(0, KIND_NORMAL, 1'b0);
-    wait_core(100 + 3 * round);
+    wait_core(120);
 
-    saw_old    = 0;
-    saw_new    = 0;
-    settled    = 1'b0;
-    stop_cycle = -1;
-    while (stop_cycle < 0 || core_cycle < stop_cycle) begin
-        xfer_set(0, 1'b0, log_address(0, sequence_number), 32'h0);
-        xfer_set(1, 1'b0, log_address(0, sequence_number + 1), 32'h0);
-        xfer_set(2, 1'b0, log_address(0, sequence_number), 32'h0);
-        ahb_run(3);
-        if (xfer_rdata[1] != neighbour)
-            fail($sformatf("log read next to a hardware write gave 0x%08h for 0x%08h",
-                           xfer_rdata[1], neighbour));
-        for (int j = 0; j <= 2; j += 2) begin
-            if (xfer_rdata[j] == old_word && !settled)
-                saw_old = saw_old + 1;
-            else if (xfer_rdata[j][31:24] == 8'(sequence_number)) begin
-                if (settled && xfer_rdata[j] != new_word)
-                    fail($sformatf("log entry read 0x%08h after 0x%08h", xfer_rdata[j], new_word));
-                new_word = xfer_rdata[j];
-                settled  = 1'b1;
-                saw_new  = saw_new + 1;
-            end else
-                fail($sformatf("log read during a hardware write gave 0x%08h, old word 0x%08h",
-                               xfer_rdata[j], old_word));
-        end
-        if (stop_cycle < 0 && (aligned_rises[0] != rises || core_cycle > gate_cycle[0] + ALIGN_TIMEOUT))
-            stop_cycle = core_cycle + 40;
+    ahb_at_cycle(aligned_cycle_of(gate_cycle[0]) + aim, 1'b0, address, 32'h0, data);
+    wait_aligned(0, rises, "log collision");
+    if (aligned_cycle[0] != aligned_cycle_of(gate_cycle[0]))
+        fail($sformatf("log collision round %0d: rg_aligned rose in cycle %0d, expected %0d", round,
+                       aligned_cycle[0], aligned_cycle_of(gate_cycle[0])));
+    reg_read(address, new_word);
+
+    if (neighbour) begin
+        if (data != old_word || new_word != old_word)
+            fail($sformatf("log collision round %0d: neighbour word read 0x%08h, then 0x%08h, stored 0x%08h",
+                           round, data, new_word, old_word));
+    end else begin
+        if (new_word == old_word)
+            fail($sformatf("log collision round %0d: the new entry 0x%08h equals the old word", round,
+                           new_word));
+        if (aim < 0 && data != old_word)
+            fail($sformatf("log collision round %0d: read %0d cycle(s) before the write gave 0x%08h, old word 0x%08h",
+                           round, -aim, data, old_word));
+        if (aim >= 0 && data != new_word)
+            fail($sformatf("log collision round %0d: read %0d cycle(s) after the write's cycle gave 0x%08h, new entry 0x%08h",
+                           round, aim, data, new_word));
+        if (aim == 0)
+            log_collisions = log_collisions + 1;
     end
-    if (saw_old == 0 || saw_new == 0)
-        note($sformatf("log collision round %0d saw %0d old and %0d new reads", round, saw_old, saw_new));
     close_sector(0);
     wait_core(8);
+endtask
+
+// An estimate uses NOMINAL as it stands in its est_start cycle and FLOOR as
+// it stands FLOOR_TAKEN_CYCLES later. Each write is aimed at the last cycle
+// that it still reaches and at the first one that it misses. The gate falls
+// in the estimate, so a wrong d would load but never track.
+task automatic registers_running_estimate();
+    int          i;
+    int          cycle;
+    logic [31:0] data;
+
+    for (int late = 0; late < 2; late++) begin
+        set_head(0, 3.6, 1.0, 0.0, 1.0, 1.0);
+        set_nominal((late == 0) ? -8 : 4, 0);
+        open_sector(0, PREAMBLE_CYCLES, RELEASE_TARGET, EST_START_CYCLES + late);
+        add_record(0, KIND_NORMAL, 1'b0);
+        i = record_count[0] - 1;
+        record_nominal[0][i] = 4;
+        wait_core(100);
+        ahb_at_cycle(gate_cycle[0] + EST_START_CYCLES + late, 1'b1, ADDR_NOMINAL,
+                     {18'h0, 6'd0, 2'b00, (late == 0) ? 6'd4 : 6'(-8)}, data);
+        nominal_raw[0] = (late == 0) ? 6'd4 : 6'(-8);
+        while (core_cycle < gate_cycle[0] + CAPTURE_LAG + CAPTURE_PAIRS + 10)
+            wait_core(1);
+        close_sector(0);
+        wait_log_count(0, record_count[0], "NOMINAL written in an estimate");
+        note_load(0);
+    end
+
+    set_nominal(4, 0);
+    for (int late = 0; late < 2; late++) begin
+        set_floor(256);
+        open_sector(0, PREAMBLE_CYCLES, RELEASE_TARGET, EST_START_CYCLES + FLOOR_TAKEN_CYCLES + late);
+        add_record(0, (late == 0) ? KIND_FLAGGED : KIND_NORMAL, late == 0);
+        i = record_count[0] - 1;
+        record_floor[0][i] = (late == 0) ? 4000 : 256;
+        while (core_cycle < gate_cycle[0] + CAPTURE_LAG + CAPTURE_PAIRS + 10)
+            wait_core(1);
+        close_sector(0);
+        cycle = gate_cycle[0] + EST_START_CYCLES + FLOOR_TAKEN_CYCLES + late;
+        ahb_at_cycle(cycle, 1'b1, ADDR_FLOOR, 32'd4000, data);
+        floor_value = 4000;
+        wait_log_count(0, record_count[0], "FLOOR written in an estimate");
+        note_load(0);
+    end
+    set_floor(256);
+    reg_write(ADDR_ERROR, 32'hFFFF_FFFF);
 endtask
 
 task automatic run_registers();
@@ -853,8 +971,15 @@ task automatic run_registers();
         fail($sformatf("rg_error %b after the cause was cleared", rg_error));
 
     // Log reads meeting hardware writes
-    for (int round = 0; round < 3; round++)
-        registers_log_collision(round);
+    registers_log_collision(0, 0, 1'b0);
+    registers_log_collision(1, -1, 1'b0);
+    registers_log_collision(2, 1, 1'b0);
+    registers_log_collision(3, 0, 1'b1);
+    registers_log_collision(4, 0, 1'b0);
+    if (log_collisions == 0)
+        fail("no log read met a hardware write in its cycle");
+
+    registers_running_estimate();
     check_entries(0, "registers");
     check_entries(1, "registers");
 endtask
@@ -862,6 +987,70 @@ endtask
 // ============================================================================
 // core_reset
 // ============================================================================
+
+// rg_gate around the release of rst_core_n. rise_after < 0 holds the gate
+// high through the release; otherwise the gate reaches the port rise_after
+// cycles after the release's first edge. The port register must sample it
+// low at the third edge after the release and high at the fourth for the
+// sequencer to take the rise.
+task automatic core_reset_gate(input int rise_after);
+    int    rises;
+    int    gate;
+    bit    taken;
+    string what;
+
+    taken = (rise_after >= 2);
+    what  = (rise_after < 0) ? "gate held through core reset"
+          : $sformatf("gate %0d cycle(s) after core reset", rise_after);
+    rises = aligned_rises[0];
+    set_head(0, 0.6, 1.0, 0.0, 1.0, 1.0);
+    gate = core_cycle + 60;
+    aim_release(0, gate, RELEASE_TARGET);
+    preamble_start[0] = max_int(bit_now(0, 0), bit_now(0, 1)) + KERNEL_SPAN + 24;
+    write_preamble(0, preamble_start[0], 2 * (60 + PREAMBLE_CYCLES));
+    while (core_cycle < gate - 20 || min_int(bit_now(0, 0), bit_now(0, 1)) < preamble_start[0] + 40)
+        wait_core(1);
+
+    #0.1 rst_core_n = 1'b0;
+    wait_core(12);
+    if (rise_after < 0)
+        gate_request[0] = 1'b1;
+    wait_core(4);
+    #0.1 rst_core_n = 1'b1;
+    log_base     = '{0, 0};
+    record_count = '{0, 0};
+    nominal_raw  = '{6'd0, 6'd0};
+    floor_value  = 256;
+    if (rise_after >= 0) begin
+        wait_core(rise_after);
+        gate_request[0] = 1'b1;
+    end
+    wait_core(1);
+
+    if (taken) begin
+        add_record(0, KIND_NORMAL, 1'b0);
+        wait_aligned(0, rises, what);
+    end else begin
+        wait_core(300);
+        expect_state(0, 0, what);
+        wait_log_count(0, 0, what);
+        if (aligned_rises[0] != rises)
+            fail($sformatf("%s: rg_aligned rose", what));
+    end
+    close_sector(0);
+    wait_core(8);
+
+    // The head takes the next rise
+    if (rise_after < 0) begin
+        rises = aligned_rises[0];
+        open_sector(0);
+        add_record(0, KIND_NORMAL, 1'b0);
+        wait_aligned(0, rises, "rise after a gate held through core reset");
+        close_sector(0);
+        wait_core(8);
+    end
+    check_entries(0, what);
+endtask
 
 task automatic run_core_reset();
     logic [31:0] data;
@@ -994,6 +1183,9 @@ task automatic run_core_reset();
                            edge_count, response_name(xfer_resp[0]), xfer_rdata[0]));
         wait_hclk(4);
     end
+
+    for (int rise_after = -1; rise_after <= 2; rise_after++)
+        core_reset_gate(rise_after);
 endtask
 
 // ============================================================================
@@ -1010,6 +1202,7 @@ task automatic run_ahb_reset();
     logic [11:0] target;
     int          slot;
     int          rises [2];
+    int          write_response;
     reset_all();
 
     set_head(0, 8.2, 1.0, 0.3, 4000.0, 1.0);
@@ -1033,11 +1226,10 @@ task automatic run_ahb_reset();
                   : (target == ADDR_PHASE_ADDR) ? phase_address(0, trial + 7, trial % TAPS)
                   : old_value + 32'(trial + 1);
 
+        // Every delay falls after the address phase and before the data
+        // phase can end, so the write must land and its response be dropped.
         fork
-            begin
-                int response;
-                ahb_write(target, new_value, response);
-            end
+            ahb_write(target, new_value, write_response);
             begin
                 do
                     @(posedge hclk);
@@ -1045,6 +1237,9 @@ task automatic run_ahb_reset();
                 #(delays[trial]) hresetn = 1'b0;
             end
         join
+        if (write_response != RESP_DROPPED)
+            fail($sformatf("ahb_reset trial %0d: write cut by hresetn %0.1f ns into its data phase ended with %s",
+                           trial, delays[trial], response_name(write_response)));
         wait_hclk(3);
 
         // Release and a read in the first cycle after it
@@ -1055,11 +1250,10 @@ task automatic run_ahb_reset();
         if (xfer_resp[0] != RESP_OKAY)
             fail($sformatf("ahb_reset trial %0d: read in the first cycle after hresetn ended with %s",
                            trial, response_name(xfer_resp[0])));
-        else if (xfer_rdata[0] != old_value && xfer_rdata[0] != new_value)
-            fail($sformatf("ahb_reset trial %0d: 0x%03h reads 0x%08h, written 0x%08h over 0x%08h",
+        else if (xfer_rdata[0] != new_value)
+            fail($sformatf("ahb_reset trial %0d: 0x%03h reads 0x%08h, the write of 0x%08h over 0x%08h did not land",
                            trial, target, xfer_rdata[0], new_value, old_value));
-        else
-            expected[slot] = xfer_rdata[0];
+        expected[slot] = new_value;
 
         read_all_rw(values);
         for (int i = 0; i < RW_COUNT; i++)
