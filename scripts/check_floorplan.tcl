@@ -301,7 +301,7 @@ proc scan_sinks {net} {
             if {[$iterm isOutputSignal]} continue
             set inst [$iterm getInst]
             set pin [[$iterm getMTerm] getName]
-            if {$pin eq "SI" && [string match SDFH* [[$inst getMaster] getName]]} {
+            if {$pin eq "SI" && [string match SDF\[HL\]* [[$inst getMaster] getName]]} {
                 lappend sinks [list flop $inst]
             } elseif {[is_repeater $inst]} {
                 foreach output [$inst getITerms] {
@@ -325,6 +325,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     set net [$bterm getNet]
     set length 0
     set end ""
+    set rising_seen 0
     while {1} {
         set sinks [scan_sinks $net]
         if {[llength $sinks] != 1} {
@@ -336,14 +337,21 @@ for {set chain 0} {$chain < $chains} {incr chain} {
         if {[dict exists $on_chain $object]} { lappend faults "chain $chain revisits [$object getName]"; break }
         dict set on_chain $object $chain
         incr length
+        # A falling-edge flop after a rising-edge one takes that flop's new
+        # bit in the same cycle, so the chain would lose a bit.
+        if {[string match SDFL* [[$object getMaster] getName]]} {
+            if {$rising_seen} { lappend faults "chain $chain has falling-edge [$object getName] after a rising-edge flop" }
+        } else {
+            set rising_seen 1
+        }
         set net [[$object findITerm QN] getNet]
     }
     if {$end ne "" && $end ne "scan_out\[$chain\]"} { lappend faults "chain $chain ends at $end" }
     lappend lengths $length
 }
 
-set scan_flops  [count_masters {^SDFH}]
-set plain_flops [count_masters {^DFFH}]
+set scan_flops  [count_masters {^SDF[HL]}]
+set plain_flops [count_masters {^DFF[HL]}]
 if {[dict size $on_chain] != $scan_flops} {
     lappend faults "[dict size $on_chain] of $scan_flops scan flops on chains"
 }
@@ -373,7 +381,7 @@ while {[llength $queue]} {
 }
 set enabled 0
 foreach inst [dict keys $reached] {
-    if {[string match SDFH* [[$inst getMaster] getName]]} { incr enabled }
+    if {[string match SDF\[HL\]* [[$inst getMaster] getName]]} { incr enabled }
 }
 verdict scan_enable [expr {$enabled == $scan_flops}] "$enabled of $scan_flops scan flops on scan_en"
 

@@ -82,7 +82,7 @@ def cell_kind(cell_type):
     match = re.match(r"^([A-Z]+)\w*_ASAP7_75t_(L|R|SL)$", cell_type)
     if not match:
         return "other"
-    kinds = {"SDFH": "scan", "SDFL": "scan_other", "ICG": "gate", "BUF": "buffer", "HB": "buffer",
+    kinds = {"SDFH": "scan", "SDFL": "scan", "ICG": "gate", "BUF": "buffer", "HB": "buffer",
              "INV": "inverter", "CKINVDC": "inverter", "DFFHQN": "flop", "DFFHQ": "flop",
              "DFFLQN": "flop", "DFFLQ": "flop", "DFFASRHQN": "flop", "DHL": "latch", "DLL": "latch",
              "AND": "and"}
@@ -121,12 +121,21 @@ def write_models(folder):
     # read_liberty skips the clock gates, whose latch is a statetable. The
     # latch holds ENA | SE while CLK is low.
     gates = set()
+    edges = {}
     for path in liberty_files():
         if "_SEQ_" in path:
             with open(path) as handle:
-                gates.update(re.findall(r"cell\s*\(\s*(ICG\w+)\s*\)", handle.read()))
+                parts = re.split(r"\bcell\s*\(\s*(\w+)\s*\)", handle.read())
+            for cell, body in zip(parts[1::2], parts[2::2]):
+                if cell.startswith("ICG"):
+                    gates.add(cell)
+                elif cell_kind(cell) == "scan":
+                    clocked = re.search(r"clocked_on\s*:\s*\"([^\"]*)\"", body)
+                    edges[cell] = clocked.group(1) if clocked else None
     if not gates:
         raise RuntimeError("no clock gate in the SEQ Liberty files")
+    if not edges:
+        raise RuntimeError("no scan flop in the SEQ Liberty files")
     lines = ["// gates.v : clock gate models, written by scripts/scan_shift.py", ""]
     for gate in sorted(gates):
         lines += ["module %s (CLK, ENA, SE, GCLK);" % gate,
@@ -139,7 +148,51 @@ def write_models(folder):
                   "endmodule", ""]
     with open(os.path.join(folder, "gates.v"), "w") as handle:
         handle.write("\n".join(lines))
+    check_edges(folder, edges)
     return [os.path.join(folder, name) for name in ("cells.v", "gates.v", "shells.v")]
+
+
+# Each scan flop model is clocked on a falling and a rising edge with SI
+# low, then on a second falling edge with SI high. A rising-edge model must
+# show QN high and a falling-edge one QN low, which catches a model that
+# lost the inversion of clocked_on "!CLK".
+def check_edges(folder, edges):
+    odd = sorted(cell for cell, clocked in edges.items() if clocked not in ("CLK", "!CLK"))
+    if odd:
+        raise RuntimeError("scan flop %s is clocked on %s in the Liberty" % (odd[0], edges[odd[0]]))
+    cells = sorted(edges)
+    lines = ["// edges_tb.v : scan flop clock edge check, written by scripts/scan_shift.py",
+             "`timescale 1ns / 1ps", "", "module edges_tb;",
+             "    reg clock = 1'b1;",
+             "    reg shift_in = 1'b0;"]
+    for index, cell in enumerate(cells):
+        lines += ["    wire qn%d;" % index,
+                  "    %s flop%d (.CLK(clock), .D(1'b0), .SE(1'b1), .SI(shift_in), .QN(qn%d));"
+                  % (cell, index, index)]
+    lines += ["", "    initial begin",
+              "        #1 clock = 1'b0;",
+              "        #1 clock = 1'b1;",
+              "        #1 shift_in = 1'b1;",
+              "        #1 clock = 1'b0;",
+              "        #1;"]
+    lines += ["        $display(\"EDGE %s %%b\", qn%d);" % (cell, index) for index, cell in enumerate(cells)]
+    lines += ["        $finish;", "    end", "endmodule", ""]
+    with open(os.path.join(folder, "edges_tb.v"), "w") as handle:
+        handle.write("\n".join(lines))
+    run_tool(["iverilog", "-g2012", "-s", "edges_tb", "-o", "edges.vvp", "edges_tb.v", "cells.v"],
+             os.path.join(folder, "edges_compile.log"), folder)
+    run_tool(["vvp", "-n", "edges.vvp"], os.path.join(folder, "edges.log"), folder)
+
+    seen = {}
+    with open(os.path.join(folder, "edges.log")) as handle:
+        for line in handle:
+            if line.startswith("EDGE "):
+                _, cell, value = line.split()
+                seen[cell] = value
+    wrong = [cell for cell in cells if seen.get(cell) != ("1" if edges[cell] == "CLK" else "0")]
+    if wrong:
+        raise RuntimeError("%d of %d scan flop models miss their clock edge, first %s (clocked on %s, QN %s)"
+                           % (len(wrong), len(cells), wrong[0], edges[wrong[0]], seen.get(wrong[0], "absent")))
 
 
 # ============================================================================
@@ -211,6 +264,13 @@ class Netlist:
                         result = (None, "%s (%s)" % (source[1], self.cells[source[1]]["type"]))
             self.roots[key] = result
         return self.roots[key]
+
+    # A scan flop takes its bit on the falling clock edge when it is an
+    # SDFL on a true clock or an SDFH on an inverted one.
+    def falling(self, flop):
+        _, inversions = self.root(self.pin(flop, "CLK"), True)
+        inverted = isinstance(inversions, int) and inversions % 2 == 1
+        return self.cells[flop]["type"].startswith("SDFL") != inverted
 
     # Every cell that can change a shifted bit: the cones of the scan
     # outputs and of each scan flop's SI, SE and CLK pins. A scan flop's
@@ -330,6 +390,24 @@ def trace_chain(netlist, chain):
     if not flops and not errors:
         errors.append("holds no scan flop")
 
+    # Falling-edge flops must lead the chain. One behind a rising-edge flop
+    # takes that flop's new bit half a cycle later, and the chain drops a bit.
+    late = []
+    behind = False
+    for index, flop in enumerate(flops):
+        if not netlist.falling(flop):
+            behind = True
+        elif behind:
+            late.append(index)
+    if late:
+        first = late[0]
+        message = ("falling-edge %s (%s) follows rising-edge %s (%s) and takes its bit in the same cycle"
+                   % (flops[first], netlist.cells[flops[first]]["type"],
+                      flops[first - 1], netlist.cells[flops[first - 1]]["type"]))
+        if len(late) > 1:
+            message += ", %d more falling-edge flops behind it" % (len(late) - 1)
+        errors.append(message)
+
     # One clock, and flops of the chain's own block only
     clocks = {}
     for flop in flops:
@@ -366,10 +444,10 @@ def trace_level(netlist, plan):
     for name, cell in netlist.cells.items():
         kind = cell_kind(cell["type"])
         counts[kind] = counts.get(kind, 0) + 1
-        if kind == "scan_other":
-            problems.append("%s is a %s, not an SDFH" % (name, cell["type"]))
         if kind != "scan":
             continue
+        if netlist.falling(name):
+            counts["falling"] = counts.get("falling", 0) + 1
         if name not in owner:
             orphans.append(name)
         port, detail = netlist.root(netlist.pin(name, "SE"), False)
@@ -533,9 +611,10 @@ def run_level(level, arguments, overrides, models):
     plan = chain_plan(level)
     chains, problems, counts = trace_level(netlist, plan)
     notes = ["%s: %s" % (level, problem) for problem in problems]
-    notes.append("%s: %d scan flops, %d other flip-flops, %d latches, %d clock gates, %d memories"
-                 % (level, counts.get("scan", 0), counts.get("flop", 0), counts.get("latch", 0),
-                    counts.get("gate", 0), counts.get("macro", 0)))
+    notes.append("%s: %d scan flops (%d on the falling edge), %d other flip-flops, %d latches, "
+                 "%d clock gates, %d memories"
+                 % (level, counts.get("scan", 0), counts.get("falling", 0), counts.get("flop", 0),
+                    counts.get("latch", 0), counts.get("gate", 0), counts.get("macro", 0)))
 
     # Stimulus, and at the top one lane 2 flop held after the first unload
     longest = max(len(entry["flops"]) for entry in chains)

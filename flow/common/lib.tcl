@@ -59,6 +59,11 @@ proc partition_outline {utilization aspect} {
     set die_height  [expr {$base + $period * $steps}]
     set core_height [expr {$die_height - 2 * $margin}]
     set core_width  [expr {$site_width * int(ceil($core_area / $core_height / $site_width))}]
+    # A level whose outline was frozen keeps its die width, so a later
+    # change of a few cells moves neither its views nor the top's floorplan.
+    if {[info exists ::env(FROZEN_DIE_WIDTH)] && $::env(FROZEN_DIE_WIDTH) ne ""} {
+        set core_width [expr {round($::env(FROZEN_DIE_WIDTH) * 1000) - 2 * $margin}]
+    }
     set die_width   [expr {$core_width + 2 * $margin}]
 
     set um [lmap value [list $margin $die_width $die_height $core_width $core_height] {
@@ -138,8 +143,9 @@ proc port_bits {pattern} {
 # Scan
 # ----------------------------------------------------------------------------
 # scan_replace crashes on ASAP7, so each DFFHQN becomes the SDFH of the same
-# drive and flavour here, keeping its name and nets. SDFH has only QN, as
-# DFFHQN does, so the functional logic is unchanged. SE and SI stay open
+# drive and flavour here, keeping its name and nets, and each falling-edge
+# DFFLQN (the lane's converter register) the SDFL. The scan flops have only
+# QN, as the plain ones do, so the functional logic is unchanged. SE and SI stay open
 # until the chains are stitched, so the unbuffered scan_en net does not
 # swamp the timing repairs before placement.
 proc swap_scan_flops {} {
@@ -150,7 +156,7 @@ proc swap_scan_flops {} {
 
     foreach inst [$block getInsts] {
         set name [$inst getName]
-        if {![regexp {^DFFHQNx([1-3])_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> drive flavour]} continue
+        if {![regexp {^DFF([HL])QNx([1-3])_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> edge drive flavour]} continue
         set excluded 0
         foreach pattern $skip {
             if {[string match $pattern $name]} { set excluded 1; break }
@@ -161,13 +167,13 @@ proc swap_scan_flops {} {
         foreach pin {CLK D QN} { dict set nets $pin [[$inst findITerm $pin] getNet] }
         odb::dbInst_destroy $inst
 
-        set scan [odb::dbInst_create $block [$db findMaster SDFHx${drive}_ASAP7_75t_$flavour] $name]
+        set scan [odb::dbInst_create $block [$db findMaster SDF${edge}x${drive}_ASAP7_75t_$flavour] $name]
         dict for {pin net} $nets {
             if {$net ne "NULL"} { [$scan findITerm $pin] connect $net }
         }
         incr count
     }
-    puts "Scan: $count flip-flops replaced by SDFH"
+    puts "Scan: $count flip-flops replaced by SDFH or SDFL"
     return $count
 }
 
@@ -215,7 +221,7 @@ proc clock_port {inst} {
 # through the east half, so it starts and ends near the south edge.
 proc stitch_scan_chains {} {
     set enable [[[ord::get_db_block] findBTerm scan_en] getNet]
-    foreach inst [insts_of SDFH*] { [$inst findITerm SE] connect $enable }
+    foreach inst [insts_of SDF*] { [$inst findITerm SE] connect $enable }
 
     set plan [scan_chain_plan]
     set clocks [lsort -unique [lmap chain $plan {lindex $chain 0}]]
@@ -225,12 +231,24 @@ proc stitch_scan_chains {} {
             if {[lindex $chain 0] eq $clock} { lappend chains [lrange $chain 1 2] }
         }
         set flops {}
-        foreach inst [insts_of SDFH*] {
+        foreach inst [insts_of SDF*] {
             if {$clock ne "*" && [clock_port $inst] ne $clock} continue
             lassign [$inst getLocation] x y
             lappend flops [list $inst $x $y]
         }
+        # Falling-edge flops go to the first chain, so its scan_in alone is
+        # timed against the falling edge.
         set flops [lsort -integer -index 1 $flops]
+        set falling {}
+        set rising  {}
+        foreach flop $flops {
+            if {[string match SDFL* [[[lindex $flop 0] getMaster] getName]]} {
+                lappend falling $flop
+            } else {
+                lappend rising $flop
+            }
+        }
+        set flops [concat $falling $rising]
         set total [llength $flops]
         set count [llength $chains]
         for {set index 0} {$index < $count} {incr index} {
@@ -252,6 +270,20 @@ proc stitch_chain {band input output} {
         if {[lindex $flop 1] < $middle} { lappend west $flop } else { lappend east $flop }
     }
     set order [concat [lsort -integer -index 2 $west] [lsort -integer -decreasing -index 2 $east]]
+
+    # Falling-edge flops lead the chain. Each then still holds its own bit
+    # for a cycle: one that followed a rising-edge flop would take that
+    # flop's new bit in the same cycle, and the chain would lose a bit.
+    set falling {}
+    set rising  {}
+    foreach flop $order {
+        if {[string match SDFL* [[[lindex $flop 0] getMaster] getName]]} {
+            lappend falling $flop
+        } else {
+            lappend rising $flop
+        }
+    }
+    set order [concat $falling $rising]
 
     set net [[$block findBTerm $input] getNet]
     foreach flop $order {
