@@ -59,18 +59,20 @@ if {![info exists ::env(WRITING_VIEWS)] || !$::env(WRITING_VIEWS)} {
     set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports clk_core]
 }
 
-# Each output drives the top's wire to its farthest user, at 0.19 fF/um on
-# M4 plus 2 fF of pins and at least the budgets' 10 fF, so the estimator
-# sizes its own port drivers.
+# Each output drives the top's wire to its farthest user, or to the
+# repeater beside lane 0 or 2, at 0.19 fF/um on M4 plus 2 fF of pins and at
+# least the budgets' 10 fF, so the estimator sizes its own port drivers.
 proc wire_load {ports distance} {
     set_load [expr {max(10.0, 2.0 + 0.19 * $distance)}] $ports
 }
 
 #         ports                                                      um
-wire_load [get_ports {cap*_read cap*_addr}]                          121
-wire_load [get_ports {set*_load set*_delta}]                         138
-wire_load [get_ports -filter "direction == output" est_*]            101
-wire_load [get_ports scan_out]                                       41
+wire_load [get_ports {cap0_read cap0_addr cap2_read cap2_addr}]      135
+wire_load [get_ports {cap1_read cap1_addr cap3_read cap3_addr}]      20
+wire_load [get_ports {set0_load set0_delta set2_load set2_delta}]    145
+wire_load [get_ports {set1_load set1_delta set3_load set3_delta}]    25
+wire_load [get_ports -filter "direction == output" est_*]            120
+wire_load [get_ports scan_out]                                       55
 
 # ----------------------------------------------------------------------------
 # clk_core port budgets
@@ -98,10 +100,10 @@ input_budget  $core [get_ports {cap0_rdata dly0_delay}]              $outside  3
 input_budget  $core [get_ports {cap1_rdata dly1_delay}]              $outside  15
 input_budget  $core [get_ports {cap2_rdata dly2_delay}]              $outside  35
 input_budget  $core [get_ports {cap3_rdata dly3_delay}]              $outside  15
-input_budget  $core [get_ports {est_start est_abort}]                $outside  15
-input_budget  $core [get_ports cfg_*]                                $outside  20
+input_budget  $core [get_ports {est_start est_abort}]                $outside  20
+input_budget  $core [get_ports cfg_*]                                $outside  15
 input_budget  $core [get_ports core_rst_n]                           $outside  20
-input_budget  $core [get_ports scan_in]                              $outside  5
+input_budget  $core [get_ports scan_in]                              $outside  10
 
 output_budget $core [get_ports {cap*_read cap*_addr}]                $outside  -15
 output_budget $core [get_ports {set*_load set*_delta}]               $outside  -15
@@ -112,7 +114,7 @@ output_budget $core [get_ports scan_out]                             $outside  -
 # they arrive from the top's south-edge pins and are timed against the shift
 # clock of 10 ns, 11 core cycles, since they change only while shifting.
 if {$mode eq "flow"} {
-    input_budget $core [get_ports {scan_en scan_mode}]               150       5
+    input_budget $core [get_ports {scan_en scan_mode}]               150       10
     set_multicycle_path -setup 11 -from [get_ports {scan_en scan_mode}]
     set_multicycle_path -hold  10 -from [get_ports {scan_en scan_mode}]
 }

@@ -36,6 +36,10 @@ set_timing_derate -late  1.05 -net_delay
 # The capture buffer's Liberty holds one typical view, so it carries 10%.
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_64x28]
 set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram7_64x28]
+# -cell_delay leaves the setup and hold checks of its pins as the typical
+# view gives them; -cell_check scales those too.
+set_timing_derate -early 0.90 -cell_check [get_lib_cells */fakeram7_64x28]
+set_timing_derate -late  1.10 -cell_check [get_lib_cells */fakeram7_64x28]
 
 # ----------------------------------------------------------------------------
 # Test mode
@@ -63,20 +67,22 @@ if {![info exists ::env(WRITING_VIEWS)] || !$::env(WRITING_VIEWS)} {
     set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports clk_core]
 }
 
-# Each output drives the top's wire to its farthest user, at 0.19 fF/um on
-# M4 plus 2 fF of pins, so the lane sizes its own port drivers. The top's
-# channels hold no cells, so no repeater can be added there.
+# Each output drives the top's wire at 0.19 fF/um on M4 plus 2 fF of pins
+# and at least the budgets' 10 fF, so the lane sizes its own port drivers.
+# Lanes 0 and 2 drive a repeater beside the pin on every net that reaches
+# east of the vertical channel, so the distances are those of lanes 1 and 3
+# to their farthest user.
 proc wire_load {ports distance} {
-    set_load [expr {2.0 + 0.19 * $distance}] $ports
+    set_load [expr {max(10.0, 2.0 + 0.19 * $distance)}] $ports
 }
 
 #         ports                                                      um
-wire_load [get_ports cap_rdata]                                      132
-wire_load [get_ports out_delay]                                      148
-wire_load [get_ports {out_data* out_valid out_index*}]               189
-wire_load [get_ports {out_locked out_overrun out_clamp}]             158
-wire_load [get_ports cfg_rdata]                                      250
-wire_load [get_ports scan_out]                                       231
+wire_load [get_ports cap_rdata]                                      20
+wire_load [get_ports out_delay]                                      30
+wire_load [get_ports {out_data* out_valid out_index*}]               45
+wire_load [get_ports {out_locked out_overrun out_clamp}]             100
+wire_load [get_ports cfg_rdata]                                      15
+wire_load [get_ports scan_out]                                       120
 
 # ----------------------------------------------------------------------------
 # clk_core port budgets
@@ -100,13 +106,23 @@ proc output_budget {reference ports max min} {
 }
 
 #                    ports                                          max       min
-input_budget  $core [get_ports adc_sample]                           $outside  0
+# The converter pair is taken on the falling edge (Design Plan, section 6),
+# so its budget counts from the falling edge before the one that takes it:
+# the top delivers the pair between 0 and 760 ps after it, and the lane
+# keeps 122 ps less setup uncertainty for its own path to the register.
+set_input_delay {*}$core -clock_fall -max 760 [get_ports adc_sample]
+set_input_delay {*}$core -clock_fall -min 0   [get_ports adc_sample]
 input_budget  $core [get_ports {seq_capture seq_acquire}]            $outside  40
 input_budget  $core [get_ports core_rst_n]                           $outside  20
 input_budget  $core [get_ports {cap_read cap_addr}]                  $outside  70
 input_budget  $core [get_ports {set_load set_delta}]                 $outside  15
 input_budget  $core [get_ports -filter "direction == input" cfg_*]   $outside  15
-input_budget  $core [get_ports scan_in]                              $outside  20
+input_budget  $core [get_ports {scan_in[1] scan_in[2] scan_in[3]}]  $outside  25
+
+# The falling-edge converter registers lead the chain of scan_in[0], so its
+# budget also counts from the falling edge.
+set_input_delay {*}$core -clock_fall -max $outside [get_ports {scan_in[0]}]
+set_input_delay {*}$core -clock_fall -min 25       [get_ports {scan_in[0]}]
 
 output_budget $core [get_ports cap_rdata]                            $outside  -15
 output_budget $core [get_ports out_*]                                $outside  -15
@@ -118,7 +134,7 @@ output_budget $core [get_ports scan_out]                             $outside  -
 # clock of 10 ns, 11 core cycles, since they change only while shifting.
 # Hold stays at the same edge, so the shift paths still get hold repair.
 if {$mode eq "flow"} {
-    input_budget $core [get_ports {scan_en scan_mode}]               350       20
+    input_budget $core [get_ports {scan_en scan_mode}]               350       25
     set_multicycle_path -setup 11 -from [get_ports {scan_en scan_mode}]
     set_multicycle_path -hold  10 -from [get_ports {scan_en scan_mode}]
 }

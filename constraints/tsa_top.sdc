@@ -50,6 +50,8 @@ foreach partition {tsa_lane tsa_estimator} {
 if {[llength $typical_only]} {
     set_timing_derate -early 0.90 -cell_delay $typical_only
     set_timing_derate -late  1.10 -cell_delay $typical_only
+    set_timing_derate -early 0.90 -cell_check $typical_only
+    set_timing_derate -late  1.10 -cell_check $typical_only
 }
 
 # ----------------------------------------------------------------------------
@@ -85,8 +87,11 @@ set ahb  [at_mean_arrival hclk]
 # ----------------------------------------------------------------------------
 # clk_core: converter, west edge
 # ----------------------------------------------------------------------------
-set_input_delay  {*}$core -max 320 [get_ports adc_lane*]
-set_input_delay  {*}$core -min 0   [get_ports adc_lane*]
+# The converter launches beside clk_core, so its data counts from the clock
+# pin, not from the registers' mean arrival. The lanes take it on the
+# falling edge (Design Plan, section 6).
+set_input_delay  -clock clk_core -max 320 [get_ports adc_lane*]
+set_input_delay  -clock clk_core -min 0   [get_ports adc_lane*]
 
 # ----------------------------------------------------------------------------
 # clk_core: equalizer streams, east edge

@@ -26,6 +26,9 @@ export ADDITIONAL_LIBS         = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x28.lib
 # leaves the east region of the 2:1 die for the estimator and the logs.
 export CORE_UTILIZATION        = 56
 export CORE_ASPECT_RATIO       = 0.67
+# The outline was frozen with the RTL at 98.28 x 68.04 um (core sized at
+# 56.0%). The falling-edge converter register added later keeps it.
+export FROZEN_DIE_WIDTH        = 98.28
 export MAX_ROUTING_LAYER       = M6
 export MACRO_PLACEMENT_TCL     = $(FLOW_LEVEL)/macros.tcl
 export MACRO_PLACE_HALO        = 2.16 2.16

@@ -35,10 +35,17 @@ set inside   200
 set latency  150
 set hold_uncertainty 8
 
+# The lane takes the converter pair on the falling edge, and keeps 122 ps
+# of the cycle for it after the top's 760 ps (constraints of the lane).
+set falling_inside {
+    tsa_lane      {adc_sample 122}
+    tsa_estimator {}
+}
+
 set input_minimum {
-    tsa_lane      {adc_sample 0 seq_ 40 core_rst_n 20 cap_ 70 set_ 15 cfg_ 15 scan_ 20}
+    tsa_lane      {adc_sample 0 seq_ 40 core_rst_n 20 cap_ 70 set_ 15 cfg_ 15 scan_ 25}
     tsa_estimator {cap0_ 35 dly0_ 35 cap2_ 35 dly2_ 35 cap1_ 15 dly1_ 15 cap3_ 15 dly3_ 15
-                   est_ 15 cfg_ 20 core_rst_n 20 scan_ 5}
+                   est_ 20 cfg_ 15 core_rst_n 20 scan_ 10}
 }
 
 # ----------------------------------------------------------------------------
@@ -217,7 +224,7 @@ proc minimum_for {table name} {
     return 0
 }
 
-proc write_liberty {file cell corner width height ports minimums} {
+proc write_liberty {file cell corner width height ports minimums falling} {
     global inside latency hold_uncertainty
     set channel [open $file w]
     puts $channel "library (${cell}_planned_$corner) {"
@@ -262,8 +269,13 @@ proc write_liberty {file cell corner width height ports minimums} {
         } elseif {$direction eq "input"} {
             set hold [expr {$latency + [minimum_for $minimums $name] - $hold_uncertainty}]
             set setup [expr {$inside - $latency}]
+            set edge rising
+            if {[dict exists $falling $name]} {
+                set setup [expr {[dict get $falling $name] - $latency}]
+                set edge falling
+            }
             puts $channel "      capacitance : 1.0 ;"
-            foreach {type value} [list setup_rising $setup hold_rising $hold] {
+            foreach {type value} [list setup_$edge $setup hold_$edge $hold] {
                 puts $channel "      timing () { related_pin : \"clk_core\" ; timing_type : $type ;"
                 puts $channel "        rise_constraint (scalar) { values (\"$value\") ; }"
                 puts $channel "        fall_constraint (scalar) { values (\"$value\") ; } }"
@@ -321,7 +333,7 @@ foreach {cell cells flops macro utilization aspect} $plan {
     # The budgets hold at every corner, so the views differ only in name.
     foreach corner {slow typical fast} {
         write_liberty [file join $output ${cell}_$corner.lib] $cell $corner $width $height \
-            $ports [dict get $input_minimum $cell]
+            $ports [dict get $input_minimum $cell] [dict get $falling_inside $cell]
     }
     puts [format "%-14s %8.3f x %7.3f um  %5d pins" $cell [um $width] [um $height] [llength $pins]]
 }
