@@ -116,7 +116,9 @@ scan                   scan\_                         south  28    both         
 =====================  =============================  =====  ====  ============  ===========================
 
 The top has 255 signal pins. The data ports are timed with a BUFx4 driver and
-a 10 fF load.
+a 10 fF load. Every budget counts from the mean clock arrival at the port
+registers, except the converter's, which counts from the clk_core pin because
+the converter launches its data beside that clock (section 6).
 
 3. Size and Area
 ================
@@ -442,17 +444,38 @@ remaining 482 ps. Budgets count from the mean clock arrival at the port
 registers, so the clock tree's latency is not charged to them.
 
 A wire between lane 0 or 2 and the east region is about 110 um of channel,
-and the cfg\_ broadcast to those lanes about 220 um. Unbuffered, such nets
-reached 682 ps of slew at SS in run 11, against the limit of 320 ps, and
-the lanes' port buffers saw up to 990 ps. Every signal net between lane 0
-or 2 and a terminal east of the vertical channel therefore has a repeater
-in the repeater bay beside the lane. A lane output drives a BUFx6f there,
-which drives the rest of the net, and each lane input is driven by a
-BUFx4f of its own, so the long run lies between the repeater and the east
-region on every such net. The lane's south pins lie in the centre channel
-45 um west of the bay, and their repeaters sit in the bay's rows next to
-the centre channel. Nets that stay west of the vertical channel, such as
-the converter buses from the west mouth, and the clock trunk have none.
+and the cfg\_ broadcast to those lanes about 220 um. The channels have no
+rows except in the bays, so these runs are planned as repeater chains and
+not left to repair. The repeater spacing follows from the wire's RC. On M4
+the platform gives 20.3 ohm and 0.189 fF per um, so a run of length L driven
+by a BUFx6f (about 0.4 kohm at SS) into one input pin has a slew of about
+
+    2.2 x (0.4 kohm x (0.189 L + 1.5 fF) + 20.3 ohm x L x (0.0945 L + 1.5 fF))
+
+plus the driver's own 25 to 30 ps, which is 60 ps at 60 um and 250 ps at 200
+um. Sign-off's extraction at SS, with the derates and the vias of a routed
+net, read about 2.5 times the quadratic term in run 16, where one repair
+buffer fed two bays over 110 to 200 um and the bays' inputs saw up to 646 ps.
+Against the 320 ps limit less a 70 ps margin, that gives about 125 um as the
+longest run from one driver to one load group, and half of it where a net
+forks.
+
+Every signal net between lane 0 or 2 and a terminal east of the vertical
+channel therefore has two repeaters of its own. The first sits in the
+repeater bay beside the lane pin in the vertical channel: a lane output
+drives a BUFx6f there, and each lane input is driven by a BUFx4f. The second,
+a BUFx6f, sits in a third bay halfway along the centre channel, 24 rows by
+24.3 um between the clock island and the east channel. For an output it
+drives the terminals east of it, and for an input it is driven from the
+net's driver in the east region, so that the copies of a broadcast net to
+lanes 0 and 2 each have their own. The longest stretch of channel wire is
+then about 50 um along the centre channel plus up to 40 um down the vertical
+channel to the lane pin, and about 60 um from the centre bay to the east
+region, where the rows let repair buffer the rest. Nets that stay west of
+the vertical channel, such as the converter buses from the west mouth, and
+the clock trunk have none. The slew at the partitions' own input pins, which
+sign-off of the top does not count, is read in the flat timing and held to
+320 ps at SS.
 
 Every budget also has a minimum for hold. The earliest arrival must cover the
 hold time of the receiving register or SRAM pin plus 8 ps of uncertainty and
@@ -503,12 +526,37 @@ their mean arrival, since the budgets count from that mean. hclk enters on the
 north edge and has its own small tree in the north part of the east region.
 Clock gates are instances of the clock gate wrapper, enabled in shift mode.
 
-The converter sends clk_core beside its data, so the samples arrive together
-with the clock at the port, while the lanes' input registers see the clock
-only after the trunk and the lane's tree. The ADC hold check must therefore
-launch at the clk_core port and capture with the full propagated latency, at
-SS and at FF. This check is part of the flat timing and is still open (*Design
-Review*, case S3).
+The converter sends clk_core beside its data and launches each pair 0 to 320
+ps after the rising edge at the pin, so the pair is valid at the lane pin from
+320 ps plus the wire's longest delay until the next launch, 909 ps plus its
+shortest. The lanes' registers see the clock only after the trunk and the
+lane's own tree, which is about 407 ps at SS and 233 ps at FF (run 16, with
+extracted parasitics 371 ps at SS). A rising-edge register at that latency
+missed hold by 298 ps at SS and 207 ps at FF with the converter timed from the
+pin, so the lane takes the pair on the falling edge instead and passes it to
+its rising-edge register in the same cycle. The falling edge reaches the
+register 454.5 ps later than the rising one, inside the valid window at both
+corners, as the figures below show for the longest converter wire (lanes 1
+and 3, about 120 um and 100 ps at SS).
+
+======  ========  ==================  ==============================  ==============================
+corner  latency   falling edge at     setup: 909/2 + latency - 27     hold: shortest path + 909/2
+                  the register        - setup - 320 - path            - latency - 8 - hold
+======  ========  ==================  ==============================  ==============================
+SS      407 ps    861 ps              about +390 ps                   about +60 ps
+FF      233 ps    687 ps              about +270 ps                   about +230 ps
+======  ========  ==================  ==============================  ==============================
+
+SS binds hold, at the lane 0 and 2 pins beside the west mouth, where the
+shortest path is about 10 ps. No delay cells are needed in the mouth. The
+converter must hold each pair for at least 0 ps after the next rising edge at
+the pin and launch it no later than 320 ps after it, as *Reader Skew Aligner:
+Ports and Registers* states. The lane's own budget for adc_sample counts from
+the falling edge: the top delivers the pair between 0 and 760 ps after it,
+which leaves the lane 122 ps less setup uncertainty for its path to the
+register (*Reader Skew Aligner: Port Budgets*). This closes *Design Review*
+case S3 once flat timing and sign-off of the top pass with the converter
+timed from the pin.
 
 The insertion delay and skew of each level are measured at its first clock
 tree run and replace the estimates above.
@@ -584,7 +632,16 @@ Cores in NoC*, section "Testing All Routers".
 
 Scan flip-flops are swapped in after synthesis. The ASAP7 scan flip-flop
 (SDFH) has only a QN output, so the data inverts at every stage and a chain of
-odd length unloads its pattern inverted. The scan ports stand in each
+odd length unloads its pattern inverted. The 14 falling-edge converter
+registers of each lane become SDFL and lead their chain, right after scan_in,
+so each still holds its own bit for a cycle. A falling-edge flop that followed
+a rising-edge one would take that flop's new bit in the same cycle and the
+chain would lose a bit.
+
+Both signed-off modes hold scan_en constant, so its change between shift and
+capture is timed in the flat timing's shift sessions. Like the chain ports, it
+is launched by the test controller within 30% of the 10 ns shift period and
+must reach every SE pin and clock gate of both clocks by the next edge. The scan ports stand in each
 partition's RTL so that every abstract matches it. The longest chain, about
 1,000 flip-flops in a lane, loads in 10 us at 100 MHz (estimate). Chain
 lengths are measured at scan insertion.

@@ -14,21 +14,13 @@ set sides {
     south {scan_*}
 }
 
-# Port registers by interface: clock, port pattern and the directions that
-# count.
-set interfaces {
-    adc_ {clk_core adc_* input}
-    eq_  {clk_core eq_*  output}
-    rg_  {clk_core rg_*  output}
-    ahb_ {hclk     ahb_* {input output}}
-}
-
 set channel_limit_um   10.0
 set mouth_um           6.0
 set island_limit_um2   45.0
 set macro_grid_nm      48
 set slvt_limit_pct     25.0
 set copies             {tsa_lane 4 tsa_estimator 1}
+set partitions         {tsa_lane {u_lane0 u_lane1 u_lane2 u_lane3} tsa_estimator u_estimator}
 set signal_top_layer   M7
 set skew_limit_ps      30.0
 set ir_limit_pct       3.0
@@ -78,6 +70,62 @@ proc cell_counts {block} {
 }
 
 # ----------------------------------------------------------------------------
+# Partition registers, flat
+# ----------------------------------------------------------------------------
+# The clock check below starts this script again in OpenSTA once per corner,
+# with BRANCH_CORNER set. That session reads the top and every partition
+# with their routed netlists and parasitics and prints the mean clock arrival
+# at each partition copy's registers. A view only gives the latency behind
+# an ideal edge at its pin, which at SS was 17 to 27 ps early in run 16.
+if {[info exists ::env(BRANCH_CORNER)]} {
+    set corner $::env(BRANCH_CORNER)
+    set top_files [file rootname $::env(PLACED_ODB)]
+    set netlists [list $top_files.v]
+    set parasitics [list {} $top_files.spef]
+    set libraries {}
+    foreach library $::env([string toupper $corner]_LIB_FILES) {
+        if {[regexp {^(tsa_\w+)_(slow|fast)\.lib$} [file tail $library] -> level] && [dict exists $partitions $level]} {
+            set views [file dirname $library]
+            lappend netlists $views/6_final.v
+            foreach instance [dict get $partitions $level] {
+                lappend parasitics $instance $views/6_final.spef
+            }
+        } else {
+            lappend libraries $library
+        }
+    }
+
+    suppress_msg 1212
+    foreach library $libraries {
+        read_liberty $library
+    }
+    foreach netlist $netlists {
+        read_verilog $netlist
+    }
+    link_design tsa_top
+    foreach {instance spef} $parasitics {
+        read_spef {*}[expr {$instance eq "" ? "" : [list -path $instance]}] $spef
+    }
+
+    set ::env(SIGNOFF_MODE) func
+    set ::clock_tree_built 1
+    read_sdc $::env(LEVEL_SDC)
+    set_propagated_clock [all_clocks]
+
+    set arrivals {}
+    dict for {pin corners} [dict get [::clock_arrival::latencies {fakeram7_64x28 fakeram7_256x32}] clk_core] {
+        if {[regexp {^(u_\w+)/} [get_full_name $pin] -> instance]} {
+            dict lappend arrivals $instance [lindex [dict values $corners] 0]
+        }
+    }
+    dict for {instance values} $arrivals {
+        puts [format "branch %s %d %.3f" $instance [llength $values] \
+            [expr {1e12 * [tcl::mathop::+ {*}$values] / [llength $values]}]]
+    }
+    exit 0
+}
+
+# ----------------------------------------------------------------------------
 # Database and views
 # ----------------------------------------------------------------------------
 if {![info exists ::env(PLACED_ODB)] || ![file readable $::env(PLACED_ODB)]} {
@@ -85,8 +133,20 @@ if {![info exists ::env(PLACED_ODB)] || ![file readable $::env(PLACED_ODB)]} {
     exit 1
 }
 set database $::env(PLACED_ODB)
+if {![info exists ::env(FAST_LIB_FILES)]} {
+    puts "check_top: no FAST_LIB_FILES, so the fast corner can't be timed"
+    exit 1
+}
+
+# SS and FF in one session. Every arrival below is read per corner from
+# the path tags, which keeps the corners apart.
+source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
+define_corners slow fast
 foreach library $::env(SLOW_LIB_FILES) {
-    read_liberty $library
+    read_liberty -corner slow $library
+}
+foreach library $::env(FAST_LIB_FILES) {
+    read_liberty -corner fast $library
 }
 read_db $database
 set block [ord::get_db_block]
@@ -217,27 +277,42 @@ if {$region ne "NULL"} {
     }
 }
 
-# Repeater bays are the regions of that name. Each must lie in the vertical
-# channel beside lane 0 or lane 2, clear of the centre channel.
-set bay_boxes {}
-foreach region [$block getRegions] {
-    if {![string match repeater_bay_* [$region getName]]} continue
-    foreach box [$region getBoundaries] {
-        set bay [corners $box]
-        lappend bay_boxes $bay
-        lassign $bay bx0 by0 bx1 by1
-        set beside [expr {($by0 >= $l0y0 && $by1 <= $l0y1) || ($by0 >= $l2y0 && $by1 <= $l2y1)}]
-        if {$bx0 < $vx0 || $bx1 > $vx1 || !$beside} {
-            lappend island_faults "[$region getName] [join [lmap v $bay {um $v}] { }] not beside lane 0 or 2 in the vertical channel"
-        }
-    }
-}
-
 proc inside {box outer} {
     lassign $box x0 y0 x1 y1
     lassign $outer ox0 oy0 ox1 oy1
     return [expr {$x0 >= $ox0 && $x1 <= $ox1 && $y0 >= $oy0 && $y1 <= $oy1}]
 }
+
+# Repeater bays are the regions of that name. Each must lie in the vertical
+# channel beside lane 0 or lane 2, clear of the centre channel, except the
+# single centre bay, which lies in the centre channel between the crossing
+# and the east channel.
+set bays {}
+set centre_reach [list $vx1 $cy0 $cx1 $cy1]
+foreach region [$block getRegions] {
+    set name [$region getName]
+    if {![string match repeater_bay_* $name]} continue
+    set boxes [$region getBoundaries]
+    if {$name eq "repeater_bay_centre" && [llength $boxes] != 1} {
+        lappend island_faults "$name has [llength $boxes] boxes, 1 allowed"
+    }
+    foreach box $boxes {
+        set bay [corners $box]
+        lappend bays [list [string range $name [string length repeater_bay_] end] $bay]
+        lassign $bay bx0 by0 bx1 by1
+        if {$name eq "repeater_bay_centre"} {
+            if {![inside $bay $centre_reach]} {
+                lappend island_faults "$name [join [lmap v $bay {um $v}] { }] not in the centre channel between the crossing and the east channel"
+            }
+            continue
+        }
+        set beside [expr {($by0 >= $l0y0 && $by1 <= $l0y1) || ($by0 >= $l2y0 && $by1 <= $l2y1)}]
+        if {$bx0 < $vx0 || $bx1 > $vx1 || !$beside} {
+            lappend island_faults "$name [join [lmap v $bay {um $v}] { }] not beside lane 0 or 2 in the vertical channel"
+        }
+    }
+}
+set bay_boxes [lmap bay $bays {lindex $bay 1}]
 
 # Boxes that a shape overlaps outside the mouth and the island.
 proc channel_hits {box} {
@@ -281,23 +356,82 @@ proc fed_by_port {inst} {
     return 0
 }
 
+# A centre bay repeater must sit on a net between lane 0 or 2 and the east
+# region. The net is followed through other repeaters to its driver and to
+# its loads, and each end is placed by its instance or port.
+proc end_side {inst x} {
+    global ex0
+    if {$inst ne "" && [$inst getName] in {u_lane0 u_lane2}} { return lane }
+    if {$x >= $ex0} { return east }
+    return other
+}
+
+proc joins_lane_to_east {inst} {
+    set from other
+    set current $inst
+    for {set depth 0} {$depth < 8} {incr depth} {
+        set input [$current findITerm A]
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} break
+        set net [$input getNet]
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq ""} {
+            foreach bterm [$net getBTerms] { set from [end_side "" [[$bterm getBBox] xMin]] }
+            break
+        }
+        if {![is_repeater $driver]} {
+            set from [end_side $driver [[$driver getBBox] xMin]]
+            break
+        }
+        set current $driver
+    }
+
+    set to {}
+    set pending [list $inst]
+    for {set visited 0} {[llength $pending] && $visited < 64} {incr visited} {
+        set current [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        set output [$current findITerm Y]
+        if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+        set net [$output getNet]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set load [$iterm getInst]
+            if {[is_repeater $load]} {
+                lappend pending $load
+            } else {
+                lappend to [end_side $load [[$load getBBox] xMin]]
+            }
+        }
+        foreach bterm [$net getBTerms] { lappend to [end_side "" [[$bterm getBBox] xMin]] }
+    }
+    return [expr {($from eq "lane" && "east" in $to) || ($from eq "east" && "lane" in $to)}]
+}
+
 set inside {}
 set mouth_cells 0
 set mouth_other {}
 set island_cells 0
-set bay_cells 0
+set bay_repeaters {}
+foreach bay $bays { dict set bay_repeaters [lindex $bay 0] 0 }
 set bay_other 0
+set bay_foreign 0
 foreach inst [$block getInsts] {
     if {[is_macro $inst]} continue
     set box [corners [$inst getBBox]]
-    foreach bay $bay_boxes {
-        if {[overlap $box $bay] && ![is_physical $inst]} {
-            if {[is_repeater $inst]} {
-                incr bay_cells
-            } else {
-                lappend island_faults "[$inst getName] in a repeater bay"
-                incr bay_other
-            }
+    foreach bay $bays {
+        lassign $bay name bay_box
+        if {![overlap $box $bay_box] || [is_physical $inst]} continue
+        if {![is_repeater $inst]} {
+            lappend island_faults "[$inst getName] in the $name repeater bay"
+            incr bay_other
+        } elseif {$name eq "centre" && ![joins_lane_to_east $inst]} {
+            lappend island_faults "[$inst getName] in the centre bay on no net between lane 0 or 2 and the east region"
+            incr bay_foreign
+        } else {
+            dict incr bay_repeaters $name
         }
     }
     if {[llength $island_box] && [overlap $box $island_box] && ![is_physical $inst]} {
@@ -320,9 +454,11 @@ foreach inst [$block getInsts] {
 # channels' blockages, so cells are judged once the placement is legalized.
 set legal [expr {![string match *3_3_place_gp* $database]}]
 if {$legal} {
-    set judged [concat $rows $inside $mouth_other $island_faults]
+    set judged [concat $island_faults $rows $inside $mouth_other]
     set cell_detail "[llength $inside] cells in channels, $mouth_cells cells in the mouth,\
-        [llength $mouth_other] of them not port or clock buffers, $island_cells clock buffers in the island, $bay_cells repeaters and $bay_other other cells in [llength $bay_boxes] bays"
+        [llength $mouth_other] of them not port or clock buffers, $island_cells clock buffers in the island,\
+        repeaters by bay [join [lmap {name count} $bay_repeaters {format "%s %d" $name $count}] {, }],\
+        $bay_other other cells and $bay_foreign repeaters off the lane 0 and 2 nets in bays"
 } else {
     set judged $rows
     set cell_detail "cells not judged before legalization ([llength $inside] over channels now)"
@@ -468,39 +604,66 @@ verdict routing_layers [expr {[llength $faults] == 0 && [dict exists $power_laye
 # ----------------------------------------------------------------------------
 # Clock arrival at port registers
 # ----------------------------------------------------------------------------
-# The port budgets count from the mean clock arrival at the port registers,
-# so the registers of each interface must lie within skew_limit_ps of their
-# own mean, at SS in the functional mode, midway between early and late. A
-# partition adds its own tree, which its view gives as max_clock_tree_path.
-# Clock wires are estimated on M5 as the clock tree step does, because the
-# platform's clock wire is three times as resistive.
+# The port budgets count from the mean clock arrival at the top's own
+# registers, which at_mean_arrival takes with the partitions and SRAMs left
+# out. Every register on a port path must therefore lie within
+# skew_limit_ps of that mean, at SS and at FF, in the functional mode. A
+# register's arrival lies midway between early and late. Clock wires
+# without parasitics are estimated on M5 as the clock tree step does,
+# because the platform's clock wire is three times as resistive.
 source [file join [file dirname [info script]] liberty.tcl]
+set script [file normalize [info script]]
+set corner_names {slow SS fast FF}
+
+# Mean arrival at each partition copy's registers, from a flat OpenSTA run
+# of this script at one corner
+proc flat_branches {corner} {
+    global script partitions
+    set sta [auto_execok sta]
+    if {$sta eq ""} {
+        error "no sta for the flat run"
+    }
+    set ::env(BRANCH_CORNER) $corner
+    catch {exec {*}$sta -no_init -no_splash -threads 1 -exit $script 2>@1} output
+    unset ::env(BRANCH_CORNER)
+    set found {}
+    foreach line [split $output \n] {
+        if {[regexp {^branch (\S+) (\d+) ([-0-9.]+)$} $line -> instance count mean]} {
+            dict set found $instance [list $count $mean]
+        }
+    }
+    foreach instance [concat {*}[dict values $partitions]] {
+        if {![dict exists $found $instance]} {
+            set errors [lsearch -all -inline -regexp [split $output \n] {^Error}]
+            error "flat run at $corner gave no $instance registers [lrange $errors 0 1]"
+        }
+    }
+    return $found
+}
+
+proc pin_arrival {name} {
+    set vertex [lindex [[get_pins $name] vertices] 0]
+    return [dict get [::clock_arrival::at_vertex $vertex rise] clk_core]
+}
 
 if {[$block findInst clk_core_root] eq "NULL"} {
     verdict clock_tree 0 "no clock tree in [file tail $database], arrival at port registers not measured"
 } elseif {[catch {
     # The views must have the pins of the masters that the database was
     # built with, or the timer gives up on the partitions.
-    set internal {}
-    foreach library $::env(SLOW_LIB_FILES) {
-        foreach level [dict keys $copies] {
-            if {![string match *${level}_slow.lib $library]} continue
+    foreach level [dict keys $copies] {
+        set found 0
+        foreach library [concat $::env(SLOW_LIB_FILES) $::env(FAST_LIB_FILES)] {
+            if {![regexp "^${level}_(slow|fast)\\.lib\$" [file tail $library]]} continue
+            incr found
             set pins [liberty_pins $library $level]
             foreach mterm [[[ord::get_db] findMaster $level] getMTerms] {
                 if {[$mterm getSigType] ni {POWER GROUND} && ![dict exists $pins [$mterm getName]]} {
                     error "$library lacks pin [$mterm getName] of the database's $level"
                 }
             }
-            lassign [dict get $pins clk_core] direction clock timings
-            foreach timing $timings {
-                if {[dict exists $timing timing_type] && [dict get $timing timing_type] eq "max_clock_tree_path"} {
-                    dict set internal $level [dict get $timing cell_rise]
-                }
-            }
         }
-    }
-    foreach level [dict keys $copies] {
-        if {![dict exists $internal $level]} { error "no max_clock_tree_path for $level in SLOW_LIB_FILES" }
+        if {$found != 2} { error "$found views of $level in SLOW_LIB_FILES and FAST_LIB_FILES, 2 expected" }
     }
 
     source $::env(PLATFORM_DIR)/setRC.tcl
@@ -510,65 +673,125 @@ if {[$block findInst clk_core_root] eq "NULL"} {
     read_sdc $::env(LEVEL_SDC)
     set_propagated_clock [all_clocks]
     set spef [file rootname $database].spef
-    if {[file readable $spef]} {
-        read_spef $spef
+    set routed [file readable $spef]
+    if {$routed} {
+        foreach corner {slow fast} {
+            read_spef -corner $corner $spef
+        }
         set parasitics [file tail $spef]
     } else {
         estimate_parasitics -placement
         set parasitics "placement estimates"
     }
 
-    set clock_pins {}
-    foreach pin [all_registers -clock_pins] {
-        dict set clock_pins [get_full_name [get_cells -of_objects $pin]] $pin
+    # Registers on port paths: those that capture the timed paths from the
+    # inputs, delay limits aside, and those that launch into the timed
+    # outputs, each with the buses it serves
+    set sources {}
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] { lappend sources [get_full_name $source] }
+    }
+    set inputs [lmap port [all_inputs] {
+        if {[get_full_name $port] in $sources} continue
+        set port
+    }]
+    set port_registers {}
+    foreach end [find_timing_paths -from $inputs -path_delay max -group_path_count 1000000] {
+        if {[$end is_path_delay] || !([$end is_check] || [$end is_latch_check])} continue
+        set bus [regsub {\[\d+\]$} [get_full_name [get_property $end startpoint]] {}]
+        dict lappend port_registers [get_full_name [[$end target_clk_path] pin]] $bus
+    }
+    set outputs {}
+    foreach end [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 1000000] {
+        if {![$end is_output_delay]} continue
+        set pin [[$end path] pin]
+        dict set outputs [get_full_name $pin] $pin
+    }
+    dict for {name pin} $outputs {
+        foreach start [get_fanin -to $pin -flat -startpoints_only] {
+            dict lappend port_registers [get_full_name $start] [regsub {\[\d+\]$} $name {}]
+        }
     }
 
-    dict for {interface plan} $interfaces {
-        lassign $plan clock pattern directions
-        set registers {}
-        foreach port [get_ports $pattern] {
-            set direction [get_property $port direction]
-            if {$direction ni $directions} continue
-            if {$direction eq "input"} {
-                set ends [get_fanout -from $port -endpoints_only -flat]
-            } else {
-                set ends [get_fanin -to $port -startpoints_only -flat]
+    # Skew of the port registers against each clock's mean
+    set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
+    set means {}
+    foreach clock [lsort [dict keys $latencies]] {
+        set registers [dict get $latencies $clock]
+        foreach corner {slow fast} {
+            set values [lmap {pin corners} $registers {dict get $corners $corner}]
+            set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+            dict set means $clock $corner [list [llength $values] [expr {1e12 * $mean}]]
+            set offsets {}
+            dict for {pin corners} $registers {
+                set name [get_full_name $pin]
+                if {![dict exists $port_registers $name]} continue
+                set buses [join [lrange [lsort -unique [dict get $port_registers $name]] 0 1] /]
+                lappend offsets [list [expr {1e12 * ([dict get $corners $corner] - $mean)}] [file dirname $name] $buses]
             }
-            foreach end $ends {
-                set cell [get_cells -quiet -of_objects $end]
-                if {$cell eq ""} continue
-                set name [get_full_name $cell]
-                if {![dict exists $clock_pins $name]} continue
-                dict set registers $name [dict get $clock_pins $name]
+            set name port_skew.$clock.[dict get $corner_names $corner]
+            if {[llength $offsets] == 0} {
+                verdict $name 0 "no $clock register on a port path"
+                continue
             }
+            set offsets [lsort -real -index 0 $offsets]
+            lassign [lindex $offsets 0]   early early_register early_buses
+            lassign [lindex $offsets end] late  late_register  late_buses
+            set skew [expr {max(-$early, $late)}]
+            verdict $name [expr {$skew <= $skew_limit_ps}] \
+                [format "%.1f ps, limit %.0f ps, %d port registers against the mean %.1f ps of %d,\
+                    earliest %s %+.1f ps (%s), latest %s %+.1f ps (%s), %s" \
+                    $skew $skew_limit_ps [llength $offsets] [expr {1e12 * $mean}] [llength $values] \
+                    $early_register $early $early_buses $late_register $late $late_buses $parasitics]
         }
-
-        set latencies {}
-        dict for {name pin} $registers {
-            if {$clock ni [lmap found [get_property $pin clocks] {get_name $found}]} continue
-            set vertex [lindex [$pin vertices] 0]
-            set early [[sta::vertex_worst_arrival_path_rf $vertex rise min] arrival]
-            set late  [[sta::vertex_worst_arrival_path_rf $vertex rise max] arrival]
-            set latency [expr {1e12 * ($early + $late) / 2}]
-            set master [get_property [get_cells $name] ref_name]
-            if {[dict exists $internal $master]} {
-                set latency [expr {$latency + [dict get $internal $master]}]
-            }
-            lappend latencies $latency
-        }
-        if {[llength $latencies] == 0} {
-            verdict skew.$interface 0 "no $clock port registers found"
-            continue
-        }
-        set mean [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
-        set low  [expr {[tcl::mathfunc::min {*}$latencies] - $mean}]
-        set high [expr {[tcl::mathfunc::max {*}$latencies] - $mean}]
-        verdict skew.$interface [expr {max(-$low, $high) <= $skew_limit_ps}] \
-            [format "%d %s registers, mean insertion %.1f ps, spread %+.1f to %+.1f ps, limit %.0f ps, %s" \
-                [llength $latencies] $clock $mean $low $high $skew_limit_ps $parasitics]
     }
 } message]} {
     verdict clock_tree 0 "arrival at port registers not measured: $message"
+}
+
+# ----------------------------------------------------------------------------
+# Clock branches
+# ----------------------------------------------------------------------------
+# Arrival at each branch's pin and mean arrival at its registers: the lanes
+# and the estimator from the flat runs, the top's own registers and the
+# logs' clock pins from this session. Before routing there is no netlist to
+# run flat, so only the pins are given for the partitions.
+if {[info exists means] && [dict exists $means clk_core]} {
+    set flat {}
+    set faults {}
+    foreach corner [expr {$routed ? {slow fast} : {}}] {
+        if {[catch {dict set flat $corner [flat_branches $corner]} message]} {
+            lappend faults $message
+        }
+    }
+    puts [format "%-26s %9s %9s %9s %9s %9s" "clk_core branch (ps)" registers "SS pin" "SS mean" "FF pin" "FF mean"]
+    foreach instance [concat {*}[dict values $partitions]] {
+        set row [list $instance -]
+        foreach corner {slow fast} {
+            lappend row [format %.1f [expr {1e12 * [dict get [pin_arrival $instance/clk_core] $corner]}]]
+            if {[dict exists $flat $corner $instance]} {
+                lassign [dict get $flat $corner $instance] count mean
+                lset row 1 $count
+                lappend row [format %.1f $mean]
+            } else {
+                lappend row -
+            }
+        }
+        puts [format "%-26s %9s %9s %9s %9s %9s" {*}$row]
+    }
+    set row [list "top's own registers" [lindex [dict get $means clk_core slow] 0]]
+    foreach corner {slow fast} {
+        lappend row - [format %.1f [lindex [dict get $means clk_core $corner] 1]]
+    }
+    puts [format "%-26s %9s %9s %9s %9s %9s" {*}$row]
+    foreach log $logs {
+        set arrival [pin_arrival $log/clk]
+        puts [format "%-26s %9s %9.1f %9s %9.1f %9s" $log 1 \
+            [expr {1e12 * [dict get $arrival slow]}] - [expr {1e12 * [dict get $arrival fast]}] -]
+    }
+    if {[llength $faults]} {
+        verdict clock_branches 0 [join $faults {; }]
+    }
 }
 
 # ----------------------------------------------------------------------------

@@ -45,7 +45,7 @@ puts "Port buffers: $moved moved beside their pins"
 # give way to their exclusive regions, whose groups stay empty. The
 # legalizer then keeps every other cell out, and the fixed buffers and
 # repeaters that join each region itself stay where they are put.
-foreach name {clock_island repeater_bay_north repeater_bay_south} {
+foreach name {clock_island repeater_bay_north repeater_bay_south repeater_bay_centre} {
     set region [$block findRegion $name]
     set box [lindex [$region getBoundaries] 0]
     foreach blockage [$block getBlockages] {
@@ -191,7 +191,49 @@ proc free_site {row intervals width} {
     return $x
 }
 
+# The x of a terminal: a port's pin, or an instance pin's own shape.
+proc terminal_x {terminal} {
+    if {[string match *dbBTerm* $terminal]} {
+        set box [[lindex [$terminal getBPins] 0] getBBox]
+    } else {
+        set box [$terminal getBBox]
+    }
+    return [expr {([$box xMin] + [$box xMax]) / 2}]
+}
+
+# Rows of the centre bay, nearest the lane's side first.
+# This script is sourced inside a procedure, so what place_in_centre
+# shares lives in the global namespace.
+set centre_bay        [dict get $layout repeater_bay centre]
+set centre_west       [lindex $centre_bay 0]
+set centre_master     [$db findMaster BUFx6f_ASAP7_75t_L]
+set ::centre_region   [$block findRegion repeater_bay_centre]
+set ::centre_rows     [bay_rows $centre_bay]
+set ::centre_occupied [bay_occupancy $::centre_rows]
+set ::centre_master   $centre_master
+
+proc place_in_centre {repeater side} {
+    global centre_rows centre_occupied centre_region centre_master
+    set rows [lsort -command {apply {{a b} {
+        expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]}
+    }}} $centre_rows]
+    if {$side eq "north"} { set rows [lreverse $rows] }
+    set room [expr {2 * [$centre_master getWidth]}]
+    foreach row $rows {
+        set x [free_site $row [dict get $centre_occupied [$row getName]] $room]
+        if {$x eq ""} continue
+        $repeater setOrient [$row getOrient]
+        $repeater setLocation $x [[$row getBBox] yMin]
+        $repeater setPlacementStatus FIRM
+        $centre_region addInst $repeater
+        dict lappend centre_occupied [$row getName] [list $x [expr {$x + $room}]]
+        return
+    }
+    error "global_place.tcl: the centre repeater bay is full at [$repeater getName]"
+}
+
 set repeated 0
+set centred  0
 foreach {lane side} {u_lane0 north u_lane2 south} {
     set inst   [$block findInst $lane]
     set bay    [dict get $layout repeater_bay $side]
@@ -223,22 +265,59 @@ foreach {lane side} {u_lane0 north u_lane2 south} {
         set name   channel_repeater_${lane}_[string map {[ _ ] {}} $pin]
         set repeater [odb::dbInst_create $block $master $name]
         set fed    [odb::dbNet_create $block ${name}_net]
+        # A second repeater in the centre bay takes the terminals east of
+        # it, for an output, or is fed from the net's driver there, for an
+        # input. Terminals west of the bay stay on the first repeater.
+        set far {}
+        set near {}
+        foreach other $others {
+            if {[terminal_x $other] > $centre_west} { lappend far $other } else { lappend near $other }
+        }
+        set driver_far 0
+        foreach other $others {
+            if {![string match *dbBTerm* $other] && [$other isOutputSignal] && [terminal_x $other] > $centre_west} {
+                set driver_far 1
+            }
+            if {[string match *dbBTerm* $other] && [$other getIoType] eq "INPUT" && [terminal_x $other] > $centre_west} {
+                set driver_far 1
+            }
+        }
+        set centre ""
+        if {($output && [llength $far]) || (!$output && $driver_far)} {
+            set centre [odb::dbInst_create $block $centre_master ${name}_centre]
+            place_in_centre $centre $side
+            incr centred
+        }
+
         if {$output} {
-            foreach other $others {
-                if {[string match *dbBTerm* $other]} {
-                    $other connect $fed
-                } else {
-                    $other disconnect
-                    $other connect $fed
-                }
+            set moved [expr {$centre eq "" ? $others : $near}]
+            foreach other $moved {
+                if {![string match *dbBTerm* $other]} { $other disconnect }
+                $other connect $fed
             }
             [$repeater findITerm A] connect $net
             [$repeater findITerm Y] connect $fed
+            if {$centre ne ""} {
+                set east_net [odb::dbNet_create $block ${name}_centre_net]
+                foreach other $far {
+                    if {![string match *dbBTerm* $other]} { $other disconnect }
+                    $other connect $east_net
+                }
+                [$centre findITerm A] connect $fed
+                [$centre findITerm Y] connect $east_net
+            }
         } else {
             $iterm disconnect
             $iterm connect $fed
-            [$repeater findITerm A] connect $net
             [$repeater findITerm Y] connect $fed
+            if {$centre ne ""} {
+                set west_net [odb::dbNet_create $block ${name}_centre_net]
+                [$centre findITerm A] connect $net
+                [$centre findITerm Y] connect $west_net
+                [$repeater findITerm A] connect $west_net
+            } else {
+                [$repeater findITerm A] connect $net
+            }
         }
 
         # The bay row nearest the pin with room for the repeater.
@@ -269,7 +348,8 @@ foreach {lane side} {u_lane0 north u_lane2 south} {
     puts "Repeaters: $count for $lane in bay $side ([llength $rows] rows)"
     incr repeated $count
 }
-if {$repeated == 0} {
+puts "Repeaters: $centred in the centre bay ([llength $::centre_rows] rows)"
+if {$repeated == 0 || $centred == 0} {
     error "global_place.tcl: no repeater placed in the bays"
 }
 global_connect

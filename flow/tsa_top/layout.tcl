@@ -115,6 +115,20 @@ proc top_layout {} {
     dict set layout repeater_bay south [list $island_left \
         [floor_to [expr {$channel_bottom - $reach}] 270 $core_bottom] \
         $island_right [floor_to $channel_bottom 270 $core_bottom]]
+
+    # A third bay halfway along the centre channel, between the clock
+    # island and the east channel, takes a second repeater on each of those
+    # nets, so that no stretch of channel wire is longer than about 60 um
+    # (Design Plan, section 5.3). Its 24 rows of 24.3 um hold the 326
+    # repeaters of run 16, each with its own width free beside it, at about
+    # 60% of the sites.
+    set bay_rows    24
+    set bay_width   24300
+    set bay_middle  [expr {($island_right + $array_right) / 2}]
+    set bay_left    [floor_to [expr {$bay_middle - $bay_width / 2}] 54 $core_left]
+    set bay_bottom  [ceil_to [expr {$channel_middle - $bay_rows * 270 / 2}] 270 $core_bottom]
+    dict set layout repeater_bay centre [list $bay_left $bay_bottom \
+        [expr {$bay_left + $bay_width}] [expr {$bay_bottom + $bay_rows * 270}]]
     return $layout
 }
 

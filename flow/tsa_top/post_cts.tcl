@@ -156,6 +156,64 @@ for {set round 0} {$round < 24} {incr round} {
 puts "Clock balance: pads $pads"
 
 # ----------------------------------------------------------------------------
+# Port register balance
+# ----------------------------------------------------------------------------
+# The equalizer's output registers sit at the east edge beside the column of
+# the tap's upper buffers, so their leaf wires are short, and in run 16 they
+# were clocked up to 30.8 ps ahead of the mean of the top's registers at SS
+# against the plan's 30 ps. The leaf buffer of each clk_core port register
+# that arrives more than 12 ps early gets a BUFx2 ahead of it, once.
+proc port_register {bterm} {
+    set output [expr {[$bterm getIoType] eq "OUTPUT"}]
+    set net [$bterm getNet]
+    for {set step 0} {$step < 6 && $net ne "NULL"} {incr step} {
+        set next "NULL"
+        foreach iterm [$net getITerms] {
+            set inst   [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {$output && [$iterm isOutputSignal]} {
+                if {[regexp {^(DFF|SDF)} $master]} { return $inst }
+                if {[regexp {^(BUF|INV|AND2)} $master]} { set next [[$inst findITerm A] getNet] }
+            } elseif {!$output && ![$iterm isOutputSignal]} {
+                if {[regexp {^(DFF|SDF)} $master] && [[$iterm getMTerm] getName] eq "D"} { return $inst }
+                if {[regexp {^(BUF|INV)} $master]} { set next [[$inst findITerm Y] getNet] }
+            }
+        }
+        set net $next
+    }
+    return ""
+}
+
+estimate_parasitics -global_routing
+set mean [mean_clock_arrival clk_core slow]
+set early_leaves {}
+foreach bterm [$block getBTerms] {
+    if {![regexp {^(eq_|rg_)} [$bterm getName]]} continue
+    set register [port_register $bterm]
+    if {$register eq ""} continue
+    set arrival [pin_arrival [$register getName]/CLK]
+    if {$mean - $arrival <= 12.0} continue
+    foreach iterm [[[$register findITerm CLK] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} { dict set early_leaves [[$iterm getInst] getName] [$iterm getInst] }
+    }
+}
+global_route -start_incremental
+dict for {name leaf} $early_leaves {
+    set input [$leaf findITerm A]
+    set feed  [$input getNet]
+    set net   [clock_net ${name}_pad_net]
+    unset_dont_touch [get_cells $name]
+    $input disconnect
+    $input connect $net
+    lassign [$leaf getLocation] x y
+    add_buffer ${name}_pad BUFx2_ASAP7_75t_L $feed $net [microns $x] [expr {[microns $y] + 0.27}]
+    set_dont_touch [get_cells [list $name ${name}_pad]]
+}
+global_connect
+global_route -end_incremental
+puts [format "Port registers: %d leaf buffers padded, mean %.1f ps" [dict size $early_leaves] $mean]
+
+# ----------------------------------------------------------------------------
 # Setup repair
 # ----------------------------------------------------------------------------
 # The trunk is one long wire routed at double width on M6 and M7, which the
