@@ -35,8 +35,8 @@ CONFIG          := flow/$(LEVEL)/config.mk
 # ORFS invocation
 # ============================================================================
 # The platform overwrites DONT_USE_CELLS, so the list goes on the command
-# line. DFFHQx4 has no scan twin and would escape the scan swap.
-DONT_USE_CELLS  := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+# line. DFFHQx4 and DFFLQx4 have no scan twin and would escape the scan swap.
+DONT_USE_CELLS  := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_*
 
 ORFS_ARGS = DESIGN_CONFIG=$(CONFIG) \
             RESULTS_DIR=$(RESULTS) LOG_DIR=$(BUILD)/logs \
@@ -53,7 +53,7 @@ ORFS      = $(MAKE) -j1 -f $(FLOW_HOME)/Makefile $(ORFS_ARGS)
 SOURCES          = $(shell python3 -c 'import glob, json, sys; \
                      print(" ".join(sorted({f for p in json.load(open(sys.argv[1]))["files"] \
                      for f in glob.glob(p)})))' designs/$(LEVEL).json)
-LEVEL_SCRIPTS    = $(wildcard flow/$(LEVEL)/*.tcl)
+LEVEL_SCRIPTS    = $(filter-out flow/$(LEVEL)/eco.tcl,$(wildcard flow/$(LEVEL)/*.tcl))
 COMMON_INPUTS    = $(CONFIG) flow/common/flow.mk
 
 synth.inputs     = $(SOURCES) $(wildcard constraints/$(LEVEL).sdc) \
@@ -65,6 +65,7 @@ place.inputs     = flow/common/detail_place.tcl
 cts.inputs       = flow/common/post_cts.tcl \
                    $(foreach level,$(CLOCK_REFERENCE.$(LEVEL)),build/$(level)/reports/clock_latency.rpt)
 route.inputs     = flow/common/route.tcl
+eco.inputs       = flow/common/eco.tcl flow/$(LEVEL)/eco.tcl
 final.inputs     =
 abstract.inputs  = flow/common/abstract.tcl
 
@@ -74,7 +75,8 @@ gp.previous        = floorplan
 place.previous     = gp
 cts.previous       = place
 route.previous     = cts
-final.previous     = route
+eco.previous       = route
+final.previous     = eco
 abstract.previous  = $(if $(filter 6_final,$(ABSTRACT_SOURCE)),final,place)
 
 # Hardened blocks whose views a level reads, and the level
@@ -93,7 +95,7 @@ $(KEYS)/$(1).key: $(if $($(1).previous),$(KEYS)/$($(1).previous).key) FORCE
 	@if cmp -s $$@.next $$@; then rm $$@.next; \
 	 else mv $$@.next $$@; echo "$(LEVEL) $(1): inputs changed"; fi
 endef
-$(foreach stage,synth floorplan gp place cts route final abstract,$(eval $(call stage_key,$(stage))))
+$(foreach stage,synth floorplan gp place cts route eco final abstract,$(eval $(call stage_key,$(stage))))
 
 .PHONY: FORCE
 FORCE:
@@ -136,7 +138,14 @@ $(RESULTS)/5_route.odb: $(KEYS)/route.key | $(RESULTS)/4_cts.odb
 	$(ORFS) do-route
 	@touch $@
 
-$(RESULTS)/6_final.gds: $(KEYS)/final.key | $(RESULTS)/5_route.odb
+# The repair reads the route stage's own database and leaves its result
+# where the finishing steps look for it.
+$(RESULTS)/5_4_eco.odb: $(KEYS)/eco.key | $(RESULTS)/5_route.odb
+	$(ORFS) RUN_SCRIPT=flow/$(LEVEL)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
+	cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb
+	@touch $@
+
+$(RESULTS)/6_final.gds: $(KEYS)/final.key | $(RESULTS)/5_4_eco.odb
 	$(ORFS) do-finish do-gds
 	@touch $@
 
@@ -151,18 +160,19 @@ $(RESULTS)/$(LEVEL).lef: $(KEYS)/abstract.key | $(RESULTS)/$(ABSTRACT_SOURCE).od
 
 $(RESULTS)/6_final.odb: $(RESULTS)/6_final.gds
 
-.PHONY: synth floorplan gp place cts route final abstract
+.PHONY: synth floorplan gp place cts route eco final abstract
 synth:     $(RESULTS)/1_synth.odb
 floorplan: $(RESULTS)/2_floorplan.odb
 gp:        $(RESULTS)/3_3_place_gp.odb
 place:     $(RESULTS)/3_place.odb
 cts:       $(RESULTS)/4_cts.odb
 route:     $(RESULTS)/5_route.odb
+eco:       $(RESULTS)/5_4_eco.odb
 final:     $(RESULTS)/6_final.gds
 abstract:  $(RESULTS)/$(LEVEL).lef
 
 # make place-tsa_estimator is make place LEVEL=tsa_estimator.
-STAGE_TARGETS := synth floorplan gp place cts route final abstract check check-abstract picture paths early bench mutants signoff-level
+STAGE_TARGETS := synth floorplan gp place cts route eco final abstract check check-abstract picture paths early bench mutants signoff-level
 $(foreach level,$(LEVELS),$(foreach stage,$(STAGE_TARGETS),$(eval \
     .PHONY: $(stage)-$(level)$(newline)$(stage)-$(level): ; +$$(MAKE) $(stage) LEVEL=$(level))))
 
@@ -217,8 +227,9 @@ mutants:
 
 # The top's own check reads every level's sign-off report for its IR share,
 # so the check follows the sign-off run, and runs even when that fails.
+SIGNOFF_FLAGS ?=
 signoff-level: final
-	status=0; signoff run signoff/$(LEVEL).toml || status=1; \
+	status=0; signoff run signoff/$(LEVEL).toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) check || status=1; exit $$status
 
 # ============================================================================
@@ -247,18 +258,36 @@ scan:
 # ============================================================================
 # Project targets
 # ============================================================================
-# CI: the benches with coverage, every level's mutants, the lane through global placement with
-# its own checks, and early sign-off of every level. The steps run side by
+# CI: the benches with coverage, every level's mutants, the unit benches,
+# the lane through global placement with its own checks, and early sign-off
+# of every level. The steps run side by
 # side, each into its own log, and the last line counts them. The lane's
 # early sign-off waits for its check, which builds the placed database it
 # reads.
 TEST_STEPS := mutants-tsa_top mutants-tsa_lane mutants-tsa_estimator \
-              bench-tsa_lane bench-tsa_estimator bench-tsa_top \
+              bench-tsa_lane bench-tsa_estimator bench-tsa_top units \
               check-tsa_lane early-tsa_lane early-tsa_estimator early-tsa_top
 TEST_JOBS  ?= 4
 TEST_LOGS  := build/test
 
-.PHONY: test signoff help
+# Unit benches, the four-state check and the mutant equivalence proofs, one
+# after the other, each into its own log. Every script runs even when an
+# earlier one fails.
+UNIT_SCRIPTS := tests/top/run tests/lane/run tests/lane/prove tests/estimator/run \
+                tests/xprop/run tests/equivalence/run tests/scan/run
+UNIT_LOGS    := build/units
+
+.PHONY: test units signoff help
+units:
+	@mkdir -p $(UNIT_LOGS); status=0; \
+	for script in $(UNIT_SCRIPTS); do \
+	    start=$$(date +%s); log=$(UNIT_LOGS)/$$(echo $$script | tr / _).log; \
+	    if FLOW_HOME=$(FLOW_HOME) bash $$script > $$log 2>&1; \
+	    then result=PASS; else result=FAIL; status=1; fi; \
+	    echo "units: $$script $$result in $$(( $$(date +%s) - start )) s (log $$log)"; \
+	done; \
+	exit $$status
+
 test:
 	@rm -rf $(TEST_LOGS)
 	@mkdir -p $(TEST_LOGS)
@@ -289,16 +318,29 @@ signoff:
 	$(MAKE) signoff-level-tsa_lane ABSTRACT_SOURCE=6_final || status=1; \
 	$(MAKE) signoff-level-tsa_estimator ABSTRACT_SOURCE=6_final || status=1; \
 	$(MAKE) signoff-level-tsa_top ABSTRACT_SOURCE=6_final || status=1; \
+	$(MAKE) check-abstract LEVEL=tsa_lane ABSTRACT_SOURCE=6_final || status=1; \
 	$(MAKE) flat LEVEL=tsa_top || status=1; \
 	$(MAKE) scan || status=1; \
+	$(MAKE) units || status=1; \
 	exit $$status
+
+# Views for chip integration from every level's final database and sign-off
+# outputs, with the flat timing reports and the pin order, into
+# HANDOFF_BUILD/handoff. Nothing is rebuilt or retimed.
+HANDOFF_BUILD ?= build
+
+.PHONY: handoff
+handoff:
+	HANDOFF_BUILD=$(HANDOFF_BUILD) FLOW_HOME=$(FLOW_HOME) scripts/handoff/handoff.sh
 
 help:
 	@echo "make STAGE LEVEL=NAME, or make STAGE-NAME"
-	@echo "  stages: synth floorplan gp place cts route final abstract"
+	@echo "  stages: synth floorplan gp place cts route eco final abstract"
 	@echo "  checks: check paths picture early bench signoff-level"
 	@echo "  levels: $(LEVELS)"
 	@echo "make test       CI: benches, lane to global placement, own and early checks"
 	@echo "make signoff    every level to GDS and sign-off, flat timing and scan"
 	@echo "make flat       flat timing of the routed levels and the crossing table"
 	@echo "make scan       scan chains of every final netlist, traced and shifted"
+	@echo "make units      unit benches, four-state check and mutant equivalence proofs"
+	@echo "make handoff    hand-off views, flat reports and pin order from the final build"

@@ -398,6 +398,79 @@ foreach instance $partitions {
 close $channel
 
 # ----------------------------------------------------------------------------
+# Slew at the partition pins
+# ----------------------------------------------------------------------------
+# Sign-off of the top counts no pin inside a hardened block, so the slew of
+# each partition input is read here, at its first cells inside, against the
+# 320 ps limit at SS. The clock has its own limit and is left out.
+set slew_limit [expr {[info exists ::env(FLAT_PIN_SLEW_LIMIT)] ? $::env(FLAT_PIN_SLEW_LIMIT) : 320}]
+set slew_channel [open $out/partition_slew.tsv w]
+puts $slew_channel [join {pin slew_ps} \t]
+set slew_worst 0.0
+set slew_over 0
+foreach instance $partitions {
+    foreach pin [get_pins $instance/*] {
+        if {[get_property $pin direction] ne "input"} continue
+        set leaves [connected $pin]
+        if {[llength $leaves] && [sta::is_clock [lindex $leaves 0]]} continue
+        set slew 0.0
+        foreach leaf $leaves {
+            if {![string match $instance/* [get_full_name $leaf]] || ![$leaf is_load]} continue
+            set value [get_property $leaf slew_max]
+            if {$value > $slew} { set slew $value }
+        }
+        puts $slew_channel [format "%s\t%.1f" [get_full_name $pin] $slew]
+        if {$slew > $slew_worst} { set slew_worst $slew }
+        if {$corner eq "slow" && $slew > $slew_limit} { incr slew_over }
+    }
+}
+close $slew_channel
+puts [format "partition input slew: worst %.1f ps" $slew_worst]
+if {$slew_over} {
+    fail [format "%d partition inputs over %d ps of slew, worst %.1f ps, see partition_slew.tsv" \
+        $slew_over $slew_limit $slew_worst]
+}
+
+# ----------------------------------------------------------------------------
+# Scan enable
+# ----------------------------------------------------------------------------
+# Both signed-off modes hold scan_en constant, so its switch between shift
+# and capture is timed here alone, after the figures above. As for the
+# chain ports, the test controller launches it within 30% of the 10 ns shift
+# period after the edge (Design Plan, section 8). It must reach every SE
+# pin and clock gate of both clocks by the next edge.
+if {$mode eq "shift"} {
+    unset_case_analysis [get_ports scan_en]
+    source /opt/signoff/sdc.tcl
+    set bound [expr {[info exists ::env(FLAT_SCAN_ENABLE_DELAY)] ? $::env(FLAT_SCAN_ENABLE_DELAY) : round(0.3 * 10000)}]
+    foreach clock {clk_core hclk} add {{} -add_delay} {
+        set_input_delay {*}[at_mean_arrival $clock] -max $bound {*}$add [get_ports scan_en]
+        set_input_delay {*}[at_mean_arrival $clock] -min 0 -add_delay [get_ports scan_en]
+    }
+    set enable_report $out/scan_enable.rpt
+    file delete $enable_report
+    foreach side {max min} {
+        set ends [find_timing_paths -from [get_ports scan_en] -path_delay $side \
+            -group_path_count 1000 -endpoint_path_count 1 -sort_by_slack]
+        if {![llength $ends]} {
+            fail "scan_en: no $side path from the port"
+            continue
+        }
+        set worst [get_property [lindex $ends 0] slack]
+        set late 0
+        foreach end $ends {
+            if {[get_property $end slack] < 0} { incr late }
+        }
+        report_checks -from [get_ports scan_en] -path_delay $side -group_path_count 3 \
+            -format full_clock_expanded -fields $fields -digits 2 >> $enable_report
+        puts [format "scan_en %s: worst slack %.1f ps over the %d worst endpoints" $side $worst [llength $ends]]
+        if {$late} {
+            fail [format "scan_en %s: %d endpoints negative, worst %.1f ps" $side $late $worst]
+        }
+    }
+}
+
+# ----------------------------------------------------------------------------
 # Verdict
 # ----------------------------------------------------------------------------
 set channel [open $out/figures.txt w]

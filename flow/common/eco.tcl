@@ -1,0 +1,135 @@
+# ============================================================================
+# eco.tcl : repair of the routed database from extracted parasitics
+# ============================================================================
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(FLOW_COMMON)/lib.tcl
+source /opt/signoff/sdc.tcl
+
+load_design 5_3_fillcell.odb 5_route.sdc
+set ::clock_tree_built 1
+read_sdc $::env(LEVEL_SDC)
+set_propagated_clock [all_clocks]
+
+set report $::env(REPORTS_DIR)/eco.rpt
+set channel [open $report w]
+
+# ----------------------------------------------------------------------------
+# Parasitics
+# ----------------------------------------------------------------------------
+# The same extraction rules as the final report, read for each corner.
+proc extract_all {name} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    set spef $::env(RESULTS_DIR)/$name.spef
+    write_spef $spef
+    foreach corner $::env(CORNERS) {
+        read_spef -corner $corner $spef
+    }
+}
+
+proc findings {} {
+    list \
+        setup [sta::time_sta_ui [sta::worst_slack_cmd max]] \
+        hold  [sta::time_sta_ui [sta::worst_slack_cmd min]] \
+        slew  [sta::max_slew_violation_count] \
+        capacitance [sta::max_capacitance_violation_count]
+}
+
+proc record {channel when figures} {
+    set line [format "%-8s setup %8.1f ps  hold %8.1f ps  slew %5d  capacitance %5d" $when \
+        [dict get $figures setup] [dict get $figures hold] \
+        [dict get $figures slew] [dict get $figures capacitance]]
+    puts $line
+    puts $channel $line
+}
+
+extract_all 5_4_eco_before
+set before [findings]
+record $channel before $before
+
+set clean [expr {[dict get $before setup] >= 0 && [dict get $before hold] >= 0 &&
+                 [dict get $before slew] == 0 && [dict get $before capacitance] == 0}]
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+# Only new and resized cells move. The rest are locked through legalization
+# and released after it.
+if {!$clean} {
+    set block [ord::get_db_block]
+    remove_fillers
+    set locked {}
+    set placed {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} { lappend locked $inst }
+        dict set placed [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    }
+
+    set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+    if {[info exists ::env(GRT_LAYER_ADJUSTMENTS)]} {
+        foreach {layer adjustment} $::env(GRT_LAYER_ADJUSTMENTS) {
+            set_global_routing_layer_adjustment $layer $adjustment
+        }
+    }
+    global_route -start_incremental
+    repair_design -slew_margin 10 -cap_margin 10
+    repair_timing -hold -hold_margin 5 -setup_margin 0 -verbose
+    repair_timing -setup -setup_margin 0 -verbose
+
+    foreach inst $locked {
+        if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
+    }
+    detailed_placement
+    foreach inst $locked {
+        if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+    }
+    check_placement -verbose
+    global_connect
+
+    # Detailed routing kept the untouched nets' wires only as obstacles and
+    # left 248,000 violations after its first pass on run 16's top, so every
+    # signal wire goes and the router takes all nets along the new guides.
+    set touched 0
+    foreach inst [$block getInsts] {
+        set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+        set name [$inst getName]
+        if {![dict exists $placed $name] || [dict get $placed $name] ne $now} { incr touched }
+    }
+    global_route -end_incremental
+    foreach net [$block getNets] {
+        if {[$net getSigType] ni {SIGNAL CLOCK} || [$net isSpecial]} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    puts "ECO: $touched cells new, resized or moved"
+    puts $channel "cells new, resized or moved: $touched"
+
+    detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -verbose 1
+    filler_placement $::env(FILL_CELLS)
+    global_connect
+
+    extract_all 5_4_eco_after
+    set after [findings]
+    record $channel after $after
+
+    # A repair is kept only if no figure got worse. On run 16's top the
+    # channels' repair buffers were legalized far from their nets, and the
+    # round took setup from +133 to -357 ps.
+    set kept [expr {min([dict get $after setup], 0) >= min([dict get $before setup], 0) &&
+                    min([dict get $after hold], 0) >= min([dict get $before hold], 0) &&
+                    [dict get $after slew] <= [dict get $before slew] &&
+                    [dict get $after capacitance] <= [dict get $before capacitance]}]
+} else {
+    puts $channel "nothing to repair"
+    set kept 1
+}
+
+if {$kept} {
+    write_db $::env(RESULTS_DIR)/5_4_eco.odb
+} else {
+    puts "ECO: the repair made a figure worse and is dropped"
+    puts $channel "repair dropped, the routed database goes on unchanged"
+    file copy -force $::env(RESULTS_DIR)/5_3_fillcell.odb $::env(RESULTS_DIR)/5_4_eco.odb
+}
+close $channel

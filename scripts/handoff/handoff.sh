@@ -1,0 +1,267 @@
+#!/usr/bin/env bash
+# ============================================================================
+# handoff.sh : hand-off views of every level from the final build
+# ============================================================================
+
+set -u -o pipefail
+cd "$(dirname "$0")/../.."
+
+build=${HANDOFF_BUILD:-build}
+out=${HANDOFF_DIR:-$build/handoff}
+constraints=${HANDOFF_CONSTRAINTS:-constraints}
+pin_order=${HANDOFF_PIN_ORDER:-doc/pin_order.rst}
+platform=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7
+python=${PYTHON_EXE:-python3}
+threads=2
+
+levels="tsa_top tsa_lane tsa_estimator"
+partitions="tsa_lane tsa_estimator"
+corners="SS TT FF"
+modes="func shift"
+
+# Sign-off's corner names against the platform's and the flow's
+declare -A cell_set=([SS]=WC [TT]=TC [FF]=BC)
+declare -A flow_corner=([SS]=slow [TT]=typical [FF]=fast)
+
+fail() {
+    echo "handoff: FAIL $*"
+    exit 1
+}
+
+# ----------------------------------------------------------------------------
+# Inputs
+# ----------------------------------------------------------------------------
+inputs=(runs/crossings.rst "$pin_order" "$build/flat/summary.txt" "$build/flat/crossings.rst"
+        "$platform/lib/NLDM/fakeram7_64x28.lib" "$platform/lib/NLDM/fakeram7_256x32.lib")
+for level in $levels; do
+    results=$build/$level/results
+    signoff=$build/signoff/$level
+    inputs+=("$results/6_final.odb" "$results/6_final.gds" "$results/6_final.v"
+             "$constraints/$level.sdc" "$signoff/report.json")
+    for corner in $corners; do
+        inputs+=("$signoff/parasitics/$corner.spef")
+    done
+    for mode in $modes; do
+        inputs+=("$signoff/timing/$mode/SS/effective.sdc")
+    done
+done
+for partition in $partitions; do
+    for corner in $corners; do
+        inputs+=("$build/$partition/results/${partition}_${flow_corner[$corner]}.lib")
+    done
+done
+for mode in $modes; do
+    for corner in slow fast; do
+        inputs+=("$build/flat/${mode}_$corner/setup.rpt" "$build/flat/${mode}_$corner/hold.rpt")
+    done
+done
+
+missing=0
+for file in "${inputs[@]}"; do
+    if [ ! -s "$file" ]; then
+        echo "handoff: missing input $file"
+        missing=1
+    fi
+done
+[ $missing -eq 0 ] || fail "inputs missing under $build"
+
+command -v openroad > /dev/null || fail "openroad not found"
+
+# ----------------------------------------------------------------------------
+# Sign-off belongs to this build
+# ----------------------------------------------------------------------------
+# Every build file that a level's sign-off read (databases, GDS, partition
+# views) must be unchanged since, and so must the constraints that the views
+# are written with. The synthesized netlist, which only the equivalence
+# check reads, and the sources are listed when they changed, since the
+# hand-off reads none of them.
+changed=0
+for level in $levels; do
+    python3 - "$build/signoff/$level/report.json" "$build" "$constraints" "$level" <<'EOF' || changed=1
+import hashlib, json, os, sys
+report, build, constraints, level = sys.argv[1:]
+data = json.load(open(report))
+failures = 0
+for path, digest in sorted(data["inputs"].items()):
+    local, checked = path, False
+    if path.startswith("build/"):
+        local = os.path.join(build, path[len("build/"):])
+        checked = not os.path.basename(path).startswith("1_")
+    elif path == f"constraints/{level}.sdc":
+        local, checked = os.path.join(constraints, f"{level}.sdc"), True
+    if not os.path.exists(local):
+        if checked:
+            print(f"handoff: {local}, read by sign-off of {level}, is missing")
+            failures += 1
+        continue
+    if hashlib.sha256(open(local, "rb").read()).hexdigest() == digest:
+        continue
+    if checked:
+        print(f"handoff: {local} changed since sign-off of {level}")
+        failures += 1
+    else:
+        print(f"handoff: note: {path} changed since sign-off of {level}")
+print(f"handoff: sign-off of {level} ({data['verdict']}): {failures} of the inputs checked have changed")
+sys.exit(1 if failures else 0)
+EOF
+done
+[ $changed -eq 0 ] || fail "the build differs from what sign-off read"
+
+# The flat sessions read every level's final netlist and SPEF.
+for level in $levels; do
+    for file in "$build/$level/results/6_final.v" "$build/$level/results/6_final.spef"; do
+        if [ ! "$build/flat/summary.txt" -nt "$file" ]; then
+            fail "flat timing in $build/flat is older than $file: run make flat"
+        fi
+    done
+done
+cmp -s runs/crossings.rst "$build/flat/crossings.rst" \
+    || fail "runs/crossings.rst differs from $build/flat/crossings.rst"
+
+# ----------------------------------------------------------------------------
+# Output folder
+# ----------------------------------------------------------------------------
+rm -rf "$out"
+mkdir -p "$out/logs" "$out/flat"
+for level in $levels; do
+    mkdir -p "$out/$level"
+done
+
+# ----------------------------------------------------------------------------
+# Libraries
+# ----------------------------------------------------------------------------
+# The cell lists are the platform's own, with the Vt flavours of flow.mk.
+cells() {
+    make -s -f - PLATFORM_DIR="$platform" print <<EOF
+include flow/common/flow.mk
+include $platform/config.mk
+print:
+	@echo \$(${1}_NLDM_LIB_FILES)
+EOF
+}
+
+srams="$platform/lib/NLDM/fakeram7_64x28.lib $platform/lib/NLDM/fakeram7_256x32.lib"
+declare -A libraries
+for corner in $corners; do
+    libraries[$corner]=$(cells "${cell_set[$corner]}")
+    [ -n "${libraries[$corner]}" ] || fail "no $corner cell libraries from $platform/config.mk"
+done
+
+session() {
+    local log=$out/logs/$1.log
+    shift
+    if ! openroad -no_splash -no_init -threads $threads -exit "$@" > "$log" 2>&1; then
+        grep -m3 -E '^\[?ERROR|^Error' "$log"
+        fail "session $(basename "$log" .log) failed, see $log"
+    fi
+}
+
+# ----------------------------------------------------------------------------
+# Clock transition at the partition pins
+# ----------------------------------------------------------------------------
+slews=$out/clock_slew.tsv
+rm -f "$slews"
+for corner in $corners; do
+    flow_views=""
+    for partition in $partitions; do
+        flow_views+=" $build/$partition/results/${partition}_${flow_corner[$corner]}.lib"
+    done
+    HANDOFF_CORNER=$corner HANDOFF_CLOCK_SLEW=$out/logs/clock_slew_$corner.tsv \
+    HANDOFF_LIBERTY="${libraries[$corner]} $srams$flow_views" \
+    HANDOFF_ODB=$build/tsa_top/results/6_final.odb \
+    HANDOFF_SPEF=$build/signoff/tsa_top/parasitics/$corner.spef \
+    HANDOFF_SDC=$constraints/tsa_top.sdc \
+        session clock_slew_$corner scripts/handoff/clock_slew.tcl
+    if [ ! -f "$slews" ]; then
+        cp "$out/logs/clock_slew_$corner.tsv" "$slews"
+    else
+        tail -n +2 "$out/logs/clock_slew_$corner.tsv" >> "$slews"
+    fi
+done
+
+# ----------------------------------------------------------------------------
+# Liberty and LEF
+# ----------------------------------------------------------------------------
+# The partitions come first, because the top's views are written on theirs.
+for level in $partitions tsa_top; do
+    for corner in $corners; do
+        liberty="${libraries[$corner]} $srams"
+        if [ $level = tsa_top ]; then
+            for partition in $partitions; do
+                liberty+=" $out/$partition/${partition}_$corner.lib"
+            done
+        fi
+        HANDOFF_LEVEL=$level HANDOFF_CORNER=$corner HANDOFF_OUT=$out/$level \
+        HANDOFF_LIBERTY="$liberty" HANDOFF_CLOCK_SLEW=$slews \
+        HANDOFF_ODB=$build/$level/results/6_final.odb \
+        HANDOFF_SPEF=$build/signoff/$level/parasitics/$corner.spef \
+        HANDOFF_SDC=$constraints/$level.sdc \
+        HANDOFF_LEF=$([ $corner = SS ] && echo 1 || echo 0) \
+            session views_${level}_$corner scripts/handoff/views.tcl
+        [ -s "$out/$level/${level}_$corner.lib" ] || fail "no Liberty from views_${level}_$corner"
+    done
+    [ -s "$out/$level/$level.lef" ] || fail "no LEF for $level"
+done
+
+# ----------------------------------------------------------------------------
+# GDS, netlists, SPEF and SDC
+# ----------------------------------------------------------------------------
+for level in $levels; do
+    results=$build/$level/results
+    signoff=$build/signoff/$level
+    cp "$results/6_final.gds" "$out/$level/$level.gds" || fail "copy of $level GDS"
+    cp "$results/6_final.v" "$out/$level/$level.v" || fail "copy of $level netlist"
+    for corner in $corners; do
+        cp "$signoff/parasitics/$corner.spef" "$out/$level/${level}_$corner.spef" \
+            || fail "copy of $level $corner SPEF"
+    done
+    # Sign-off records the constraints as it read them, one file per mode
+    # and corner. The SS one is handed over, since only the register named
+    # as the mean arrival's reference differs between corners.
+    for mode in $modes; do
+        cp "$signoff/timing/$mode/SS/effective.sdc" "$out/$level/${level}_$mode.sdc" \
+            || fail "copy of $level $mode SDC"
+    done
+done
+
+$python scripts/handoff/gds_check.py "$out/tsa_top/tsa_top.gds" \
+    "$out/tsa_lane/tsa_lane.gds" "$out/tsa_estimator/tsa_estimator.gds" \
+    > "$out/logs/gds_check.log" 2>&1
+status=$?
+cat "$out/logs/gds_check.log"
+[ $status -eq 0 ] || fail "top GDS check, see $out/logs/gds_check.log"
+
+# ----------------------------------------------------------------------------
+# Flat timing reports
+# ----------------------------------------------------------------------------
+cp "$build/flat/summary.txt" "$out/flat/summary.txt" || fail "copy of the flat summary"
+cp runs/crossings.rst "$out/flat/crossings.rst" || fail "copy of the crossing table"
+for mode in $modes; do
+    for corner in slow fast; do
+        mkdir -p "$out/flat/${mode}_$corner"
+        cp "$build/flat/${mode}_$corner/setup.rpt" "$build/flat/${mode}_$corner/hold.rpt" \
+            "$out/flat/${mode}_$corner/" || fail "copy of the flat $mode $corner reports"
+    done
+done
+echo "handoff: flat timing $(tail -1 "$out/flat/summary.txt")"
+
+# ----------------------------------------------------------------------------
+# Pin order
+# ----------------------------------------------------------------------------
+HANDOFF_BUILD=$build PIN_ORDER_RST=$out/pin_order.rst PIN_ORDER_TSV=$out/pin_order.tsv \
+    session pin_order scripts/handoff/pin_order.tcl
+
+if ! diff -q "$pin_order" "$out/pin_order.rst" > /dev/null; then
+    diff "$pin_order" "$out/pin_order.rst" | head -20
+    fail "$pin_order differs from $out/pin_order.rst; review the pin moves and copy it over"
+fi
+echo "handoff: $pin_order matches the final databases"
+
+# ----------------------------------------------------------------------------
+# Manifest
+# ----------------------------------------------------------------------------
+(cd "$out" && find . -type f ! -path './logs/*' ! -name manifest.txt -printf '%10s  %P\n' | sort -k2) \
+    > "$out/manifest.txt"
+echo "handoff: written to $out (bytes, file)"
+cat "$out/manifest.txt"
+echo "HANDOFF PASS"
