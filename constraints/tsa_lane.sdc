@@ -37,8 +37,9 @@ set_timing_derate -late  1.05 -net_delay
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_64x28]
 set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram7_64x28]
 # -cell_delay leaves the setup and hold checks of its pins as the typical
-# view gives them; -cell_check scales those too.
-set_timing_derate -early 0.90 -cell_check [get_lib_cells */fakeram7_64x28]
+# view gives them, so -cell_check raises both by 10%: the early factor
+# applies to hold and the late one to setup.
+set_timing_derate -early 1.10 -cell_check [get_lib_cells */fakeram7_64x28]
 set_timing_derate -late  1.10 -cell_check [get_lib_cells */fakeram7_64x28]
 
 # ----------------------------------------------------------------------------

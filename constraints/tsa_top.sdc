@@ -50,7 +50,9 @@ foreach partition {tsa_lane tsa_estimator} {
 if {[llength $typical_only]} {
     set_timing_derate -early 0.90 -cell_delay $typical_only
     set_timing_derate -late  1.10 -cell_delay $typical_only
-    set_timing_derate -early 0.90 -cell_check $typical_only
+    # Setup and hold checks of their pins rise by 10% too: the early factor
+    # applies to hold and the late one to setup.
+    set_timing_derate -early 1.10 -cell_check $typical_only
     set_timing_derate -late  1.10 -cell_check $typical_only
 }
 
