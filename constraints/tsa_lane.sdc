@@ -109,12 +109,13 @@ proc output_budget {reference ports max min} {
 #                    ports                                          max       min
 # The converter pair is taken on the falling edge (Design Plan, section 6),
 # so its budget counts from the falling edge before the one that takes it:
-# the top delivers the pair between 0 and 760 ps after it at 1.1 GHz, and
+# the top delivers the pair between 40 and 760 ps after it at 1.1 GHz, and
 # the lane keeps 122 ps less setup uncertainty for its own path to the
-# register in both modes.
+# register in both modes. The earliest arrival is about 50 ps at SS, where
+# the clock is latest, and over 200 ps at FF.
 set adc_outside [expr {$core_period - 27 - 122}]
 set_input_delay {*}$core -clock_fall -max $adc_outside [get_ports adc_sample]
-set_input_delay {*}$core -clock_fall -min 0            [get_ports adc_sample]
+set_input_delay {*}$core -clock_fall -min 40           [get_ports adc_sample]
 input_budget  $core [get_ports {seq_capture seq_acquire}]            $outside  40
 input_budget  $core [get_ports core_rst_n]                           $outside  20
 input_budget  $core [get_ports {cap_read cap_addr}]                  $outside  70

@@ -552,7 +552,7 @@ shortest path is about 10 ps. No delay cells are needed in the mouth. The
 converter must hold each pair for at least 0 ps after the next rising edge at
 the pin and launch it no later than 320 ps after it, as *Reader Skew Aligner:
 Ports and Registers* states. The lane's own budget for adc_sample counts from
-the falling edge: the top delivers the pair between 0 and 760 ps after it,
+the falling edge: the top delivers the pair between 40 and 760 ps after it,
 which leaves the lane 122 ps less setup uncertainty for its path to the
 register (*Reader Skew Aligner: Port Budgets*). This closes *Design Review*
 case S3 once flat timing and sign-off of the top pass with the converter

@@ -43,7 +43,7 @@ set falling_inside {
 }
 
 set input_minimum {
-    tsa_lane      {adc_sample 0 seq_ 40 core_rst_n 20 cap_ 70 set_ 15 cfg_ 15 scan_ 25}
+    tsa_lane      {adc_sample 40 seq_ 40 core_rst_n 20 cap_ 70 set_ 15 cfg_ 15 scan_ 25}
     tsa_estimator {cap0_ 35 dly0_ 35 cap2_ 35 dly2_ 35 cap1_ 15 dly1_ 15 cap3_ 15 dly3_ 15
                    est_ 20 cfg_ 15 core_rst_n 20 scan_ 10}
 }
