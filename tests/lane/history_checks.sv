@@ -43,6 +43,8 @@ module history_checks (
     reg live;
     reg idle;
 
+    wire [20:0] lowered = readiness0 - 21'd2048;
+
     always @(posedge clk) begin
         live <= reset_n && !flush && (live || issued[0]);
         idle <= (cell_valid == 2'b00);
@@ -69,6 +71,15 @@ module history_checks (
             end
             if (live && !halted && behind) begin
                 behind_backlog: assert (backlog);
+            end
+
+            // Every cycle that is not halted or behind is ready, also before
+            // the first issue, and stays ready 2048 lower. Bit 11 of the
+            // loop's negative_limit reaches nothing but readiness0, which it
+            // can only lower by 2048, and ready0 is read only in these
+            // cycles, so a negative_limit[11] stuck at 0 changes no output.
+            if (!halted && !behind) begin
+                ready_margin: assert (readiness0[20:18] == 3'b111 && lowered[20]);
             end
 
             // A detector cycle without cells has no predecessor
