@@ -348,6 +348,63 @@ foreach {lane side} {u_lane0 north u_lane2 south} {
     puts "Repeaters: $count for $lane in bay $side ([llength $rows] rows)"
     incr repeated $count
 }
+# The south pins of lanes 1 and 3 also lie in the centre channel, 50 to 100
+# um west of the east region. Each of their nets that reaches east of the
+# centre bay gets a repeater of its own there too: the east region drives it
+# for an input, and for an output it drives the terminals east of it. The
+# nets of the converter ports stay west and keep none.
+set east_of_bay [expr {$centre_west + [$centre_master getWidth]}]
+foreach {lane side} {u_lane1 north u_lane3 south} {
+    set inst [$block findInst $lane]
+    set box  [$inst getBBox]
+    set edge [expr {$side eq "north" ? [$box yMin] : [$box yMax]}]
+    set count 0
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND}} continue
+        set net [$iterm getNet]
+        set pin [[$iterm getMTerm] getName]
+        if {$net eq "NULL" || $pin eq "clk_core"} continue
+        set p [$iterm getBBox]
+        if {[$p yMin] > $edge + 1000 || [$p yMax] < $edge - 1000} continue
+
+        set output [$iterm isOutputSignal]
+        set far  {}
+        set near {}
+        set driver_far 0
+        foreach other [$net getITerms] {
+            if {$other eq $iterm} continue
+            if {[terminal_x $other] > $east_of_bay} { lappend far $other } else { lappend near $other }
+            if {[$other isOutputSignal] && [terminal_x $other] > $east_of_bay} { set driver_far 1 }
+        }
+        foreach bterm [$net getBTerms] {
+            if {[terminal_x $bterm] > $east_of_bay} { lappend far $bterm } else { lappend near $bterm }
+            if {[$bterm getIoType] eq "INPUT" && [terminal_x $bterm] > $east_of_bay} { set driver_far 1 }
+        }
+        if {$output ? ![llength $far] : !$driver_far} continue
+
+        set name   channel_repeater_${lane}_[string map {[ _ ] {}} $pin]_centre
+        set centre [odb::dbInst_create $block $centre_master $name]
+        place_in_centre $centre $side
+        set fed [odb::dbNet_create $block ${name}_net]
+        if {$output} {
+            foreach other $far {
+                if {![string match *dbBTerm* $other]} { $other disconnect }
+                $other connect $fed
+            }
+            [$centre findITerm A] connect $net
+            [$centre findITerm Y] connect $fed
+        } else {
+            $iterm disconnect
+            $iterm connect $fed
+            [$centre findITerm A] connect $net
+            [$centre findITerm Y] connect $fed
+        }
+        incr count
+        incr centred
+    }
+    puts "Repeaters: $count for the south pins of $lane in the centre bay"
+}
+
 puts "Repeaters: $centred in the centre bay ([llength $::centre_rows] rows)"
 if {$repeated == 0 || $centred == 0} {
     error "global_place.tcl: no repeater placed in the bays"
