@@ -207,9 +207,9 @@ dict for {name leaf} $early_leaves {
     $input connect $net
     lassign [$leaf getLocation] x y
     add_buffer ${name}_pad BUFx2_ASAP7_75t_L $feed $net [microns $x] [expr {[microns $y] + 0.27}]
+    global_connect
     set_dont_touch [get_cells [list $name ${name}_pad]]
 }
-global_connect
 global_route -end_incremental
 puts [format "Port registers: %d leaf buffers padded, mean %.1f ps" [dict size $early_leaves] $mean]
 
