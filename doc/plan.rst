@@ -471,7 +471,10 @@ net's driver in the east region, so that the copies of a broadcast net to
 lanes 0 and 2 each have their own. The longest stretch of channel wire is
 then about 50 um along the centre channel plus up to 40 um down the vertical
 channel to the lane pin, and about 60 um from the centre bay to the east
-region, where the rows let repair buffer the rest. Nets that stay west of
+region, where the rows let repair buffer the rest. The south pins of lanes
+1 and 3 also lie in the centre channel, 50 to 100 um west of the east
+region, and each of their nets that reaches the east region gets a
+repeater of its own in the centre bay as well. Nets that stay west of
 the vertical channel, such as the converter buses from the west mouth, and
 the clock trunk have none. The slew at the partitions' own input pins, which
 sign-off of the top does not count, is read in the flat timing and held to

@@ -6,8 +6,12 @@ source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(FLOW_COMMON)/lib.tcl
 source /opt/signoff/sdc.tcl
 
+# The repair judges the functional mode, as sign-off does. The flow mode
+# also times the scan paths at the functional period, and on the lane it
+# asked for a repair at scan_out that neither signed-off mode needs.
 load_design 5_3_fillcell.odb 5_route.sdc
 set ::clock_tree_built 1
+set ::env(SIGNOFF_MODE) func
 read_sdc $::env(LEVEL_SDC)
 set_propagated_clock [all_clocks]
 
@@ -105,10 +109,22 @@ if {!$clean} {
     puts "ECO: $touched cells new, resized or moved"
     puts $channel "cells new, resized or moved: $touched"
 
-    detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -verbose 1
+    set arguments {}
+    append_env_var arguments dbProcessNode -db_process_node 1
+    append_env_var arguments OR_SEED -or_seed 1
+    append_env_var arguments OR_K -or_k 1
+    append_env_var arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+    append_env_var arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+    append_env_var arguments DISABLE_VIA_GEN -disable_via_gen 0
+    append_env_var arguments REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+    detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt {*}$arguments -verbose 1
     filler_placement $::env(FILL_CELLS)
     global_connect
 
+    # Extraction drops the routes' min-area patches, so the database is
+    # written before it. The lane's first repair, written after it, left
+    # 7,824 M2 min-area faults for sign-off.
+    write_db $::env(RESULTS_DIR)/5_4_eco_repaired.odb
     extract_all 5_4_eco_after
     set after [findings]
     record $channel after $after
@@ -125,7 +141,9 @@ if {!$clean} {
     set kept 1
 }
 
-if {$kept} {
+if {$kept && !$clean} {
+    file copy -force $::env(RESULTS_DIR)/5_4_eco_repaired.odb $::env(RESULTS_DIR)/5_4_eco.odb
+} elseif {$kept} {
     write_db $::env(RESULTS_DIR)/5_4_eco.odb
 } else {
     puts "ECO: the repair made a figure worse and is dropped"
