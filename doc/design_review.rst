@@ -129,11 +129,11 @@ S2    The settings increment was computed   high      out_delay is a setting tha
       whole cell before the load.                     only the cell positions. The delays
                                                       therefore cannot change between the
                                                       snapshot and the load.
-S3    ADC hold is signed off with the       high      Open. A timing check that launches at     flat timing script (not
-      clock tree's latency removed,                   the clk_core port and captures with the   yet run)
-      although the converter sends its                full propagated latency, at SS and FF,
-      clock beside the data. The lanes'               is part of the flat timing work. Hold
-      input registers are clocked a whole             delay, if needed, is added in the top.
+S3    ADC hold is signed off with the       high      The converter is timed from the clk_core  top sign-off (adc\_ against
+      clock tree's latency removed,                   pin, and the lanes take the pair on the   the pin) and flat timing at
+      although the converter sends its                falling edge (section 6, case C1).        SS and FF in both modes
+      clock beside the data. The lanes'
+      input registers are clocked a whole
       tree latency after the data may
       change.
 S4    The first AHB transfer after hresetn  high      hresetn must be released synchronously    ahb_reset
@@ -155,12 +155,6 @@ S6    With every lane signal pin on the     high      The lane's cap\_, set\_, o
 
 3. Open Items and Residual Weaknesses
 =====================================
-
-Case S3 is open until the flat timing script runs the ADC hold check with the
-full capture latency at SS and FF. The only cells on the ADC route are the
-port buffers in the first 6 um of the centre channel's mouth, because the
-channels hold no others. Hold delay added in the top must fit beside them, for
-56 bits, or else the converter must hold its data longer.
 
 The numbering of S1 left one weakness. If the estimate's bias places a cell
 within that bias of the release boundary at the load, the two lanes of a head
@@ -205,18 +199,108 @@ frozen.
 =================================
 
 The first routed top (run record "Top Routed on Final Partition Views")
-found the fault below in the clock plan. It is open.
+found the fault below in the clock plan. It was closed in the second pass.
 
 ====  ====================================  ========  ========================================  ==========================
 case  failing case                          severity  fix in the specification                  covered by
 ====  ====================================  ========  ========================================  ==========================
-T1    The trunk is one unbuffered wire from high      Buffers in a clock island at the          sign-off slack at the top,
-      the west mouth to the top's tap, and            crossing of the centre and vertical       flat timing, crossing
-      the top's tree below the tap has five           channels start three branches: the four   table
-      levels. The top's registers are                 lanes at equal length, the estimator and
-      clocked about 150 ps after the                  the top's tap. After the tree, buffers
-      partitions' registers, so crossings             ahead of the early branches bring the
-      into the top miss hold by up to                 three within 15 ps at SS, measured on a
-      155 ps.                                         trial global route with each
-                                                      partition's routed latency.
+T1    The trunk is one unbuffered wire      high      Buffers in a clock island at the          top sign-off hold of runs
+      from the west mouth to the top's                crossing of the centre and vertical       11 and 16 (+3.7 and +7.8
+      tap, and the top's tree below the               channels start three branches: the four   ps at FF), flat timing and
+      tap has five levels. The top's                  lanes at equal length, the estimator and  the crossing table
+      registers are clocked about 150 ps              the top's tap. After the tree, buffers
+      after the partitions' registers, so             ahead of the early branches bring the
+      crossings into the top miss hold by             three within 15 ps at SS, measured on a
+      up to 155 ps.                                   trial global route with each partition's
+                                                      routed latency.
 ====  ====================================  ========  ========================================  ==========================
+
+6. Findings of the Closure
+==========================
+
+The closure of every level found the cases below. Each was fixed at its
+cause, and none relaxed a limit. Cases C1 to C6 come from the sign-off and
+flat timing of runs 12, 13 and 16, C7 to C10 from reading the bench against
+the specification, C11 and C12 from this closure's own runs and benches,
+and C13 lists the mutant survivors.
+
+====  ====================================  ========  ========================================  ==========================
+case  failing case                          severity  fix                                       covered by
+====  ====================================  ========  ========================================  ==========================
+C1    Timed from the clk_core pin, the      high      The lane takes the pair on the falling    top sign-off with adc\_
+      lanes' rising-edge converter                    edge and passes it to its rising-edge     against the pin, flat
+      registers missed hold by 298 ps at              register in the same cycle. The falling   timing of both modes at
+      SS and 207 ps at FF on run 16                   edge lies inside the pair's valid window  SS and FF, lane bench at
+      (review case S3).                               at both corners (*Design Plan*, section   0, 160 and 320 ps launch
+                                                      6).
+C2    105 top pins over the 320 ps slew     high      A third repeater bay halfway along the    top sign-off electrical,
+      limit at SS, worst 646.5 ps, on                 centre channel gives each net between     flat slew check at every
+      runs of 110 to 200 um from one                  lanes 0 and 2 and the east region a       partition input
+      buffer that fed both bays.                      second repeater of its own (*Design
+                                                      Plan*, section 5.3).
+C3    -cell_delay does not scale the        medium    The typical-only SRAMs also carry a 10%   flat timing, crossing
+      setup and hold checks of the                    -cell_check derate at every level.        table rows cap\_
+      typical-only SRAMs, so their 50 ps
+      hold was timed where the budgets
+      assume 55 ps.
+C4    The top's port register skew was      medium    Each leaf buffer of a port register more  top check, port register
+      30.8 ps at SS against the plan's                than 12 ps early gets a pad after the     skew at SS and FF from
+      30 ps. The equalizer registers sit              tree is built.                            the routed parasitics
+      beside the tap's column, so their
+      leaves were short and early, while
+      the top check read 10.8 ps from the
+      partitions' ideal-edge views.
+C5    The partition budgets and loads       medium    Every budget and load was derived again   port distance script,
+      rested on the planned die and                   from the distances on the routed top      crossing table
+      lane, not the built ones.                       (*Port Budgets*).
+C6    scan_en is constant in both signed-   medium    Flat timing's shift sessions time its     flat timing, shift mode
+      off modes, so its change between                change from the test controller, within
+      shift and capture was never timed.              30% of the shift period, to every SE pin
+                                                      and clock gate.
+C7    The bench allowed 106 cycles of       high      The contended bound is 78 cycles. Every   top bench, run contention
+      settings latency with contention                load is held to its exact latency, 63
+      and held any estimate within 40                 alone and 69 - k for gates k cycles
+      cycles of the other gate only to                apart within the fit unit's 6 cycles.
+      that.
+C8    The bench accepted old or new data    medium    The specification fixes each outcome and  top bench, runs ahb_reset
+      for a write in flight at hresetn                the bench requires it, and fails when no  and registers
+      and for a log write colliding with              collision occurred.
+      an AHB read.
+C9    The behaviour of rg_gate at a core    medium    A gate is seen only once sampled low at   top bench, run core_reset
+      reset, the reset bound of the                   the third edge after the release. The
+      outputs and the first AHB transfer              bound is three edges, and the first
+      served after it were not specified.             transfer is served at the fourth hclk
+                                                      edge (*Ports and Registers*).
+C10   The unit benches and the four-state   medium    make units runs them, with the proofs     CI, make signoff
+      check ran neither in CI nor in make             and the scan cases, in both.
+      signoff.
+C11   period_triple was 16 bits, and 3T     high      17 bits. RTL change admitted by the       lane case slow_loads
+      overflowed for periods above 4/3                failing case.
+      sample, so the lane placed its next
+      cell wrongly after a settings load.
+C12   With the falling-edge registers at    high      The falling-edge flops lead chain 0, and  lane sign-off in both
+      the head of a chain, the lane's                 that chain's scan_in counts from the      modes, scan shift check
+      scan_in was timed against a half                falling edge in the lane's budgets.
+      cycle (-331 ps in the flow mode).
+====  ====================================  ========  ========================================  ==========================
+
+The mutant survivors of every level are listed below with their outcome
+(case C13).
+
+=========  ===  ======================================  ==========================================
+level      id   mutation                                outcome
+=========  ===  ======================================  ==========================================
+tsa_lane   1    u_loop.negative_limit[11] stuck at 0    equivalent, by k-induction of a readiness
+                                                        margin (tests/lane/prove), which fails on
+                                                        the RTL before the fix of C11
+tsa_lane   106  cell_valid[0] stuck at 1 in the         equivalent, by k-induction
+                detector's history write                (tests/lane/prove)
+tsa_est    108  enable of sum_centre stuck at 1 in      equivalent, by induction on a miter of the
+                engine 0                                engine with its product trees cut to
+                                                        shared inputs (tests/equivalence/run)
+tsa_top    98   reset value of tsa_packer clear_q       equivalent, by induction on a miter of
+                inverted                                both packers (tests/equivalence/run)
+=========  ===  ======================================  ==========================================
+
+Sign-off counts no committed proof, so its mutant figures still list these
+survivors. make units runs every proof.

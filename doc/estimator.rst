@@ -157,14 +157,14 @@ from the winner, where
     D = 2 y0 - y- - y+
 
 The fit returns the fraction f in 1/32 sample, rounded to the nearest value
-with halves away from zero:
+with halves away from zero::
 
     q = floor((32 |N| + D) / (2 D))
     f = q when N >= 0, and -q when N < 0
 
-Because y0 is the largest of the four points, D is never negative and |N|
+Because y0 is the largest of the four points, D is never negative and ``|N|``
 is at most D, so q lies between 0 and 16. A restoring divider finds the
-five bits of q, one per cycle, from the dividend 32 |N| + D (29 bits) and
+five bits of q, one per cycle, from the dividend ``32 |N| + D`` (29 bits) and
 the divisor 2 D (25 bits).
 
 The fit guard flags the estimate when D is zero or less, or when the peak
@@ -194,17 +194,17 @@ The lane that must be delayed more is called the leading lane. It is the
 first reader's lane (2a) when the offset is zero or more, and the second
 reader's lane (2a+1) otherwise. The other lane keeps its delay, and the
 leading lane gets the increment that makes its delay exceed the other's by
-|offset|. When that would take the leading lane beyond 1023, it is set to
+``|offset|``. When that would take the leading lane beyond 1023, it is set to
 1023 and the other lane takes the excess. With Lc and Oc the current delays
 of the leading and the other lane, as read on dlyN_delay (unsigned, 0 to
 1023), the settings are found in these steps:
 
-#. The targets are TL = Oc + |offset| and TO = Oc.
-#. When TL > 1023, TO becomes 1023 - |offset| and TL becomes 1023.
+#. The targets are TL = Oc + ``|offset|`` and TO = Oc.
+#. When TL > 1023, TO becomes 1023 - ``|offset|`` and TL becomes 1023.
 
 set_delta of the leading lane carries TL - Lc and that of the other lane
 TO - Oc, which is zero unless step 2 applied. Both lanes load in the same
-cycle, even when an increment is zero. Because |offset| is at most 992,
+cycle, even when an increment is zero. Because ``|offset|`` is at most 992,
 both targets lie in 0 to 1023 and every increment lies in -1023 to 1023,
 so set_delta (12-bit two's complement) carries it exactly and is never
 saturated.
@@ -303,7 +303,7 @@ cycle    event
 51       fit start: N, D and floor test (FLOOR from cycle 49)
 52       dividend and divisor loaded, fit guard
 57       quotient complete, after one bit in each of cycles 52 to 56
-58       offset, leading lane, |offset| and current delays (from cycle 56)
+58       offset, leading lane, ``|offset|`` and current delays (from cycle 56)
 59       target delays
 60       set_load, set_delta, est_loaded and est_log_valid, est_busy low
 =======  ================================================================

@@ -22,4 +22,6 @@ document                                           contents
 `Port Budgets <budgets.rst>`__                     budget of every partition port
 `Design Review <design_review.rst>`__              review findings, fixes and covering runs
 `Integration Notes <integration.rst>`__            hand-off views and the block's neighbours
+`Pin Order <pin_order.rst>`__                      pin order and position on each edge of
+                                                   every level, generated
 =================================================  ==========================================
