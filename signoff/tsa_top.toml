@@ -59,10 +59,14 @@ input_ns  = [0.0, 1.25]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 10
 
+# In the functional mode the chain inputs carry no data, and scan_in[0]
+# reaches the lanes' falling-edge converter flops through their views, half
+# a cycle away, so the other inputs (the chain inputs and rst_core_n) have
+# no functional budget.
 [[timing.port]]
 name      = "*"
 modes     = ["func"]
-input_ns  = [0.0, 0.273]
+input_ns  = [0.0, 0.0]
 output_ns = [0.0, 0.273]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 10
