@@ -170,8 +170,8 @@ set core_scan_out [get_ports $core_scan_out]
 
 # In the functional mode the chain inputs carry no data, while scan_in[0]
 # still reaches the lanes' falling-edge converter registers through their
-# views, half a cycle away. Their functional budget is therefore 0 ps.
-set scan_in_core [expr {$mode eq "func" ? 0 : $scan_core}]
+# views, half a cycle away. Their functional budget is therefore 50 ps.
+set scan_in_core [expr {$mode eq "func" ? 50 : $scan_core}]
 set_input_delay  {*}$core -max $scan_in_core $core_scan_in
 set_input_delay  {*}$core -min 0             $core_scan_in
 set_output_delay {*}$core -max $scan_core $core_scan_out

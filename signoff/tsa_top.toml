@@ -61,12 +61,12 @@ load_ff   = 10
 
 # In the functional mode the chain inputs carry no data, and scan_in[0]
 # reaches the lanes' falling-edge converter flops through their views, half
-# a cycle away, so the other inputs (the chain inputs and rst_core_n) have
-# no functional budget.
+# a cycle away, so the other inputs (the chain inputs and rst_core_n) keep
+# only 50 ps outside.
 [[timing.port]]
 name      = "*"
 modes     = ["func"]
-input_ns  = [0.0, 0.0]
+input_ns  = [0.0, 0.05]
 output_ns = [0.0, 0.273]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 10
