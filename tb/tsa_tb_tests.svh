@@ -839,16 +839,20 @@ endtask
 // A log read aimed at the cycle of the entry's RAM write, one cycle either
 // side, and at the neighbouring word in that cycle. The write goes first, so
 // the read in its cycle and after it returns the new entry, the one before
-// it the old word, and the neighbour read its stored word.
+// it the old word, and the neighbour read its stored word. The gate then
+// stays high until the preamble decisions end, because the stream check
+// expects a settled loop and would judge a sector cut short in acquisition.
 int log_collisions = 0;
 
 task automatic registers_log_collision(input int round, input int aim, input bit neighbour);
     logic [31:0] old_word;
     logic [31:0] new_word;
     logic [31:0] data;
+    logic [31:0] acquire;
     logic [11:0] address;
     int          rises;
 
+    reg_read(ADDR_ACQUIRE, acquire);
     address = log_address(0, log_base[0] + record_count[0] + (neighbour ? 1 : 0));
     reg_read(address, old_word);
     rises = aligned_rises[0];
@@ -882,6 +886,9 @@ task automatic registers_log_collision(input int round, input int aim, input bit
         if (aim == 0)
             log_collisions = log_collisions + 1;
     end
+
+    while (core_cycle < gate_cycle[0] + int'(acquire[11:0]) + 16)
+        wait_core(1);
     close_sector(0);
     wait_core(8);
 endtask
