@@ -91,33 +91,46 @@ if {!$clean} {
     check_placement -verbose
     global_connect
 
+    # A cell that is new, moved or of another footprint needs routing. A
+    # threshold swap keeps the footprint and the pins, so the wires stay.
+    set touched 0
+    set footprint 0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        set now [list [$master getName] {*}[$inst getLocation]]
+        set name [$inst getName]
+        if {[dict exists $placed $name] && [dict get $placed $name] eq $now} continue
+        incr touched
+        if {![dict exists $placed $name] || [lrange [dict get $placed $name] 1 2] ne [$inst getLocation]} {
+            incr footprint
+            continue
+        }
+        set before_master [[ord::get_db] findMaster [lindex [dict get $placed $name] 0]]
+        if {[$before_master getWidth] != [$master getWidth]} { incr footprint }
+    }
+    global_route -end_incremental
+    puts "ECO: $touched cells new, resized or moved, $footprint of them need routing"
+    puts $channel "cells new, resized or moved: $touched, needing routing: $footprint"
+
     # Detailed routing kept the untouched nets' wires only as obstacles and
     # left 248,000 violations after its first pass on run 16's top, so every
     # signal wire goes and the router takes all nets along the new guides.
-    set touched 0
-    foreach inst [$block getInsts] {
-        set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-        set name [$inst getName]
-        if {![dict exists $placed $name] || [dict get $placed $name] ne $now} { incr touched }
+    if {$footprint} {
+        foreach net [$block getNets] {
+            if {[$net getSigType] ni {SIGNAL CLOCK} || [$net isSpecial]} continue
+            set wire [$net getWire]
+            if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+        }
+        set arguments {}
+        append_env_var arguments dbProcessNode -db_process_node 1
+        append_env_var arguments OR_SEED -or_seed 1
+        append_env_var arguments OR_K -or_k 1
+        append_env_var arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+        append_env_var arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+        append_env_var arguments DISABLE_VIA_GEN -disable_via_gen 0
+        append_env_var arguments REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+        detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt {*}$arguments -verbose 1
     }
-    global_route -end_incremental
-    foreach net [$block getNets] {
-        if {[$net getSigType] ni {SIGNAL CLOCK} || [$net isSpecial]} continue
-        set wire [$net getWire]
-        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-    }
-    puts "ECO: $touched cells new, resized or moved"
-    puts $channel "cells new, resized or moved: $touched"
-
-    set arguments {}
-    append_env_var arguments dbProcessNode -db_process_node 1
-    append_env_var arguments OR_SEED -or_seed 1
-    append_env_var arguments OR_K -or_k 1
-    append_env_var arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-    append_env_var arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-    append_env_var arguments DISABLE_VIA_GEN -disable_via_gen 0
-    append_env_var arguments REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
-    detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt {*}$arguments -verbose 1
     filler_placement $::env(FILL_CELLS)
     global_connect
 
@@ -141,10 +154,12 @@ if {!$clean} {
     set kept 1
 }
 
+# Extraction has dropped the patches of the database in memory, so an
+# unrepaired database goes on as the route stage wrote it.
 if {$kept && !$clean} {
     file copy -force $::env(RESULTS_DIR)/5_4_eco_repaired.odb $::env(RESULTS_DIR)/5_4_eco.odb
 } elseif {$kept} {
-    write_db $::env(RESULTS_DIR)/5_4_eco.odb
+    file copy -force $::env(RESULTS_DIR)/5_3_fillcell.odb $::env(RESULTS_DIR)/5_4_eco.odb
 } else {
     puts "ECO: the repair made a figure worse and is dropped"
     puts $channel "repair dropped, the routed database goes on unchanged"
