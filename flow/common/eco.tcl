@@ -2,65 +2,61 @@
 # eco.tcl : repair of the routed database from extracted parasitics
 # ============================================================================
 
-source $::env(SCRIPTS_DIR)/load.tcl
-source $::env(FLOW_COMMON)/lib.tcl
-source /opt/signoff/sdc.tcl
+# Extraction drops the routes' min-area patches from the database in memory
+# (7,824 M2 min-area faults at sign-off of the lane when a database was
+# written after it), so the step runs in three sessions: one extracts and
+# judges the routed database, one repairs it from that extraction's SPEF
+# without extracting, and one judges the repaired database. Only files go
+# on, never a database that was extracted.
+set role [expr {[info exists ::env(ECO_ROLE)] ? $::env(ECO_ROLE) : "drive"}]
+set results $::env(RESULTS_DIR)
 
-# The repair judges the functional mode, as sign-off does. The flow mode
-# also times the scan paths at the functional period, and on the lane it
-# asked for a repair at scan_out that neither signed-off mode needs.
-load_design 5_3_fillcell.odb 5_route.sdc
-set ::clock_tree_built 1
-set ::env(SIGNOFF_MODE) func
-read_sdc $::env(LEVEL_SDC)
-set_propagated_clock [all_clocks]
+if {$role ne "drive"} {
+    source $::env(SCRIPTS_DIR)/load.tcl
+    source $::env(FLOW_COMMON)/lib.tcl
+    source /opt/signoff/sdc.tcl
 
-set report $::env(REPORTS_DIR)/eco.rpt
-set channel [open $report w]
-
-# ----------------------------------------------------------------------------
-# Parasitics
-# ----------------------------------------------------------------------------
-# The same extraction rules as the final report, read for each corner.
-proc extract_all {name} {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    set spef $::env(RESULTS_DIR)/$name.spef
-    write_spef $spef
-    foreach corner $::env(CORNERS) {
-        read_spef -corner $corner $spef
-    }
+    # The repair judges the functional mode, as sign-off does. The flow mode
+    # also times the scan paths at the functional period, and on the lane it
+    # asked for a repair at scan_out that neither signed-off mode needs.
+    load_design $::env(ECO_DB) 5_route.sdc
+    set ::clock_tree_built 1
+    set ::env(SIGNOFF_MODE) func
+    read_sdc $::env(LEVEL_SDC)
+    set_propagated_clock [all_clocks]
 }
 
-proc findings {} {
-    list \
+# ----------------------------------------------------------------------------
+# Judge
+# ----------------------------------------------------------------------------
+# The same extraction rules as the final report, read for each corner.
+if {$role eq "judge"} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $results/5_4_eco_$::env(ECO_TAG).spef
+    foreach corner $::env(CORNERS) {
+        read_spef -corner $corner $results/5_4_eco_$::env(ECO_TAG).spef
+    }
+    set channel [open $results/5_4_eco_$::env(ECO_TAG).txt w]
+    puts $channel [list \
         setup [sta::time_sta_ui [sta::worst_slack_cmd max]] \
         hold  [sta::time_sta_ui [sta::worst_slack_cmd min]] \
         slew  [sta::max_slew_violation_count] \
-        capacitance [sta::max_capacitance_violation_count]
+        capacitance [sta::max_capacitance_violation_count]]
+    close $channel
+    exit
 }
-
-proc record {channel when figures} {
-    set line [format "%-8s setup %8.1f ps  hold %8.1f ps  slew %5d  capacitance %5d" $when \
-        [dict get $figures setup] [dict get $figures hold] \
-        [dict get $figures slew] [dict get $figures capacitance]]
-    puts $line
-    puts $channel $line
-}
-
-extract_all 5_4_eco_before
-set before [findings]
-record $channel before $before
-
-set clean [expr {[dict get $before setup] >= 0 && [dict get $before hold] >= 0 &&
-                 [dict get $before slew] == 0 && [dict get $before capacitance] == 0}]
 
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
 # Only new and resized cells move. The rest are locked through legalization
 # and released after it.
-if {!$clean} {
+if {$role eq "repair"} {
+    foreach corner $::env(CORNERS) {
+        read_spef -corner $corner $results/5_4_eco_before.spef
+    }
+    set channel [open $::env(REPORTS_DIR)/eco_repair.rpt w]
     set block [ord::get_db_block]
     remove_fillers
     set locked {}
@@ -134,12 +130,53 @@ if {!$clean} {
     filler_placement $::env(FILL_CELLS)
     global_connect
 
-    # Extraction drops the routes' min-area patches, so the database is
-    # written before it. The lane's first repair, written after it, left
-    # 7,824 M2 min-area faults for sign-off.
-    write_db $::env(RESULTS_DIR)/5_4_eco_repaired.odb
-    extract_all 5_4_eco_after
-    set after [findings]
+    close $channel
+    write_db $results/5_4_eco_repaired.odb
+    exit
+}
+
+# ----------------------------------------------------------------------------
+# Drive
+# ----------------------------------------------------------------------------
+proc session {role database {tag ""}} {
+    set ::env(ECO_ROLE) $role
+    set ::env(ECO_DB)   $database
+    set ::env(ECO_TAG)  $tag
+    exec $::env(OPENROAD_EXE) -no_init -exit -threads [expr {[info exists ::env(NUM_CORES)] ? $::env(NUM_CORES) : 4}] \
+        $::env(FLOW_LEVEL)/eco.tcl >@ stdout 2>@ stderr
+    unset ::env(ECO_ROLE)
+}
+
+proc figures {tag} {
+    set channel [open $::env(RESULTS_DIR)/5_4_eco_$tag.txt]
+    set figures [read $channel]
+    close $channel
+    return $figures
+}
+
+proc record {channel when figures} {
+    set line [format "%-8s setup %8.1f ps  hold %8.1f ps  slew %5d  capacitance %5d" $when \
+        [dict get $figures setup] [dict get $figures hold] \
+        [dict get $figures slew] [dict get $figures capacitance]]
+    puts $line
+    puts $channel $line
+}
+
+set channel [open $::env(REPORTS_DIR)/eco.rpt w]
+file delete -force $results/5_4_eco_before.txt $results/5_4_eco_after.txt $results/5_4_eco_repaired.odb
+session judge 5_3_fillcell.odb before
+set before [figures before]
+record $channel before $before
+set clean [expr {[dict get $before setup] >= 0 && [dict get $before hold] >= 0 &&
+                 [dict get $before slew] == 0 && [dict get $before capacitance] == 0}]
+
+set kept 1
+if {$clean} {
+    puts $channel "nothing to repair"
+} else {
+    session repair 5_3_fillcell.odb
+    session judge 5_4_eco_repaired.odb after
+    set after [figures after]
     record $channel after $after
 
     # A repair is kept only if no figure got worse. On run 16's top the
@@ -149,20 +186,15 @@ if {!$clean} {
                     min([dict get $after hold], 0) >= min([dict get $before hold], 0) &&
                     [dict get $after slew] <= [dict get $before slew] &&
                     [dict get $after capacitance] <= [dict get $before capacitance]}]
-} else {
-    puts $channel "nothing to repair"
-    set kept 1
 }
 
-# Extraction has dropped the patches of the database in memory, so an
-# unrepaired database goes on as the route stage wrote it.
 if {$kept && !$clean} {
-    file copy -force $::env(RESULTS_DIR)/5_4_eco_repaired.odb $::env(RESULTS_DIR)/5_4_eco.odb
-} elseif {$kept} {
-    file copy -force $::env(RESULTS_DIR)/5_3_fillcell.odb $::env(RESULTS_DIR)/5_4_eco.odb
+    file copy -force $results/5_4_eco_repaired.odb $results/5_4_eco.odb
 } else {
-    puts "ECO: the repair made a figure worse and is dropped"
-    puts $channel "repair dropped, the routed database goes on unchanged"
-    file copy -force $::env(RESULTS_DIR)/5_3_fillcell.odb $::env(RESULTS_DIR)/5_4_eco.odb
+    if {!$kept} {
+        puts "ECO: the repair made a figure worse and is dropped"
+        puts $channel "repair dropped, the routed database goes on unchanged"
+    }
+    file copy -force $results/5_3_fillcell.odb $results/5_4_eco.odb
 }
 close $channel
