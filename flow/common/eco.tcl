@@ -87,23 +87,16 @@ if {$role eq "repair"} {
     check_placement -verbose
     global_connect
 
-    # A cell that is new, moved or of another footprint needs routing. A
-    # threshold swap keeps the footprint and the pins, so the wires stay.
+    # Every new, moved or changed cell needs routing. A threshold swap keeps
+    # the footprint but not the pin shapes: on the lane, BUFx2 from L to SL
+    # left its output and a neighbour's net open at sign-off.
     set touched 0
-    set footprint 0
     foreach inst [$block getInsts] {
-        set master [$inst getMaster]
-        set now [list [$master getName] {*}[$inst getLocation]]
+        set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
         set name [$inst getName]
-        if {[dict exists $placed $name] && [dict get $placed $name] eq $now} continue
-        incr touched
-        if {![dict exists $placed $name] || [lrange [dict get $placed $name] 1 2] ne [$inst getLocation]} {
-            incr footprint
-            continue
-        }
-        set before_master [[ord::get_db] findMaster [lindex [dict get $placed $name] 0]]
-        if {[$before_master getWidth] != [$master getWidth]} { incr footprint }
+        if {![dict exists $placed $name] || [dict get $placed $name] ne $now} { incr touched }
     }
+    set footprint $touched
     global_route -end_incremental
     puts "ECO: $touched cells new, resized or moved, $footprint of them need routing"
     puts $channel "cells new, resized or moved: $touched, needing routing: $footprint"
