@@ -49,3 +49,12 @@ export PLACE_DENSITY           = 0.64
 # 55% and M5 at 2%; these gave 72% and 10% of the smaller M2 capacity, and 1%
 # more wire.
 export GRT_LAYER_ADJUSTMENTS   = M2 0.65 M3 0.5 M4 0.4 M5 0.1 M6 0.1
+
+# ----------------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------------
+# The flow repairs setup with 10 ps to spare on the lane. Without it, the
+# scan_out[2] chain output was met in the flow's estimates and -4.6 ps short
+# at sign-off's extraction at SS on the previous lane build, which only the
+# ECO stage then repaired.
+export SETUP_SLACK_MARGIN      = 10
