@@ -89,11 +89,20 @@ set ahb  [at_mean_arrival hclk]
 # ----------------------------------------------------------------------------
 # clk_core: converter, west edge
 # ----------------------------------------------------------------------------
-# The converter launches beside clk_core, so its data counts from the clock
-# pin, not from the registers' mean arrival. The lanes take it on the
-# falling edge (Design Plan, section 6).
-set_input_delay  -clock clk_core -max 320 [get_ports adc_lane*]
-set_input_delay  -clock clk_core -min 0   [get_ports adc_lane*]
+# The converter launches beside clk_core, so in the functional mode its data
+# counts from the clock pin, not from the registers' mean arrival. The lanes
+# take it on the falling edge (Design Plan, section 6). In shift mode the
+# converter carries no data, and its ports count from the mean arrival like
+# every other port in that mode: the specification gives pin timing to the
+# functional converter interface alone. The flat timing still launches them
+# at the pin in both modes.
+if {$mode eq "shift"} {
+    set_input_delay  {*}$core -max 320 [get_ports adc_lane*]
+    set_input_delay  {*}$core -min 0   [get_ports adc_lane*]
+} else {
+    set_input_delay  -clock clk_core -max 320 [get_ports adc_lane*]
+    set_input_delay  -clock clk_core -min 0   [get_ports adc_lane*]
+}
 
 # ----------------------------------------------------------------------------
 # clk_core: equalizer streams, east edge

@@ -189,6 +189,13 @@ if {$extra_sdc ne ""} {
 }
 set_propagated_clock [all_clocks]
 
+# The converter launches beside clk_core in both modes. The top's SDC gives
+# its ports pin timing in the functional mode alone, where the specification
+# sets their budget; here they count from the clock pin in shift mode too,
+# with the same 0 to 320 ps.
+set_input_delay -clock clk_core -max 320 [get_ports adc_lane*]
+set_input_delay -clock clk_core -min 0   [get_ports adc_lane*]
+
 # An ICG whose ENA or SE is held at 1 passes no rising edge in OpenSTA, so
 # the registers behind it would lose their clock in shift mode. Such a pin is
 # made don't-care, which passes the clock as the held value does. It then

@@ -71,16 +71,6 @@ output_ns = [0.0, 0.273]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 10
 
-# The converter counts from the clk_core pin in shift mode too, as the SDC
-# times it in both modes.
-[[timing.port]]
-name      = "adc_*"
-modes     = ["shift"]
-input_ns  = [0.0, 0.320]
-driver    = "BUFx4_ASAP7_75t_R"
-load_ff   = 10
-against   = "pin"
-
 [[timing.port]]
 name      = "*"
 modes     = ["shift"]
