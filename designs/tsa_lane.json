@@ -19,33 +19,28 @@
     "sync": true
   },
   "bench": {
-    "top": "tsa_tb",
+    "top": "tb_lane",
     "files": [
-      "rtl/lib/tsa_log_ram.v",
-      "rtl/lib/tsa_sync.v",
-      "rtl/lib/tsa_reset_sync.v",
-      "rtl/estimator/*.v",
-      "rtl/top/*.v",
-      "tb/tsa_tb.sv"
+      "tests/lane/tb_lane.sv"
     ],
-    "inc": [
-      "tb"
+    "inc": [],
+    "data": [
+      "tests/cases/lane"
     ],
-    "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
-      "+test=estimate_offsets",
-      "+test=contention",
-      "+test=slow_rate",
-      "+test=registers",
-      "+test=core_reset",
-      "+test=ahb_reset",
-      "+test=gates",
-      "+test=bad_reader",
-      "+test=delay_range"
-    ],
-    "instance": "dut.u_lane0"
+      "+case=tests/cases/lane/rate100.hex",
+      "+case=tests/cases/lane/rate098.hex",
+      "+case=tests/cases/lane/loads.hex",
+      "+case=tests/cases/lane/table.hex",
+      "+case=tests/cases/lane/stress.hex",
+      "+case=tests/cases/lane/reacquire.hex +locked=900",
+      "+case=tests/cases/lane/faster.hex",
+      "+case=tests/cases/lane/slower.hex",
+      "+case=tests/cases/lane/slow_loads.hex",
+      "+case=tests/cases/lane/table_walk.hex",
+      "+case=tests/cases/lane/gate_parity.hex"
+    ]
   },
   "spec": "doc/lane.rst",
   "model": "model/lane_model.py",

@@ -35,8 +35,11 @@ output register       tsa_lane_output         out\_ ports
 ====================  ======================  ===============================================
 
 The ports are listed in Reader Skew Aligner: Ports and Registers, section 4.
-scan_out is tied low, and scan_in and scan_mode are unused, because scan
-flip-flops are inserted after synthesis. scan_en drives only the test enable
+scan_out is tied low in the RTL, and scan_in and scan_mode are unused,
+because scan flip-flops are inserted after synthesis. Once the chains are
+stitched, scan_out carries the last flip-flop of each chain, with scan_en
+low too, so its value in functional use is not defined; the top gates it
+with scan_mode. The lane's unit testbench does not compare it. scan_en drives only the test enable
 of the phase table's clock gates. ACQUIRE is read by the
 sequencer alone, which drives seq_acquire, so the lane has no port for it.
 

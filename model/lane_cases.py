@@ -265,6 +265,19 @@ def table_walk():
     return case
 
 
+def gate_parity():
+    # Rate 0.98 over a long preamble, gated every 110 cycles. The PR1
+    # preamble gives a nonzero decision on every other cell, and the one-cell
+    # cycles of the slower rate move the cell index's parity against the
+    # slots, so that with bit instants 0.95 sample after the samples twelve
+    # of the thirty trainings take a cell with an odd index in slot 0 (the
+    # other cases train on even indices there)
+    case = Case(1800, cell_period=1.0 / 0.98, delay=0.95, seed=17, preamble=4000)
+    for t in range(60, 1700, 110):
+        case.gate(t, acquire=100)
+    return case
+
+
 CASE_LIST = {
     "rate100":    (rate100, "rate 1.00 with two loads"),
     "rate098":    (rate098, "rate 0.98 with two loads"),
@@ -276,6 +289,7 @@ CASE_LIST = {
     "slower":     (slower, "period sweep to the upper limit"),
     "slow_loads": (slow_loads, "loads at periods above 4/3 sample"),
     "table_walk": (table_walk, "every phase table entry written and read"),
+    "gate_parity": (gate_parity, "gates that train on either index parity"),
 }
 
 

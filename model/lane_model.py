@@ -205,7 +205,9 @@ class LaneModel:
             "out_overrun": self.out_overrun,
             "out_clamp": self.out_clamp,
             "cfg_rdata": self.cfg_rdata,
-            "scan_out": 0,
+            # Undefined in functional use: the stitched chains drive it
+            # (Reader Skew Aligner: Lane Partition, section 1), so no case compares it.
+            "scan_out": None,
         }
         if self.reset_edges < 2:
             for name in out:

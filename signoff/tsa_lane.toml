@@ -23,26 +23,6 @@ name  = "fakeram7_256x32"
 model = ["sim/fakeram7_256x32.v"]
 
 # ----------------------------------------------------------------------------
-# Unit testbench
-# ----------------------------------------------------------------------------
-# Cases from the reference model, checked at every output in every cycle.
-# The loop latency probe needs LOOP_PROBE and a twin lane, so it runs only
-# under tests/lane/run.
-[[extra_bench]]
-top      = "tb_lane"
-files    = ["tests/lane/tb_lane.sv"]
-plusargs = ["+case=tests/cases/lane/rate100.hex",
-            "+case=tests/cases/lane/rate098.hex",
-            "+case=tests/cases/lane/loads.hex",
-            "+case=tests/cases/lane/table.hex",
-            "+case=tests/cases/lane/stress.hex",
-            "+case=tests/cases/lane/reacquire.hex +locked=900",
-            "+case=tests/cases/lane/faster.hex",
-            "+case=tests/cases/lane/slower.hex",
-            "+case=tests/cases/lane/slow_loads.hex",
-            "+case=tests/cases/lane/table_walk.hex"]
-
-# ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------
 # One SDC serves both modes. It reads SIGNOFF_MODE.
