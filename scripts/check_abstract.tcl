@@ -320,6 +320,17 @@ proc is_untimed {pin} {
     return 0
 }
 
+# The lane takes the converter pair and the first chain's input on the
+# falling edge of clk_core (Reader Skew Aligner: Design Plan, section 6), so
+# those pins carry falling-edge checks and every other input rising-edge ones.
+set falling_inputs {adc_sample* {scan_in\[0\]}}
+proc is_falling {pin} {
+    foreach pattern $::falling_inputs {
+        if {[string match $pattern $pin]} { return 1 }
+    }
+    return 0
+}
+
 proc clock_to_output {timings} {
     set delay ""
     foreach timing $timings {
@@ -357,8 +368,9 @@ foreach corner $corners {
             expr {[dict exists $timing timing_type] ? [dict get $timing timing_type] : "combinational"}
         }]
         if {$direction eq "input" && !$clock && ![is_untimed $pin]} {
-            if {"setup_rising" ni $types || "hold_rising" ni $types} {
-                lappend faults "$pin without setup and hold"
+            set edge [expr {[is_falling $pin] ? "falling" : "rising"}]
+            if {"setup_$edge" ni $types || "hold_$edge" ni $types} {
+                lappend faults "$pin without setup and hold on the $edge edge"
             }
         } elseif {$direction eq "output"} {
             set delay [clock_to_output $timings]
