@@ -89,10 +89,11 @@ export POST_CTS_TCL            = $(FLOW_LEVEL)/post_cts.tcl
 # ----------------------------------------------------------------------------
 export PRE_GLOBAL_ROUTE_TCL    = $(FLOW_LEVEL)/route.tcl
 
-# Buffering aims at 10% under the slew and capacitance limits, since the
-# placement and global-route estimates read the top's long channel nets
-# short: one repair buffer's input read 328.4 ps at sign-off's extraction
-# at SS against the 320 ps limit, where the flow had seen it met.
+# Buffering at placement aims at 10% under the slew and capacitance limits,
+# since the placement estimate reads the top's long channel nets short: one
+# repair buffer's input read 328.4 ps at sign-off's extraction at SS against
+# the 320 ps limit, where the flow had seen it met. Global routing repairs
+# to the limits themselves (route.tcl).
 export SLEW_MARGIN             = 10
 export CAP_MARGIN              = 10
 
