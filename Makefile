@@ -89,11 +89,12 @@ views            = build/$(1)/results/$(1).lef build/$(1)/results/$(1)_latency_s
 define stage_key
 $(KEYS)/$(1).key: $(if $($(1).previous),$(KEYS)/$($(1).previous).key) FORCE
 	@mkdir -p $(KEYS)
-	@{ echo '$(ORFS_ARGS) $(if $(filter abstract,$(1)),$(ABSTRACT_SOURCE))$(if $(and $(filter synth,$(1)),$(BLOCKS.$(LEVEL))),$(BLOCK_VIEWS))'; \
+	@next=$$@.next.$$$$$$$$; \
+	 { echo '$(ORFS_ARGS) $(if $(filter abstract,$(1)),$(ABSTRACT_SOURCE))$(if $(and $(filter synth,$(1)),$(BLOCKS.$(LEVEL))),$(BLOCK_VIEWS))'; \
 	   cat $$(filter %.key,$$^) $$(sort $$($(1).inputs)) $(COMMON_INPUTS); } \
-	   | sha256sum > $$@.next
-	@if cmp -s $$@.next $$@; then rm $$@.next; \
-	 else mv $$@.next $$@; echo "$(LEVEL) $(1): inputs changed"; fi
+	   | sha256sum > $$$$next; \
+	 if cmp -s $$$$next $$@; then rm $$$$next; \
+	 else mv $$$$next $$@; echo "$(LEVEL) $(1): inputs changed"; fi
 endef
 $(foreach stage,synth floorplan gp place cts route eco final abstract,$(eval $(call stage_key,$(stage))))
 
@@ -310,13 +311,17 @@ step-%:
 	if [ $$result = FAIL ]; then tail -25 $(TEST_LOGS)/$*.log | sed 's/^/    /'; fi
 
 # Every level to GDS from its own build, partitions first with views from
-# their routed databases, sign-off of each, then flat timing and the scan
-# chains. A failing step does not stop the later ones, and the target fails
-# at the end. Runs for hours, outside CI.
+# their routed databases, then the top's flow beside the partitions'
+# sign-off runs, the top's sign-off, flat timing and the scan chains. A
+# failing step does not stop the later ones, and the target fails at the
+# end. Each stage key is written through a file of its own process, since
+# the parallel makes compare the partitions' keys at the same time.
 signoff:
 	status=0; \
-	$(MAKE) signoff-level-tsa_lane ABSTRACT_SOURCE=6_final || status=1; \
-	$(MAKE) signoff-level-tsa_estimator ABSTRACT_SOURCE=6_final || status=1; \
+	$(MAKE) abstract-tsa_lane ABSTRACT_SOURCE=6_final || status=1; \
+	$(MAKE) abstract-tsa_estimator ABSTRACT_SOURCE=6_final || status=1; \
+	$(MAKE) -j3 -O signoff-level-tsa_lane signoff-level-tsa_estimator final-tsa_top \
+	    ABSTRACT_SOURCE=6_final || status=1; \
 	$(MAKE) signoff-level-tsa_top ABSTRACT_SOURCE=6_final || status=1; \
 	$(MAKE) check-abstract LEVEL=tsa_lane ABSTRACT_SOURCE=6_final || status=1; \
 	$(MAKE) flat LEVEL=tsa_top || status=1; \
