@@ -51,6 +51,11 @@ class Unparsed(Exception):
 BUDGET = re.compile(r'^(input|output)_budget\s+\$core\s+\[get_ports\s+(.+?)\]\s+(\S+)\s+(\S+)\s*$')
 FILTER = re.compile(r'^-filter\s+"direction\s*==\s*(input|output)"\s+(.+)$')
 SKIPPED_BLOCK = re.compile(r'^\s*(proc\s|if\s+\{\$mode eq "flow"\})')
+# Inputs that the lane takes on the falling edge count from that edge, one
+# line for the maximum and one for the minimum; the maximum may be a figure
+# set before it from the period.
+FALLING = re.compile(r'^set_input_delay\s+\{\*\}\$core\s+-clock_fall\s+-(max|min)\s+(\S+)\s+\[get_ports\s+(.+?)\]\s*$')
+FIGURE = re.compile(r'^set\s+(\w+)\s+\[expr \{\$core_period - (\d+) - (\d+)\}\]\s*$')
 
 
 def budgets(path, mode):
@@ -63,11 +68,26 @@ def budgets(path, mode):
     outside = period - int(margins.group(1)) - int(margins.group(2))
 
     entries = []
+    figures = {"outside": outside}
+    falling = {}
     depth = 0
     for number, line in enumerate(text.splitlines(), 1):
         code = line.split("#", 1)[0] if line.lstrip().startswith("#") else line
         if depth or SKIPPED_BLOCK.match(code):
             depth += code.count("{") - code.count("}")
+            continue
+        figure = FIGURE.match(code.strip())
+        if figure:
+            figures[figure.group(1)] = period - int(figure.group(2)) - int(figure.group(3))
+            continue
+        fall = FALLING.match(code.strip())
+        if fall:
+            bound, value, ports = fall.groups()
+            try:
+                value = figures[value[1:]] if value.startswith("$") else int(value)
+            except (KeyError, ValueError):
+                raise Unparsed(f"{path}:{number}: {line.strip()}")
+            falling.setdefault(ports, {})[bound] = value
             continue
         match = BUDGET.match(code.strip())
         if not match:
@@ -79,7 +99,7 @@ def budgets(path, mode):
         filtered = FILTER.match(ports)
         if filtered:
             only, ports = filtered.groups()
-        patterns = ports.strip("{}").split()
+        patterns = [pattern.replace("[", "[[]") for pattern in ports.strip("{}").split()]
         if only not in (None, direction):
             raise Unparsed(f"{path}:{number}: filter {only} on an {direction} budget")
         try:
@@ -88,6 +108,11 @@ def budgets(path, mode):
         except ValueError:
             raise Unparsed(f"{path}:{number}: {line.strip()}")
         entries.append((direction, patterns, maximum, minimum))
+    for ports, bounds in falling.items():
+        if set(bounds) != {"max", "min"}:
+            raise Unparsed(f"{path}: falling-edge budget of {ports} without both bounds")
+        patterns = [pattern.replace("[", "[[]") for pattern in ports.strip("{}").split()]
+        entries.append(("input", patterns, f"{bounds['max']}f", f"{bounds['min']}f"))
     if not entries:
         raise Unparsed(f"{path}: no budget lines")
     return entries, outside
@@ -97,7 +122,8 @@ def budget_of(entries, direction, port):
     base = port.split("[", 1)[0]
     found = None
     for entry_direction, patterns, maximum, minimum in entries:
-        if entry_direction == direction and any(fnmatch.fnmatchcase(base, p) for p in patterns):
+        if entry_direction == direction and any(fnmatch.fnmatchcase(base, p) or fnmatch.fnmatchcase(port, p)
+                                                for p in patterns):
             found = (maximum, minimum)
     return found
 
@@ -281,7 +307,9 @@ def main():
         "The flat slack of every partition pin is given below in ps, the worst over its bits and over",
         "both corners. Budgets are the func mode's maximum and minimum delay in ps from the partition",
         "constraints, for the port that drives the crossing and the port that receives it. In shift mode",
-        f"every maximum is {shift_maximum} ps. The other end is that of the worst setup path at SS.",
+        f"every maximum is {shift_maximum} ps. A budget marked f counts from the falling edge, which the lane",
+        "uses for the converter pair and the first chain's input (scan_in[0]; the row's other bits count",
+        "from the rising edge). The other end is that of the worst setup path at SS.",
         "",
     ]
     lines += table(header, rows)
