@@ -359,14 +359,20 @@ proc fed_by_port {inst} {
 # A centre bay repeater must sit on a net between lane 0 or 2 and the east
 # region. The net is followed through other repeaters to its driver and to
 # its loads, and each end is placed by its instance or port.
-proc end_side {inst x} {
+#
+# The south pins of lanes 1 and 3 also lie in the centre channel, and each of
+# their nets that reaches east of the centre bay has a repeater there too
+# (Reader Skew Aligner: Design Plan, section 5.3), so such a repeater is
+# judged with those lanes and the bay's east edge as the boundary.
+proc end_side {inst x {lanes {u_lane0 u_lane2}} {east ""}} {
     global ex0
-    if {$inst ne "" && [$inst getName] in {u_lane0 u_lane2}} { return lane }
-    if {$x >= $ex0} { return east }
+    if {$east eq ""} { set east $ex0 }
+    if {$inst ne "" && [$inst getName] in $lanes} { return lane }
+    if {$x >= $east} { return east }
     return other
 }
 
-proc joins_lane_to_east {inst} {
+proc joins_lane_to_east {inst {lanes {u_lane0 u_lane2}} {east ""}} {
     set from other
     set current $inst
     for {set depth 0} {$depth < 8} {incr depth} {
@@ -378,11 +384,11 @@ proc joins_lane_to_east {inst} {
             if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
         }
         if {$driver eq ""} {
-            foreach bterm [$net getBTerms] { set from [end_side "" [[$bterm getBBox] xMin]] }
+            foreach bterm [$net getBTerms] { set from [end_side "" [[$bterm getBBox] xMin] $lanes $east] }
             break
         }
         if {![is_repeater $driver]} {
-            set from [end_side $driver [[$driver getBBox] xMin]]
+            set from [end_side $driver [[$driver getBBox] xMin] $lanes $east]
             break
         }
         set current $driver
@@ -402,10 +408,10 @@ proc joins_lane_to_east {inst} {
             if {[is_repeater $load]} {
                 lappend pending $load
             } else {
-                lappend to [end_side $load [[$load getBBox] xMin]]
+                lappend to [end_side $load [[$load getBBox] xMin] $lanes $east]
             }
         }
-        foreach bterm [$net getBTerms] { lappend to [end_side "" [[$bterm getBBox] xMin]] }
+        foreach bterm [$net getBTerms] { lappend to [end_side "" [[$bterm getBBox] xMin] $lanes $east] }
     }
     return [expr {($from eq "lane" && "east" in $to) || ($from eq "east" && "lane" in $to)}]
 }
@@ -427,8 +433,9 @@ foreach inst [$block getInsts] {
         if {![is_repeater $inst]} {
             lappend island_faults "[$inst getName] in the $name repeater bay"
             incr bay_other
-        } elseif {$name eq "centre" && ![joins_lane_to_east $inst]} {
-            lappend island_faults "[$inst getName] in the centre bay on no net between lane 0 or 2 and the east region"
+        } elseif {$name eq "centre" && ![joins_lane_to_east $inst] &&
+                  ![joins_lane_to_east $inst {u_lane1 u_lane3} [lindex $bay_box 2]]} {
+            lappend island_faults "[$inst getName] in the centre bay on no net between lane 0 or 2 and the east region, or between lane 1 or 3 and the east of the bay"
             incr bay_foreign
         } else {
             dict incr bay_repeaters $name
@@ -458,7 +465,7 @@ if {$legal} {
     set cell_detail "[llength $inside] cells in channels, $mouth_cells cells in the mouth,\
         [llength $mouth_other] of them not port or clock buffers, $island_cells clock buffers in the island,\
         repeaters by bay [join [lmap {name count} $bay_repeaters {format "%s %d" $name $count}] {, }],\
-        $bay_other other cells and $bay_foreign repeaters off the lane 0 and 2 nets in bays"
+        $bay_other other cells and $bay_foreign repeaters off the lanes' nets in bays"
 } else {
     set judged $rows
     set cell_detail "cells not judged before legalization ([llength $inside] over channels now)"
