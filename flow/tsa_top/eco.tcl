@@ -4,4 +4,115 @@
 
 # Repairs legalize their buffers with the top's limit, as at global routing.
 source $::env(FLOW_LEVEL)/legalize.tcl
+
+# The shared repair destroys every routed wire before detailed routing. At
+# the top the clock nets keep theirs, since no repair changes the tree:
+# routed again, the trunk to lane 3 came to 3.6 ns at FF and hold to -3364
+# ps in the clean build's ECO. The partitions have needed no routed repair.
+if {[info exists ::env(ECO_ROLE)] && $::env(ECO_ROLE) eq "repair" &&
+    [info commands ::odb::dbWire_destroy_stock] eq ""} {
+    rename ::odb::dbWire_destroy ::odb::dbWire_destroy_stock
+    proc ::odb::dbWire_destroy {wire} {
+        if {[[$wire getNet] getSigType] eq "CLOCK"} return
+        ::odb::dbWire_destroy_stock $wire
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Slew
+# ----------------------------------------------------------------------------
+# At the top the stock repair_design legalized its buffers far from their
+# nets: in the clean build's ECO it took the pins over the slew limit from 6
+# to 18, and the repair was dropped. The misses were two nets that run about
+# 75 um between the regions of the two heads from a weak driver: a scan
+# chain link from an SDFHx1 output, and a BUFx2 that feeds five loads beside
+# it and five at the other head. Each net with a pin over the limit now gets
+# a BUFx4 beside its driver, which takes over the loads within 20 um of the
+# worst pin, so the long wire has a strong driver and the old driver a short
+# one. Capacitance had no miss, and repair_timing follows as for every level.
+if {[info exists ::env(ECO_ROLE)] && $::env(ECO_ROLE) eq "repair" &&
+    [info commands ::repair_design_stock] eq ""} {
+    rename ::repair_design ::repair_design_stock
+    proc ::repair_design {args} {
+        sta::redirect_string_begin
+        report_check_types -max_slew -violators
+        set text [sta::redirect_string_end]
+
+        set block [ord::get_db_block]
+        set reach [expr {20 * [$block getDbUnitsPerMicron]}]
+
+        # Every net is chosen, with its worst pin, before any buffer goes in,
+        # since a buffer moves the other pins of its net onto a new net.
+        set nets {}
+        foreach line [split $text \n] {
+            if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> name]} continue
+            set net_name [get_full_name [get_nets -of_objects [get_pins $name]]]
+            if {![dict exists $nets $net_name]} { dict set nets $net_name $name }
+        }
+
+        set buffered {}
+        dict for {net_name name} $nets {
+            lassign [[[sta::sta_to_db_pin [get_pins $name]] getInst] getLocation] px py
+            set driver ""
+            set loads {}
+            foreach other [get_pins -of_objects [get_nets $net_name]] {
+                set iterm [sta::sta_to_db_pin $other]
+                if {$iterm eq "NULL"} continue
+                if {[$iterm isOutputSignal]} { set driver $iterm; continue }
+                lassign [[$iterm getInst] getLocation] lx ly
+                if {abs($lx - $px) + abs($ly - $py) <= $reach} { lappend loads $other }
+            }
+            if {$driver eq ""} {
+                puts "ECO: $net_name has no cell driver, left to the router"
+                continue
+            }
+            lappend buffered $net_name
+            lassign [[$driver getInst] getLocation] dx dy
+            set index [llength $buffered]
+            insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins $loads \
+                -location [list [microns $dx] [microns $dy]] \
+                -buffer_name eco_slew_$index -net_name eco_slew_net_$index
+            puts "ECO: $net_name buffered beside [[$driver getInst] getName] for [llength $loads] loads near $name"
+        }
+        puts "ECO: [llength $buffered] nets over the slew limit buffered"
+
+        # First chain input. Its port buffer drives the scan_in[0] pins of
+        # all four lanes through the channels, and in the functional mode it
+        # reaches the lanes' falling-edge flops half a cycle away. Flat
+        # timing of the clean build read -8.0 ps there at SS, behind a BUFx2
+        # with 134 ps of slew into 26 fF, where the lanes' views, whose
+        # setup is a scalar, gave +28.8 ps. The port buffer becomes a BUFx6f.
+        set strong [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
+        foreach bterm [$block getBTerms] {
+            if {[$bterm getName] ne "scan_in\[0\]" || [$bterm getNet] eq "NULL"} continue
+            foreach iterm [[$bterm getNet] getITerms] {
+                set inst [$iterm getInst]
+                if {[string match input* [$inst getName]] &&
+                    [string match BUFx2_* [[$inst getMaster] getName]]} {
+                    $inst swapMaster $strong
+                    puts "ECO: [$inst getName] at [$bterm getName] to BUFx6f"
+                }
+            }
+        }
+
+        # Capture crossings. The estimator reads the capture buffers of
+        # lanes 1 and 3 across a gap of under a micron, and flat timing of
+        # the clean build read -1.4 ps of hold at FF into lane 3's SRAM
+        # (cap3_read), which the views gave as met. Each of those lane pins
+        # gets a hold cell of its own beside it (about 15 ps at FF); setup
+        # on these crossings has hundreds of picoseconds to spare.
+        set index 0
+        foreach lane {u_lane1 u_lane3} {
+            foreach pin [get_pins [list $lane/cap_read $lane/cap_addr*]] {
+                set box [[sta::sta_to_db_pin $pin] getBBox]
+                incr index
+                insert_buffer -buffer_cell HB1xp67_ASAP7_75t_R -load_pins [list $pin] \
+                    -location [list [microns [$box xMin]] [microns [$box yMin]]] \
+                    -buffer_name eco_capture_$index -net_name eco_capture_net_$index
+            }
+        }
+        puts "ECO: $index capture crossing pins of lanes 1 and 3 given a hold cell"
+    }
+}
+
 source $::env(FLOW_COMMON)/eco.tcl
