@@ -76,22 +76,25 @@ if {[info exists ::env(ECO_ROLE)] && $::env(ECO_ROLE) eq "repair" &&
         }
         puts "ECO: [llength $buffered] nets over the slew limit buffered"
 
-        # First chain input. Its port buffer drives the scan_in[0] pins of
-        # all four lanes through the channels, and in the functional mode it
-        # reaches the lanes' falling-edge flops half a cycle away. Flat
-        # timing of the clean build read -8.0 ps there at SS, behind a BUFx2
-        # with 134 ps of slew into 26 fF, where the lanes' views, whose
-        # setup is a scalar, gave +28.8 ps. The port buffer becomes a BUFx6f.
-        set strong [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
+        # First chain input. Its port buffer, a BUFx2, drives the scan_in[0]
+        # pins of all four lanes through the channels, and in the functional
+        # mode that input reaches the lanes' falling-edge flops half a cycle
+        # away. Flat timing of the clean build read -8.0 ps there at SS, with
+        # 134 ps of slew into 26 fF, where the lanes' views, whose setup is a
+        # scalar, gave +28.8 ps. A BUFx6f beside the port buffer now drives
+        # the channel wire (a swap in place had overlapped a clock buffer).
         foreach bterm [$block getBTerms] {
             if {[$bterm getName] ne "scan_in\[0\]" || [$bterm getNet] eq "NULL"} continue
             foreach iterm [[$bterm getNet] getITerms] {
                 set inst [$iterm getInst]
-                if {[string match input* [$inst getName]] &&
-                    [string match BUFx2_* [[$inst getMaster] getName]]} {
-                    $inst swapMaster $strong
-                    puts "ECO: [$inst getName] at [$bterm getName] to BUFx6f"
-                }
+                if {![string match input* [$inst getName]]} continue
+                set output_net [[$inst findITerm Y] getNet]
+                set loads [get_pins -of_objects [get_nets [$output_net getName]] -filter "direction == input"]
+                lassign [$inst getLocation] ix iy
+                insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -load_pins $loads \
+                    -location [list [microns $ix] [microns $iy]] \
+                    -buffer_name eco_chain_input -net_name eco_chain_input_net
+                puts "ECO: [$inst getName] at [$bterm getName] drives a BUFx6f for [llength $loads] loads"
             }
         }
 
