@@ -284,11 +284,15 @@ L is the register arrival above. The pair's latest arrival is then
 FF binds the maximum of 760 ps, which leaves 218 ps for the top's path at
 FF, over 8 to 12 um to lanes 0 and 2 and 118 to 121 um to lanes 1 and 3.
 The pair's earliest arrival is 454.5 - L ps plus the top's shortest path,
-47 ps at SS and 222 ps at FF. SS binds the minimum of 0 ps, which leaves
-47 ps. The lane keeps 909 - 760 = 149 ps, or 122 ps after setup
-uncertainty, for its own path to the register. The crossing table of run 16
-was made with the rising-edge capture, so these figures have not yet been
-checked by flat timing.
+47 ps at SS and 222 ps at FF. SS binds the minimum, and the lane's budget
+takes 40 ps of the 47 ps: with a minimum of 0 ps the lane needed about
+30 ps of hold delay at every converter register, which its flow's repair
+left undone. The lane keeps 909 - 760 = 149 ps, or 122 ps after setup
+uncertainty, for its own path to the register, in the shift mode too
+(9,851 ps at the 10 ns period). Flat timing of run 24, with the converter
+launched at the clk_core pin, gives +332.1 ps of setup and +50.2 ps of hold
+at SS and +238.6 ps and +203.7 ps at FF, the worst over the 56 adc_sample
+pins of the four lanes (runs/crossings.rst).
 
 1.6 Changes to the Constraints
 ------------------------------

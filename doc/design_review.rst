@@ -222,7 +222,8 @@ The closure of every level found the cases below. Each was fixed at its
 cause, and none relaxed a limit. Cases C1 to C6 come from the sign-off and
 flat timing of runs 12, 13 and 16, C7 to C10 from reading the bench against
 the specification, C11 and C12 from this closure's own runs and benches,
-and C13 lists the mutant survivors.
+C13 lists the mutant survivors, and C14 and C15 come from the release
+checks.
 
 ====  ====================================  ========  ========================================  ==========================
 case  failing case                          severity  fix                                       covered by
@@ -282,6 +283,17 @@ C12   With the falling-edge registers at    high      The falling-edge flops lea
       the head of a chain, the lane's                 that chain's scan_in counts from the      modes, scan shift check
       scan_in was timed against a half                falling edge in the lane's budgets.
       cycle (-331 ps in the flow mode).
+C14   A release counts only a design's      medium    The lane's own bench is its unit bench    lane sign-off, bench,
+      own bench, and the lane's was the               against the model, with a case that       mutants and gatesim
+      top bench, which caught 15 of 30                trains on odd indices in slot 0           checks
+      lane mutants. The unit cases never              (gate_parity). scan_out is not compared,
+      trained on a cell with an odd index             since the stitched chains drive it.
+      in slot 0 (survivor 7).
+C15   The lane abstract check required      low       Those 15 inputs are held to falling-edge  lane abstract check in
+      rising-edge setup and hold on the               setup and hold, every other input to      all four positions
+      14 converter inputs and scan_in[0],             rising-edge ones.
+      which the lane takes on the falling
+      edge, so it failed correct views.
 ====  ====================================  ========  ========================================  ==========================
 
 The mutant survivors of every level are listed below with their outcome
@@ -293,6 +305,9 @@ level      id   mutation                                outcome
 tsa_lane   1    u_loop.negative_limit[11] stuck at 0    equivalent, by k-induction of a readiness
                                                         margin (tests/lane/prove), which fails on
                                                         the RTL before the fix of C11
+tsa_lane   7    bit 0 of the detector's training        caught by the lane case gate_parity (C14);
+                base (train_phase0 - cell_index0)       the other lane cases train slot 0 on even
+                stuck at 0                              indices only, the top bench caught it
 tsa_lane   106  cell_valid[0] stuck at 1 in the         equivalent, by k-induction
                 detector's history write                (tests/lane/prove)
 tsa_est    108  enable of sum_centre stuck at 1 in      equivalent, by induction on a miter of the

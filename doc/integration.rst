@@ -11,193 +11,348 @@ Reader Skew Aligner: Integration Notes
 
 tsa_top is a hard block on ASAP7 that aligns the two readers of each of two
 heads and sends each head's bit-cell samples to the two-dimensional equalizer
-as one 32-bit stream. It contains about 110,000 cells and six SRAM macros,
-runs at 1.1 GHz at the SS corner and is planned as a 2:1 rectangle of about
-275 um by 137 um (estimate, *Reader Skew Aligner: Design Plan*, section 4.1).
-The converter sits against its west edge and the equalizer beyond its east
-edge. The block uses every routing layer over its whole area, with signals on
-M1 to M7 and its power mesh on M8 and M9, so no chip wiring may cross it.
+as one 32-bit stream. It runs at 1.1 GHz at the SS corner (0.63 V, 100 C),
+and its die is 301.0 x 150.5 um as built. The converter sits against its west
+edge and the equalizer beyond its east edge. Ports, registers and reset
+behaviour are specified in *Reader Skew Aligner: Ports and Registers*.
 
-Ports, registers and reset behaviour are specified in *Reader Skew Aligner:
-Ports and Registers*, and this document refers to its sections.
+The four lanes form a 2 x 2 array at the west edge, with the south row
+mirrored (MX). The estimator lies east of the array, and the two skew logs sit
+at the east edge with the top's own logic between them. The levels are listed
+below.
+
+=============  =========  ==============  =================  ====================  =============
+level          instances  outline (um)    placed cells       SRAM macros           signal layers
+=============  =========  ==============  =================  ====================  =============
+tsa_lane       4          98.28 x 68.04   28,713             fakeram7_64x28,       M1 to M6
+                                          each               capture buffer
+tsa_estimator  1          67.932 x 68.04  20,931             none                  M1 to M6
+tsa_top        1          301.0 x 150.5   8,413 of           2 x fakeram7_256x32,  M1 to M7
+                                          its own            skew logs
+=============  =========  ==============  =================  ====================  =============
+
+The block holds 144,196 placed cells in all. The six SRAMs are the
+platform's fakeram macros, which it gives as LEF and Liberty only. Their
+Liberty is a single typical view, used at all corners, and their cells are
+empty in each GDS of the block. The chip must fill them with the real macro
+layout.
+
+M8 and M9 carry only the top's supply mesh, whose M9 straps are the block's
+supply pins. The block thus uses all nine layers over its whole area, and
+no chip wiring may cross it on any layer. The abstract LEF obstructs each
+layer that the block occupies.
 
 2. Hand-off Views
 =================
 
-The views below are handed over from one clean build in which every level
-signs off. None of them has been built yet.
+`make handoff` writes the views below into build/handoff/, one folder per
+level, from the final databases of one build. It stops when a database, GDS
+or constraint file has changed since sign-off read it, when flat timing is
+older than a final netlist or SPEF, or when a partition's GDS differs from
+its copy in the top's.
 
-====================  ============================  ==================================================
-view                  levels                        contents
-====================  ============================  ==================================================
-GDS                   tsa_top                       full layout with both partitions and all macros
-LEF abstract          tsa_top, tsa_lane,            outline, pins and obstructions
-                      tsa_estimator
-Liberty               tsa_top, tsa_lane,            timing models at SS and FF, one corner per file
-                      tsa_estimator
-netlist               every level                   Verilog after the last ECO
-SPEF                  every level                   parasitics extracted at each sign-off corner
-SDC                   tsa_top                       one file per mode (func and shift)
-port budgets          tsa_lane, tsa_estimator       budget of every partition port
-pin order             tsa_top, tsa_lane,            order and position of the pins on each edge, read
-                      tsa_estimator                 from the placed database
-flat timing reports   tsa_top with both partitions  setup and hold in both modes at SS and FF, and the
-                                                    slack of each crossing path beside its two budgets
-====================  ============================  ==================================================
+===================  =============  ========================  ==================================================
+view                 levels         corner or mode            contents
+===================  =============  ========================  ==================================================
+GDS                  each level     .                         final layout, the top's with both partitions
+                                                              merged
+abstract LEF         each level     .                         outline, pins and obstructions
+Liberty              each level     SS, TT and FF, one file   timing model of the routed database with sign-off's
+                                    each                      extraction
+netlist              each level     .                         final Verilog
+SPEF                 each level     SS, TT and FF             sign-off's extraction
+SDC                  each level     func and shift            constraints as sign-off read them
+flat timing reports  tsa_top and    func and shift at SS and  setup and hold reports, summary and the crossing
+                     partitions     FF                        table
+pin order            each level     .                         pin tables and a tab-separated list
+===================  =============  ========================  ==================================================
 
-The partition views are needed only to rebuild or re-time the top. The chip
-places tsa_top alone.
+The Liberty views are written in the flow mode, with scan_en and scan_mode
+free, and with the clocks propagated, so their clock tree paths are those of
+the routed tree. Their arcs carry no OCV derate. A partition's clk_core pin
+takes the transition that the top's routed tree gives there at the same
+corner, the largest over the placed copies for late arcs and the smallest for
+early ones. The top's clock ports have an ideal input transition, so the
+chip's clock driver and wire must be added in chip timing. The three SPEF
+files of a level are identical, because ASAP7 has one RC set. The SDC of each
+mode is the one that sign-off recorded at SS, since the corners differ only
+in the register that stands for the mean clock arrival.
 
-3. Clocks and Resets
-====================
+No view is committed. The repository holds the scripts that generate them,
+and the release record in the README gives the run and commit that built
+the views: run 24 of runs/README.rst, built at commit 4ad43b8. Flat timing
+of that build gives a worst setup slack of -11.9 ps (func, SS) and a worst
+hold slack of +4.4 ps (func, FF). The setup miss is the first chain input
+in the functional mode, where it carries no data (section 3.4); every
+other flat path meets timing in both modes at SS and FF.
+
+The pin order of each level is given in *Reader Skew Aligner: Pin Order*,
+which is generated from the final databases. `make handoff` fails when it
+differs from them.
+
+3. Clocks, Resets and Test Control
+==================================
+
+3.1 Clocks
+----------
 
 clk_core comes from the converter, which divides its 2.2 GHz sample clock by
-two and sends the result beside the sample buses at the middle of the west
-edge. Inside the block a root buffer at the port drives the clock trunk, so
-the converter's driver sees a single buffer input. hclk (400 MHz) enters on
-the north edge and is asynchronous to clk_core. In shift mode both clocks must
-run at 100 MHz, so the converter's clock is replaced by the tester's at that
-rate.
+two and sends the result beside the sample buses. It enters at the middle of
+the west edge, where a BUFx16f root buffer drives the trunk, so the chip's
+driver sees one buffer input. hclk enters on the north edge and is
+asynchronous to clk_core. The clock periods are given below.
 
-rst_core_n may be asserted at any time and for any length, and it is released
-through a two-flop synchronizer inside the block. hresetn may be asserted at
-any time but must be released synchronously to hclk, as AHB-Lite requires. The
-two resets are independent and need no order at power-up. What each does alone
-is given in *Ports and Registers*, section 2. The skew logs keep their
-contents through both resets and hold unknown values until their first write
-after power-up.
+========  =================  ======  =====
+clock     func               shift   edge
+========  =================  ======  =====
+clk_core  909 ps (1.1 GHz)   10 ns   west
+hclk      2.5 ns (400 MHz)   10 ns   north
+========  =================  ======  =====
 
-4. Converter Interface
-======================
+In shift mode both clocks must run at 100 MHz, so the chip must replace the
+converter's clock by the tester's. Sign-off drives all inputs, the clock
+ports included, from a BUFx4 (BUFx4_ASAP7_75t_R) and applies 27 ps of setup
+and 8 ps of hold uncertainty to both clocks. The AHB bridge relies on
+clk_core running at least as fast as hclk, and a stopped clk_core leaves an
+AHB transfer waiting.
 
-Each lane takes one 14-bit port that carries two 7-bit two's complement
-samples per clk_core cycle, the earlier in bits [6:0] and the later in [13:7].
-The ports map to the readers as listed below.
+The budgets of section 4, except the converter's, count from the mean clock
+arrival at the top's registers. At SS that arrival is 344.5
+ps after the clk_core pin and 72.0 ps after the hclk pin,
+and the Liberty views carry it at each corner in their clock tree paths.
 
-=========  ====  ===========================
-port       head  reader
-=========  ====  ===========================
-adc_lane0  0     first (A)
-adc_lane1  0     second (B)
-adc_lane2  1     first (A)
-adc_lane3  1     second (B)
-=========  ====  ===========================
+3.2 Converter
+-------------
 
-The samples must be valid at the port at most 320 ps after the clk_core edge
-at the port, and they may change 0 ps after it. The 57 pins lie at the middle
-of the west edge, within the 10 um mouth of the centre channel.
+The converter must launch each sample pair 0 to 320 ps after a rising edge
+at the clk_core pin and hold it until at least 0 ps after the next rising
+edge at that pin. Both bounds apply at the block's pins, so the chip's wiring
+between the converter and the block must preserve them. The lanes' registers
+see clk_core only after the top's trunk and the lane's tree, about 407 ps
+at SS, and in run 16 a rising-edge register there missed hold by 298 ps at
+SS. Each lane therefore takes the pair on the falling edge and passes it to
+its rising-edge register in the same cycle. The falling edge lies inside the
+pair's valid window at both corners, as the arithmetic of *Reader Skew
+Aligner: Design Plan*, section 6, shows. It is summarized below for the
+longest converter wire (lanes 1 and 3, about 100 ps at SS), with the
+register latencies of run 16.
 
-Note that the lanes' input registers see clk_core only after the trunk and the
-lane's own tree, about 300 ps later at SS (estimate). The hold check that
-launches at the clk_core port and captures with that full latency has not been
-run yet (*Reader Skew Aligner: Design Review*, case S3). Until it has, the
-minimum time for which the converter must hold its data after the clock edge
-is not known, and it may be larger than 0 ps.
+======  ================  ============================  =============  =============
+corner  register latency  falling edge at the register  setup margin   hold margin
+======  ================  ============================  =============  =============
+SS      407 ps            861 ps                        about +390 ps  about +60 ps
+FF      233 ps            687 ps                        about +270 ps  about +230 ps
+======  ================  ============================  =============  =============
 
-5. Equalizer Streams
-====================
+The setup margin runs from the latest launch at 320 ps plus the wire to the
+falling edge, and the hold margin from that edge to the next launch at 909
+ps plus the shortest wire, each less uncertainty and the register's setup
+or hold time. SS binds hold at the pins of lanes 0 and 2 beside the west
+mouth, where the wire takes about 10 ps. The falling edge lies 454.5 ps
+after the rising one because the constraints give clk_core a 50% duty
+cycle, which the converter's divide by two provides. Duty-cycle distortion
+on the way to the pin comes off these margins. The crossing table of the
+release build gives +238.6 ps of setup slack and +50.2
+ps of hold slack at the lanes' adc_sample pins, worst over SS and FF.
 
-Each head has one stream, eq_act0 for head 0 and eq_act1 for head 1. A word
-holds two consecutive bit cells of both readers as {B1, A1, B0, A0}, each an
-8-bit two's complement value (*Ports and Registers*, section 1.1). A word
-leaves with its valid high in every cycle in which both lanes of the head have
-two cells ready. The stream has no ready signal, so the equalizer must take
-every valid word.
+3.3 Resets
+----------
 
-At a bit-cell rate equal to the sample rate the valid is high in nearly every
-cycle, as the throughput goal in *Design Plan*, section 9, requires. At lower
-rates, down to 0.98 of the sample rate, the words thin out in proportion. The
-valid is low while a head is not tracking and for the lane's pipeline depth
-after each settings load. When the two lanes of a head drift apart by more
-than two cells, the packer clears both FIFOs and sets the head's slip error.
+rst_core_n may be asserted at any time and for any length, and it is
+released through a two-flop synchronizer in clk_core. The eq\_ valid and rg\_
+outputs are low from the third clk_core rising edge after rst_core_n falls.
+The bound counts clk_core edges, so it holds only while clk_core runs. While
+the core domain is in reset, every AHB transfer ends with an ERROR response.
+After the release, the first transfer served is one whose address phase is
+sampled at the fourth hclk rising edge after rst_core_n rises, and a transfer
+sampled earlier also ends with ERROR.
 
-The outputs are timed with an output delay of 455 ps against clk_core, so the
-equalizer's wiring and setup may use up to 455 ps of the cycle. The 66 pins
-lie on the east edge between the two skew logs.
+rg_gate is sampled by a port register without reset. After a core reset a
+rise is taken only when that register samples the gate high at the fourth
+clk_core rising edge after rst_core_n rises or later, having sampled it low
+at the edge before. A gate held high through the release, or first sampled
+high at one of the first three edges, starts nothing until it falls and
+rises again.
 
-6. Read Gates and Status
-========================
+hresetn must be released synchronously to hclk, as AHB-Lite requires, and
+it is timed as an AHB input. The slave accepts a transfer in the first cycle
+after the release. A write whose address phase was sampled before hresetn
+was asserted still lands in the core domain, and its response is dropped.
+What each reset does alone is given in *Ports and Registers*, section 2.
 
-rg_gate[a] must be synchronous to clk_core. Its rise starts a 128-cycle
-capture of head a's preamble, and the new settings are in use, shown by
-rg_aligned[a], at most 96 cycles after the last captured sample, or 106 when
-the other head holds the fit unit. The sync mark should therefore follow the
-rise of rg_gate by at least about 240 cycles (220 ns), which covers the
-contended case. A gate that falls returns the head to idle, and a gate that
-rises again during an estimate aborts it and starts a new capture. The
-sequence of a head is given in *Ports and Registers*, section 6.
+3.4 Scan
+--------
 
-rg_locked[a] shows that both loops of head a are locked. rg_error[a] is sticky
-and is cleared by writing 1 to its causes in the ERROR register. All rg\_
-ports are timed with an input and output delay of 410 ps against clk_core and
-lie on the north edge.
+In functional use scan_en and scan_mode must be held low, and all scan_out
+bits are then low. In shift both are high, both clocks run at 100 MHz, the
+reset synchronizers are bypassed and all clock gates are enabled.
 
-7. AHB-Lite
-===========
+The four lanes are identical, so scan_in[3:0] drive the same chain in all
+four. scan_out[3:0] unload lane 0, and scan_out[7:4] carry one compare bit
+per lane chain, high in any shift cycle in which lane 1, 2 or 3 differs from
+lane 0. On a good part the compare bits stay low for the whole unload, and
+the tester must check them. The bit assignment of each chain is given in
+*Ports and Registers*, section 1.2.
 
-The block is a 32-bit AHB-Lite slave on hclk with a 4 KB address window
-(ahb_haddr[11:0]). Only 32-bit transfers are accepted. A transfer of another
-size, a transfer to an unmapped address, and every transfer while the core
-domain is in reset end with an ERROR response. ahb_hburst and ahb_hprot are
-ignored. Each transfer crosses into clk_core and back through two-flop
-synchronizers, so the slave inserts wait states. Their number is not measured
-yet. The ports are timed with an input and output delay of 1.25 ns against
-hclk and lie on the north edge. The register map is given in *Ports and
-Registers*, section 3.
+The ASAP7 scan flip-flop has only a QN output. Each stage inverts, and a
+chain of odd length unloads its pattern inverted. Each lane's chain 0 starts
+with the 14 falling-edge converter registers, so scan_in[0] is taken first
+on a falling edge. In the functional mode that input carries no data, since
+scan_en low deselects every SI pin, but the constraints still time it with
+a 50 ps budget against the falling edge, half a cycle away. Flat timing of
+run 24 misses that path by 11.9 ps at SS into lanes 0 and 2, on the wire
+from the south port to the centre bay, while sign-off of the top, through
+the lanes' views, gives +23.3 ps. It is listed as open in the README.
 
-8. Scan
-=======
+The chain ports are timed against the test controller, which takes 3 ns (30%
+of the 10 ns shift period) on each side of a port. scan_en is constant in
+both signed-off modes, so its switch between shift and capture is timed in
+the shift sessions of flat timing. The test controller must launch it within
+3 ns of the clock edge, and it must reach every SE pin and clock gate of
+both clocks by the next edge.
 
-The scan ports (scan_en, scan_mode, scan_in[10:0] and scan_out[14:0]) lie on
-the south edge. In shift mode scan_en and scan_mode are high, both clocks run
-at 100 MHz, the reset synchronizers are bypassed and every clock gate is
-enabled. In functional use both are held low.
+4. Port Budgets
+===============
 
-The four lanes are identical and share their four chain inputs. Lane 0's
-chains unload on scan_out[3:0], and scan_out[7:4] carry one compare bit per
-lane chain, which is high in any shift cycle in which lane 1, 2 or 3 differs
-from lane 0. On a good part every compare bit stays low throughout the unload.
-The bit assignment of every chain is given in *Ports and Registers*, section
-1.2.
+The top's port groups are timed as below in sign-off. Inputs are driven by a
+BUFx4 and outputs loaded with 10 fF, and the minimums are 0 ps. The adc\_
+budget counts from the rising edge at the clk_core pin and the others from
+the mean clock arrival at the top's registers (section 3.1).
 
-Every stage of a chain inverts, so a chain of odd length unloads its pattern
-inverted. The chain lengths are not known until scan insertion. The longest,
-in a lane, is estimated at about 1,000 flip-flops, which takes 10 us to load
-at 100 MHz.
+=====================  =============================  =====  ====  ==================  ============================
+group                  ports                          edge   pins  clock               budget
+=====================  =============================  =====  ====  ==================  ============================
+converter              adc_lane0 to adc_lane3,        west   57    clk_core, at the    input 0 to 320 ps
+                       clk_core                                    pin
+equalizer              eq_act0\_, eq_act1\_           east   66    clk_core            output 455 ps
+read gates and status  rg\_                           north  8     clk_core            input and output 410 ps
+AHB-Lite               ahb\_, hclk, hresetn           north  95    hclk                input and output 1.25 ns
+core reset             rst_core_n                     north  1     asynchronous        two-flop synchronizer
+scan chains            scan_in, scan_out              south  26    clk_core, hclk for  input and output 3 ns in
+                                                                   scan_in[10] and     shift
+                                                                   scan_out[14]
+scan control           scan_en, scan_mode             south  2     .                   constant, switched within
+                                                                                       3 ns in shift
+=====================  =============================  =====  ====  ==================  ============================
 
-9. Power
+An output budget of 455 ps leaves the equalizer 455 ps of the cycle for its
+wiring and setup, and the other budgets give their neighbours the stated
+share in the same way. In the functional mode the chain ports keep 273 ps
+against clk_core and 750 ps against hclk, although scan_out is then low.
+
+The partition ports are budgeted in *Reader Skew Aligner: Port Budgets*, from
+distances measured on the routed top. Each partition port is timed against
+clk_core from the mean clock arrival at the partition's registers, with the
+figures summarized below. In shift the maximums are 9,773 ps.
+
+=======================================  ============================  ===========  ===============
+ports                                    maximum                       minimum      load
+=======================================  ============================  ===========  ===============
+partition outputs                        682 ps                        -15 ps       10.0 to 29.6 fF
+partition inputs                         682 ps                        10 to 70 ps  .
+lane adc_sample, from the falling edge   760 ps                        0 ps         .
+scan_en and scan_mode, flow mode only    350 ps lane, 150 ps           10 to 25 ps  .
+                                         estimator
+=======================================  ============================  ===========  ===============
+
+A path between two partitions has 882 ps after uncertainty. Each partition
+keeps 200 ps of it, which leaves 482 ps for the top's wire and repeaters.
+The 70 ps minimum belongs to the capture buffer's read port, and the top
+adds delay on the short crossings that fall below it, so one lane abstract
+serves all four positions.
+
+5. Power
 ========
 
-The block has one supply, VDD at 0.70 V typical and 0.63 V at the SS corner,
-with ground VSS. Supply enters through bumps on M9 at a 40 um pitch for each
-rail, 28 for VDD and 18 for VSS on the planned die (estimate). Their positions
-are handed over with the GDS, and the chip must connect every one of them. The
-block's static drop limit is 3% per rail from its bumps, of which the top
-level holds 2.0% and each partition 1.0%.
+The block has one supply, VDD at 0.70 V typical and 0.63 V at SS, with
+ground VSS. The top's M8 and M9 straps are 1.6 um wide, one of each rail
+every 8 um, and the M9 straps run north to south. Supply enters through
+bumps whose 16 um pads each cover two M9 straps of their rail. The bumps lie
+on a 40 um grid per rail, centred on the die, with VSS offset from VDD by
+20 um in x and y, at the positions given below in um from the die origin.
 
-The block's power is estimated at about 74 mW (105 mA at 0.70 V), of which the
-four lanes take about 54 mW. This figure is an estimate and will be replaced
-by the sign-off power run on the workload, which has not been run yet.
+=====  =====  ====================  =====================
+rail   bumps  x                     y
+=====  =====  ====================  =====================
+VDD    32     10.5 to 290.5 by 40   15.25 to 135.25 by 40
+VSS    21     30.5 to 270.5 by 40   35.25 to 115.25 by 40
+=====  =====  ====================  =====================
 
-10. Expectations of Neighbours
-==============================
+Sign-off feeds each covered M9 strap at three points under each bump, so the
+drop figures assume a bump at each of these positions. A chip that feeds
+the block otherwise needs the drop analysis run again with its feed
+points. The drop in the chip's grid up to the bumps is not included.
+
+The static drop limit is 3% per rail from the bumps, shared between the
+levels because their drops add. The shares and the worst rail of each level
+in the release build are given below.
+
+=====================  =====  ===================
+level                  share  drop, worst rail
+=====================  =====  ===================
+tsa_top                2.0%   1.274%
+tsa_lane, each         1.0%   0.660%
+tsa_estimator          1.0%   0.217%
+lane and top together  3.0%   1.934%
+=====================  =====  ===================
+
+The block takes 78.56 mW on the testbench's workload at TT, all levels
+included. The estimator takes 4.43 mW on the same workload, and a lane
+14.14 mW on the first case of its own bench (rate 1.00 with two loads). The activity comes from a simulation without
+cell delays, and glitch power is left out. The SRAMs are counted at the
+specification's 2 mW per capture buffer and 3 mW per skew log in place of a
+real model, and the power and drop figures are estimates for that reason.
+
+6. Neighbours
+=============
+
+6.1 Expectations
+----------------
 
 The block's assumptions about its surroundings are summarized below.
 
-==============================  =====  ===================================================
-neighbour                       edge   expected
-==============================  =====  ===================================================
-converter                       west   clk_core and samples at the centre channel's mouth,
-                                       data valid within 320 ps of the clock edge, hold
-                                       still to be set (section 4)
-equalizer                       east   takes every valid word with no backpressure and
-                                       allows 455 ps of the cycle for its own path
-read-gate controller            north  rg_gate synchronous to clk_core, sync mark at least
-                                       about 240 cycles after the gate rises
-AHB fabric                      north  hresetn released synchronously to hclk, 32-bit
-                                       transfers only
-tester                          south  both clocks at 100 MHz in shift mode, compare bits
-                                       checked low during every unload
-package and chip power grid     M9     a bump at every feed point of both rails
-chip routing                    all    no wire over the block on any layer
-==============================  =====  ===================================================
+====================  =====  ========================================================
+neighbour             edge   expected
+====================  =====  ========================================================
+converter             west   clk_core beside the samples at a 50% duty cycle, each
+                             pair launched 0 to 320 ps after a rising edge at the
+                             clk_core pin and held until at least 0 ps after the
+                             next, and the tester's 100 MHz clock in its place in
+                             shift
+equalizer             east   takes every valid word, since the stream has no ready,
+                             allows 455 ps of the cycle for its path, and
+                             ignores eq\_ valid until the third clk_core edge of a
+                             core reset
+read-gate controller  north  rg_gate synchronous to clk_core within 410 ps and
+                             raised only after the third clk_core edge after a core
+                             reset ends, and the sync mark leaving the lanes at least
+                             40 cycles after the settings load, which comes at most
+                             207 cycles after rg_gate is first high at the port
+AHB fabric            north  hresetn released synchronously to hclk, 32-bit
+                             transfers only, 6 to 8 data-phase cycles per register
+                             or log access, and clk_core at least as fast as hclk
+tester                south  scan_en and scan_mode low in functional use, both
+                             clocks at 100 MHz in shift, scan_en switched within
+                             3 ns of the edge, and the compare bits checked low
+                             during each unload
+package and chip      M9     a bump at each position of section 5
+power grid
+chip routing          all    no wire over the block on any layer
+====================  =====  ========================================================
+
+6.2 Typical-only Views
+----------------------
+
+The fakeram7_64x28 and fakeram7_256x32 views hold one typical model, so
+sign-off derates their cell delays and timing checks by 10% at all
+corners. The following rest on these views and are estimates:
+
+- timing through the SRAMs, which covers the capture buffer reads, the skew
+  log reads over AHB and the arcs of the handed-over Liberty that pass
+  through them
+- the 70 ps hold minimum of the capture buffer's read port
+- the power and static drop figures of section 5
+- DRC and LVS of the block, which see the SRAMs' LEF only
+
+The chip must time the block again with the real macros' models, and check
+their layout once it replaces the empty cells.

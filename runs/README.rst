@@ -37,6 +37,14 @@ run    commit      level          stage reached   WNS (ps)  TNS (ps)   hold    o
 14     ea3311e     tsa_top        global route    .         .          -131    .         .      .
 15     25f3a51     tsa_top        sign-off        +94.3     0          +2.5    0         .      1,141
 16     fa61265     tsa_top        sign-off        +133.1    0          +7.8    0         0      1,165
+17     98306f0     tsa_lane       sign-off        -4.6      .          .       0         .      .
+18     98306f0     tsa_estimator  sign-off        +17.9     0          +11.5   0         .      .
+19     98306f0     tsa_top        sign-off        +119.4    0          +5.9    0         .      .
+20     b27ee9a     tsa_lane       sign-off        +16.6     0          +10.9   0         0      3,841
+21     b27ee9a     tsa_estimator  sign-off        +17.9     0          +11.5   0         0      2,731
+22     b27ee9a     tsa_top        global route    .         .          .       .         .      .
+23     a2d8e2b     tsa_top        sign-off        +28.8     0          +3.5    0         0      .     
+24     4ad43b8     tsa_top        sign-off        +23.3       0          +4.4    0         0      1,162
 =====  ==========  =============  ==============  ========  =========  ======  ========  =====  ===========
 
 Hold is the worst hold slack in ps after the tree's hold repair. Run 3 used
@@ -60,6 +68,16 @@ its hold figure gives, with the commit's flow and the tap fix of commit
 views, so its figures are not comparable, and its DRC failed where the
 built lanes' GDS overlapped at the planned places.
 
+Runs 17 to 19 form the fourth pass, one make signoff that later commits
+were pulled into while it ran, so their figures were read from the sign-off
+reports before the session ended and are not records (a dot where none was
+read). Run 17's setup figure is before its ECO. Runs 20 to 24 form the
+closure and release, on a fresh machine: run 24 signed off the partitions
+of runs 20 and 21 again, whose stages it found current, and reran the top's
+eco and final stages on run 23's routed database. Setup of runs 23 and 24
+is functional at SS into the lanes' falling-edge chain input (scan_in[0]),
+the top's worst path.
+
 2. Records
 ==========
 
@@ -75,4 +93,7 @@ routed_partitions.rst                       runs 6 and 7, both partitions rebuil
 top_first_pass.rst                          run 8, the top routed on the final views, flat timing
 second_pass.rst                             runs 9 to 11, lane rebuild and the balanced top clock
 third_pass.rst                              runs 12 to 16, lane grid, gated scan outputs, repeater bays
+fourth_pass.rst                             runs 17 to 19, falling-edge converter capture, centre bay, ECO
+release.rst                                 runs 20 to 24, closure, the release run and release 1.0
+crossings.rst                               the crossing table of the release run, generated
 ==========================================  ==========================================================

@@ -4,63 +4,66 @@ The reader skew aligner sits between a dual-actuator hard-drive read channel's c
 
 ![Top level, routed](runs/pictures/tsa_top_routed.png)
 
-The picture is the top as routed in run 16 of [runs](runs/README.rst), with its power mesh: 301.0 x 150.5 um, the four lanes (blue) in a 2 x 2 array with the south row mirrored, the estimator east of them, the top's own logic (grey) and the two skew logs (green) at the east edge. The clock root sits in the centre channel's west mouth, the trunk's branch buffers in the clock island where the channels cross, and the repeaters of lanes 0 and 2 in two bays of the vertical channel beside them.
+The picture is the top of the release run (runs/release.rst), with its power mesh: 301.0 x 150.5 um, the four lanes in a 2 x 2 array with the south row mirrored, the estimator east of them, the top's own logic and the two skew logs at the east edge. The clock root sits in the centre channel's west mouth, the trunk's branch buffers in the clock island where the channels cross, and the repeaters in three bays: two in the vertical channel beside lanes 0 and 2, one halfway along the centre channel.
 
-**Status: not signed off.** The lane and the estimator give SIGNOFF PASS. The top is OPEN on one check, electrical: 105 pins over the 320 ps slew limit at SS on the long runs between the east region and the repeater bays of lanes 0 and 2. Its setup, hold, DRC, LVS, crossings, IR and levels pass, and so do flat timing, the crossing table and scan shift. Every miss stands in signoff/pending.
+**Status: release 1.0, every level SIGNOFF PASS; one own check open.** `signoff run --release` gives SIGNOFF PASS at the lane, the estimator and the top on the build of run 24 (runs/release.rst). Of the project's own checks, flat timing misses one functional-mode path by 11.9 ps at SS, from the first chain input to the lanes' falling-edge flops, which carries no data in that mode (see the open list below). Every other own check passes.
 
 ## Targets and results
 
-The figures below come from runs 12, 13 and 16 of runs/README.rst (lane and estimator with the flow of commit e8c95c6, top with that of commit fa61265), each level's sign-off run with extracted parasitics, and the project's own checks on the same databases. Figures that rest on the SRAMs' typical-only views carry a 10% derate and are estimates in that sense.
+The figures come from run 24 of runs/README.rst: one `make signoff SIGNOFF_FLAGS="--record -j 4"` from a fresh clone at commit 4ad43b8, with the stage cache of the same session (section 1 of runs/release.rst says which stages it ran again), each level's sign-off run with extracted parasitics, and the project's own checks on the same databases. Figures that rest on the SRAMs' typical-only views carry a 10% derate and are estimates in that sense; so are power and IR drop, which count the SRAMs at the specification's figures.
 
-| target | specification | measured | run |
+| target | specification | measured | source |
 |---|---|---|---|
-| clock, SS, func | 1.1 GHz (909 ps) | setup slack: lane +12.4 ps, estimator +17.9 ps, top +133.1 ps; flat +24.3 ps | runs 12, 13, 16 |
-| hold, SS and FF | met | lane +11.7 ps, estimator +12.8 ps, top +7.8 ps (FF) and +25.8 ps (SS); flat +3.9 ps (FF) and +25.8 ps (SS) | runs 12, 13, 16 |
-| throughput | at least 1.99 samples per lane per cycle | 1.9998 | bench workload |
-| settings latency | at most 96 cycles | 63 | bench workload |
+| clock, SS, func | 1.1 GHz (909 ps) | setup slack: lane +16.6 ps, estimator +17.9 ps, top +23.3 ps; flat -11.9 ps (one open path, below), +97.7 ps at FF | run 24 |
+| hold, SS and FF | met | lane +10.9 ps (SS) and +12.6 ps (FF), estimator +13.9 and +11.5 ps, top +24.3 and +4.4 ps; flat +24.3 ps (SS) and +4.4 ps (FF) | run 24 |
+| converter input, timed at the clk_core pin | 0 to 320 ps | flat: setup +332.1 ps and hold +50.2 ps at SS, +238.6 and +203.7 ps at FF (falling-edge capture in the lanes) | run 24, runs/crossings.rst |
+| throughput | at least 1.99 samples per lane per cycle | 1.9998 | top bench workload |
+| settings latency | at most 96 cycles | 63 alone, 69 with both heads' gates in the fit unit at once (bound 78) | top bench |
 | PLL loop latency | at most 8 cycles | 7 | lane unit bench |
-| lane size | 20,000 cells, 6 to 10 taps | 22,455 cells at 6 taps (trial synthesis), 28,631 placed with scan, tree and repair | trial synthesis, run 12 |
-| estimator size | 20,000 cells | 20,138 cells (trial synthesis), 20,949 placed | trial synthesis, run 13 |
-| top's own size | 10,000 cells | 4,533 cells (trial synthesis), 8,242 placed with scan, tree, hold buffers and 326 channel repeaters | trial synthesis, run 16 |
-| SLVT share | at most 25% of cells | 0% in the partitions; 0.2% of the whole design's 143,715 cells | sign-off size check, top check |
-| lane utilization | 56% | core sized at 56.0%, 62.4% final | run 12 |
-| estimator utilization | 62% | core sized at 62.0%, 63.6% final | run 13 |
-| channels | at most 10 um | 9.96 um | top check, run 16 |
-| top outline | 2:1 rectangle | 301.0 x 150.5 um | top check, run 16 |
+| lane size | 20,000 cells, 6 to 10 taps | 25,221 cells at 6 taps (sign-off's count, buffers aside), 28,713 placed with scan, tree and repair | run 20 |
+| estimator size | 20,000 cells | 21,240 cells (sign-off's count), 20,931 placed | run 21 |
+| top's own size | 10,000 cells | 5,861 cells (sign-off's count), 8,413 placed with scan, tree, hold buffers and 632 channel repeaters | run 24 |
+| outlines | lane 6,700, estimator 4,640, top 45,400 um2 | 6,687, 4,622 and 45,300 um2 (top 301.0 x 150.5 um, 2:1) | run 24 |
+| SLVT share | at most 25% of cells | 0.4% of the whole design's 144,196 cells | top check |
+| lane utilization | 56% | core sized at 56.25%, 62.0% placed | run 20 |
+| estimator utilization | 62% | core sized at 62.0%, 63.0% placed | run 21 |
+| channels | at most 10 um | 9.96 um | top check |
 | layers | partitions M1 to M6, top to M7, M8 and M9 for power | partitions nothing above M6; top signals to M7, M8 and M9 supply only | sign-off routing, top check |
-| static IR drop | 3% per rail (top 2.0%, partitions 1.0% each) | lane 0.659%, estimator 0.20%, top 1.27%; lane and top together 1.93% (top check); 77.2 mW for all levels | runs 12, 13, 16 |
-| mutants | 26 of 30 general, 14 of 20 control | top bench 30 and 19; lane 29 and 19; estimator 30 and 19 | sign-off, CI |
-| coverage | 90% of lines and branches | 100% and 100% at the partitions, 98.6% and 98.1% at the top | sign-off, CI |
-| sign-off | SIGNOFF PASS at every level | lane PASS, estimator PASS, top OPEN (electrical) | runs 12, 13, 16 |
+| port register skew | 5% of the period (45 ps), plan 30 ps | top 23.5 ps (SS) and 20.7 ps (FF), lane 15.3 ps, estimator 8.1 ps | run 24, top check |
+| slew | 320 ps | worst 317.1 ps at the top, 287.4 ps in the lane; partition input pins at most 288.1 ps (flat) | run 24 |
+| static IR drop | 3% per rail (top 2.0%, partitions 1.0% each) | top 1.274%, lane 0.660%, estimator 0.217%; lane and top together 1.934% (top check); 78.56 mW on the workload (estimate) | run 24 |
+| mutants, own bench | 26 of 30 general, 14 of 20 control | top 30 and 19, lane 29 and 19, estimator 27 and 17 (30 and 19 with the extra benches); every survivor proved equivalent | run 24, design review C13 |
+| coverage, own bench | 90% of lines and branches | lane 100% and 100%, estimator 99.2% and 98.3%, top 98.7% and 98.1% | run 24 |
+| sign-off | SIGNOFF PASS at every level | lane, estimator and top PASS under `--release` | release runs of run 24 |
 
 ## What is closed and what is open
 
-Closed: the specification (doc/); the reference models of the lane and the estimator; the RTL of every level at full size; the lane's and estimator's unit benches, bit-exact against their models and extra benches of their sign-off; the self-checking top-level bench (eleven runs); the four-state check of the control outputs after reset; constraints for the func and shift modes with written partition budgets; every level routed to GDS with full sign-off runs (drc and gatesim included) recorded in runs/signoff.csv, SIGNOFF PASS for the lane and the estimator, and setup, hold, DRC, LVS and IR met at the top; scan outputs held low in functional use; the top's clock distribution balanced to the partitions (review finding T1), with hold met at every level and flat; the RTL freeze at commit e98d2fa (doc/plan.rst, section 10); the project's own checks (placed partitions, the top against its floorplan targets, the lane abstract in all four positions (20 of 20 on the final views), flat timing with the crossing table, scan shift through every chain with the lane compare); and CI with every level's bench, coverage and mutants.
+Closed: the specification (doc/); the reference models of the lane and the estimator; the RTL of every level at full size, frozen at commit e98d2fa with the changes that a failing case admitted (doc/design_review.rst); each partition's own bench bit-exact against its model and the self-checking top bench; the four-state check; constraints for the func and shift modes with budgets re-derived from the built floorplan (doc/budgets.rst); the converter captured on the falling edge and signed off from the clk_core pin (review case S3); the three repeater bays; a scripted ECO stage; every level routed to GDS and signed off under `--release`; the project's own checks (placed partitions, the top against its floorplan targets, the lane abstract in all four positions, flat timing with the slew at the partitions' pins and the scan_en switch, the crossing table, scan shift through every chain with the lane compare, the unit benches and the equivalence proofs of every mutant survivor); the hand-off views (`make handoff`, doc/integration.rst) and the generated pin order (doc/pin_order.rst); CI with every level's bench, coverage and mutants.
 
-Open, each listed in signoff/pending where sign-off judges it:
+Open:
 
-- Top slew: 105 pins over 320 ps at SS (worst 646.5 ps), 68 of them at the inputs of the bay repeaters. Each lane 0 or 2 net now has its repeater beside the lane pin, but the run from the east region to the bays is still one wire of 110 to 200 um from a single driver that feeds both bays, since the channels have no rows in between. A repeater midway along the centre channel is the fix for the next pass (runs/third_pass.rst, section 4).
-- The top check fails channel contents: five repair buffers of global routing sit in the centre channel's west mouth on long nets from the east region (15 in run 11).
-- Survivor 98 of the top's mutants, the reset value of the packer's clear_q inverted, survives the top bench and the packer's reset bench. It is believed equivalent, since the packer's first valid registers are reset too, but that was shown only by a bounded check over 14 cycles.
+- Flat timing, functional mode at SS: the first chain input scan_in[0] reaches the falling-edge flops at the head of chain 0 in lanes 0 and 2 half a cycle after its 50 ps budget and misses by 11.9 and 11.5 ps (run 24). The input carries no data in that mode, since scan_en low deselects every SI pin, and the top's sign-off through the lanes' views gives +23.3 ps, but the views' scalar setup does not see the 240 ps slew at the centre repeater's input. The ECO's BUFx6f beside the port buffer made it worse (-8.0 to -11.9 ps), since the 80 ps wire from the south port to the centre bay dominates. A repeater halfway along that wire is the fix for the next build; until then the crossing table lists the two failures.
+
+Noticed and left alone: the partitions' views give setup and hold as scalars, so a slow slew at a partition pin shows only in flat timing; the lane's power figure comes from its own bench's first case, not from the top's workload; the top keeps 4.4 ps of hold at FF, in sign-off and flat alike.
 
 ## Build and test
 
-The project needs the machine's `signoff` command (the sign-off tool), OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys, Verilator, Icarus Verilog, KLayout and the ASAP7 platform. `.ci/run` installs the few Debian packages the flow also needs.
+The project needs the machine's `signoff` command (the sign-off tool), OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys, Verilator, Icarus Verilog, SymbiYosys with Yices, KLayout and the ASAP7 platform. `.ci/run` installs the few Debian packages the flow also needs.
 
 | command | what it does |
 |---|---|
-| `make test` | the test command that CI runs: bench and coverage at every level, every level's mutants, the lane through global placement with its floorplan and report checks, and early sign-off of every level |
-| `make place LEVEL=tsa_lane` | one level through a stage (synth, floorplan, gp, place, cts, route, final, abstract) |
-| `make check LEVEL=tsa_top` | the project's own floorplan and target checks of a placed level |
+| `make test` | the test command that CI runs: bench and coverage at every level, every level's mutants, the unit benches and proofs (`make units`), the lane through global placement with its floorplan and report checks, and early sign-off of every level |
+| `make place LEVEL=tsa_lane` | one level through a stage (synth, floorplan, gp, place, cts, route, eco, final, abstract) |
+| `make check LEVEL=tsa_top` | the project's own floorplan and target checks of a placed level; at the top also the port register skew at SS and FF and the IR shares |
 | `make check-abstract-tsa_lane` | the lane abstract in all four positions of the top |
-| `make flat` | flat timing of the routed levels in both modes at SS and FF, and the crossing table |
+| `make flat` | flat timing of the routed levels in both modes at SS and FF, with the slew at every partition input, the scan_en switch in shift mode and the crossing table |
 | `make scan` | every scan chain of every final netlist, traced and shifted, with the lane compare |
-| `make signoff` | every level to GDS and `signoff run` at every level, then flat timing and scan, for hours, outside CI |
-| `bash tests/lane/run` | the lane's unit bench against its model |
-| `bash tests/estimator/run` | the estimator's unit bench against its model |
-| `bash tests/top/run` | the top's unit benches |
-| `bash tests/xprop/run` | the four-state simulation of the control outputs after reset |
+| `make units` | the unit benches of the lane (with the loop-latency probe), the estimator and the top, the lane proof, the four-state check, the mutant equivalence proofs and the scan cases |
+| `make signoff` | every level to GDS and `signoff run` at every level (the top's flow beside the partitions' sign-off runs), then the lane abstract check, flat timing, scan and the unit benches; it fails at the end if any step failed; `SIGNOFF_FLAGS="--record -j 4"` records the figures |
+| `make handoff` | the hand-off views, flat reports and pin order from the final build into build/handoff (doc/integration.rst) |
 
-Thread counts are pinned per level in the Makefile, so a stage repeats exactly. build/ holds every result and is never committed.
+The eco stage repairs a routed database from its own extraction in the functional mode and keeps the repair only if no figure got worse. Thread counts are pinned per level in the Makefile, so a stage repeats exactly, and each stage reruns only when the content of its inputs changes. build/ holds every result and is never committed.
 
-All figures come from runs 12, 13 and 16, built with the flows of commits e8c95c6 (lane and estimator) and fa61265 (top); the own checks were rerun on the same databases with the scripts of the commit that adds this text, and the pending list and this text were written afterwards. The status is that of that commit. A clean-clone CI run of c88f513 passed 10 of 10 steps of make test in 15 minutes.
+## Release
+
+Release 1.0 is the build of run 24, made by `make signoff` from a fresh clone at commit 4ad43b8 with the stage cache of runs 20, 21 and 23, and signed off by `signoff run --release` at every level (runs/release.rst, section 5). The commit that records it changes only documents, run records, the recorded figures (runs/signoff.csv) and the pending list, whose last row had nothing left to excuse. The figures in this README are those of run 24. The views that `make handoff` writes from that build are described in doc/integration.rst.
