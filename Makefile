@@ -259,16 +259,17 @@ scan:
 # ============================================================================
 # Project targets
 # ============================================================================
-# CI: the benches with coverage, every level's mutants, the unit benches,
+# CI: the benches with coverage, every level's mutants (the ECO'd top's
+# too, from the patched sources), the unit benches,
 # the lane through global placement with its own checks, and early sign-off
 # of every level. The steps run side by
 # side, each into its own log, and the last line counts them. The lane's
 # early sign-off waits for its check, which builds the placed database it
 # reads.
-TEST_STEPS := mutants-tsa_top mutants-tsa_lane mutants-tsa_estimator \
-              bench-tsa_lane bench-tsa_estimator bench-tsa_top units \
+TEST_STEPS := mutants-tsa_top mutants-tsa_top_eco mutants-tsa_lane mutants-tsa_estimator \
+              bench-tsa_lane bench-tsa_estimator bench-tsa_top bench-tsa_top_eco units \
               check-tsa_lane early-tsa_lane early-tsa_estimator early-tsa_top
-TEST_JOBS  ?= 4
+TEST_JOBS  ?= 5
 TEST_LOGS  := build/test
 
 # Unit benches, the four-state check and the mutant equivalence proofs, one
@@ -292,6 +293,7 @@ units:
 test:
 	@rm -rf $(TEST_LOGS)
 	@mkdir -p $(TEST_LOGS)
+	@$(MAKE) eco-source > $(TEST_LOGS)/eco-source.log 2>&1 || true
 	@$(MAKE) -k -j$(TEST_JOBS) $(addprefix step-,$(TEST_STEPS)) || true
 	@passed=0; failed=0; \
 	for step in $(TEST_STEPS); do \
@@ -311,8 +313,9 @@ step-%:
 	if [ $$result = FAIL ]; then tail -25 $(TEST_LOGS)/$*.log | sed 's/^/    /'; fi
 
 # Every level to GDS from its own build, then the top's flow beside the
-# partitions' sign-off runs, the top's sign-off, flat timing and the scan
-# chains. The estimator's tree is built to the lane's latency, so the lane
+# partitions' sign-off runs, the top's sign-off beside the release 1.2 ECO,
+# the ECO's sign-off, and flat timing, the scan chains and the unit benches
+# of both tops. The estimator's tree is built to the lane's latency, so the lane
 # reaches its clock tree first; the two partitions then go on side by side
 # (8 and 4 threads), and the estimator finds the lane's tree stage up to
 # date. A failing step does not stop the later ones, and the target fails at
@@ -324,21 +327,30 @@ signoff:
 	$(MAKE) -j2 -O abstract-tsa_lane abstract-tsa_estimator ABSTRACT_SOURCE=6_final || status=1; \
 	$(MAKE) -j3 -O signoff-level-tsa_lane signoff-level-tsa_estimator final-tsa_top \
 	    ABSTRACT_SOURCE=6_final || status=1; \
-	$(MAKE) signoff-level-tsa_top ABSTRACT_SOURCE=6_final || status=1; \
-	$(MAKE) check-abstract LEVEL=tsa_lane ABSTRACT_SOURCE=6_final || status=1; \
+	$(MAKE) -j2 -O signoff-level-tsa_top eco-final ABSTRACT_SOURCE=6_final || status=1; \
+	$(MAKE) -j2 -O eco-signoff check-abstract LEVEL=tsa_lane ABSTRACT_SOURCE=6_final || status=1; \
 	$(MAKE) flat LEVEL=tsa_top || status=1; \
+	$(MAKE) eco-flat || status=1; \
 	$(MAKE) scan || status=1; \
+	$(MAKE) eco-scan || status=1; \
 	$(MAKE) units || status=1; \
+	$(MAKE) eco-units || status=1; \
 	exit $$status
 
 # Views for chip integration from every level's final database and sign-off
 # outputs, with the flat timing reports and the pin order, into
-# HANDOFF_BUILD/handoff. Nothing is rebuilt or retimed.
+# HANDOFF_BUILD/handoff for release 1.1 and HANDOFF_BUILD/handoff_1_2 for
+# the ECO'd top of release 1.2. Nothing is rebuilt or retimed.
 HANDOFF_BUILD ?= build
 
 .PHONY: handoff
 handoff:
 	HANDOFF_BUILD=$(HANDOFF_BUILD) FLOW_HOME=$(FLOW_HOME) scripts/handoff/handoff.sh
+	HANDOFF_BUILD=$(HANDOFF_BUILD) FLOW_HOME=$(FLOW_HOME) HANDOFF_DIR=$(HANDOFF_BUILD)/handoff_1_2 \
+	    HANDOFF_TOP_RESULTS=$(HANDOFF_BUILD)/tsa_top_eco/results \
+	    HANDOFF_TOP_SIGNOFF=$(HANDOFF_BUILD)/signoff/tsa_top_eco \
+	    HANDOFF_FLAT=$(HANDOFF_BUILD)/flat_eco HANDOFF_CROSSINGS=runs/crossings_1_2.rst \
+	    scripts/handoff/handoff.sh
 
 help:
 	@echo "make STAGE LEVEL=NAME, or make STAGE-NAME"
@@ -351,3 +363,111 @@ help:
 	@echo "make scan       scan chains of every final netlist, traced and shifted"
 	@echo "make units      unit benches, four-state check and mutant equivalence proofs"
 	@echo "make handoff    hand-off views, flat reports and pin order from the final build"
+
+# ============================================================================
+# Release 1.2 ECO
+# ============================================================================
+# The patch in eco/ applies to a copy of the frozen sources and tests. The
+# patched top is synthesized with the release settings, and the ECO script
+# carries the changed cones into release 1.1's routed top, which the stages
+# above build unchanged. The partitions enter through their release views.
+ECO_PATCH    := eco/release_1_2.patch
+ECO_SOURCE   := build/eco/source
+ECO_BUILD    := build/tsa_top_eco
+ECO_RESULTS  := $(ECO_BUILD)/results
+ECO_KEYS     := $(ECO_BUILD)/keys
+RELEASE_TOP  := build/tsa_top/results
+ECO_ORFS      = $(MAKE) -j1 -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=eco/flow/config.mk \
+                RESULTS_DIR=$(ECO_RESULTS) LOG_DIR=$(ECO_BUILD)/logs \
+                REPORTS_DIR=$(ECO_BUILD)/reports OBJECTS_DIR=$(ECO_BUILD)/objects \
+                NUM_CORES=$(THREADS.tsa_top) 'DONT_USE_CELLS=$(DONT_USE_CELLS)'
+
+.PHONY: eco-source eco-synth eco-route eco-final eco-signoff eco-flat eco-scan eco-units
+
+# The copy is replaced only when its content changes, so that steps running
+# side by side may each ask for it. Its own benches build under its build/.
+eco-source:
+	@next=$(ECO_SOURCE).next.$$$$; rm -rf $$next; mkdir -p $$next; \
+	 cp -r rtl tb tests sim $$next/; \
+	 patch -s -d $$next -p1 --forward --no-backup-if-mismatch --reject-file=- < $(ECO_PATCH) \
+	     || { rm -rf $$next; echo "eco-source: $(ECO_PATCH) does not apply"; exit 1; }; \
+	 if diff -r -q -x build $$next $(ECO_SOURCE) > /dev/null 2>&1; then rm -rf $$next; \
+	 else rm -rf $(ECO_SOURCE); mv $$next $(ECO_SOURCE); echo "eco-source: patched sources written"; fi
+
+# Stage keys as for the levels, from the content of each stage's inputs.
+define eco_key
+$(ECO_KEYS)/$(1).key: $(2) FORCE
+	@mkdir -p $(ECO_KEYS)
+	@next=$$@.next.$$$$$$$$; \
+	 cat $(3) | sha256sum > $$$$next; \
+	 if cmp -s $$$$next $$@; then rm $$$$next; \
+	 else mv $$$$next $$@; echo "tsa_top_eco $(1): inputs changed"; fi
+endef
+$(eval $(call eco_key,synth,eco-source,$(ECO_SOURCE)/rtl/lib/*.v $(ECO_SOURCE)/rtl/top/*.v \
+    eco/flow/config.mk flow/tsa_top/config.mk flow/common/flow.mk build/tsa_top/keys/synth.key))
+$(eval $(call eco_key,route,$(ECO_KEYS)/synth.key,$(ECO_KEYS)/synth.key build/tsa_top/keys/final.key \
+    eco/flow/functional_eco.tcl eco/flow/cone_patch.py flow/common/eco.tcl flow/tsa_top/legalize.tcl))
+$(eval $(call eco_key,final,$(ECO_KEYS)/route.key,$(ECO_KEYS)/route.key))
+
+$(ECO_RESULTS)/1_2_yosys.v: $(ECO_KEYS)/synth.key
+	$(ECO_ORFS) do-yosys-canonicalize do-yosys
+	@touch $@
+
+$(ECO_RESULTS)/5_route.odb: $(ECO_KEYS)/route.key | $(ECO_RESULTS)/1_2_yosys.v
+	cp $(RELEASE_TOP)/6_final.odb $(ECO_RESULTS)/release.odb
+	cp $(RELEASE_TOP)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
+	$(ECO_ORFS) ECO_RELEASE_NETLIST=$(RELEASE_TOP)/1_2_yosys.v \
+	    RUN_SCRIPT=eco/flow/functional_eco.tcl RUN_LOG_NAME_STEM=5_4_functional_eco run
+	@touch $@
+	@cmp -s $(ECO_RESULTS)/tsa_top_eco.frozen.toml signoff/tsa_top_eco.frozen.toml || \
+	    { echo "eco-route: signoff/tsa_top_eco.frozen.toml differs from the ECO's list in $(ECO_RESULTS)"; exit 1; }
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_KEYS)/final.key | $(ECO_RESULTS)/5_route.odb
+	$(ECO_ORFS) do-finish do-gds
+	@touch $@
+
+eco-synth: $(ECO_RESULTS)/1_2_yosys.v
+eco-route: $(ECO_RESULTS)/5_route.odb
+eco-final: $(ECO_RESULTS)/6_final.gds
+
+# The ECO's sign-off, then the top check on the ECO'd top, which reads the
+# ECO's report for the top's IR share and the release reports for the
+# partitions'.
+eco-signoff: eco-final
+	status=0; signoff run signoff/tsa_top_eco.toml $(SIGNOFF_FLAGS) || status=1; \
+	mkdir -p build/signoff/eco_levels; \
+	ln -sfn ../tsa_top_eco build/signoff/eco_levels/tsa_top; \
+	ln -sfn ../tsa_lane build/signoff/eco_levels/tsa_lane; \
+	ln -sfn ../tsa_estimator build/signoff/eco_levels/tsa_estimator; \
+	$(ECO_ORFS) PLACED_ODB=$(ECO_RESULTS)/6_final.odb SIGNOFF_REPORTS=build/signoff/eco_levels \
+	    RUN_SCRIPT=scripts/check_top.tcl RUN_LOG_NAME_STEM=check_top run || status=1; \
+	exit $$status
+
+eco-flat:
+	FLAT_DIR=build/flat_eco TSA_TOP_RESULTS=$(ECO_RESULTS) NUM_CORES=$(THREADS.tsa_top) \
+	    FLOW_HOME=$(FLOW_HOME) scripts/flat_timing.sh; timing=$$?; \
+	python3 scripts/crossing_table.py build/flat_eco; crossings=$$?; \
+	[ $$timing -eq 0 ] && [ $$crossings -eq 0 ]
+
+eco-scan:
+	FLOW_HOME=$(FLOW_HOME) python3 scripts/scan_shift.py tsa_top \
+	    --netlist tsa_top=$(ECO_RESULTS)/6_final.v --build build/scan_eco
+
+# The top's unit benches and the four-state check on the patched sources
+eco-units: eco-source
+	@mkdir -p $(UNIT_LOGS); status=0; \
+	for script in tests/top/run tests/xprop/run; do \
+	    log=$(UNIT_LOGS)/eco_$$(echo $$script | tr / _).log; \
+	    if FLOW_HOME=$(FLOW_HOME) bash $(ECO_SOURCE)/$$script > $$log 2>&1; \
+	    then result=PASS; else result=FAIL; status=1; fi; \
+	    echo "eco-units: $$script $$result (log $$log)"; \
+	done; \
+	exit $$status
+
+# The ECO configuration's lock, design, bench and coverage, and its mutants
+.PHONY: bench-tsa_top_eco mutants-tsa_top_eco
+bench-tsa_top_eco: eco-source
+	signoff run signoff/tsa_top_eco.toml --only lock,design,bench,coverage --out build/signoff/tsa_top_eco.bench
+
+mutants-tsa_top_eco: eco-source
+	signoff run signoff/tsa_top_eco.toml --only mutants --out build/signoff/tsa_top_eco.mutants -j 1

@@ -319,3 +319,105 @@ tsa_top    98   reset value of tsa_packer clear_q       equivalent, by induction
 
 Sign-off counts no committed proof, so its mutant figures still list these
 survivors. make units runs every proof.
+
+7. Findings of the Release 1.2 Review
+=====================================
+
+Release 1.2 adds LAST0 and LAST1 as a functional ECO on the routed top. Its
+specification, RTL patch and ECO scripts were reviewed by working cases
+through them, by running cone_patch.py on the release and patched
+synthesized netlists, and by reading the top's clock tree database. The
+register decode in both clock domains, the update and collision rules of
+LAST, both resets, the sequence number wrap and aborted or flagged entries
+agree with the specification, and the patch's 183 changed endpoints and
+483 cells were reproduced. The faults found are listed below.
+
+====  ====================================  ========  ========================================  ==========================
+case  failing case                          severity  fix                                       covered by
+====  ====================================  ========  ========================================  ==========================
+E1    Each top chain reaches its port       high      The segment goes between the chain's      to be added: eco-scan
+      through an AND2 with scan_mode                  last release flop and the A pin of its    traces each top chain
+      (scan_out_13_gate) ahead of the port            AND gate, which keeps driving the         through its gate, and a
+      buffer. The ECO takes the buffer's              buffer. The plan and functional_eco.tcl   functional-mode gate-level
+      input net, which is the gate's                  take the chain end from the gate's        run holds scan_out[14:12]
+      output, as the chain end, so the 68             input.                                    low
+      new flops follow the gate and the
+      last one's QN drives the port buffer
+      itself. With scan_mode low,
+      scan_out[12] or [13] then follows a
+      LAST or read-pipeline bit, against
+      section 1.2 of Ports and Registers,
+      and the functional mode again has a
+      flop-to-port path with its 273 ps
+      budget. Head 0's log controller lies
+      about 116 um from the scan_out[13]
+      buffer.
+E2    The dead-gate sweep removes every     high      The sweep starts from the nets that the   to be added: the removed
+      core cell whose outputs drive                   patch disconnected and follows their      list of eco_patch.rpt
+      nothing. The top's clock tree holds             drivers only, and it never takes a cell   against
+      130 CTS dummy loads (clkload0 to                whose input is on a clock net. Its list   eco_patch_summary.rpt,
+      clkload129) with open outputs, 123              is compared with the 172 release gates    eco-signoff hold at FF
+      on clk_core nets and 7 on hclk nets.            that cone_patch.py now reports as left
+      All go in the first pass, so 130                without loads, and cells_removed joins
+      clock nets lose the load that the               the goals of the ECO's sign-off.
+      tree was balanced with and are
+      routed again, while the top keeps
+      4.6 ps of hold at FF. Their names
+      enter the frozen exception list, so
+      the clock_tree check excuses them.
+      The target of at most 415 removed
+      cells assumes that every removed
+      gate comes from a replaced cone, and
+      130 of them do not.
+E3    The patch hangs copied gates          high      The patch buffers every source that       slew count of the patched
+      straight on release drivers. On the             gains more than 8 loads, with a BUFx4     database in eco.rpt,
+      present netlists write_now                      beside each group of new loads, before    eco-signoff electrical
+      (u_log0.entry_valid_q and                       the first judge. The repair session       checks
+      u_log1.entry_valid_q, SDFHx1 in the             sources the top's own eco.tcl as the
+      database) gains 55 gate inputs of               release's ECO does. The plan lists the
+      38.8 fF per head, u_log0.read_done              added load of each source.
+      33 (26.0 fF) beside its 14 loads,
+      u_log1.read_done and last_done[1] 36
+      each, core_rst_n 21. The
+      SDFHx1_ASAP7_75t_L QN rise
+      transition at SS is 272 ps at 23 fF
+      and 535 ps at 46 fF, so 38.8 fF
+      alone gives about 450 ps against the
+      320 ps limit, before any wire. The
+      plan counts only one more input per
+      command_address bit. The repair that
+      must follow is the stock
+      repair_design, which the release's
+      top ECO replaced because it took the
+      slew misses from 6 to 18, and
+      functional_eco.tcl does not load
+      that replacement.
+E4    The 69 new scan links (the chain end  medium    The ECO judges the shift mode at FF as    eco-signoff and eco-flat
+      to the first new flop, then QN to SI            well and runs the hold repair on the new  in the shift mode at FF,
+      along the segment) are made after               links in the flow mode, with the same 5   and the ECO judge in the
+      the release's flow-mode hold repair,            ps margin.                                shift mode (to be added)
+      in nearest-neighbour order across
+      clock leaves. The ECO's judge and
+      repair read the SDC in the
+      functional mode, where scan_en is
+      held 0 by case analysis and the SDFH
+      SI hold checks (when SE) are
+      disabled, so no ECO step times these
+      links. A short QN-to-SI link from an
+      early leaf to a late one is first
+      seen at sign-off, in the shift mode
+      at FF, where flat hold of release
+      1.1 was +4.6 ps.
+E5    Ports and Registers, section 3.3,     low       The sentence compares LAST with a plain   registers run of the top
+      gives a LAST read two clk_core                  register, that is any register except     bench
+      cycles more than a read of the other            PHASE_DATA, and keeps the comparison
+      registers. With the command in cycle            with a log read.
+      C a plain read has response_valid in
+      C+1 and LAST in C+3, but a
+      PHASE_DATA read with a lane selected
+      has it in C+5 (cfg_read, two cycles
+      of lane read, done), and a
+      PHASE_DATA write in C+2. A bench
+      that checks latency from the text
+      fails on PHASE_DATA.
+====  ====================================  ========  ========================================  ==========================

@@ -116,7 +116,7 @@ alone           register file return to their reset values;      flight, ends wi
                 eq\_ valid and rg\_ outputs are low from the     core domain has left reset and the slave has
                 third clk_core rising edge after rst_core_n      seen the request return to zero
                 falls; the skew log contents are kept and
-                LOG_COUNT returns to zero
+                LOG_COUNT, LAST0 and LAST1 return to zero
 hresetn alone   keeps running with its programmed registers;     the slave returns to idle with ahb_hreadyout
                 a transfer whose address phase was sampled       high; the held address, data and direction
                 before hresetn is asserted completes in the      registers keep their values
@@ -162,6 +162,8 @@ offset      name          access  function
 0x030       PHASE_ADDR    RW      phase table index and lane select
 0x034       PHASE_DATA    RW      phase table coefficient
 0x040       LOG_COUNT     RO      next log entry of each head
+0x044       LAST0         RO      head 0's most recent log entry (release 1.2)
+0x048       LAST1         RO      head 1's most recent log entry (release 1.2)
 0x800       LOG0          RO      head 0 skew log, 256 words
 0xC00       LOG1          RO      head 1 skew log, 256 words
 ==========  ============  ======  ========================================
@@ -202,6 +204,10 @@ PHASE_ADDR    [19:16]  0      lane select mask, bit L for lane L
 PHASE_DATA    [7:0]    .      coefficient, signed, 64 is unity
 LOG_COUNT     [7:0]    0      sequence number of head 0's next entry
 LOG_COUNT     [15:8]   0      sequence number of head 1's next entry
+LAST0         [22:0]   0      bits [22:0] of head 0's most recent log entry
+LAST0         [23]     0      1 once head 0 has written an entry since the core reset
+LAST0         [31:24]  0      sequence number of that entry
+LAST1         [31:0]   0      the same for head 1
 ============  =======  =====  ===========================================================
 
 An ERROR bit is set by hardware at the end of the cycle after the event and
@@ -259,6 +265,31 @@ old word, and one that reaches it in that cycle or later returns the new
 entry. A read of another address in the write's cycle returns its stored
 word. AHB writes to the log windows end with an OKAY response and change
 nothing.
+
+3.3 Last Entry Registers
+------------------------
+
+Release 1.2 adds LAST0 and LAST1, so that firmware can read each head's
+latest estimate in one access, without LOG_COUNT and without the log RAM's
+port. Up to release 1.1, offsets 0x044 and 0x048 were unmapped and gave an
+ERROR response. From release 1.2 on they answer OKAY.
+
+LAST of a head holds the entry that was last written into that head's log,
+in the log-entry format of section 3.2, with bit 23 set. Every entry
+written updates it, aborted and flagged estimates included. LAST is loaded
+at the end of the cycle in which the entry takes the log RAM port, so the
+new value stands from the next cycle on. A read of LAST that reaches the
+core domain (section 3.1) before the write's cycle returns the previous
+value, and one that reaches it in that cycle or later returns the new one,
+as for a read of the entry's log address. The read does not take the log
+RAM port and never waits for a write.
+
+A core reset clears both registers, bit 23 included, so an all-zero entry
+can be told from no entry. hresetn alone leaves them unchanged. Writes to
+them end with an OKAY response and change nothing, as for the other RO
+registers. The core domain answers a read of LAST three clk_core cycles
+after its command cycle, where it answers a plain register read after one
+and an uncontended log read after four.
 
 4. Lane Partition
 =================

@@ -212,9 +212,9 @@ below (run record "Routed Partitions").
 =========  =====================  ==================  =====================
 level      outline (um)           core (um)           sized utilization
 =========  =====================  ==================  =====================
-lane       98.50 x 68.04          96.34 x 65.88       56.0%, ten row steps
+lane       98.28 x 68.04          96.12 x 65.88       56.0%, ten row steps
 estimator  67.93 x 68.04          65.77 x 65.88       62.0%
-top        301.54 x 150.77        .                   .
+top        301.0 x 150.5          .                   .
 =========  =====================  ==================  =====================
 
 The lane's core is 0.68 as tall as it is wide, close to the 0.67 of section

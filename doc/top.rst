@@ -64,8 +64,8 @@ mapped address                                              wait states, then OK
 core domain enters reset during the wait states             ERROR, the request is dropped
 ==========================================================  ========================================
 
-The mapped word addresses are 0x000 to 0x028, 0x030, 0x034, 0x040 and the two
-log windows 0x800 to 0xFFF. An ERROR takes two cycles, the first with
+The mapped word addresses are 0x000 to 0x028, 0x030, 0x034, 0x040, 0x044 and
+0x048 (release 1.2) and the two log windows 0x800 to 0xFFF. An ERROR takes two cycles, the first with
 ahb_hresp high and ahb_hreadyout low, the second with both high. An address
 phase presented in the second cycle is sampled, because ahb_hready is high
 then.
@@ -94,7 +94,12 @@ access                             data-phase cycles, last one included
 register read or write             6 to 7
 PHASE_DATA read                    7
 log window read                    7 to 8
+LAST read (release 1.2)            not measured
 =================================  ====================================
+
+A LAST read answers in the core domain two clk_core cycles later than a
+register read and one earlier than an uncontended log read, so its data
+phase lies between theirs at these clocks.
 
 Two rules keep the handshake whole across a reset of one side.
 
@@ -138,7 +143,12 @@ PHASE_ADDR     A tap index at or above the last tap moves to tap 0 of the next p
                6, and must match the lane's. The phase wraps from 31 to 0.
 LOG_COUNT      A core reset returns the sequence counters to zero. hresetn leaves them.
                The log contents are kept through both resets.
-RO registers   Writes to ID, STATUS and LOG_COUNT end with OKAY and change nothing.
+LAST0, LAST1   (Release 1.2.) A read is decoded in the command cycle into two pipeline
+               stages and takes the head's last entry in the second, so it answers three
+               cycles after the command cycle and holds every entry written up to the
+               cycle after the command cycle. A core reset clears both. hresetn leaves them.
+RO registers   Writes to ID, STATUS, LOG_COUNT, LAST0 and LAST1 end with OKAY and change
+               nothing.
 log windows    Writes end with OKAY and change nothing.
 =============  ==============================================================================
 
@@ -215,7 +225,10 @@ and writes {sequence number, data} into tsa_log_ram in the next cycle, at the
 address given by the sequence number, which then advances and wraps from 255
 to 0. A read from the register file is held until the RAM port is free and
 returns its word two cycles after it is issued. An entry with bit 22 (fit
-guard) set raises the head's flagged-estimate cause.
+guard) set raises the head's flagged-estimate cause. From release 1.2 the
+controller also holds last_entry, which loads {sequence number, 1, data[22:0]}
+at the end of the cycle in which the entry is written into the RAM and which
+a core reset clears. It is the source of the LAST register of its head.
 
 The outcomes of a read request in cycle n against an entry are given below.
 The latency is counted from the request to the read response.

@@ -10,11 +10,14 @@ Reader Skew Aligner: Flow Runs
 =======
 
 Each run that decided something has a record in this folder. The table
-gives the furthest stage each run reached and its figures at placement
-(detailed placement where it was reached, else global placement). Slack is
-functional-mode setup slack at SS with 5% derates and 27 ps uncertainty,
-from the flow's own timer with ideal clocks. Overflow is that of global
-routing where it ran, else the placer's final density overflow. Area is the
+gives the furthest stage each run reached and its figures there. Slack is
+functional-mode setup slack at SS with 5% derates and 27 ps uncertainty.
+Runs 1 to 4 give the flow's own timer at placement (detailed placement
+where it was reached, else global placement) with ideal clocks. From run 5
+on, a run that reached sign-off gives sign-off's figures, with propagated
+clocks and extracted parasitics, unless the notes below say otherwise.
+Overflow is that of global routing where it ran, else the placer's final
+density overflow. Area is the
 placed design area reported by the flow. A dot means that the run did not
 produce the figure.
 

@@ -14,6 +14,21 @@ platform=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7
 python=${PYTHON_EXE:-python3}
 threads=2
 
+# The top's build, its sign-off and its flat timing, which are release
+# 1.2's ECO'd top where make handoff names them
+top_results=${HANDOFF_TOP_RESULTS:-$build/tsa_top/results}
+top_signoff=${HANDOFF_TOP_SIGNOFF:-$build/signoff/tsa_top}
+flat=${HANDOFF_FLAT:-$build/flat}
+crossings=${HANDOFF_CROSSINGS:-runs/crossings.rst}
+
+results_of() {
+    if [ "$1" = tsa_top ]; then echo "$top_results"; else echo "$build/$1/results"; fi
+}
+
+signoff_of() {
+    if [ "$1" = tsa_top ]; then echo "$top_signoff"; else echo "$build/signoff/$1"; fi
+}
+
 levels="tsa_top tsa_lane tsa_estimator"
 partitions="tsa_lane tsa_estimator"
 corners="SS TT FF"
@@ -31,11 +46,11 @@ fail() {
 # ----------------------------------------------------------------------------
 # Inputs
 # ----------------------------------------------------------------------------
-inputs=(runs/crossings.rst "$pin_order" "$build/flat/summary.txt" "$build/flat/crossings.rst"
+inputs=("$crossings" "$pin_order" "$flat/summary.txt" "$flat/crossings.rst"
         "$platform/lib/NLDM/fakeram7_64x28.lib" "$platform/lib/NLDM/fakeram7_256x32.lib")
 for level in $levels; do
-    results=$build/$level/results
-    signoff=$build/signoff/$level
+    results=$(results_of $level)
+    signoff=$(signoff_of $level)
     inputs+=("$results/6_final.odb" "$results/6_final.gds" "$results/6_final.v"
              "$constraints/$level.sdc" "$signoff/report.json")
     for corner in $corners; do
@@ -52,7 +67,7 @@ for partition in $partitions; do
 done
 for mode in $modes; do
     for corner in slow fast; do
-        inputs+=("$build/flat/${mode}_$corner/setup.rpt" "$build/flat/${mode}_$corner/hold.rpt")
+        inputs+=("$flat/${mode}_$corner/setup.rpt" "$flat/${mode}_$corner/hold.rpt")
     done
 done
 
@@ -77,7 +92,7 @@ command -v openroad > /dev/null || fail "openroad not found"
 # hand-off reads none of them.
 changed=0
 for level in $levels; do
-    python3 - "$build/signoff/$level/report.json" "$build" "$constraints" "$level" <<'EOF' || changed=1
+    python3 - "$(signoff_of $level)/report.json" "$build" "$constraints" "$level" <<'EOF' || changed=1
 import hashlib, json, os, sys
 report, build, constraints, level = sys.argv[1:]
 data = json.load(open(report))
@@ -109,14 +124,14 @@ done
 
 # The flat sessions read every level's final netlist and SPEF.
 for level in $levels; do
-    for file in "$build/$level/results/6_final.v" "$build/$level/results/6_final.spef"; do
-        if [ ! "$build/flat/summary.txt" -nt "$file" ]; then
-            fail "flat timing in $build/flat is older than $file: run make flat"
+    for file in "$(results_of $level)/6_final.v" "$(results_of $level)/6_final.spef"; do
+        if [ ! "$flat/summary.txt" -nt "$file" ]; then
+            fail "flat timing in $flat is older than $file: run make flat"
         fi
     done
 done
-cmp -s runs/crossings.rst "$build/flat/crossings.rst" \
-    || fail "runs/crossings.rst differs from $build/flat/crossings.rst"
+cmp -s "$crossings" "$flat/crossings.rst" \
+    || fail "$crossings differs from $flat/crossings.rst"
 
 # ----------------------------------------------------------------------------
 # Output folder
@@ -168,8 +183,8 @@ for corner in $corners; do
     done
     HANDOFF_CORNER=$corner HANDOFF_CLOCK_SLEW=$out/logs/clock_slew_$corner.tsv \
     HANDOFF_LIBERTY="${libraries[$corner]} $srams$flow_views" \
-    HANDOFF_ODB=$build/tsa_top/results/6_final.odb \
-    HANDOFF_SPEF=$build/signoff/tsa_top/parasitics/$corner.spef \
+    HANDOFF_ODB=$top_results/6_final.odb \
+    HANDOFF_SPEF=$top_signoff/parasitics/$corner.spef \
     HANDOFF_SDC=$constraints/tsa_top.sdc \
         session clock_slew_$corner scripts/handoff/clock_slew.tcl
     if [ ! -f "$slews" ]; then
@@ -193,8 +208,8 @@ for level in $partitions tsa_top; do
         fi
         HANDOFF_LEVEL=$level HANDOFF_CORNER=$corner HANDOFF_OUT=$out/$level \
         HANDOFF_LIBERTY="$liberty" HANDOFF_CLOCK_SLEW=$slews \
-        HANDOFF_ODB=$build/$level/results/6_final.odb \
-        HANDOFF_SPEF=$build/signoff/$level/parasitics/$corner.spef \
+        HANDOFF_ODB=$(results_of $level)/6_final.odb \
+        HANDOFF_SPEF=$(signoff_of $level)/parasitics/$corner.spef \
         HANDOFF_SDC=$constraints/$level.sdc \
         HANDOFF_LEF=$([ $corner = SS ] && echo 1 || echo 0) \
             session views_${level}_$corner scripts/handoff/views.tcl
@@ -207,8 +222,8 @@ done
 # GDS, netlists, SPEF and SDC
 # ----------------------------------------------------------------------------
 for level in $levels; do
-    results=$build/$level/results
-    signoff=$build/signoff/$level
+    results=$(results_of $level)
+    signoff=$(signoff_of $level)
     cp "$results/6_final.gds" "$out/$level/$level.gds" || fail "copy of $level GDS"
     cp "$results/6_final.v" "$out/$level/$level.v" || fail "copy of $level netlist"
     for corner in $corners; do
@@ -234,12 +249,12 @@ cat "$out/logs/gds_check.log"
 # ----------------------------------------------------------------------------
 # Flat timing reports
 # ----------------------------------------------------------------------------
-cp "$build/flat/summary.txt" "$out/flat/summary.txt" || fail "copy of the flat summary"
-cp runs/crossings.rst "$out/flat/crossings.rst" || fail "copy of the crossing table"
+cp "$flat/summary.txt" "$out/flat/summary.txt" || fail "copy of the flat summary"
+cp "$crossings" "$out/flat/crossings.rst" || fail "copy of the crossing table"
 for mode in $modes; do
     for corner in slow fast; do
         mkdir -p "$out/flat/${mode}_$corner"
-        cp "$build/flat/${mode}_$corner/setup.rpt" "$build/flat/${mode}_$corner/hold.rpt" \
+        cp "$flat/${mode}_$corner/setup.rpt" "$flat/${mode}_$corner/hold.rpt" \
             "$out/flat/${mode}_$corner/" || fail "copy of the flat $mode $corner reports"
     done
 done
@@ -248,7 +263,7 @@ echo "handoff: flat timing $(tail -1 "$out/flat/summary.txt")"
 # ----------------------------------------------------------------------------
 # Pin order
 # ----------------------------------------------------------------------------
-HANDOFF_BUILD=$build PIN_ORDER_RST=$out/pin_order.rst PIN_ORDER_TSV=$out/pin_order.tsv \
+HANDOFF_BUILD=$build HANDOFF_TOP_RESULTS=$top_results PIN_ORDER_RST=$out/pin_order.rst PIN_ORDER_TSV=$out/pin_order.tsv \
     session pin_order scripts/handoff/pin_order.tcl
 
 if ! diff -q "$pin_order" "$out/pin_order.rst" > /dev/null; then

@@ -12,6 +12,9 @@ set rows {}
 proc database {level} {
     global build
     set file $build/$level/results/6_final.odb
+    if {$level eq "tsa_top" && [info exists ::env(HANDOFF_TOP_RESULTS)]} {
+        set file $::env(HANDOFF_TOP_RESULTS)/6_final.odb
+    }
     if {![file readable $file]} { error "missing input $file" }
     set db [odb::dbDatabase_create]
     odb::read_db $db $file

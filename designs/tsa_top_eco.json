@@ -1,0 +1,89 @@
+{
+  "top": "tsa_top",
+  "files": [
+    "build/eco/source/rtl/lib/tsa_capture_ram.v",
+    "build/eco/source/rtl/lib/tsa_log_ram.v",
+    "build/eco/source/rtl/lib/tsa_clock_gate.v",
+    "build/eco/source/rtl/lib/tsa_sync.v",
+    "build/eco/source/rtl/lib/tsa_reset_sync.v",
+    "build/eco/source/rtl/lane/*.v",
+    "build/eco/source/rtl/estimator/*.v",
+    "build/eco/source/rtl/top/*.v"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_core",
+      "period_ns": 0.909,
+      "target_ns": 0.909
+    },
+    {
+      "port": "hclk",
+      "period_ns": 2.5,
+      "target_ns": 2.5
+    }
+  ],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "hresetn",
+      "active": "low",
+      "sync": true
+    }
+  ],
+  "bench": {
+    "top": "tsa_tb",
+    "files": [
+      "build/eco/source/tb/tsa_tb.sv"
+    ],
+    "inc": [
+      "build/eco/source/tb"
+    ],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=estimate_offsets",
+      "+test=contention",
+      "+test=slow_rate",
+      "+test=registers",
+      "+test=core_reset",
+      "+test=ahb_reset",
+      "+test=gates",
+      "+test=bad_reader",
+      "+test=delay_range",
+      "+test=exact_cells",
+      "+test=last_entry"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": [
+    "model/lane_model.py",
+    "model/estimator_model.py"
+  ],
+  "macros": [
+    "fakeram7_64x28",
+    "fakeram7_256x32",
+    "tsa_lane",
+    "tsa_estimator"
+  ],
+  "flow": {
+    "config": "eco/flow/config.mk",
+    "sdc": [
+      "constraints/tsa_top.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_lane_samples_per_cycle",
+    "claimed": null
+  },
+  "platform": "asap7",
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

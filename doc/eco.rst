@@ -1,0 +1,132 @@
+.. ===========================================================================
+.. eco.rst : release 1.2 functional ECO plan
+.. ===========================================================================
+
+==================================
+Reader Skew Aligner: Release 1.2
+==================================
+
+Release 1.2 adds the last-entry registers LAST0 and LAST1 (Ports and
+Registers, section 3.3) to release 1.1 as a functional ECO on the routed
+top. The lanes and the estimator are unchanged and enter through their
+release views and GDS. The RTL in rtl/ and the scripts that build release
+1.1 stay as they are, so make still rebuilds release 1.1 exactly.
+
+1. Logic Change
+===============
+
+1.1 Registers
+-------------
+
+Each log controller keeps a 32-bit register with the entry that it last
+wrote into its log RAM. It loads in the cycle in which the entry takes the
+RAM port (write_now), from the same sequence number and entry bits that the
+RAM receives, with bit 23 set. A core reset clears it. hresetn does not
+reach the core domain, so it leaves the register unchanged.
+
+The register file decodes a read of word 17 or 18 in the command cycle into
+a two-stage pipeline per head (last_pending, last_done). In the cycle of
+last_done the response takes the head's last entry. The command reaches the
+core (Ports and Registers, section 3.1) one cycle after the command cycle,
+so the register is sampled at the end of the cycle after the one in which
+the read reached the core, and it holds every entry whose write cycle is
+that cycle or earlier. This gives the same outcome as a log read of the
+entry's address. A read of LAST is not a plain access. A write to LAST is,
+and changes nothing.
+
+The AHB slave in the hclk domain adds words 17 and 18 to its map, so that
+0x044 and 0x048 answer OKAY.
+
+1.2 Added Logic Depth
+---------------------
+
+The table gives the depth that the change adds to each path that it
+touches, counted in gates of the release netlist's mapping.
+
+=====================================  =====================================  ===========
+path                                   change                                 added depth
+=====================================  =====================================  ===========
+command_address to error1 and error0   none in the logic; two more loads on   0
+(the top's worst path in release 1.1)  each of command_address[4:0]
+command_address to last_pending        new 5-bit compare with the access and  new, 3
+                                       read terms, flop to flop
+command_address to response_valid      plain_access gains one term            1
+register read mux to response_data     two more priority legs, whose selects  0 to 1
+                                       (last_done) and data (last entries)
+                                       are flops
+write_now to last entries              load enable and reset of each bit      new, 2
+ahb_haddr to the slave's state         two 5-bit compares join mapped         1
+=====================================  =====================================  ===========
+
+The new read data thus comes from flops and meets the read mux only at its
+last level, and the decode of LAST ends in its own flops, so the
+register-file path that sets the top's margin keeps its gates. Its only
+cost is the added load on command_address[4:0], about one gate input per
+bit.
+
+2. Layout
+=========
+
+2.1 Patch
+---------
+
+The patched sources are synthesized with the release settings. Two
+netlists, the release's synthesized top and the patched one, are compared
+endpoint by endpoint (every flip-flop input, every macro input and every
+output port). A net is matched across the two by its values over random
+patterns of the sources of its cone (flops, ports, macro pins) and by the
+set of those sources, and every match is then proved with Yices. An
+endpoint whose function changed gets the patched netlist's fan-in cone,
+copied down to nets that the routed database already drives: flop outputs,
+ports, macro pins, and release gates that the database still holds with the
+same function. Gates that then drive nothing are removed.
+
+Against release 1.1's synthesized netlist the patch has 183 changed
+endpoints: the 68 new flops (32 last-entry bits per head and the four
+read-pipeline flops), response_data[31:0], response_valid, and the
+slave's state, ahb_hresp, request_address[9:0] and request_write. It copies
+415 gates and adds the 68 flops, so the patch is 483 cells.
+
+2.2 Placement, Clock and Scan
+-----------------------------
+
+Each new cell starts at the mean position of the placed cells that it
+connects to and is legalized with every release cell locked. Each new flop
+takes the clock leaf of the nearest release flop on the free-running
+clk_core tree, so the 68 flops spread over the leaves in the top's east
+region instead of loading one. The new flops are scan flops (SDFH, as the
+floorplan step makes every flop) and form one segment ahead of the scan_out
+buffer of the top's clk_core chain whose end lies nearest to them.
+
+2.3 Routing and Repair
+----------------------
+
+Global routing runs incrementally around the edits. Only the nets whose
+pins changed lose their wires, the clock leaves that gained flops included,
+and detailed routing completes them. The ECO'd database is then extracted
+and judged in the functional mode. A repair with the release's ECO rules
+(slew and capacitance to 10% under their limits, hold to 5 ps, setup to 0,
+new cells alone legalized) follows only if a figure misses, and is kept
+only if no figure gets worse.
+
+3. Targets
+==========
+
+The targets below are derived from the patch's size before the ECO runs.
+
+============================  ========  ==================================================
+figure                        target    derivation
+============================  ========  ==================================================
+cells added                   <= 966    twice the patch's 483 cells, which leaves one
+                                        repair cell for each patch cell
+cells removed                 <= 415    no more than the patch copies, since each removed
+                                        gate belonged to a replaced cone
+start cells moved             0         every release cell is locked through legalization
+nets rerouted                 <= 1,450  three for each patch cell: its output, and the
+                                        inputs and clock leaves whose pins changed
+pins, pin order, outline      kept      no port is added and the die is unchanged
+============================  ========  ==================================================
+
+The limits of release 1.1 apply unchanged. The top's thin margins in
+release 1.1 were hold at FF (+4.6 ps) and the worst slew (317.0 ps against
+320 ps). Both are reported before and after the ECO.

@@ -1,0 +1,616 @@
+# ============================================================================
+# functional_eco.tcl : release 1.2 patch on the routed top
+# ============================================================================
+
+set role [expr {[info exists ::env(ECO_ROLE)] ? $::env(ECO_ROLE) : "drive"}]
+set results $::env(RESULTS_DIR)
+set reports $::env(REPORTS_DIR)
+
+if {$role ne "drive"} {
+    source $::env(SCRIPTS_DIR)/load.tcl
+    source $::env(FLOW_COMMON)/lib.tcl
+    source /opt/signoff/sdc.tcl
+    load_design $::env(ECO_DB) 5_route.sdc
+    set ::clock_tree_built 1
+    set ::env(SIGNOFF_MODE) func
+    read_sdc $::env(LEVEL_SDC)
+    set_propagated_clock [all_clocks]
+    source $::env(FLOW_LEVEL)/legalize.tcl
+    set block [ord::get_db_block]
+    set db [ord::get_db]
+}
+
+# ----------------------------------------------------------------------------
+# Cells of the release
+# ----------------------------------------------------------------------------
+# The patch generator reuses a release gate only where the routed database
+# still holds it, since the flow removed and resized many.
+if {$role eq "cells"} {
+    set channel [open $results/release_cells.txt w]
+    foreach inst [$block getInsts] {
+        puts $channel "[$inst getName] [[$inst getMaster] getName]"
+    }
+    close $channel
+    exit
+}
+
+# ----------------------------------------------------------------------------
+# Connections
+# ----------------------------------------------------------------------------
+proc connections {} {
+    set result {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial]} continue
+        set pins {}
+        foreach iterm [$net getITerms] {
+            lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        }
+        foreach bterm [$net getBTerms] { lappend pins [$bterm getName] }
+        dict set result [$net getName] [lsort $pins]
+    }
+    return $result
+}
+
+proc distance {a b} {
+    lassign [$a getLocation] ax ay
+    lassign [$b getLocation] bx by
+    return [expr {abs($ax - $bx) + abs($ay - $by)}]
+}
+
+# Routing as in the release's route stage, for the incremental rounds.
+proc start_routing {} {
+    set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+    if {[info exists ::env(GRT_LAYER_ADJUSTMENTS)]} {
+        foreach {layer adjustment} $::env(GRT_LAYER_ADJUSTMENTS) {
+            set_global_routing_layer_adjustment $layer $adjustment
+        }
+    }
+    global_route -start_incremental
+}
+
+# Only the nets whose pins changed lose their wires. Every other net keeps
+# its route, and the clock nets that took new flops are routed again.
+proc finish_routing {before channel} {
+    set block [ord::get_db_block]
+    set after [connections]
+    set rerouted 0
+    dict for {name pins} $after {
+        if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
+        set net [$block findNet $name]
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+        incr rerouted
+    }
+    global_route -end_incremental
+    puts "ECO: $rerouted nets rerouted"
+    puts $channel "nets rerouted: $rerouted"
+
+    set arguments {}
+    append_env_var arguments dbProcessNode -db_process_node 1
+    append_env_var arguments OR_SEED -or_seed 1
+    append_env_var arguments OR_K -or_k 1
+    append_env_var arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+    append_env_var arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+    append_env_var arguments DISABLE_VIA_GEN -disable_via_gen 0
+    append_env_var arguments REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+    detailed_route -output_drc $::env(REPORTS_DIR)/eco_patch_drc.rpt {*}$arguments -verbose 1
+    filler_placement $::env(FILL_CELLS)
+    global_connect
+}
+
+# Legalize with every start cell locked, so that only new cells move.
+proc legalize_new {start_cells} {
+    set locked {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $start_cells [$inst getName]]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked { $inst setPlacementStatus PLACED }
+    check_placement -verbose
+}
+
+# ----------------------------------------------------------------------------
+# Patch
+# ----------------------------------------------------------------------------
+if {$role eq "patch"} {
+    set channel [open $reports/eco_patch.rpt w]
+    remove_fillers
+    set start_cells {}
+    foreach inst [$block getInsts] {
+        dict set start_cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    }
+    set before [connections]
+    start_routing
+
+    # Patch procedures that the generated file calls
+    array set ::eco_new {}
+    array set ::eco_nets {}
+    set ::eco_clock_pins {}
+    set ::eco_released {}
+    set ::eco_index 0
+
+    proc eco_net {name} {
+        if {![info exists ::eco_nets($name)]} {
+            set ::eco_nets($name) [odb::dbNet_create [ord::get_db_block] "eco_net_[incr ::eco_index]"]
+        }
+        return $::eco_nets($name)
+    }
+
+    proc output_net {inst pin} {
+        set iterm [$inst findITerm $pin]
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+            set net [odb::dbNet_create [ord::get_db_block] "eco_net_[incr ::eco_index]"]
+            $iterm connect $net
+        }
+        return $net
+    }
+
+    proc find_inst {name} {
+        set inst [[ord::get_db_block] findInst $name]
+        if {$inst eq "NULL"} { error "ECO: no instance $name in the database" }
+        return $inst
+    }
+
+    proc eco_source {value} {
+        set block [ord::get_db_block]
+        switch [lindex $value 0] {
+            const {
+                set master [expr {[lindex $value 1] ? "TIEHIx1_ASAP7_75t_R" : "TIELOx1_ASAP7_75t_R"}]
+                set name "eco_tie_[incr ::eco_index]"
+                set tie [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+                set ::eco_new($name) $tie
+                return [output_net $tie [expr {[lindex $value 1] ? "H" : "L"}]]
+            }
+            register - gate - pin {
+                return [output_net [find_inst [lindex $value 1]] [lindex $value 2]]
+            }
+            port {
+                set net [[$block findBTerm [lindex $value 1]] getNet]
+                # the port buffer's output, where there is one
+                set loads [$net getITerms]
+                if {[llength $loads] == 1 && [string match input* [[[lindex $loads 0] getInst] getName]]} {
+                    return [output_net [[lindex $loads 0] getInst] Y]
+                }
+                return $net
+            }
+            copy {
+                return [eco_net [lindex $value 1]]
+            }
+        }
+        error "ECO: unknown source $value"
+    }
+
+    proc eco_flop {name master} {
+        regexp {^DFF([HL])QNx([1-3])_ASAP7_75t_(\w+)$} $master -> edge drive flavour
+        set scan [odb::dbInst_create [ord::get_db_block] \
+            [[ord::get_db] findMaster SDF${edge}x${drive}_ASAP7_75t_$flavour] $name]
+        set ::eco_new($name) $scan
+    }
+
+    proc eco_gate {master inputs outputs} {
+        set cell_name "eco_cell_[incr ::eco_index]"
+        set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $cell_name]
+        set ::eco_new($cell_name) $inst
+        foreach output $outputs {
+            lassign $output pin net
+            [$inst findITerm $pin] connect [eco_net $net]
+        }
+        foreach input $inputs {
+            lassign $input pin value
+            [$inst findITerm $pin] connect [eco_source $value]
+        }
+    }
+
+    proc eco_connect {instance pin value} {
+        set inst [find_inst $instance]
+        if {$pin eq "CLK"} {
+            lappend ::eco_clock_pins $inst
+            return
+        }
+        set iterm [$inst findITerm $pin]
+        if {[$iterm getNet] ne "NULL"} {
+            lappend ::eco_released [$iterm getNet]
+            $iterm disconnect
+        }
+        $iterm connect [eco_source $value]
+    }
+
+    proc eco_remove_register {name} {
+        set inst [find_inst $name]
+        puts "ECO: register $name removed"
+        odb::dbInst_destroy $inst
+    }
+
+    source $results/eco_patch.tcl
+    puts $channel "cells created: [array size ::eco_new]"
+
+    # Dead gates
+    # Only the drivers of the nets that the patch released are swept, and
+    # then their own drivers, so that cells which drive nothing by design
+    # (the clock tree's dummy loads) stay. Registers, macros and cells on
+    # clock nets stay too.
+    set removed {}
+    set nets $::eco_released
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        if {[catch {$net getName}]} continue
+        if {[llength [$net getBTerms]] > 0} continue
+        set driver ""
+        set loads 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } else { incr loads }
+        }
+        if {$driver eq "" || $loads > 0} continue
+        set master [$driver getMaster]
+        if {[$master isBlock] || [regexp {^(SDF|DFF|ICG)} [$master getName]]} continue
+        set inputs {}
+        set loaded 0
+        set clocked 0
+        foreach iterm [$driver getITerms] {
+            if {[$iterm getSigType] in {POWER GROUND}} continue
+            set other [$iterm getNet]
+            if {$other eq "NULL"} continue
+            if {[$other getSigType] eq "CLOCK"} { set clocked 1 }
+            if {[$iterm isOutputSignal]} {
+                if {[llength [$other getITerms]] > 1 || [llength [$other getBTerms]] > 0} { set loaded 1 }
+            } else {
+                lappend inputs $other
+            }
+        }
+        if {$loaded || $clocked} continue
+        set name [$driver getName]
+        lappend removed $name
+        odb::dbInst_destroy $driver
+        if {[llength [$net getITerms]] == 0} { odb::dbNet_destroy $net }
+        foreach input $inputs {
+            if {[llength [$input getITerms]] == 0 && [llength [$input getBTerms]] == 0} {
+                odb::dbNet_destroy $input
+            } else {
+                lappend nets $input
+            }
+        }
+    }
+    puts "ECO: [llength $removed] dead gates removed"
+    puts $channel "dead gates removed: [llength $removed]"
+    foreach name [lsort $removed] { puts $channel "  removed $name" }
+
+    # First places
+    # Each new cell starts at the mean place of the placed cells it
+    # connects to; cells joined only to other new cells follow in the
+    # next passes.
+    set located {}
+    for {set pass 0} {$pass < 8} {incr pass} {
+        foreach name [array names ::eco_new] {
+            if {[dict exists $located $name]} continue
+            set inst $::eco_new($name)
+            set sum_x 0
+            set sum_y 0
+            set count 0
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$iterm getSigType] in {POWER GROUND}} continue
+                foreach other [$net getITerms] {
+                    set neighbour [$other getInst]
+                    set other_name [$neighbour getName]
+                    if {$neighbour eq $inst} continue
+                    if {[info exists ::eco_new($other_name)] && ![dict exists $located $other_name]} continue
+                    if {[[$neighbour getMaster] isBlock]} {
+                        set box [$other getBBox]
+                        set x [$box xMin]
+                        set y [$box yMin]
+                    } else {
+                        lassign [$neighbour getLocation] x y
+                    }
+                    set sum_x [expr {$sum_x + $x}]
+                    set sum_y [expr {$sum_y + $y}]
+                    incr count
+                }
+            }
+            if {$count == 0} continue
+            $inst setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+            $inst setPlacementStatus PLACED
+            dict set located $name 1
+        }
+    }
+    foreach name [array names ::eco_new] {
+        if {![dict exists $located $name]} { error "ECO: no place found for $name" }
+    }
+
+    # Clock
+    # A new flop takes the clock leaf of the nearest release flop on the
+    # free-running clk_core tree whose leaf has gained fewer than four new
+    # flops. Nearest alone put 29 of the 68 on one leaf.
+    set release_flops {}
+    foreach inst [$block getInsts] {
+        if {[info exists ::eco_new([$inst getName])]} continue
+        if {![string match SDFH* [[$inst getMaster] getName]]} continue
+        set clock_net [[$inst findITerm CLK] getNet]
+        if {$clock_net eq "NULL"} continue
+        set gated 0
+        foreach iterm [$clock_net getITerms] {
+            if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} { set gated 1 }
+        }
+        if {$gated} continue
+        lappend release_flops $inst
+    }
+    set leaves {}
+    foreach inst $::eco_clock_pins {
+        set nearest ""
+        foreach candidate [lsort -command [list apply {{inst a b} {
+            expr {[distance $inst $a] - [distance $inst $b]}
+        }} $inst] $release_flops] {
+            set leaf [[[$candidate findITerm CLK] getNet] getName]
+            if {[dict exists $leaves $leaf] && [dict get $leaves $leaf] >= 4} continue
+            if {[clock_port $candidate] eq "clk_core"} { set nearest $candidate; break }
+        }
+        if {$nearest eq ""} { error "ECO: no clk_core flop near [$inst getName]" }
+        set clock_net [[$nearest findITerm CLK] getNet]
+        [$inst findITerm CLK] connect $clock_net
+        [$inst findITerm SE] connect [[$nearest findITerm SE] getNet]
+        dict incr leaves [$clock_net getName]
+    }
+    dict for {leaf count} $leaves {
+        puts $channel "clock leaf $leaf: $count new flops"
+    }
+
+    # Scan
+    # The new flops form one segment at the end of the top's clk_core chain
+    # whose end lies nearest to them, ahead of the AND gate with scan_mode
+    # that keeps scan_out low in the functional mode.
+    set flops [lmap inst $::eco_clock_pins {expr {[string match SDF* [[$inst getMaster] getName]] ? $inst : [continue]}}]
+    if {[llength $flops]} {
+        set sum_x 0
+        set sum_y 0
+        foreach inst $flops {
+            lassign [$inst getLocation] x y
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+        }
+        set centre_x [expr {$sum_x / [llength $flops]}]
+        set centre_y [expr {$sum_y / [llength $flops]}]
+        set best ""
+        foreach chain [scan_chain_plan] {
+            lassign $chain clock input output
+            if {$clock ne "clk_core"} continue
+            set gate [$block findInst [string map {[ _ ] {}} $output]_gate]
+            if {$gate eq "NULL"} { error "ECO: no scan_mode gate for $output" }
+            lassign [$gate getLocation] x y
+            set length [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
+            if {$best eq "" || $length < [lindex $best 1]} { set best [list $gate $length $output] }
+        }
+        lassign $best gate length output
+        set chain_end [[$gate findITerm A] getNet]
+
+        # nearest neighbour order from the chain's last flop
+        set previous [[lindex [lmap iterm [$chain_end getITerms] {
+            expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0] getInst]
+        set order {}
+        set left $flops
+        while {[llength $left]} {
+            set next [lindex [lsort -command [list apply {{inst a b} {
+                expr {[distance $inst $a] - [distance $inst $b]}
+            }} $previous] $left] 0]
+            lappend order $next
+            set left [lsearch -all -inline -not -exact $left $next]
+            set previous $next
+        }
+        set net $chain_end
+        foreach inst $order {
+            [$inst findITerm SI] connect $net
+            set net [output_net $inst QN]
+        }
+        [$gate findITerm A] disconnect
+        [$gate findITerm A] connect $net
+        puts "ECO: [llength $order] new flops stitched ahead of $output"
+        puts $channel "scan: [llength $order] new flops ahead of $output"
+    }
+
+    legalize_new $start_cells
+
+    # Fanout of the patch
+    # The patch hangs up to 55 new loads on one release flop (write_now of
+    # each log controller), so where a net has more than 12 new loads,
+    # these are split into groups of up to 10 neighbours, each behind a
+    # BUFx4 at the group's centre. The release loads stay where they are.
+    # The repair after routing sees only what is left.
+    set now [connections]
+    set fanout_buffers 0
+    dict for {name pins} $now {
+        if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
+        set net [$block findNet $name]
+        if {[$net getSigType] ne "SIGNAL"} continue
+        set sinks {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal] || ![info exists ::eco_new([[$iterm getInst] getName])]} continue
+            lassign [[$iterm getInst] getLocation] x y
+            lappend sinks [list $iterm $x $y]
+        }
+        if {[llength $sinks] <= 12} continue
+        set sinks [lsort -integer -index 1 $sinks]
+        set groups [expr {([llength $sinks] + 9) / 10}]
+        set size [expr {([llength $sinks] + $groups - 1) / $groups}]
+        for {set first 0} {$first < [llength $sinks]} {incr first $size} {
+            set group [lsort -integer -index 2 [lrange $sinks $first [expr {$first + $size - 1}]]]
+            set sum_x 0
+            set sum_y 0
+            foreach sink $group {
+                set sum_x [expr {$sum_x + [lindex $sink 1]}]
+                set sum_y [expr {$sum_y + [lindex $sink 2]}]
+            }
+            incr fanout_buffers
+            set buffer [odb::dbInst_create $block [$db findMaster BUFx4_ASAP7_75t_R] eco_fanout_$fanout_buffers]
+            set output [odb::dbNet_create $block eco_fanout_net_$fanout_buffers]
+            foreach sink $group {
+                [lindex $sink 0] disconnect
+                [lindex $sink 0] connect $output
+            }
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm Y] connect $output
+            $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+            $buffer setPlacementStatus PLACED
+            set ::eco_new([$buffer getName]) $buffer
+        }
+    }
+    puts "ECO: $fanout_buffers fanout buffers"
+    puts $channel "fanout buffers: $fanout_buffers"
+    estimate_parasitics -placement
+
+    # Scan links
+    # The new chain links are timed for hold with scan_en high, as in the
+    # shift mode, and a link under 15 ps gets a hold cell at its SI pin.
+    set_case_analysis 1 [get_ports scan_en]
+    set new_flops {}
+    foreach inst $flops { dict set new_flops [$inst getName] 1 }
+    set hold_cells 0
+    foreach pin [get_pins */SI] {
+        set inst [[sta::sta_to_db_pin $pin] getInst]
+        if {![dict exists $new_flops [$inst getName]]} continue
+        set path [find_timing_paths -to $pin -path_delay min]
+        if {$path eq "" || [get_property $path slack] >= 15.0} continue
+        incr hold_cells
+        lassign [$inst getLocation] x y
+        insert_buffer -buffer_cell HB1xp67_ASAP7_75t_R -load_pins [list $pin] \
+            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+            -buffer_name eco_scan_hold_$hold_cells -net_name eco_scan_hold_net_$hold_cells
+    }
+    set_case_analysis 0 [get_ports scan_en]
+    puts "ECO: $hold_cells new chain links given a hold cell"
+    puts $channel "scan hold cells: $hold_cells"
+
+    foreach inst [$block getInsts] {
+        if {![dict exists $start_cells [$inst getName]]} { set ::eco_new([$inst getName]) $inst }
+    }
+    legalize_new $start_cells
+    global_connect
+
+    # Start cells that moved or changed, which should be none
+    set moved 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $start_cells $name]} continue
+        set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+        if {[dict get $start_cells $name] ne $now} { incr moved }
+    }
+    puts $channel "start cells moved or resized: $moved"
+    puts $channel "cells added: [array size ::eco_new]"
+
+    finish_routing $before $channel
+    close $channel
+    write_db $results/5_4_patched.odb
+
+    # The cells that sign-off's frozen check must excuse
+    set names {}
+    foreach inst $::eco_clock_pins { lappend names [$inst getName] }
+    set names [lsort -unique [concat $names $removed]]
+    set except [open $results/tsa_top_eco.frozen.toml w]
+    puts $except "# Generated by eco/flow/functional_eco.tcl (make eco-route): the cells that"
+    puts $except "# the release 1.2 ECO adds to the clock tree or removes."
+    puts $except "\[frozen\]"
+    puts $except "except = \["
+    foreach name $names { puts $except "    \"$name\"," }
+    puts $except "\]"
+    close $except
+    exit
+}
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+# The release's ECO rules: slew and capacitance to 10% under the limits,
+# hold to 5 ps and setup to 0 from the patched database's own extraction,
+# new cells alone legalized, and the result kept only if no figure got
+# worse.
+if {$role eq "repair"} {
+    foreach corner $::env(CORNERS) {
+        read_spef -corner $corner $results/5_4_eco_patched.spef
+    }
+    set channel [open $reports/eco_repair.rpt w]
+    remove_fillers
+    set before [connections]
+    array set ::eco_new {}
+    set start {}
+    foreach inst [$block getInsts] { dict set start [$inst getName] 1 }
+    start_routing
+    repair_design -slew_margin 10 -cap_margin 10
+    repair_timing -hold -hold_margin 5 -setup_margin 0 -verbose
+    repair_timing -setup -setup_margin 0 -verbose
+    foreach inst [$block getInsts] {
+        if {![dict exists $start [$inst getName]]} { set ::eco_new([$inst getName]) $inst }
+    }
+    puts $channel "cells added by repair: [array size ::eco_new]"
+    legalize_new $start
+    global_connect
+    finish_routing $before $channel
+    close $channel
+    write_db $results/5_4_repaired.odb
+    exit
+}
+
+# ----------------------------------------------------------------------------
+# Drive
+# ----------------------------------------------------------------------------
+proc session {script role database {tag ""}} {
+    set ::env(ECO_ROLE) $role
+    set ::env(ECO_DB)   $database
+    set ::env(ECO_TAG)  $tag
+    exec $::env(OPENROAD_EXE) -no_init -exit -threads $::env(NUM_CORES) $script >@ stdout 2>@ stderr
+    unset ::env(ECO_ROLE)
+}
+
+proc figures {tag} {
+    set channel [open $::env(RESULTS_DIR)/5_4_eco_$tag.txt]
+    set figures [read $channel]
+    close $channel
+    return $figures
+}
+
+proc record {channel when figures} {
+    set line [format "%-8s setup %8.1f ps  hold %8.1f ps  slew %5d  capacitance %5d" $when \
+        [dict get $figures setup] [dict get $figures hold] \
+        [dict get $figures slew] [dict get $figures capacitance]]
+    puts $line
+    puts $channel $line
+}
+
+set own [info script]
+set judge $::env(FLOW_COMMON)/eco.tcl
+set channel [open $reports/eco.rpt w]
+
+session $own cells release.odb
+exec python3 [file dirname $own]/cone_patch.py \
+    $::env(ECO_RELEASE_NETLIST) $results/1_2_yosys.v --cells $results/release_cells.txt \
+    --tcl $results/eco_patch.tcl --summary $reports/eco_patch_summary.rpt >@ stdout 2>@ stderr
+
+session $judge judge release.odb release
+record $channel release [figures release]
+session $own patch release.odb
+session $judge judge 5_4_patched.odb patched
+set patched [figures patched]
+record $channel patched $patched
+
+set clean [expr {[dict get $patched setup] >= 0 && [dict get $patched hold] >= 0 &&
+                 [dict get $patched slew] == 0 && [dict get $patched capacitance] == 0}]
+set kept 0
+if {!$clean} {
+    session $own repair 5_4_patched.odb
+    session $judge judge 5_4_repaired.odb repaired
+    set repaired [figures repaired]
+    record $channel repaired $repaired
+    set kept [expr {min([dict get $repaired setup], 0) >= min([dict get $patched setup], 0) &&
+                    min([dict get $repaired hold], 0) >= min([dict get $patched hold], 0) &&
+                    [dict get $repaired slew] <= [dict get $patched slew] &&
+                    [dict get $repaired capacitance] <= [dict get $patched capacitance]}]
+}
+if {$kept} {
+    file copy -force $results/5_4_repaired.odb $results/5_route.odb
+    puts $channel "repair kept"
+} else {
+    file copy -force $results/5_4_patched.odb $results/5_route.odb
+    puts $channel [expr {$clean ? "nothing to repair" : "repair dropped, the patched database goes on"}]
+}
+close $channel
