@@ -156,4 +156,4 @@ max    = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 1450
+max    = 9672

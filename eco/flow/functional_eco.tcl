@@ -68,21 +68,28 @@ proc start_routing {} {
     global_route -start_incremental
 }
 
-# Only the nets whose pins changed lose their wires. Every other net keeps
-# its route, and the clock nets that took new flops are routed again.
+# Every signal net is routed again along its guides, as in the release's
+# own ECO stage. With only the changed nets open, the router kept 578
+# violations beside the new cells through four rounds that also opened
+# the nets it reported, because the untouched wires there were fixed.
+# Clock nets keep their wires unless they took new flops.
 proc finish_routing {before channel} {
     set block [ord::get_db_block]
     set after [connections]
+    set changed 0
     set rerouted 0
     dict for {name pins} $after {
-        if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
         set net [$block findNet $name]
+        set touched [expr {![dict exists $before $name] || [dict get $before $name] ne $pins}]
+        incr changed $touched
+        if {[$net getSigType] eq "CLOCK" && !$touched} continue
         set wire [$net getWire]
         if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
         incr rerouted
     }
     global_route -end_incremental
-    puts "ECO: $rerouted nets rerouted"
+    puts "ECO: $changed nets changed, $rerouted nets rerouted"
+    puts $channel "nets changed: $changed"
     puts $channel "nets rerouted: $rerouted"
 
     set arguments {}
@@ -93,7 +100,37 @@ proc finish_routing {before channel} {
     append_env_var arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
     append_env_var arguments DISABLE_VIA_GEN -disable_via_gen 0
     append_env_var arguments REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
-    detailed_route -output_drc $::env(REPORTS_DIR)/eco_patch_drc.rpt {*}$arguments -verbose 1
+
+    # The router can stop on pins of untouched nets that lost their access
+    # points beside the new cells (DRT-1231). Those nets lose their wires
+    # too and the router runs again. The pins are read from the router's
+    # messages.
+    for {set round 1} {1} {incr round} {
+        utl::teeStringBegin
+        set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_patch_drc.rpt {*}$arguments -verbose 1} message]
+        set text [utl::teeStringEnd]
+        if {!$failed} break
+        set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
+        if {$round > 3 || [llength $pins] == 0} { error $message }
+        set opened 0
+        foreach {match pin} $pins {
+            set slash [string last / $pin]
+            set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+            if {$inst eq "NULL"} continue
+            set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+            if {$net eq "NULL"} continue
+            set wire [$net getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+                incr opened
+                incr rerouted
+            }
+        }
+        puts "ECO: detailed routing round $round stopped on pins without access, $opened more nets opened"
+        puts $channel "nets opened after DRT-1231 in round $round: $opened"
+    }
+
+    puts $channel "nets rerouted in all: $rerouted"
     filler_placement $::env(FILL_CELLS)
     global_connect
 }
@@ -110,6 +147,41 @@ proc legalize_new {start_cells} {
     detailed_placement
     foreach inst $locked { $inst setPlacementStatus PLACED }
     check_placement -verbose
+}
+
+# Release cells by name, which the ECO never moves or resizes
+proc release_cells {} {
+    set cells {}
+    set channel [open $::env(RESULTS_DIR)/release_cells.txt]
+    foreach line [split [read $channel] \n] {
+        if {$line ne ""} { dict set cells [lindex $line 0] 1 }
+    }
+    close $channel
+    return $cells
+}
+
+# Hold the release out of a repair: its cells ("cells"), or its cells and
+# every net with a release pin ("both").
+proc hold_release {cells mode} {
+    set held {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[dict exists $cells [$inst getName]] && ![$inst isDoNotTouch]} {
+            $inst setDoNotTouch 1
+            lappend held $inst
+        }
+    }
+    if {$mode eq "cells"} { return $held }
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial] || [$net isDoNotTouch]} continue
+        set release [llength [$net getBTerms]]
+        foreach iterm [$net getITerms] {
+            if {[dict exists $cells [[$iterm getInst] getName]]} { incr release }
+        }
+        if {$release == 0} continue
+        $net setDoNotTouch 1
+        lappend held $net
+    }
+    return $held
 }
 
 # ----------------------------------------------------------------------------
@@ -412,53 +484,71 @@ if {$role eq "patch"} {
 
     legalize_new $start_cells
 
-    # Fanout of the patch
-    # The patch hangs up to 55 new loads on one release flop (write_now of
-    # each log controller), so where a net has more than 12 new loads,
-    # these are split into groups of up to 10 neighbours, each behind a
-    # BUFx4 at the group's centre. The release loads stay where they are.
-    # The repair after routing sees only what is left.
+    # Isolation
+    # A release net that gained four new loads or more, or one further than
+    # 25 um from its driver, keeps its own loads and wires, and its new
+    # loads move behind a BUFx4 beside its driver. Release loads further
+    # than 25 um from a new driver (the chain's end at its scan_mode gate)
+    # move behind a BUFx4 beside that driver in the same way. The patch hung up to 55
+    # new loads on one release flop (write_now of each log controller),
+    # which read 450 ps of slew at SS.
     set now [connections]
-    set fanout_buffers 0
+    set isolated 0
     dict for {name pins} $now {
         if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
         set net [$block findNet $name]
         if {[$net getSigType] ne "SIGNAL"} continue
-        set sinks {}
+        set driver ""
         foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal] || ![info exists ::eco_new([[$iterm getInst] getName])]} continue
-            lassign [[$iterm getInst] getLocation] x y
-            lappend sinks [list $iterm $x $y]
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
         }
-        if {[llength $sinks] <= 12} continue
-        set sinks [lsort -integer -index 1 $sinks]
-        set groups [expr {([llength $sinks] + 9) / 10}]
-        set size [expr {([llength $sinks] + $groups - 1) / $groups}]
-        for {set first 0} {$first < [llength $sinks]} {incr first $size} {
-            set group [lsort -integer -index 2 [lrange $sinks $first [expr {$first + $size - 1}]]]
-            set sum_x 0
-            set sum_y 0
-            foreach sink $group {
-                set sum_x [expr {$sum_x + [lindex $sink 1]}]
-                set sum_y [expr {$sum_y + [lindex $sink 2]}]
+        if {$driver eq ""} continue
+        lassign [$driver getLocation] dx dy
+        set far [expr {25 * [$block getDbUnitsPerMicron]}]
+        set loads {}
+        set reach 0
+        if {[dict exists $start_cells [$driver getName]]} {
+            # a release driver: its new loads
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal] || [dict exists $start_cells [[$iterm getInst] getName]]} continue
+                lassign [[$iterm getInst] getLocation] lx ly
+                set reach [expr {max($reach, abs($lx - $dx) + abs($ly - $dy))}]
+                lappend loads $iterm
             }
-            incr fanout_buffers
-            set buffer [odb::dbInst_create $block [$db findMaster BUFx4_ASAP7_75t_R] eco_fanout_$fanout_buffers]
-            set output [odb::dbNet_create $block eco_fanout_net_$fanout_buffers]
-            foreach sink $group {
-                [lindex $sink 0] disconnect
-                [lindex $sink 0] connect $output
+            if {[llength $loads] < 4 && $reach <= $far} continue
+        } else {
+            # a new driver: its far release loads, such as the chain's end
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal] || ![dict exists $start_cells [[$iterm getInst] getName]]} continue
+                lassign [[$iterm getInst] getLocation] lx ly
+                if {abs($lx - $dx) + abs($ly - $dy) > $far} { lappend loads $iterm }
             }
-            [$buffer findITerm A] connect $net
-            [$buffer findITerm Y] connect $output
-            $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
-            $buffer setPlacementStatus PLACED
-            set ::eco_new([$buffer getName]) $buffer
+            if {![llength $loads]} continue
         }
+        incr isolated
+        set buffer [odb::dbInst_create $block [$db findMaster BUFx4_ASAP7_75t_R] eco_isolate_$isolated]
+        set output [odb::dbNet_create $block eco_isolate_net_$isolated]
+        foreach iterm $loads {
+            $iterm disconnect
+            $iterm connect $output
+        }
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $output
+        $buffer setLocation {*}[$driver getLocation]
+        $buffer setPlacementStatus PLACED
+        set ::eco_new([$buffer getName]) $buffer
     }
-    puts "ECO: $fanout_buffers fanout buffers"
-    puts $channel "fanout buffers: $fanout_buffers"
+    puts "ECO: $isolated release nets isolated"
+    puts $channel "isolation buffers: $isolated"
+    legalize_new $start_cells
+
+    # Repair of the new logic
+    # Slew and capacitance from placement parasitics, with the release's
+    # cells and their nets held out. Hold waits for the extraction.
     estimate_parasitics -placement
+    set held [hold_release $start_cells both]
+    repair_design -slew_margin 10 -cap_margin 10
+    foreach object $held { $object setDoNotTouch 0 }
 
     # Scan links
     # The new chain links are timed for hold with scan_en high, as in the
@@ -536,14 +626,32 @@ if {$role eq "repair"} {
     set start {}
     foreach inst [$block getInsts] { dict set start [$inst getName] 1 }
     start_routing
-    repair_design -slew_margin 10 -cap_margin 10
+    set release [release_cells]
+
+    # Release cells are never resized, so that none grows in place. A repair
+    # that then cannot rewire a release load stops (RSZ-3006), and runs
+    # again with the nets of release pins held out too.
+    set held [hold_release $release cells]
+    if {[catch {repair_design -slew_margin 10 -cap_margin 10} message]} {
+        puts "ECO: slew repair stopped ($message), repeated without the release nets"
+        foreach object $held { $object setDoNotTouch 0 }
+        set held [hold_release $release both]
+        repair_design -slew_margin 10 -cap_margin 10
+    }
+    foreach object $held { $object setDoNotTouch 0 }
     repair_timing -hold -hold_margin 5 -setup_margin 0 -verbose
-    repair_timing -setup -setup_margin 0 -verbose
+    if {[sta::worst_slack_cmd max] < 0} {
+        set held [hold_release $release cells]
+        if {[catch {repair_timing -setup -setup_margin 0 -verbose} message]} {
+            puts "ECO: setup repair stopped ($message)"
+        }
+        foreach object $held { $object setDoNotTouch 0 }
+    }
     foreach inst [$block getInsts] {
         if {![dict exists $start [$inst getName]]} { set ::eco_new([$inst getName]) $inst }
     }
     puts $channel "cells added by repair: [array size ::eco_new]"
-    legalize_new $start
+    legalize_new $release
     global_connect
     finish_routing $before $channel
     close $channel
