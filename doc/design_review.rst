@@ -335,12 +335,12 @@ agree with the specification, and the patch's 183 changed endpoints and
 ====  ====================================  ========  ========================================  ==========================
 case  failing case                          severity  fix                                       covered by
 ====  ====================================  ========  ========================================  ==========================
-E1    Each top chain reaches its port       high      The segment goes between the chain's      to be added: eco-scan
-      through an AND2 with scan_mode                  last release flop and the A pin of its    traces each top chain
-      (scan_out_13_gate) ahead of the port            AND gate, which keeps driving the         through its gate, and a
-      buffer. The ECO takes the buffer's              buffer. The plan and functional_eco.tcl   functional-mode gate-level
-      input net, which is the gate's                  take the chain end from the gate's        run holds scan_out[14:12]
-      output, as the chain end, so the 68             input.                                    low
+E1    Each top chain reaches its port       high      Fixed in the ECO script: the segment is   eco-scan (shift through
+      through an AND2 with scan_mode                  stitched between the chain's last         the segment), sign-off of
+      (scan_out_13_gate) ahead of the port            release flop and the A pin of its         the ECO in the functional
+      buffer. The ECO takes the buffer's              scan_mode gate, which keeps driving the   mode (scan_mode low leaves
+      input net, which is the gate's                  port buffer. The plan (Release 1.2,       no path to scan_out)
+      output, as the chain end, so the 68             section 2.2) says so.
       new flops follow the gate and the
       last one's QN drives the port buffer
       itself. With scan_mode low,
@@ -352,16 +352,16 @@ E1    Each top chain reaches its port       high      The segment goes between t
       budget. Head 0's log controller lies
       about 116 um from the scan_out[13]
       buffer.
-E2    The dead-gate sweep removes every     high      The sweep starts from the nets that the   to be added: the removed
-      core cell whose outputs drive                   patch disconnected and follows their      list of eco_patch.rpt
-      nothing. The top's clock tree holds             drivers only, and it never takes a cell   against
-      130 CTS dummy loads (clkload0 to                whose input is on a clock net. Its list   eco_patch_summary.rpt,
-      clkload129) with open outputs, 123              is compared with the 172 release gates    eco-signoff hold at FF
-      on clk_core nets and 7 on hclk nets.            that cone_patch.py now reports as left
-      All go in the first pass, so 130                without loads, and cells_removed joins
-      clock nets lose the load that the               the goals of the ECO's sign-off.
-      tree was balanced with and are
-      routed again, while the top keeps
+E2    The dead-gate sweep removes every     high      Fixed in the ECO script: the sweep        eco_patch.rpt removed
+      core cell whose outputs drive                   starts from the nets that the patch       list, frozen clock_tree
+      nothing. The top's clock tree holds             released, follows their drivers only,     check of the ECO's sign-
+      130 CTS dummy loads (clkload0 to                and never takes a cell on a clock net.    off
+      clkload129) with open outputs, 123              In the run of record it removed 192
+      on clk_core nets and 7 on hclk nets.            cells against the generator's 172
+      All go in the first pass, so 130                release gates without loads, the rest
+      clock nets lose the load that the               being the flow's buffers on those nets.
+      tree was balanced with and are                  The removed count is reported, not a
+      routed again, while the top keeps               target.
       4.6 ps of hold at FF. Their names
       enter the frozen exception list, so
       the clock_tree check excuses them.
@@ -369,17 +369,17 @@ E2    The dead-gate sweep removes every     high      The sweep starts from the 
       cells assumes that every removed
       gate comes from a replaced cone, and
       130 of them do not.
-E3    The patch hangs copied gates          high      The patch buffers every source that       slew count of the patched
-      straight on release drivers. On the             gains more than 8 loads, with a BUFx4     database in eco.rpt,
-      present netlists write_now                      beside each group of new loads, before    eco-signoff electrical
-      (u_log0.entry_valid_q and                       the first judge. The repair session       checks
-      u_log1.entry_valid_q, SDFHx1 in the             sources the top's own eco.tcl as the
-      database) gains 55 gate inputs of               release's ECO does. The plan lists the
-      38.8 fF per head, u_log0.read_done              added load of each source.
-      33 (26.0 fF) beside its 14 loads,
-      u_log1.read_done and last_done[1] 36
-      each, core_rst_n 21. The
-      SDFHx1_ASAP7_75t_L QN rise
+E3    The patch hangs copied gates          high      Fixed in the ECO script: a release net    eco.rpt slew counts,
+      straight on release drivers. On the             with four new loads or more, or one       electrical checks of the
+      present netlists write_now                      further than 25 um, moves its new loads   ECO's sign-off
+      (u_log0.entry_valid_q and                       behind a BUFx4 beside its driver, and
+      u_log1.entry_valid_q, SDFHx1 in the             far release loads of a new driver (the
+      database) gains 55 gate inputs of               chain's end) likewise. The new logic is
+      38.8 fF per head, u_log0.read_done              then repaired for slew from placement
+      33 (26.0 fF) beside its 14 loads,               parasitics with the release's cells and
+      u_log1.read_done and last_done[1] 36            nets held out, and after routing with
+      each, core_rst_n 21. The                        release cells held, so none is resized
+      SDFHx1_ASAP7_75t_L QN rise                      in place.
       transition at SS is 272 ps at 23 fF
       and 535 ps at 46 fF, so 38.8 fF
       alone gives about 450 ps against the
@@ -392,10 +392,10 @@ E3    The patch hangs copied gates          high      The patch buffers every so
       slew misses from 6 to 18, and
       functional_eco.tcl does not load
       that replacement.
-E4    The 69 new scan links (the chain end  medium    The ECO judges the shift mode at FF as    eco-signoff and eco-flat
-      to the first new flop, then QN to SI            well and runs the hold repair on the new  in the shift mode at FF,
-      along the segment) are made after               links in the flow mode, with the same 5   and the ECO judge in the
-      the release's flow-mode hold repair,            ps margin.                                shift mode (to be added)
+E4    The 69 new scan links (the chain end  medium    Fixed in the ECO script: each new link    shift mode at FF in the
+      to the first new flop, then QN to SI            is timed for hold with scan_en high       ECO's sign-off and in eco-
+      along the segment) are made after               after placement, and one under 15 ps      flat
+      the release's flow-mode hold repair,            gets a hold cell at its SI pin.
       in nearest-neighbour order across
       clock leaves. The ECO's judge and
       repair read the SDC in the
@@ -408,11 +408,11 @@ E4    The 69 new scan links (the chain end  medium    The ECO judges the shift m
       seen at sign-off, in the shift mode
       at FF, where flat hold of release
       1.1 was +4.6 ps.
-E5    Ports and Registers, section 3.3,     low       The sentence compares LAST with a plain   registers run of the top
-      gives a LAST read two clk_core                  register, that is any register except     bench
-      cycles more than a read of the other            PHASE_DATA, and keeps the comparison
-      registers. With the command in cycle            with a log read.
-      C a plain read has response_valid in
+E5    Ports and Registers, section 3.3,     low       Fixed in Ports and Registers, section     last_entry run of the top
+      gives a LAST read two clk_core                  3.3, which now gives the core domain's    bench
+      cycles more than a read of the other            answer three cycles after the command
+      registers. With the command in cycle            cycle, against one for a plain register
+      C a plain read has response_valid in            and four for an uncontended log read.
       C+1 and LAST in C+3, but a
       PHASE_DATA read with a lane selected
       has it in C+5 (cfg_read, two cycles
