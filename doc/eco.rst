@@ -126,7 +126,7 @@ The ECO'd database is then extracted and judged in the functional mode. A
 repair with the release's ECO rules (slew and capacitance to 10% under
 their limits, hold to 5 ps, new cells alone legalized) follows only if a
 figure misses, and is kept only if no figure gets worse. Release cells are
-held out of the slew repair, so that none is resized in place.
+held out of the slew and setup repairs, so that none is resized in place. Sign-off counted two release cells resized in run 35, which the ECO's own count, taken before its repair, does not include.
 
 3. Targets
 ==========

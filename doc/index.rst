@@ -20,6 +20,8 @@ document                                           contents
 `Estimator Partition <estimator.rst>`__            the estimator's units, schedule and timing
 `Top Level <top.rst>`__                            the top's units, packers and sequencer
 `Port Budgets <budgets.rst>`__                     budget of every partition port
+`Release 1.2 <eco.rst>`__                          the ECO that adds LAST0 and LAST1: logic,
+                                                   added depth, layout method and targets
 `Design Review <design_review.rst>`__              review findings, fixes and covering runs
 `Integration Notes <integration.rst>`__            hand-off views and the block's neighbours
 `Pin Order <pin_order.rst>`__                      pin order and position on each edge of

@@ -85,6 +85,14 @@ empty build folder. Flat timing of that build gives a worst setup slack of
 +26.5 ps (func, SS) and a worst hold slack of +4.6 ps (func, FF); every
 flat path meets timing in both modes at SS and FF.
 
+The same command writes the views of release 1.2, whose top is the ECO'd
+top of *Reader Skew Aligner: Release 1.2*, into build/handoff_1_2/, with the
+partitions' views of release 1.1, the ECO's own sign-off outputs and its
+flat timing (runs/crossings_1_2.rst). Release 1.2 keeps every port, the pin
+order and the outline of release 1.1, and adds LAST0 and LAST1 to the
+register map. Its views were not written in the run of record, and release
+1.2 is not signed off (README).
+
 The pin order of each level is given in *Reader Skew Aligner: Pin Order*,
 which is generated from the final databases. `make handoff` fails when it
 differs from them.

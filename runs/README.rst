@@ -51,6 +51,14 @@ run    commit      level          stage reached   WNS (ps)  TNS (ps)   hold    o
 25     8ce0936     tsa_top        trial ECO       .         .          +4.6    .         .      .
 26     8ce0936     tsa_top        trial ECO       .         .          +4.6    .         .      .
 27     cce2bc8     tsa_top        sign-off        +67.0     0          +4.6    0         0      1,162
+28     4094bd2     all levels     sign-off        +67.0     0          +4.6    0         0      1,162
+29     eb1de01     tsa_top ECO    detailed route  .         .          .       .         .      .
+30     eb1de01     tsa_top ECO    detailed route  .         .          .       .         .      .
+31     eb1de01     tsa_top ECO    ECO repair      +0.8      .          -5.8    .         544    .
+32     eb1de01     tsa_top ECO    detailed route  .         .          .       .         578    .
+33     eb1de01     tsa_top ECO    ECO repair      -1.3      .          -20.3   .         0      .
+34     c34e7f3     tsa_top ECO    sign-off        +25.5     .          +5.5    .         0      .
+35     d79c3e6     tsa_top ECO    sign-off        +10.1     0          +5.2    0         0      1,229
 =====  ==========  =============  ==============  ========  =========  ======  ========  =====  ===========
 
 Hold is the worst hold slack in ps after the tree's hold repair. Run 3 used
@@ -91,6 +99,15 @@ FF. Run 27 built every level from synthesis in an empty build folder on a
 fresh machine; its partitions gave the figures of runs 20 and 21 again,
 and its setup figure is sign-off's worst at SS, inside the top.
 
+Run 28 rebuilt every level from an empty build folder on this machine
+and repeated run 27's figures. Runs 29 to 35 are the release 1.2 ECO on run
+28's top (runs/release_1_2.rst). Runs 30 to 33 ran with changes to the ECO
+script beyond the commit named, which the later commits hold. The setup
+and hold figures of runs 31, 33 and 34 are the ECO's own judge of the
+functional mode after its repair (run 34: sign-off was stopped before its
+report), the DRC figure is the detailed router's violation count, and run
+35's figures are its sign-off's.
+
 2. Records
 ==========
 
@@ -109,5 +126,7 @@ third_pass.rst                              runs 12 to 16, lane grid, gated scan
 fourth_pass.rst                             runs 17 to 19, falling-edge converter capture, centre bay, ECO
 release.rst                                 runs 20 to 24, closure, the release run and release 1.0
 clean_build.rst                             runs 25 to 27, the chain input's wire, release 1.1
+release_1_2.rst                             runs 28 to 35, release 1.1 rebuilt and the release 1.2 ECO
 crossings.rst                               the crossing table of the release run, generated
+crossings_1_2.rst                           the crossing table of the ECO'd top (run 35), generated
 ==========================================  ==========================================================

@@ -110,4 +110,109 @@ its write data at FF, which the hold repair mended.
 4. The ECO of Record
 ====================
 
-RESULTS_PLACEHOLDER
+Run 35 is make eco-final at commit d79c3e6 on run 28's release top, with
+the patched top synthesized earlier in the session from the same patch. The
+route stage's make step ended with an error after the ECO had written its
+database and report, because the driver script was edited while it ran;
+that database went on unchanged, and its stage keys were written for the
+committed script, which is the one that ran. Sign-off, flat timing and scan
+followed with make eco-signoff, eco-flat and eco-scan. The ECO's own
+report reads:
+
+.. code-block:: text
+
+   release  setup    108.1 ps  hold      4.6 ps  slew     0  capacitance     0
+   patched  setup    -30.2 ps  hold    -20.0 ps  slew    12  capacitance     0
+   repaired setup     10.1 ps  hold      5.2 ps  slew    10  capacitance     0
+   repair kept
+
+   cells created: 483          dead gates removed: 183
+   isolation buffers: 147      scan hold cells: 8
+   start cells moved or resized: 0
+   nets changed: 1004          nets rerouted: 9197
+
+The sign-off of the ECO configuration reads, in part:
+
+.. code-block:: text
+
+   PASS  frozen       7 of 7 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  slack        42 of 42 items passed
+   FAIL  electrical   11 of 13 items passed
+           fail slew/func/SS: 10 pins over; worst _09431_/A1 0.3365 ns (at most 0.32)
+   FAIL  clocks       14 of 16 items passed
+           fail slew/func/TT: 61.57 ps (at most 60), u_packer0.first_data0_q[0]$_DFF_P_/CLK; 7 of 1307 pins over
+   SIGNOFF FAIL tsa_top_eco (not signed off): 28 passed; failed: clocks, electrical
+
+The two misses were then listed in signoff/pending with their figures and
+causes, and a run of the two checks alone (--only electrical,clocks) gives
+both as open, so a whole run would give SIGNOFF OPEN. Every other check
+passed, among them the goals (cells added 663, no start cell moved, 5,962
+nets rerouted).
+
+The table below sets release 1.1 (run 28's sign-off of the top) beside
+the ECO'd top (run 35's sign-off of the ECO configuration).
+
+==================================  =====================  ======================
+figure                              release 1.1 (run 28)   release 1.2 (run 35)
+==================================  =====================  ======================
+cells added (goal at most 966)      .                      663
+cells removed                       .                      183
+cells resized                       .                      2
+start cells moved (goal 0)          .                      0
+nets rerouted (goal at most 9,672)  .                      5,962
+top's own cells, sign-off's count   5,861                  6,154
+registers                           1,239                  1,307
+setup, func, SS                     +67.0 ps               +10.1 ps
+setup, func, FF                     +144.3 ps              +147.2 ps
+hold, FF                            +4.6 ps                +5.2 ps
+hold, SS                            +23.9 ps               +24.1 ps
+worst slew, SS (limit 320 ps)       317.0 ps               336.5 ps, 10 pins over
+clock slew, TT (limit 60 ps)        under 60 ps            61.6 ps, 7 pins over
+port register skew, SS and FF       23.5 and 20.7 ps       23.4 and 20.7 ps
+static IR drop                      1.274%                 1.274%
+power on the workload               78.56 mW               78.71 mW
+die area                            45,300 um2             45,300 um2
+flat, func, SS setup and hold       +26.5 and +23.9 ps     +10.1 and +24.1 ps
+flat, func, FF setup and hold       +131.8 and +4.6 ps     +134.1 and +5.2 ps
+crossing table                      175 ports, 0 failures  175 ports, 0 failures
+==================================  =====================  ======================
+
+Flat timing of the ECO'd top with the release partitions passes in both
+modes at SS and FF (func +10.1 ps setup and +24.1 ps hold at SS, +134.1 and
++5.2 ps at FF), and the crossing table lists 175 ports with no failure
+(runs/crossings_1_2.rst). Its worst setup path is now the ECO's copied read
+mux, command_address[4] to response_data[6]; release 1.1's was the first
+chain input into the lanes (+26.5 ps). Scan shift passes on every chain of
+the ECO'd netlist with the lane compare; the top's clk_core chain 0 has 643
+flops, 68 more than before. The top's unit benches and the four-state check
+pass on the patched sources (make eco-units), and so do the top bench's 12
+runs with coverage and the mutants (30 of 30 general, 19 of 20 control,
+the survivor being release 1.1's in the packer's reset).
+
+The picture shows the east part of the ECO'd top with the new cells
+highlighted: most sit in the region north of the estimator, beside the
+register file and head 0's log controller.
+
+.. image:: pictures/tsa_top_eco_region.png
+
+5. Not Checked
+==============
+
+- One make signoff that builds release 1.1 and the ECO together from an
+  empty build folder: run 28 built release 1.1 that way, and the ECO stages
+  ran after it, partly by hand (runs 29 to 35).
+- signoff run --release on the ECO configuration, and make handoff for
+  either release.
+- The two open items of the sign-off, which stand in signoff/pending with
+  their figures and causes. A second repair round would see the release
+  net in its own extraction, and the clock leaves could be chosen by their
+  slew; neither was run.
+- Sign-off counted two release cells resized; which two, and by which
+  repair, was not looked at.
+- The top check (make eco-signoff's check_top, with the port register skew
+  and the IR shares) had not finished when this record was written; the
+  port register skew lines it had printed passed (23.4 and 20.7 ps).
+- The plan meant the new read data to stay off the top's worst path. The
+  copied read mux now sets it at +10.1 ps flat at SS, against +67.0 ps
+  inside the top in release 1.1's sign-off.

@@ -41,4 +41,13 @@ if {![info exists ::picture_drawing]} {
     gui::set_display_controls "Instances/StdCells/*" visible true
     save_image -resolution $resolution $folder/${stem}_cells.png
     puts "Pictures: $folder/${stem}_grid.png $folder/${stem}_flops.png $folder/${stem}_cells.png"
+
+    # A changed region, with the named cells highlighted
+    if {[info exists ::env(PICTURE_AREA)]} {
+        foreach pattern $::env(PICTURE_HIGHLIGHT) {
+            select -type Inst -name $pattern -highlight 0
+        }
+        save_image -resolution [expr {$resolution / 4}] -area $::env(PICTURE_AREA) $folder/${stem}_region.png
+        puts "Pictures: $folder/${stem}_region.png"
+    }
 }

@@ -6,7 +6,7 @@ The reader skew aligner sits between a dual-actuator hard-drive read channel's c
 
 The picture is the top of run 27, the release 1.1 build (runs/clean_build.rst), with its power mesh: 301.0 x 150.5 um, the four lanes in a 2 x 2 array with the south row mirrored, the estimator east of them, the top's own logic and the two skew logs at the east edge. The clock root sits in the centre channel's west mouth, the trunk's branch buffers in the clock island where the channels cross, and the repeaters in three bays: two in the vertical channel beside lanes 0 and 2, one halfway along the centre channel.
 
-**Status: release 1.1, every level SIGNOFF PASS, every own check passes.** `signoff run --release` gives SIGNOFF PASS at the lane, the estimator and the top on the build of run 27 (runs/clean_build.rst), which `make signoff` made at commit cce2bc8 from an empty build folder on a fresh machine. Every project check passes on it: flat timing in both modes at SS and FF, the crossing table, the top and abstract checks, scan shift and the unit benches and proofs.
+**Status: release 1.1 signed off at every level; release 1.2, the ECO that adds the LAST0 and LAST1 registers, is built but not signed off.** `signoff run --release` gives SIGNOFF PASS at the lane, the estimator and the top on the build of run 27 (runs/clean_build.rst), which `make signoff` made at commit cce2bc8 from an empty build folder on a fresh machine, and run 28 repeated that build figure for figure from another empty build folder at commit 4094bd2. Every project check passes on it: flat timing in both modes at SS and FF, the crossing table, the top and abstract checks, scan shift and the unit benches and proofs. The ECO'd top of release 1.2 (run 35, section Release 1.2 below) passes timing, equivalence, the frozen checks, flat timing, the crossing table, scan shift and the unit benches, and misses the slew and clock slew limits, which stand in signoff/pending.
 
 ## Targets and results
 
@@ -40,9 +40,11 @@ The figures come from run 27 of runs/README.rst: one `make signoff SIGNOFF_FLAGS
 
 Closed: the specification (doc/); the reference models of the lane and the estimator; the RTL of every level at full size, frozen at commit e98d2fa with the changes that a failing case admitted (doc/design_review.rst); each partition's own bench bit-exact against its model and the self-checking top bench; the four-state check; constraints for the func and shift modes with budgets re-derived from the built floorplan (doc/budgets.rst); the converter captured on the falling edge and signed off from the clk_core pin (review case S3); the three repeater bays; a scripted ECO stage, with the first chain input's channel wire at double width and spacing; every level routed to GDS from an empty build folder and signed off under `--release`; the project's own checks (placed partitions, the top against its floorplan targets, the lane abstract in all four positions, flat timing with the slew at the partitions' pins and the scan_en switch, the crossing table, scan shift through every chain with the lane compare, the unit benches and the equivalence proofs of every mutant survivor); the hand-off views (`make handoff`, doc/integration.rst) and the generated pin order (doc/pin_order.rst); CI with every level's bench, coverage and mutants.
 
-Open: nothing of the specification's targets or the project's own checks.
+Closed for release 1.2: the registers' specification (doc/interface.rst, section 3.3), the ECO plan with its depth and target derivations (doc/eco.rst), its review (doc/design_review.rst, section 7), the patch with the top bench's last_entry run and the unit benches, a patch generator that proves every reused net, the scripted ECO stage, its sign-off configuration, and CI with the ECO configuration's bench, coverage and mutants.
 
-Noticed and left alone: the partitions' views give setup and hold as scalars, so a slow slew at a partition pin shows only in flat timing (it passes there); the lane's power figure comes from its own bench's first case, not from the top's workload; the top keeps 4.6 ps of hold at FF, in sign-off and flat alike; the top's worst slew, 317.0 ps at a centre-bay repeater input, is 3 ps under the limit; the top was built once on this machine, and its handoff views were not compared with a second build.
+Open for release 1.2 (signoff/pending): slew of 336.5 ps at SS on the ten loads of one release net (limit 320 ps) that the ECO's full signal reroute lengthened, and clock slew of 61.6 ps at TT on 7 clock pins (limit 60 ps) of leaves that took up to four new flops. The ECO's copied read mux now sets the top's worst setup path (command_address[4] to response_data[6], +10.1 ps flat at SS) where the plan meant to keep it off, and the ECO reroutes every signal net, so its bound on rerouted nets (9,672) is the whole top's. Not run in this session: one `make signoff` that builds release 1.1 and the ECO together from an empty folder (run 28 built release 1.1, and the ECO stages ran after it, partly by hand, runs/release_1_2.rst), `signoff run --release` on the ECO, and `make handoff`.
+
+Noticed and left alone: a repair round after the ECO's first one would see the over-limit release net in its own extraction, and the clock leaves could be chosen by their slew rather than by a count of four; neither was tried. The partitions' views give setup and hold as scalars, so a slow slew at a partition pin shows only in flat timing (it passes there); the lane's power figure comes from its own bench's first case, not from the top's workload; the top keeps 4.6 ps of hold at FF, in sign-off and flat alike; the top's worst slew, 317.0 ps at a centre-bay repeater input, is 3 ps under the limit; the top was built once on this machine, and its handoff views were not compared with a second build.
 
 ## Build and test
 
@@ -50,18 +52,52 @@ The project needs the machine's `signoff` command (the sign-off tool), OpenROAD 
 
 | command | what it does |
 |---|---|
-| `make test` | the test command that CI runs: bench and coverage at every level, every level's mutants, the unit benches and proofs (`make units`), the lane through global placement with its floorplan and report checks, and early sign-off of every level |
+| `make test` | the test command that CI runs: bench and coverage at every level and of the ECO configuration, the mutants of every level and of the ECO configuration, the unit benches and proofs (`make units`), the lane through global placement with its floorplan and report checks, and early sign-off of every level |
 | `make place LEVEL=tsa_lane` | one level through a stage (synth, floorplan, gp, place, cts, route, eco, final, abstract) |
 | `make check LEVEL=tsa_top` | the project's own floorplan and target checks of a placed level; at the top also the port register skew at SS and FF and the IR shares |
 | `make check-abstract-tsa_lane` | the lane abstract in all four positions of the top |
 | `make flat` | flat timing of the routed levels in both modes at SS and FF, with the slew at every partition input, the scan_en switch in shift mode and the crossing table |
 | `make scan` | every scan chain of every final netlist, traced and shifted, with the lane compare |
 | `make units` | the unit benches of the lane (with the loop-latency probe), the estimator and the top, the lane proof, the four-state check, the mutant equivalence proofs and the scan cases |
-| `make signoff` | every level to GDS and `signoff run` at every level (the top's flow beside the partitions' sign-off runs), then the lane abstract check, flat timing, scan and the unit benches; it fails at the end if any step failed; `SIGNOFF_FLAGS="--record -j 4"` records the figures |
-| `make handoff` | the hand-off views, flat reports and pin order from the final build into build/handoff (doc/integration.rst) |
+| `make signoff` | every level to GDS and `signoff run` at every level (the top's flow beside the partitions' sign-off runs), the release 1.2 ECO beside the top's sign-off and then its own sign-off, the lane abstract check, and flat timing, scan and the unit benches of both tops; it fails at the end if any step failed; `SIGNOFF_FLAGS="--record -j 4"` records the figures |
+| `make eco-final` | the release 1.2 ECO on the release 1.1 top that the stages above build: the patch in eco/ applied to a copy of the sources (`make eco-source`), the patched top synthesized with the release settings (`make eco-synth`), the ECO on the routed database (`make eco-route`) and the finishing steps |
+| `make eco-signoff` | `signoff run signoff/tsa_top_eco.toml` and the top check on the ECO'd top; `make eco-flat`, `make eco-scan` and `make eco-units` give its flat timing with the crossing table, its scan shift and the top's unit benches and four-state check on the patched sources |
+| `make handoff` | the hand-off views, flat reports and pin order from the final build into build/handoff (doc/integration.rst), and those of the ECO'd top into build/handoff_1_2 |
 
 The eco stage repairs a routed database from its own extraction in the functional mode and keeps the repair only if no figure got worse. Thread counts are pinned per level in the Makefile, so a stage repeats exactly, and each stage reruns only when the content of its inputs changes. build/ holds every result and is never committed.
 
 ## Release
 
 Release 1.1 is the build of run 27, made by `make signoff` at commit cce2bc8 into an empty build folder on a fresh machine, and signed off by `signoff run --release` at every level (runs/clean_build.rst, section 6). It differs from release 1.0 (run 24, runs/release.rst) in the top's ECO, which gives the first chain input's channel wire double width and spacing, and in having been built whole from committed files. The commit that records it changes only documents, run records, the recorded figures (runs/signoff.csv), the crossing table, the pictures and the picture script. The figures in this README are those of run 27. The views that `make handoff` writes from that build are described in doc/integration.rst.
+
+## Release 1.2
+
+Release 1.2 adds the LAST0 and LAST1 registers (doc/interface.rst, section 3.3), each head's latest skew-log entry in one read, as a functional ECO on the routed top of release 1.1 (doc/eco.rst). rtl/ and the scripts that build release 1.1 are unchanged; the RTL and test change is eco/release_1_2.patch, which make applies to a copy of the sources. The ECO stage synthesizes the patched top with the release settings, finds the 183 changed endpoints against the release netlist by simulation and Yices proofs, copies their cones (483 cells, 68 of them scan flops) into the routed top, removes the release gates left without loads, stitches the new flops into a clk_core chain ahead of its scan_mode gate, reroutes and repairs. Its sign-off configuration, signoff/tsa_top_eco.toml, includes the top's locked limits, a [frozen] table against release 1.1's top and the ECO's own goals. The partitions enter with their release 1.1 views and GDS.
+
+The figures below come from run 35 of runs/README.rst (runs/release_1_2.rst): the ECO at commit d79c3e6 on the release 1.1 top of run 28, beside run 28's sign-off of that top. Power and IR drop count the SRAMs at the specification's figures and are estimates in that sense.
+
+| figure | release 1.1 (run 28) | release 1.2 (run 35) |
+|---|---|---|
+| cells added (goal at most 966) | . | 663 |
+| cells removed | . | 183 |
+| cells resized | . | 2 |
+| start cells moved (goal 0) | . | 0 |
+| nets rerouted (goal at most 9,672) | . | 5,962 |
+| top's own cells, sign-off's count | 5,861 | 6,154 |
+| registers | 1,239 | 1,307 |
+| setup, func, SS | +67.0 ps | +10.1 ps |
+| setup, func, FF | +144.3 ps | +147.2 ps |
+| hold, FF | +4.6 ps | +5.2 ps |
+| hold, SS | +23.9 ps | +24.1 ps |
+| worst slew, SS (limit 320 ps) | 317.0 ps | 336.5 ps, 10 pins over |
+| clock slew, TT (limit 60 ps) | under 60 ps | 61.6 ps, 7 pins over |
+| port register skew, SS and FF | 23.5 and 20.7 ps | 23.4 and 20.7 ps |
+| static IR drop | 1.274% | 1.274% |
+| power on the workload | 78.56 mW | 78.71 mW |
+| die area | 45,300 um2 | 45,300 um2 |
+| flat, func, SS setup and hold | +26.5 and +23.9 ps | +10.1 and +24.1 ps |
+| flat, func, FF setup and hold | +131.8 and +4.6 ps | +134.1 and +5.2 ps |
+| crossing table | 175 ports, 0 failures | 175 ports, 0 failures |
+
+Release 1.2 is not signed off. Run 35's sign-off of the ECO configuration gave SIGNOFF FAIL with 28 checks passed and two failed, clocks and electrical; those two misses now stand in signoff/pending, where a run of the two checks alone shows them as open. The frozen checks, equivalence with the resynthesized patched RTL, timing in both modes at every corner, the bench with coverage and mutants, gate-level simulation, DRC, LVS, IR drop and the ECO's goals passed. Flat timing, the crossing table and scan shift pass on the ECO'd top, as do the top's unit benches and the four-state check on the patched sources. CI measured 18 minutes at commit d79c3e6 (13 of 13 steps passed), set by the ECO configuration's mutants (1,094 s) beside the top's (1,027 s).
+
