@@ -183,7 +183,9 @@ modes at SS and FF (func +10.1 ps setup and +24.1 ps hold at SS, +134.1 and
 +5.2 ps at FF), and the crossing table lists 175 ports with no failure
 (runs/crossings_1_2.rst). Its worst setup path is now the ECO's copied read
 mux, command_address[4] to response_data[6]; release 1.1's was the first
-chain input into the lanes (+26.5 ps). Scan shift passes on every chain of
+chain input into the lanes (+26.5 ps). The top check passes 16 of 16 on the ECO'd top, among them the port
+register skew at SS and FF (23.4 and 20.7 ps) and the IR shares. Scan
+shift passes on every chain of
 the ECO'd netlist with the lane compare; the top's clk_core chain 0 has 643
 flops, 68 more than before. The top's unit benches and the four-state check
 pass on the patched sources (make eco-units), and so do the top bench's 12
@@ -210,9 +212,6 @@ register file and head 0's log controller.
   slew; neither was run.
 - Sign-off counted two release cells resized; which two, and by which
   repair, was not looked at.
-- The top check (make eco-signoff's check_top, with the port register skew
-  and the IR shares) had not finished when this record was written; the
-  port register skew lines it had printed passed (23.4 and 20.7 ps).
 - The plan meant the new read data to stay off the top's worst path. The
   copied read mux now sets it at +10.1 ps flat at SS, against +67.0 ps
   inside the top in release 1.1's sign-off.

@@ -6,7 +6,7 @@ The reader skew aligner sits between a dual-actuator hard-drive read channel's c
 
 The picture is the top of run 27, the release 1.1 build (runs/clean_build.rst), with its power mesh: 301.0 x 150.5 um, the four lanes in a 2 x 2 array with the south row mirrored, the estimator east of them, the top's own logic and the two skew logs at the east edge. The clock root sits in the centre channel's west mouth, the trunk's branch buffers in the clock island where the channels cross, and the repeaters in three bays: two in the vertical channel beside lanes 0 and 2, one halfway along the centre channel.
 
-**Status: release 1.1 signed off at every level; release 1.2, the ECO that adds the LAST0 and LAST1 registers, is built but not signed off.** `signoff run --release` gives SIGNOFF PASS at the lane, the estimator and the top on the build of run 27 (runs/clean_build.rst), which `make signoff` made at commit cce2bc8 from an empty build folder on a fresh machine, and run 28 repeated that build figure for figure from another empty build folder at commit 4094bd2. Every project check passes on it: flat timing in both modes at SS and FF, the crossing table, the top and abstract checks, scan shift and the unit benches and proofs. The ECO'd top of release 1.2 (run 35, section Release 1.2 below) passes timing, equivalence, the frozen checks, flat timing, the crossing table, scan shift and the unit benches, and misses the slew and clock slew limits, which stand in signoff/pending.
+**Status: release 1.1 signed off at every level; release 1.2, the ECO that adds the LAST0 and LAST1 registers, is built but not signed off.** `signoff run --release` gives SIGNOFF PASS at the lane, the estimator and the top on the build of run 27 (runs/clean_build.rst), which `make signoff` made at commit cce2bc8 from an empty build folder on a fresh machine, and run 28 repeated that build figure for figure from another empty build folder at commit 4094bd2. Every project check passes on it: flat timing in both modes at SS and FF, the crossing table, the top and abstract checks, scan shift and the unit benches and proofs. The ECO'd top of release 1.2 (run 35, section Release 1.2 below) passes timing, equivalence, the frozen checks, flat timing, the crossing table, the top check, scan shift and the unit benches, and misses the slew and clock slew limits, which stand in signoff/pending.
 
 ## Targets and results
 
@@ -99,5 +99,5 @@ The figures below come from run 35 of runs/README.rst (runs/release_1_2.rst): th
 | flat, func, FF setup and hold | +131.8 and +4.6 ps | +134.1 and +5.2 ps |
 | crossing table | 175 ports, 0 failures | 175 ports, 0 failures |
 
-Release 1.2 is not signed off. Run 35's sign-off of the ECO configuration gave SIGNOFF FAIL with 28 checks passed and two failed, clocks and electrical; those two misses now stand in signoff/pending, where a run of the two checks alone shows them as open. The frozen checks, equivalence with the resynthesized patched RTL, timing in both modes at every corner, the bench with coverage and mutants, gate-level simulation, DRC, LVS, IR drop and the ECO's goals passed. Flat timing, the crossing table and scan shift pass on the ECO'd top, as do the top's unit benches and the four-state check on the patched sources. CI measured 18 minutes at commit d79c3e6 (13 of 13 steps passed), set by the ECO configuration's mutants (1,094 s) beside the top's (1,027 s).
+Release 1.2 is not signed off. Run 35's sign-off of the ECO configuration gave SIGNOFF FAIL with 28 checks passed and two failed, clocks and electrical; those two misses now stand in signoff/pending, where a run of the two checks alone shows them as open. The frozen checks, equivalence with the resynthesized patched RTL, timing in both modes at every corner, the bench with coverage and mutants, gate-level simulation, DRC, LVS, IR drop and the ECO's goals passed. Flat timing, the crossing table, the top check (16 of 16, with the port register skew and the IR shares) and scan shift pass on the ECO'd top, as do the top's unit benches and the four-state check on the patched sources. CI measured 18 minutes at commit d79c3e6 (13 of 13 steps passed), set by the ECO configuration's mutants (1,094 s) beside the top's (1,027 s).
 
