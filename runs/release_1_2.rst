@@ -20,8 +20,9 @@ and from the patched top synthesized with the release settings.
 run    commit      level          what ran
 =====  ==========  =============  ===========================================================
 28     4094bd2     all levels     make signoff from an empty build folder on this machine:
-                                  every level SIGNOFF PASS, flat timing, the crossing table,
-                                  scan and the unit benches equal to run 27
+                                  every level SIGNOFF PASS; the top's sign-off figures, flat
+                                  timing and the crossing table equal to run 27's; scan and
+                                  the unit benches passed
 29     eb1de01     tsa_top ECO    first patch: 483 cells, the sweep took every cell without
                                   loads (322, with the tree's 130 dummy loads), the segment
                                   after the scan_mode gate; stopped in routing on the

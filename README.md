@@ -6,7 +6,7 @@ The reader skew aligner sits between a dual-actuator hard-drive read channel's c
 
 The picture is the top of run 27, the release 1.1 build (runs/clean_build.rst), with its power mesh: 301.0 x 150.5 um, the four lanes in a 2 x 2 array with the south row mirrored, the estimator east of them, the top's own logic and the two skew logs at the east edge. The clock root sits in the centre channel's west mouth, the trunk's branch buffers in the clock island where the channels cross, and the repeaters in three bays: two in the vertical channel beside lanes 0 and 2, one halfway along the centre channel.
 
-**Status: release 1.1 signed off at every level; release 1.2, the ECO that adds the LAST0 and LAST1 registers, is built but not signed off.** `signoff run --release` gives SIGNOFF PASS at the lane, the estimator and the top on the build of run 27 (runs/clean_build.rst), which `make signoff` made at commit cce2bc8 from an empty build folder on a fresh machine, and run 28 repeated that build figure for figure from another empty build folder at commit 4094bd2. Every project check passes on it: flat timing in both modes at SS and FF, the crossing table, the top and abstract checks, scan shift and the unit benches and proofs. The ECO'd top of release 1.2 (run 35, section Release 1.2 below) passes timing, equivalence, the frozen checks, flat timing, the crossing table, the top check, scan shift and the unit benches, and misses the slew and clock slew limits, which stand in signoff/pending.
+**Status: release 1.1 signed off at every level; release 1.2, the ECO that adds the LAST0 and LAST1 registers, is built but not signed off.** `signoff run --release` gives SIGNOFF PASS at the lane, the estimator and the top on the build of run 27 (runs/clean_build.rst), which `make signoff` made at commit cce2bc8 from an empty build folder on a fresh machine, and run 28 repeated that build from another empty build folder at commit 4094bd2, with every level SIGNOFF PASS, the top's sign-off figures of run 27, and the same flat timing and crossing table (the partitions' figures were not compared). Every project check passes on it: flat timing in both modes at SS and FF, the crossing table, the top and abstract checks, scan shift and the unit benches and proofs. The ECO'd top of release 1.2 (run 35, section Release 1.2 below) passes timing, equivalence, the frozen checks, flat timing, the crossing table, the top check, scan shift and the unit benches, and misses the slew and clock slew limits, which stand in signoff/pending.
 
 ## Targets and results
 
