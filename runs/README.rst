@@ -100,7 +100,7 @@ fresh machine; its partitions gave the figures of runs 20 and 21 again,
 and its setup figure is sign-off's worst at SS, inside the top.
 
 Run 28 rebuilt every level from an empty build folder on this machine
-and repeated run 27's figures. Runs 29 to 35 are the release 1.2 ECO on run
+and repeated run 27's top figures, flat timing and crossing table. Runs 29 to 35 are the release 1.2 ECO on run
 28's top (runs/release_1_2.rst). Runs 30 to 33 ran with changes to the ECO
 script beyond the commit named, which the later commits hold. The setup
 and hold figures of runs 31, 33 and 34 are the ECO's own judge of the
