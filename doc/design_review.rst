@@ -421,3 +421,28 @@ E5    Ports and Registers, section 3.3,     low       Fixed in Ports and Registe
       that checks latency from the text
       fails on PHASE_DATA.
 ====  ====================================  ========  ========================================  ==========================
+
+The ECO's own sign-off then found three faults that the review had not
+named, each fixed in the ECO script (Release 1.2 ECO plan, sections 2.2
+and 2.3) and covered by the ECO's sign-off.
+
+====  ====================================  ========  ========================================  ==========================
+case  failing case                          severity  fix                                       covered by
+====  ====================================  ========  ========================================  ==========================
+E6    New flops hung on release clock       high      The new flops are grouped by place, at    clocks check of the ECO's
+      leaves (four at most a leaf) doubled            most twelve to a group, and each group    sign-off (clock slew at
+      those leaves' wire capacitance, and             gets a leaf buffer of its own at its      TT)
+      seven clock pins read 61.6 ps at TT             centre, fed from the net that feeds the
+      against 60 (run 35).                            nearest release leaf buffer.
+E7    The release-net slew split ran after  medium    The split runs first, from the round's    electrical check of the
+      repair_design, whose wire-load                  extraction, on release nets only, with    ECO's sign-off (slew at
+      estimates had replaced the                      every net read before any is changed,     SS)
+      extraction, so a release net at                 and a second repair round follows while
+      336.5 ps at SS (limit 320) stayed               a figure misses.
+      (run 35).
+E8    Setup was repaired to zero, so the    medium    Setup is repaired up to the release's     slack check of the ECO's
+      copied read data mux set the top's              own worst slack judged in the same way    sign-off and flat timing
+      worst path at +10.1 ps (run 35),                (108.1 ps), with the release's cells      (worst path and its slack)
+      against the plan's aim of keeping               held.
+      the ECO off the top's margin.
+====  ====================================  ========  ========================================  ==========================

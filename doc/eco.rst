@@ -91,15 +91,23 @@ slave's state, ahb_hresp, request_address[9:0] and request_write. It copies
 -----------------------------
 
 Each new cell starts at the mean position of the placed cells that it
-connects to and is legalized with every release cell locked. Each new flop
-takes the clock leaf of the nearest release flop on the free-running
-clk_core tree whose leaf has gained fewer than four new flops, so the 68
-flops spread over the leaves in the top's east region instead of loading
-one. The new flops are scan flops (SDFH, as the floorplan step makes every
-flop) and form one segment at the end of the top's clk_core chain whose
-end lies nearest to them, ahead of the AND gate with scan_mode that keeps
-scan_out low in the functional mode. A new link whose hold slack with
-scan_en high is under 15 ps gets a hold cell at its SI pin.
+connects to and is legalized with every release cell locked. The new flops
+get clock leaves of their own: they are grouped by place, about ten to a
+group and twelve at most, and each group gets a leaf buffer of the release
+leaves' cell (BUFx8) at its centre, fed from the net that feeds the
+free-running clk_core leaf buffer nearest to that centre, so that the leaf
+wire stays short and the new flops see their siblings' latency. Two ways
+were tried first. Hung on release leaves (the nearest release flop's leaf,
+four new flops at most a leaf, run 35), the new flops doubled those
+leaves' wire capacitance and took seven clock pins to 61.6 ps at TT
+against the limit of 60. With the new leaf buffers beside their siblings,
+as the release's tree stands its own (trial run 38), a leaf wire out to a
+group 30 um away read 60.8 ps in the ECO's extraction. The new flops are
+scan flops (SDFH, as the floorplan step makes every flop) and form one
+segment at the end of the top's clk_core chain whose end lies nearest to
+them, ahead of the AND gate with scan_mode that keeps scan_out low in the
+functional mode. A new link whose hold slack with scan_en high is under 15
+ps gets a hold cell at its SI pin.
 
 A release net that gained four new loads or more, or one further than 25 um
 from its driver, keeps its own loads and wires, and its new loads move
@@ -114,19 +122,38 @@ out.
 
 Global routing runs incrementally around the edits. Detailed routing then
 routes every signal net again along its guides, as the release's own ECO
-stage does, while the clock nets keep their wires except the leaves that
-gained flops. With only the 985 changed nets open, the router kept 578
+stage does, while the clock nets keep their wires except the new leaves
+and the nets that feed their buffers. With only the 985 changed nets open, the router kept 578
 violations (shorts and end-of-line spacing on M2 beside the new cells)
 through four rounds that also opened every net that it reported, because
 the untouched wires there stayed fixed. A pin that loses its access point
 beside the new cells (DRT-1231) opens its net as well, and the router runs
 again.
 
-The ECO'd database is then extracted and judged in the functional mode. A
-repair with the release's ECO rules (slew and capacitance to 10% under
-their limits, hold to 5 ps, new cells alone legalized) follows only if a
-figure misses, and is kept only if no figure gets worse. Release cells are
-held out of the slew and setup repairs, so that none is resized in place. Sign-off counted two release cells resized in run 35, which the ECO's own count, taken before its repair, does not include.
+The ECO'd database is then extracted and judged in the functional mode.
+While a figure misses, a repair round follows, at most two, each from the
+last kept database and its own extraction, and a round is kept only if no
+figure gets worse. A round first gives each release net over the slew
+limit in that extraction a BUFx4 beside its driver for the loads within
+20 um of its worst pin, since the full reroute can lengthen a release net
+that was near the limit (a BUFx2 with eleven loads read 336.5 ps at SS in
+run 35, where this step came after repair_design and saw only its
+wire-load estimates). It then repairs with the release's ECO rules: slew
+and capacitance to 10% under their limits, hold to 5 ps, new cells alone
+legalized. Setup is repaired up to the release's own worst slack judged in
+the same way (108.1 ps), not to zero, so that the ECO does not set the
+top's margin: in run 35 a repair to zero left the copied read data mux on
+the top's worst path at +10.1 ps. Since every release path was judged at
+108.1 ps or more, only paths through new cells fall under that target.
+Release cells are held out of every repair, so that none is resized in
+place. The setup repair only sizes new cells and swaps their threshold:
+its pin swaps, buffering, cloning and buffer removal rewire pins of held
+cells and stopped it (ODB-0370, trial run 39), as did holding the nets
+with release pins as well (ODB-0373, trial runs 37 and 38). A second round
+also follows while setup stays under the release's own worst slack.
+Sign-off
+counted two release cells resized in run 35, which the ECO's own count,
+taken before its repair, does not include.
 
 3. Targets
 ==========

@@ -139,7 +139,7 @@ reason = "rst_core_n is asserted asynchronously and released through two-flop sy
 [frozen]
 start  = "build/tsa_top/results/6_final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "The ECO adds the last-entry registers and the read pipeline of LAST as new scan flops, which join leaves of the clk_core tree, and removes the release gates of the replaced cones that drive nothing after the patch, together with the filler cells where the new cells are placed."
+reason = "The ECO adds the last-entry registers and the read pipeline of LAST as new scan flops, on new leaf buffers of the clk_core tree that stand beside release leaf buffers and share their feeding nets, and removes the release gates of the replaced cones that drive nothing after the patch, together with the filler cells where the new cells are placed."
 
 # ----------------------------------------------------------------------------
 # ECO targets

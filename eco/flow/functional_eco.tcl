@@ -160,8 +160,9 @@ proc release_cells {} {
     return $cells
 }
 
-# Hold the release out of a repair: its cells ("cells"), or its cells and
-# every net with a release pin ("both").
+# Hold the release out of a repair: its cells ("cells"), its cells and
+# every net with a release pin ("both"), or its cells and the nets that
+# have no other pins ("pure").
 proc hold_release {cells mode} {
     set held {}
     foreach inst [[ord::get_db_block] getInsts] {
@@ -174,10 +175,11 @@ proc hold_release {cells mode} {
     foreach net [[ord::get_db_block] getNets] {
         if {[$net isSpecial] || [$net isDoNotTouch]} continue
         set release [llength [$net getBTerms]]
+        set new 0
         foreach iterm [$net getITerms] {
-            if {[dict exists $cells [[$iterm getInst] getName]]} { incr release }
+            if {[dict exists $cells [[$iterm getInst] getName]]} { incr release } else { incr new }
         }
-        if {$release == 0} continue
+        if {$release == 0 || ($mode eq "pure" && $new > 0)} continue
         $net setDoNotTouch 1
         lappend held $net
     }
@@ -394,40 +396,149 @@ if {$role eq "patch"} {
     }
 
     # Clock
-    # A new flop takes the clock leaf of the nearest release flop on the
-    # free-running clk_core tree whose leaf has gained fewer than four new
-    # flops. Nearest alone put 29 of the 68 on one leaf.
+    # The new flops take leaf buffers of their own. They are grouped by
+    # place, about ten to a group and twelve at most (k-means with a size
+    # limit, from equal runs in order of x). Each group gets a buffer of the
+    # release leaves' cell at its centre, fed from the net that feeds the
+    # free-running clk_core leaf buffer nearest to that centre, so that the
+    # leaf wire stays short and the new flops see their siblings' latency.
+    # Each new flop's scan enable comes from the release flop nearest to it.
+    # Hung on release leaves (four new flops at most a leaf, run 35), the
+    # new flops doubled those leaves' wire and took seven clock pins to
+    # 61.6 ps at TT, against 60; with the new buffers beside their siblings
+    # (trial run 38), a leaf wire out to a group 30 um away read 60.8 ps.
     set release_flops {}
+    set leaf_buffers {}
     foreach inst [$block getInsts] {
         if {[info exists ::eco_new([$inst getName])]} continue
         if {![string match SDFH* [[$inst getMaster] getName]]} continue
         set clock_net [[$inst findITerm CLK] getNet]
         if {$clock_net eq "NULL"} continue
-        set gated 0
+        set driver ""
         foreach iterm [$clock_net getITerms] {
-            if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} { set gated 1 }
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
         }
-        if {$gated} continue
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
+        if {[clock_port $inst] ne "clk_core"} continue
         lappend release_flops $inst
+        dict set leaf_buffers [$driver getName] $driver
     }
-    set leaves {}
-    foreach inst $::eco_clock_pins {
-        set nearest ""
-        foreach candidate [lsort -command [list apply {{inst a b} {
-            expr {[distance $inst $a] - [distance $inst $b]}
-        }} $inst] $release_flops] {
-            set leaf [[[$candidate findITerm CLK] getNet] getName]
-            if {[dict exists $leaves $leaf] && [dict get $leaves $leaf] >= 4} continue
-            if {[clock_port $candidate] eq "clk_core"} { set nearest $candidate; break }
+    # Only leaf buffers of the tree's usual cell serve as siblings, not the
+    # tree's latency pads.
+    set masters {}
+    dict for {name buffer} $leaf_buffers { dict incr masters [[$buffer getMaster] getName] }
+    set leaf_master [lindex [lsort -stride 2 -index 1 -integer -decreasing $masters] 0]
+    dict for {name buffer} $leaf_buffers {
+        if {[[$buffer getMaster] getName] ne $leaf_master} { dict unset leaf_buffers $name }
+    }
+    if {![llength $release_flops] || ![dict size $leaf_buffers]} {
+        error "ECO: no free-running clk_core leaves in the release"
+    }
+    puts $channel "clock leaves of the release: [dict size $leaf_buffers] of $leaf_master"
+    set flops $::eco_clock_pins
+    set count [llength $flops]
+    set groups [expr {($count + 9) / 10}]
+    set size_limit [expr {($count + $groups - 1) / $groups + 2}]
+    # first centres: the flops in order of x, cut into equal runs
+    set by_x [lsort -command [list apply {{a b} {
+        lassign [$a getLocation] ax ay
+        lassign [$b getLocation] bx by
+        expr {$ax != $bx ? $ax - $bx : $ay - $by}
+    }}] $flops]
+    set centres {}
+    for {set group 0} {$group < $groups} {incr group} {
+        set run [lrange $by_x [expr {$group * $count / $groups}] [expr {($group + 1) * $count / $groups - 1}]]
+        set sum_x 0
+        set sum_y 0
+        foreach inst $run {
+            lassign [$inst getLocation] x y
+            incr sum_x $x
+            incr sum_y $y
         }
-        if {$nearest eq ""} { error "ECO: no clk_core flop near [$inst getName]" }
-        set clock_net [[$nearest findITerm CLK] getNet]
-        [$inst findITerm CLK] connect $clock_net
-        [$inst findITerm SE] connect [[$nearest findITerm SE] getNet]
-        dict incr leaves [$clock_net getName]
+        lappend centres [list [expr {$sum_x / [llength $run]}] [expr {$sum_y / [llength $run]}]]
     }
-    dict for {leaf count} $leaves {
-        puts $channel "clock leaf $leaf: $count new flops"
+    # k-means with a size limit: the nearest free pairs of flop and centre
+    # first, and no group above the limit
+    for {set pass 0} {$pass < 20} {incr pass} {
+        set pairs {}
+        set index 0
+        foreach inst $by_x {
+            lassign [$inst getLocation] x y
+            set group 0
+            foreach centre $centres {
+                lassign $centre cx cy
+                lappend pairs [list [expr {abs($x - $cx) + abs($y - $cy)}] $index $group]
+                incr group
+            }
+            incr index
+        }
+        set members [lrepeat $groups {}]
+        set placed {}
+        foreach pair [lsort -integer -index 0 $pairs] {
+            lassign $pair d index group
+            if {[dict exists $placed $index]} continue
+            if {[llength [lindex $members $group]] >= $size_limit} continue
+            dict set placed $index 1
+            lset members $group [concat [lindex $members $group] [list [lindex $by_x $index]]]
+        }
+        set next {}
+        foreach group $members centre $centres {
+            if {![llength $group]} { lappend next $centre; continue }
+            set sum_x 0
+            set sum_y 0
+            foreach inst $group {
+                lassign [$inst getLocation] x y
+                incr sum_x $x
+                incr sum_y $y
+            }
+            lappend next [list [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
+        }
+        if {$next eq $centres} break
+        set centres $next
+    }
+    set dbu [$block getDbUnitsPerMicron]
+    set ::eco_clock_leaves {}
+    set leaf_index 0
+    foreach group $members centre $centres {
+        if {![llength $group]} continue
+        lassign $centre cx cy
+        set sibling ""
+        set sibling_distance -1
+        dict for {name buffer} $leaf_buffers {
+            lassign [$buffer getLocation] x y
+            set d [expr {abs($x - $cx) + abs($y - $cy)}]
+            if {$sibling_distance < 0 || $d < $sibling_distance} { set sibling $buffer; set sibling_distance $d }
+        }
+        incr leaf_index
+        set name eco_clock_leaf_$leaf_index
+        set buffer [odb::dbInst_create $block [$sibling getMaster] $name]
+        set leaf [odb::dbNet_create $block eco_clock_leaf_net_$leaf_index]
+        $leaf setSigType CLOCK
+        [$buffer findITerm A] connect [[$sibling findITerm A] getNet]
+        [$buffer findITerm Y] connect $leaf
+        set bx $cx
+        set by $cy
+        $buffer setLocation $bx $by
+        $buffer setPlacementStatus PLACED
+        set ::eco_new($name) $buffer
+        lappend ::eco_clock_leaves $name
+        set reach 0
+        foreach inst $group {
+            [$inst findITerm CLK] connect $leaf
+            lassign [$inst getLocation] x y
+            set reach [expr {max($reach, abs($x - $bx) + abs($y - $by))}]
+            set nearest [lindex [lsort -command [list apply {{inst a b} {
+                expr {[distance $inst $a] - [distance $inst $b]}
+            }} $inst] $release_flops] 0]
+            if {[$inst findITerm SE] ne "NULL"} {
+                [$inst findITerm SE] connect [[$nearest findITerm SE] getNet]
+            }
+        }
+        set line [format "clock leaf %s: %d new flops within %.1f um of it, fed as %s, %.1f um away" \
+            $name [llength $group] [expr {double($reach) / $dbu}] [$sibling getName] \
+            [expr {double($sibling_distance) / $dbu}]]
+        puts "ECO: $line"
+        puts $channel $line
     }
 
     # Scan
@@ -601,10 +712,11 @@ if {$role eq "patch"} {
         regsub {[\\[].*$} [$inst getName] {*} stem
         lappend names $stem
     }
-    set names [lsort -unique [concat $names $removed]]
+    set names [lsort -unique [concat $names $::eco_clock_leaves $removed]]
     set except [open $results/tsa_top_eco.frozen.toml w]
     puts $except "# Generated by eco/flow/functional_eco.tcl (make eco-route): the cells that"
-    puts $except "# the release 1.2 ECO adds to the clock tree or removes."
+    puts $except "# the release 1.2 ECO adds to the clock tree (its flops by their registers'"
+    puts $except "# stems, and the leaf buffers that clock them) or removes."
     puts $except "\[frozen\]"
     puts $except "except = \["
     foreach name $names { puts $except "    \"$name\"," }
@@ -622,9 +734,9 @@ if {$role eq "patch"} {
 # worse.
 if {$role eq "repair"} {
     foreach corner $::env(CORNERS) {
-        read_spef -corner $corner $results/5_4_eco_patched.spef
+        read_spef -corner $corner $results/5_4_eco_$::env(ECO_SPEF).spef
     }
-    set channel [open $reports/eco_repair.rpt w]
+    set channel [open $reports/eco_repair_$::env(ECO_TAG).rpt w]
     remove_fillers
     set before [connections]
     array set ::eco_new {}
@@ -632,6 +744,60 @@ if {$role eq "repair"} {
     foreach inst [$block getInsts] { dict set start [$inst getName] 1 }
     start_routing
     set release [release_cells]
+
+    # Release nets over the slew limit
+    # The full reroute can lengthen a release net that was near the limit
+    # (a BUFx2 with eleven loads read 324 to 337 ps at SS in the trial
+    # runs). As in the release's own ECO, such a net gets a BUFx4 beside its
+    # driver for the loads within 20 um of its worst pin, with no cell
+    # resized. This reads the extraction, so it comes before repair_design,
+    # which replaces it with estimates (EST-0027).
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators
+    set text [sta::redirect_string_end]
+    # The nets are read first, each with its worst pin (the list runs
+    # worst first), and only those that a release cell drives: the repair
+    # below takes the new ones.
+    set targets {}
+    foreach line [split $text \n] {
+        if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> name]} continue
+        if {[catch {sta::sta_to_db_pin [get_pins $name]} worst] || $worst eq "NULL"} continue
+        set net [$worst getNet]
+        if {$net eq "NULL" || [dict exists $targets [$net getName]]} continue
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq "" || ![dict exists $release [$driver getName]]} continue
+        dict set targets [$net getName] [list $net $driver $worst]
+    }
+    set reach [expr {20 * [$block getDbUnitsPerMicron]}]
+    set split {}
+    dict for {name target} $targets {
+        lassign $target net driver worst
+        lassign [[$worst getInst] getLocation] px py
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            lassign [[$iterm getInst] getLocation] lx ly
+            if {abs($lx - $px) + abs($ly - $py) <= $reach} { lappend loads $iterm }
+        }
+        if {![llength $loads]} continue
+        dict set split $name 1
+        set index "[string map {repaired_ r} $::env(ECO_TAG)]_[dict size $split]"
+        set buffer [odb::dbInst_create $block [$db findMaster BUFx4_ASAP7_75t_R] eco_slew_$index]
+        set output [odb::dbNet_create $block eco_slew_net_$index]
+        foreach iterm $loads {
+            $iterm disconnect
+            $iterm connect $output
+        }
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $output
+        $buffer setLocation {*}[$driver getLocation]
+        $buffer setPlacementStatus PLACED
+        puts "ECO: $name buffered beside [$driver getName] for [llength $loads] loads"
+    }
+    puts $channel "release nets over the slew limit buffered: [dict size $split]"
 
     # Release cells are never resized, so that none grows in place. A repair
     # that then cannot rewire a release load stops (RSZ-3006), and runs
@@ -645,58 +811,33 @@ if {$role eq "repair"} {
     }
     foreach object $held { $object setDoNotTouch 0 }
 
-    # Release nets over the slew limit
-    # The full reroute can lengthen a release net that was near the limit
-    # (a BUFx2 with eleven loads read 324 ps at SS in the trial runs). As in
-    # the release's own ECO, such a net gets a BUFx4 beside its driver for
-    # the loads within 20 um of its worst pin, with no cell resized.
-    sta::redirect_string_begin
-    report_check_types -max_slew -violators
-    set text [sta::redirect_string_end]
-    set reach [expr {20 * [$block getDbUnitsPerMicron]}]
-    set split {}
-    foreach line [split $text \n] {
-        if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> name]} continue
-        if {[catch {sta::sta_to_db_pin [get_pins $name]} worst] || $worst eq "NULL"} continue
-        set net [$worst getNet]
-        if {[dict exists $split [$net getName]]} continue
-        dict set split [$net getName] 1
-        set driver ""
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
-        }
-        if {$driver eq ""} continue
-        lassign [[$worst getInst] getLocation] px py
-        set loads {}
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} continue
-            lassign [[$iterm getInst] getLocation] lx ly
-            if {abs($lx - $px) + abs($ly - $py) <= $reach} { lappend loads $iterm }
-        }
-        if {![llength $loads]} continue
-        set index [dict size $split]
-        set buffer [odb::dbInst_create $block [$db findMaster BUFx4_ASAP7_75t_R] eco_slew_$index]
-        set output [odb::dbNet_create $block eco_slew_net_$index]
-        foreach iterm $loads {
-            $iterm disconnect
-            $iterm connect $output
-        }
-        [$buffer findITerm A] connect $net
-        [$buffer findITerm Y] connect $output
-        $buffer setLocation {*}[$driver getLocation]
-        $buffer setPlacementStatus PLACED
-        puts "ECO: [$net getName] buffered beside [$driver getName] for [llength $loads] loads"
-    }
-    puts $channel "release nets over the slew limit buffered: [dict size $split]"
-
-    repair_timing -hold -hold_margin 5 -setup_margin 0 -verbose
-    if {[sta::worst_slack_cmd max] < 0} {
+    # Setup
+    # The ECO should not set the top's margin, so paths through new cells
+    # are repaired up to the release's own worst setup slack, judged in the
+    # same way (108.1 ps for release 1.1), with the release's cells held
+    # out, so that none is resized in place. Only paths through new cells
+    # fall under that target: the release's paths judged 108.1 ps or more.
+    # The repair only sizes and swaps thresholds: its pin swaps, buffering,
+    # cloning and buffer removal rewire the pins of held cells and stopped
+    # it (ODB-0370, trial run 39), as did holding the nets with release
+    # pins (ODB-0373, trial runs 37 and 38). In run 35, a repair to 0 left
+    # the copied read data mux on the top's worst path.
+    set channel_release [open $results/5_4_eco_release.txt]
+    set release_setup [dict get [read $channel_release] setup]
+    close $channel_release
+    set target [expr {max(0.0, $release_setup)}]
+    set worst [sta::time_sta_ui [sta::worst_slack_cmd max]]
+    puts $channel [format "setup before repair %.1f ps, target %.1f ps" $worst $target]
+    if {$worst < $target} {
         set held [hold_release $release cells]
-        if {[catch {repair_timing -setup -setup_margin 0 -verbose} message]} {
+        if {[catch {repair_timing -setup -setup_margin $target -skip_pin_swap -skip_gate_cloning \
+                        -skip_buffering -skip_buffer_removal -verbose} message]} {
             puts "ECO: setup repair stopped ($message)"
         }
         foreach object $held { $object setDoNotTouch 0 }
     }
+    puts $channel [format "setup after repair %.1f ps (estimates)" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+    repair_timing -hold -hold_margin 5 -setup_margin 0 -verbose
     foreach inst [$block getInsts] {
         if {![dict exists $start [$inst getName]]} { set ::eco_new([$inst getName]) $inst }
     }
@@ -705,7 +846,7 @@ if {$role eq "repair"} {
     global_connect
     finish_routing $before $channel
     close $channel
-    write_db $results/5_4_repaired.odb
+    write_db $results/5_4_$::env(ECO_TAG).odb
     exit
 }
 
@@ -751,24 +892,40 @@ session $judge judge 5_4_patched.odb patched
 set patched [figures patched]
 record $channel patched $patched
 
-set clean [expr {[dict get $patched setup] >= 0 && [dict get $patched hold] >= 0 &&
-                 [dict get $patched slew] == 0 && [dict get $patched capacitance] == 0}]
-set kept 0
-if {!$clean} {
-    session $own repair 5_4_patched.odb
-    session $judge judge 5_4_repaired.odb repaired
-    set repaired [figures repaired]
-    record $channel repaired $repaired
-    set kept [expr {min([dict get $repaired setup], 0) >= min([dict get $patched setup], 0) &&
-                    min([dict get $repaired hold], 0) >= min([dict get $patched hold], 0) &&
-                    [dict get $repaired slew] <= [dict get $patched slew] &&
-                    [dict get $repaired capacitance] <= [dict get $patched capacitance]}]
+# Repair rounds
+# A round repairs the last kept database from its own extraction and is
+# kept only if no figure got worse. The full reroute of a round can push a
+# release net that was near the slew limit over it, which only the next
+# round's extraction shows, so a second round follows while a figure
+# misses, setup below the release's own worst slack included.
+set release_setup [dict get [figures release] setup]
+proc misses {figures} {
+    expr {[dict get $figures setup] < $::release_setup || [dict get $figures hold] < 0 ||
+          [dict get $figures slew] > 0 || [dict get $figures capacitance] > 0}
 }
-if {$kept} {
-    file copy -force $results/5_4_repaired.odb $results/5_route.odb
-    puts $channel "repair kept"
-} else {
-    file copy -force $results/5_4_patched.odb $results/5_route.odb
-    puts $channel [expr {$clean ? "nothing to repair" : "repair dropped, the patched database goes on"}]
+
+set best patched
+set best_figures $patched
+foreach round {1 2} {
+    if {![misses $best_figures]} break
+    set tag repaired_$round
+    set ::env(ECO_SPEF) $best
+    session $own repair 5_4_$best.odb $tag
+    session $judge judge 5_4_$tag.odb $tag
+    set figures [figures $tag]
+    record $channel $tag $figures
+    set kept [expr {min([dict get $figures setup], 0) >= min([dict get $best_figures setup], 0) &&
+                    min([dict get $figures hold], 0) >= min([dict get $best_figures hold], 0) &&
+                    [dict get $figures slew] <= [dict get $best_figures slew] &&
+                    [dict get $figures capacitance] <= [dict get $best_figures capacitance]}]
+    if {!$kept} {
+        puts $channel "$tag dropped"
+        break
+    }
+    puts $channel "$tag kept"
+    set best $tag
+    set best_figures $figures
 }
+file copy -force $results/5_4_$best.odb $results/5_route.odb
+puts $channel "the ECO goes on with 5_4_$best.odb"
 close $channel
