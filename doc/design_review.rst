@@ -433,7 +433,10 @@ E6    New flops hung on release clock       high      The new flops are grouped 
       leaves (four at most a leaf) doubled            most twelve to a group, and each group    sign-off (clock slew at
       those leaves' wire capacitance, and             gets a leaf buffer of its own at its      TT)
       seven clock pins read 61.6 ps at TT             centre, fed from the net that feeds the
-      against 60 (run 35).                            nearest release leaf buffer.
+      against 60 (run 35).                            nearest release leaf buffer that a
+                                                      tree buffer, not a BUFx2 latency pad,
+                                                      feeds (trial run 39: a pad's net broke
+                                                      the port register skew).
 E7    The release-net slew split ran after  medium    The split runs first, from the round's    electrical check of the
       repair_design, whose wire-load                  extraction, on release nets only, with    ECO's sign-off (slew at
       estimates had replaced the                      every net read before any is changed,     SS)

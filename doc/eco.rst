@@ -96,8 +96,12 @@ get clock leaves of their own: they are grouped by place, about ten to a
 group and twelve at most, and each group gets a leaf buffer of the release
 leaves' cell (BUFx8) at its centre, fed from the net that feeds the
 free-running clk_core leaf buffer nearest to that centre, so that the leaf
-wire stays short and the new flops see their siblings' latency. Two ways
-were tried first. Hung on release leaves (the nearest release flop's leaf,
+wire stays short and the new flops see their siblings' latency. Only a
+leaf buffer that a tree buffer at least as strong as itself feeds may
+serve, not one behind the tree's BUFx2 latency pads: in trial run 39 two
+new leaves on a pad's net made that pad's own leaf about 30 ps later, and
+the port register eq_act0_data[9] broke the port register skew limit
+(55.6 ps at SS against 45.5). Two other ways were tried first. Hung on release leaves (the nearest release flop's leaf,
 four new flops at most a leaf, run 35), the new flops doubled those
 leaves' wire capacitance and took seven clock pins to 61.6 ps at TT
 against the limit of 60. With the new leaf buffers beside their siblings,

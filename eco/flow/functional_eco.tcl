@@ -428,13 +428,26 @@ if {$role eq "patch"} {
     set masters {}
     dict for {name buffer} $leaf_buffers { dict incr masters [[$buffer getMaster] getName] }
     set leaf_master [lindex [lsort -stride 2 -index 1 -integer -decreasing $masters] 0]
+    # A sibling must be fed by a tree buffer at least as strong as a leaf
+    # buffer, not by one of the tree's BUFx2 latency pads: in trial run 39
+    # two new leaves on a pad's net made the pad's own leaf 30 ps later and
+    # broke the port register skew at eq_act0_data[9].
+    regexp {x(\d+)} $leaf_master -> leaf_drive
     dict for {name buffer} $leaf_buffers {
-        if {[[$buffer getMaster] getName] ne $leaf_master} { dict unset leaf_buffers $name }
+        if {[[$buffer getMaster] getName] ne $leaf_master} { dict unset leaf_buffers $name; continue }
+        set feed [[$buffer findITerm A] getNet]
+        set feeder ""
+        foreach iterm [$feed getITerms] {
+            if {[$iterm isOutputSignal]} { set feeder [[$iterm getInst] getMaster] }
+        }
+        if {$feeder eq "" || ![regexp {^BUFx(\d+)} [$feeder getName] -> drive] || $drive < $leaf_drive} {
+            dict unset leaf_buffers $name
+        }
     }
     if {![llength $release_flops] || ![dict size $leaf_buffers]} {
         error "ECO: no free-running clk_core leaves in the release"
     }
-    puts $channel "clock leaves of the release: [dict size $leaf_buffers] of $leaf_master"
+    puts $channel "clock leaves of the release that may feed a new leaf: [dict size $leaf_buffers] of $leaf_master"
     set flops $::eco_clock_pins
     set count [llength $flops]
     set groups [expr {($count + 9) / 10}]
