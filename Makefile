@@ -453,6 +453,15 @@ eco-scan:
 	FLOW_HOME=$(FLOW_HOME) python3 scripts/scan_shift.py tsa_top \
 	    --netlist tsa_top=$(ECO_RESULTS)/6_final.v --build build/scan_eco
 
+# The changed region of the ECO'd top, the east part with the register file
+# and both log controllers, with the ECO's cells and new flops highlighted
+# (runs/pictures/tsa_top_eco_region.png)
+.PHONY: eco-picture
+eco-picture:
+	$(ECO_ORFS) PICTURE_ODB=$(ECO_RESULTS)/6_final.odb PICTURE_AREA="170 0 301 150.5" \
+	    PICTURE_HIGHLIGHT="eco_* last_entry* *last_pending* *last_done*" \
+	    RUN_SCRIPT=flow/common/picture.tcl RUN_LOG_NAME_STEM=picture run
+
 # The top's unit benches and the four-state check on the patched sources
 eco-units: eco-source
 	@mkdir -p $(UNIT_LOGS); status=0; \

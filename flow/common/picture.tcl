@@ -47,7 +47,7 @@ if {![info exists ::picture_drawing]} {
         foreach pattern $::env(PICTURE_HIGHLIGHT) {
             select -type Inst -name $pattern -highlight 0
         }
-        save_image -resolution [expr {$resolution / 4}] -area $::env(PICTURE_AREA) $folder/${stem}_region.png
+        save_image -resolution $resolution -area $::env(PICTURE_AREA) $folder/${stem}_region.png
         puts "Pictures: $folder/${stem}_region.png"
     }
 }

@@ -117,16 +117,20 @@ for path, digest in sorted(data["inputs"].items()):
     else:
         print(f"handoff: note: {path} changed since sign-off of {level}")
 print(f"handoff: sign-off of {level} ({data['verdict']}): {failures} of the inputs checked have changed")
+# only a build that sign-off passed is handed off
+if data["verdict"] != "PASS":
+    print(f"handoff: sign-off of {level} did not pass")
+    failures += 1
 sys.exit(1 if failures else 0)
 EOF
 done
-[ $changed -eq 0 ] || fail "the build differs from what sign-off read"
+[ $changed -eq 0 ] || fail "a sign-off did not pass, or the build differs from what it read"
 
 # The flat sessions read every level's final netlist and SPEF.
 for level in $levels; do
     for file in "$(results_of $level)/6_final.v" "$(results_of $level)/6_final.spef"; do
         if [ ! "$flat/summary.txt" -nt "$file" ]; then
-            fail "flat timing in $flat is older than $file: run make flat"
+            fail "flat timing in $flat is older than $file: run make flat (make eco-flat for release 1.2)"
         fi
     done
 done
