@@ -757,6 +757,12 @@ if {$role eq "repair"} {
     foreach inst [$block getInsts] { dict set start [$inst getName] 1 }
     start_routing
     set release [release_cells]
+    set release_masters {}
+    foreach inst [$block getInsts] {
+        if {[dict exists $release [$inst getName]]} {
+            dict set release_masters [$inst getName] [[$inst getMaster] getName]
+        }
+    }
 
     # Release nets over the slew limit
     # The full reroute can lengthen a release net that was near the limit
@@ -855,6 +861,20 @@ if {$role eq "repair"} {
         if {![dict exists $start [$inst getName]]} { set ::eco_new([$inst getName]) $inst }
     }
     puts $channel "cells added by repair: [array size ::eco_new]"
+
+    # The repairs resized release cells in spite of their hold: in run 40
+    # the setup repair took five release flops (command_address) from
+    # SDFHx1 L to SDFHx2 SL, and legalization then moved one of them. Every
+    # release cell goes back to its own cell before legalization.
+    set restored 0
+    dict for {name master} $release_masters {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL" || [[$inst getMaster] getName] eq $master} continue
+        $inst swapMaster [$db findMaster $master]
+        incr restored
+    }
+    puts "ECO: $restored release cells given back their own cell"
+    puts $channel "release cells given back their own cell: $restored"
     legalize_new $release
     global_connect
     finish_routing $before $channel
