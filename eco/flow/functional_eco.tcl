@@ -149,12 +149,17 @@ proc legalize_new {start_cells} {
     check_placement -verbose
 }
 
-# Release cells by name, which the ECO never moves or resizes
+# Release cells by name, which the ECO never moves or resizes. A line is
+# the database's name, then the cell; the name is taken as written, since
+# reading it as a Tcl list drops the backslashes of escaped bus bits, and
+# until run 41 every release flop of a bus was missing from this set, so
+# that repairs resized five of them and legalization moved one (run 40).
 proc release_cells {} {
     set cells {}
     set channel [open $::env(RESULTS_DIR)/release_cells.txt]
     foreach line [split [read $channel] \n] {
-        if {$line ne ""} { dict set cells [lindex $line 0] 1 }
+        if {$line eq ""} continue
+        dict set cells [string range $line 0 [expr {[string last " " $line] - 1}]] 1
     }
     close $channel
     return $cells
@@ -862,10 +867,11 @@ if {$role eq "repair"} {
     }
     puts $channel "cells added by repair: [array size ::eco_new]"
 
-    # The repairs resized release cells in spite of their hold: in run 40
-    # the setup repair took five release flops (command_address) from
-    # SDFHx1 L to SDFHx2 SL, and legalization then moved one of them. Every
-    # release cell goes back to its own cell before legalization.
+    # A release cell that a repair resized in spite of its hold goes back
+    # to its own cell before legalization. In run 40 five release flops
+    # (command_address) went from SDFHx1 L to SDFHx2 SL and legalization
+    # moved one of them, because the hold had missed them (see
+    # release_cells); this keeps any other way of resizing from moving one.
     set restored 0
     dict for {name master} $release_masters {
         set inst [$block findInst $name]
