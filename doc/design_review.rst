@@ -422,7 +422,7 @@ E5    Ports and Registers, section 3.3,     low       Fixed in Ports and Registe
       fails on PHASE_DATA.
 ====  ====================================  ========  ========================================  ==========================
 
-The ECO's own sign-off then found three faults that the review had not
+The ECO's own sign-off then found four faults that the review had not
 named, each fixed in the ECO script (Release 1.2 ECO plan, sections 2.2
 and 2.3) and covered by the ECO's sign-off.
 
@@ -448,4 +448,12 @@ E8    Setup was repaired to zero, so the    medium    Setup is repaired up to th
       worst path at +10.1 ps (run 35),                (108.1 ps), with the release's cells      (worst path and its slack)
       against the plan's aim of keeping               held.
       the ECO off the top's margin.
+E9    The repair rounds read the release's  high      The names are read as written, and a      frozen placement check and
+      cell names as a Tcl list, which                 release cell that a repair still          cells_moved goal of the
+      drops the escapes of bus bits, so               resizes gets its own cell back before     ECO's sign-off
+      every release bus flop was left out             legalization.
+      of the hold and the lock: five
+      command_address flops were resized
+      and one moved 0.216 um (run 40),
+      breaking the frozen placement.
 ====  ====================================  ========  ========================================  ==========================

@@ -155,9 +155,12 @@ its pin swaps, buffering, cloning and buffer removal rewire pins of held
 cells and stopped it (ODB-0370, trial run 39), as did holding the nets
 with release pins as well (ODB-0373, trial runs 37 and 38). A second round
 also follows while setup stays under the release's own worst slack.
-Sign-off
-counted two release cells resized in run 35, which the ECO's own count,
-taken before its repair, does not include.
+Until run 41 the repair rounds read the release's cell names as a Tcl
+list, which drops the escapes of bus bits, so every release flop of a bus
+was left out of the hold and the legalizer's lock: sign-off counted two
+release cells resized in run 35 and five in run 40, where legalization
+also moved one. The names are now read as written, and any release cell
+that a repair still resizes gets its own cell back before legalization.
 
 3. Targets
 ==========

@@ -90,8 +90,11 @@ top of *Reader Skew Aligner: Release 1.2*, into build/handoff_1_2/, with the
 partitions' views of release 1.1, the ECO's own sign-off outputs and its
 flat timing (runs/crossings_1_2.rst). Release 1.2 keeps every port, the pin
 order and the outline of release 1.1, and adds LAST0 and LAST1 to the
-register map. Its views were not written in the run of record, and release
-1.2 is not signed off (README).
+register map. Its top is that of run 41 of runs/README.rst (the ECO at
+commit 3f6a25f on run 28's release 1.1 build); flat timing of that build
+gives a worst setup slack of +28.1 ps (func, SS) and a worst hold slack of
++4.9 ps (shift, FF), and every flat path meets timing in both modes at SS
+and FF. make handoff wrote its views from that build (HANDOFF PASS).
 
 The pin order of each level is given in *Reader Skew Aligner: Pin Order*,
 which is generated from the final databases. `make handoff` fails when it

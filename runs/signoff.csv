@@ -45,16 +45,16 @@ tsa_top,wire_length_um,128257
 tsa_top_eco,bench_lane_samples_per_cycle,1.9998
 tsa_top_eco,bench_settings_latency_contended_cycles,69
 tsa_top_eco,bench_settings_latency_cycles,63
-tsa_top_eco,cell_area_um2,1228.55
+tsa_top_eco,cell_area_um2,1229.69
 tsa_top_eco,core_area_um2,43455.1
 tsa_top_eco,die_area_um2,45300.5
 tsa_top_eco,excepted_endpoints,292
 tsa_top_eco,exceptions,8
-tsa_top_eco,hold_slack_ns,0.005212
+tsa_top_eco,hold_slack_ns,0.005296
 tsa_top_eco,max_delays_ns,10.909
 tsa_top_eco,period_ns,0.909
-tsa_top_eco,power_mw,78.7089
-tsa_top_eco,setup_slack_ns,0.010148
+tsa_top_eco,power_mw,78.7537
+tsa_top_eco,setup_slack_ns,0.067311
 tsa_top_eco,synth_cells,6642
 tsa_top_eco,timed_endpoints,6766
-tsa_top_eco,wire_length_um,142176
+tsa_top_eco,wire_length_um,141975

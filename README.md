@@ -6,7 +6,7 @@ The reader skew aligner sits between a dual-actuator hard-drive read channel's c
 
 The picture is the top of run 27, the release 1.1 build (runs/clean_build.rst), with its power mesh: 301.0 x 150.5 um, the four lanes in a 2 x 2 array with the south row mirrored, the estimator east of them, the top's own logic and the two skew logs at the east edge. The clock root sits in the centre channel's west mouth, the trunk's branch buffers in the clock island where the channels cross, and the repeaters in three bays: two in the vertical channel beside lanes 0 and 2, one halfway along the centre channel.
 
-**Status: release 1.1 signed off at every level; release 1.2, the ECO that adds the LAST0 and LAST1 registers, is built but not signed off.** `signoff run --release` gives SIGNOFF PASS at the lane, the estimator and the top on the build of run 27 (runs/clean_build.rst), which `make signoff` made at commit cce2bc8 from an empty build folder on a fresh machine, and run 28 repeated that build from another empty build folder at commit 4094bd2, with every level SIGNOFF PASS, the top's sign-off figures of run 27, and the same flat timing and crossing table (the partitions' figures were not compared). Every project check passes on it: flat timing in both modes at SS and FF, the crossing table, the top and abstract checks, scan shift and the unit benches and proofs. The ECO'd top of release 1.2 (run 35, section Release 1.2 below) passes timing, equivalence, the frozen checks, flat timing, the crossing table, the top check, scan shift and the unit benches, and misses the slew and clock slew limits, which stand in signoff/pending.
+**Status: release 1.1 signed off at every level; release 1.2, the ECO that adds the LAST0 and LAST1 registers, signed off (SIGNOFF PASS on its own configuration, run 41).** `signoff run --release` gives SIGNOFF PASS at the lane, the estimator and the top on the build of run 27 (runs/clean_build.rst), which `make signoff` made at commit cce2bc8 from an empty build folder on a fresh machine. Runs 28 and 40 rebuilt release 1.1 from other empty build folders (commits 4094bd2 and 15331e0, run 40 in a fresh clone): every level SIGNOFF PASS with run 27's top figures, the same flat timing and crossing table, and run 40's final databases of all three levels byte for byte run 28's. Every project check passes on it: flat timing in both modes at SS and FF, the crossing table, the top and abstract checks, scan shift and the unit benches and proofs. The ECO'd top of release 1.2 (run 41 at commit 3f6a25f, section Release 1.2 below) passes sign-off of its configuration, with the frozen checks and goals, and every own check: flat timing, the crossing table, the top check, scan shift and the unit benches on the patched sources. Still open: one `make signoff` from a clean checkout that builds both with the ECO of record (run 40's ECO, at an earlier commit, failed the frozen placement), and `signoff run --release` on the ECO configuration.
 
 ## Targets and results
 
@@ -40,11 +40,11 @@ The figures come from run 27 of runs/README.rst: one `make signoff SIGNOFF_FLAGS
 
 Closed: the specification (doc/); the reference models of the lane and the estimator; the RTL of every level at full size, frozen at commit e98d2fa with the changes that a failing case admitted (doc/design_review.rst); each partition's own bench bit-exact against its model and the self-checking top bench; the four-state check; constraints for the func and shift modes with budgets re-derived from the built floorplan (doc/budgets.rst); the converter captured on the falling edge and signed off from the clk_core pin (review case S3); the three repeater bays; a scripted ECO stage, with the first chain input's channel wire at double width and spacing; every level routed to GDS from an empty build folder and signed off under `--release`; the project's own checks (placed partitions, the top against its floorplan targets, the lane abstract in all four positions, flat timing with the slew at the partitions' pins and the scan_en switch, the crossing table, scan shift through every chain with the lane compare, the unit benches and the equivalence proofs of every mutant survivor); the hand-off views (`make handoff`, doc/integration.rst) and the generated pin order (doc/pin_order.rst); CI with every level's bench, coverage and mutants.
 
-Closed for release 1.2: the registers' specification (doc/interface.rst, section 3.3), the ECO plan with its depth and target derivations (doc/eco.rst), its review (doc/design_review.rst, section 7), the patch with the top bench's last_entry run and the unit benches, a patch generator that proves every reused net, the scripted ECO stage, its sign-off configuration, and CI with the ECO configuration's bench, coverage and mutants.
+Closed for release 1.2: the registers' specification (doc/interface.rst, section 3.3), the ECO plan with its depth and target derivations (doc/eco.rst), its review and the faults that the ECO's sign-off found after it (doc/design_review.rst, section 7, E1 to E9), the patch with the top bench's last_entry run and the unit benches, a patch generator that proves every reused net, the scripted ECO stage, its sign-off configuration, the ECO of record (run 41) with SIGNOFF PASS on the ECO configuration and every own check passing on the ECO'd top, and CI with the ECO configuration's bench, coverage and mutants.
 
-Open for release 1.2 (signoff/pending): slew of 336.5 ps at SS on the ten loads of one release net (limit 320 ps) that the ECO's full signal reroute lengthened, and clock slew of 61.6 ps at TT on 7 clock pins (limit 60 ps) of leaves that took up to four new flops. The ECO's copied read mux now sets the top's worst setup path (command_address[4] to response_data[6], +10.1 ps flat at SS) where the plan meant to keep it off, and the ECO reroutes every signal net, so its bound on rerouted nets (9,672) is the whole top's. Not run in this session: one `make signoff` that builds release 1.1 and the ECO together from an empty folder (run 28 built release 1.1, and the ECO stages ran after it, partly by hand, runs/release_1_2.rst), `signoff run --release` on the ECO, and `make handoff`.
+Open for release 1.2: one `make signoff` from a clean checkout that builds release 1.1 and the ECO of record together. Run 40 did so at commit c0aba6b in a fresh clone, with release 1.1 from an empty build folder and every level SIGNOFF PASS, and its ECO failed the frozen placement (a release flop moved 0.216 um); run 41, the ECO of record, ran the ECO stages alone after the fix, on run 28's release 1.1 build, which run 40 had reproduced byte for byte. Not run: `signoff run --release` on the ECO configuration.
 
-Noticed and left alone: a repair round after the ECO's first one would see the over-limit release net in its own extraction, and the clock leaves could be chosen by their slew rather than by a count of four; neither was tried. The partitions' views give setup and hold as scalars, so a slow slew at a partition pin shows only in flat timing (it passes there); the lane's power figure comes from its own bench's first case, not from the top's workload; the top keeps 4.6 ps of hold at FF, in sign-off and flat alike; the top's worst slew, 317.0 ps at a centre-bay repeater input, is 3 ps under the limit; the top was built once on this machine, and its handoff views were not compared with a second build.
+Noticed and left alone: the ECO reroutes every signal net, since routing only the changed nets left hundreds of M2 violations beside the new cells, so its bound on rerouted nets (9,672) is the whole top's; its setup repair only sizes new cells and swaps their threshold, because pin swaps, buffering, cloning and buffer removal stopped on pins of held release cells (ODB-0370, ODB-0373); the estimator's synthesized netlist of run 40 differs from run 28's in net names while every final database is identical, which was not looked into. The partitions' views give setup and hold as scalars, so a slow slew at a partition pin shows only in flat timing (it passes there); the lane's power figure comes from its own bench's first case, not from the top's workload; release 1.1's top keeps 4.6 ps of hold at FF, in sign-off and flat alike, and its worst slew, 317.0 ps at a centre-bay repeater input, is 3 ps under the limit.
 
 ## Build and test
 
@@ -62,6 +62,7 @@ The project needs the machine's `signoff` command (the sign-off tool), OpenROAD 
 | `make signoff` | every level to GDS and `signoff run` at every level (the top's flow beside the partitions' sign-off runs), the release 1.2 ECO beside the top's sign-off and then its own sign-off, the lane abstract check, and flat timing, scan and the unit benches of both tops; it fails at the end if any step failed; `SIGNOFF_FLAGS="--record -j 4"` records the figures |
 | `make eco-final` | the release 1.2 ECO on the release 1.1 top that the stages above build: the patch in eco/ applied to a copy of the sources (`make eco-source`), the patched top synthesized with the release settings (`make eco-synth`), the ECO on the routed database (`make eco-route`) and the finishing steps |
 | `make eco-signoff` | `signoff run signoff/tsa_top_eco.toml` and the top check on the ECO'd top; `make eco-flat`, `make eco-scan` and `make eco-units` give its flat timing with the crossing table, its scan shift and the top's unit benches and four-state check on the patched sources |
+| `make eco-picture` | the ECO'd top's changed region with the ECO's cells highlighted, copied to runs/pictures/tsa_top_eco_region.png |
 | `make handoff` | the hand-off views, flat reports and pin order from the final build into build/handoff (doc/integration.rst), and those of the ECO'd top into build/handoff_1_2 |
 
 The eco stage repairs a routed database from its own extraction in the functional mode and keeps the repair only if no figure got worse. Thread counts are pinned per level in the Makefile, so a stage repeats exactly, and each stage reruns only when the content of its inputs changes. build/ holds every result and is never committed.
@@ -72,32 +73,34 @@ Release 1.1 is the build of run 27, made by `make signoff` at commit cce2bc8 int
 
 ## Release 1.2
 
-Release 1.2 adds the LAST0 and LAST1 registers (doc/interface.rst, section 3.3), each head's latest skew-log entry in one read, as a functional ECO on the routed top of release 1.1 (doc/eco.rst). rtl/ and the scripts that build release 1.1 are unchanged; the RTL and test change is eco/release_1_2.patch, which make applies to a copy of the sources. The ECO stage synthesizes the patched top with the release settings, finds the 183 changed endpoints against the release netlist by simulation and Yices proofs, copies their cones (483 cells, 68 of them scan flops) into the routed top, removes the release gates left without loads, stitches the new flops into a clk_core chain ahead of its scan_mode gate, reroutes and repairs. Its sign-off configuration, signoff/tsa_top_eco.toml, includes the top's locked limits, a [frozen] table against release 1.1's top and the ECO's own goals. The partitions enter with their release 1.1 views and GDS.
+Release 1.2 adds the LAST0 and LAST1 registers (doc/interface.rst, section 3.3), each head's latest skew-log entry in one read, as a functional ECO on the routed top of release 1.1 (doc/eco.rst). rtl/ and the scripts that build release 1.1 are unchanged; the RTL and test change is eco/release_1_2.patch, which make applies to a copy of the sources. The ECO stage synthesizes the patched top with the release settings, finds the 183 changed endpoints against the release netlist by simulation and Yices proofs, copies their cones (483 cells, 68 of them scan flops) into the routed top, removes the release gates left without loads, gives the new flops seven clock leaves of their own, stitches them into a clk_core chain ahead of its scan_mode gate, reroutes and repairs in up to two rounds with every release cell held. Its sign-off configuration, signoff/tsa_top_eco.toml, includes the top's locked limits, a [frozen] table against release 1.1's top and the ECO's own goals. The partitions enter with their release 1.1 views and GDS.
 
-The figures below come from run 35 of runs/README.rst (runs/release_1_2.rst): the ECO at commit d79c3e6 on the release 1.1 top of run 28, beside run 28's sign-off of that top. Power and IR drop count the SRAMs at the specification's figures and are estimates in that sense.
+The figures below come from run 41 of runs/README.rst (runs/release_1_2.rst, section 5): the ECO stages at commit 3f6a25f (make eco-final, eco-signoff with `--record -j 4`, eco-flat, eco-scan, eco-units) on the release 1.1 build of run 28, beside run 40's sign-off of the release 1.1 top. Run 40 is `make signoff` in a fresh clone that rebuilt release 1.1 from an empty build folder, byte for byte run 28's databases, with every level SIGNOFF PASS and every own check passing; its ECO, at commit c0aba6b, failed the frozen placement (runs/release_1_2.rst, section 5). Power and IR drop count the SRAMs at the specification's figures and are estimates in that sense.
 
-| figure | release 1.1 (run 28) | release 1.2 (run 35) |
+| figure | release 1.1 (run 40) | release 1.2 (run 41) |
 |---|---|---|
-| cells added (goal at most 966) | . | 663 |
+| cells added (goal at most 966) | . | 668 |
 | cells removed | . | 183 |
-| cells resized | . | 2 |
+| cells resized | . | 0 |
 | start cells moved (goal 0) | . | 0 |
-| nets rerouted (goal at most 9,672) | . | 5,962 |
+| nets rerouted (goal at most 9,672) | . | 5,925 |
 | top's own cells, sign-off's count | 5,861 | 6,154 |
 | registers | 1,239 | 1,307 |
-| setup, func, SS | +67.0 ps | +10.1 ps |
-| setup, func, FF | +144.3 ps | +147.2 ps |
-| hold, FF | +4.6 ps | +5.2 ps |
-| hold, SS | +23.9 ps | +24.1 ps |
-| worst slew, SS (limit 320 ps) | 317.0 ps | 336.5 ps, 10 pins over |
-| clock slew, TT (limit 60 ps) | under 60 ps | 61.6 ps, 7 pins over |
-| port register skew, SS and FF | 23.5 and 20.7 ps | 23.4 and 20.7 ps |
+| setup, func, SS | +67.0 ps (command_address[2] to error1[0]) | +67.3 ps (scan_in[0] into lane 2, a release path) |
+| setup, func, FF | +144.3 ps | +143.7 ps |
+| hold, FF | +4.6 ps | +5.3 ps |
+| hold, SS | +23.9 ps | +23.5 ps |
+| worst slew, SS (limit 320 ps) | 317.0 ps | 315.1 ps |
+| clock slew, TT (limit 60 ps) | 42.7 ps | 45.2 ps |
+| port register skew, SS and FF (top check) | 23.5 and 20.7 ps | 20.4 and 18.8 ps |
 | static IR drop | 1.274% | 1.274% |
-| power on the workload | 78.56 mW | 78.71 mW |
+| power on the workload | 78.56 mW | 78.75 mW |
 | die area | 45,300 um2 | 45,300 um2 |
-| flat, func, SS setup and hold | +26.5 and +23.9 ps | +10.1 and +24.1 ps |
-| flat, func, FF setup and hold | +131.8 and +4.6 ps | +134.1 and +5.2 ps |
+| flat, func, SS setup and hold | +26.5 and +23.9 ps | +28.1 and +23.5 ps |
+| flat, func, FF setup and hold | +131.8 and +4.6 ps | +132.9 and +5.3 ps |
+| flat, shift, FF hold | +4.6 ps | +4.9 ps |
 | crossing table | 175 ports, 0 failures | 175 ports, 0 failures |
 
-Release 1.2 is not signed off. Run 35's sign-off of the ECO configuration gave SIGNOFF FAIL with 28 checks passed and two failed, clocks and electrical; those two misses now stand in signoff/pending, where a run of the two checks alone shows them as open. The frozen checks, equivalence with the resynthesized patched RTL, timing in both modes at every corner, the bench with coverage and mutants, gate-level simulation, DRC, LVS, IR drop and the ECO's goals passed. Flat timing, the crossing table, the top check (16 of 16, with the port register skew and the IR shares) and scan shift pass on the ECO'd top, as do the top's unit benches and the four-state check on the patched sources. CI measured 18 minutes at commit d79c3e6 (13 of 13 steps passed), set by the ECO configuration's mutants (1,094 s) beside the top's (1,027 s).
+Release 1.2 is signed off: run 41's sign-off of the ECO configuration gives SIGNOFF PASS with 30 checks passed (antenna, rebuilt views and faults not applicable, the record written), among them the lock, the frozen checks (ports, pins, pin order, outline, placement and clock tree against release 1.1's top, with the new flops, their seven leaf buffers and the 183 removed gates excepted), equivalence with the resynthesized patched RTL, timing in both modes at every corner, slew and clock slew, DRC, LVS, IR drop, the bench with coverage and mutants (30 of 30 general, 19 of 20 control), gate-level simulation and the ECO's goals. The ECO stays off the top's margin: the worst setup path at SS is a release path, the first chain input into lane 2 (+67.3 ps in sign-off, +28.1 ps flat into lane 0), and the read data paths that the ECO copied were repaired to the release's own worst slack. On the ECO'd top every own check passes: flat timing in both modes at SS and FF, the crossing table (175 ports, runs/crossings_1_2.rst), the top check (16 of 16, with the port register skew and the IR shares), scan shift through every chain with the lane compare (clk_core chain 0 now 643 flops), and the top's unit benches and the four-state check on the patched sources. `make handoff` on run 41's build wrote its views into build/handoff_1_2 beside release 1.1's (HANDOFF PASS for both).
 
+CI measured 21 minutes at commit 301fa3c (13 of 13 steps passed, run beside run 40 on the same machine), set by the ECO configuration's mutants (1,278 s) beside the top's (1,218 s); at commit d79c3e6 it measured 18 minutes with the machine otherwise idle.
