@@ -393,6 +393,10 @@ patched sources (make eco-units), and the top bench's 12 runs pass with
 coverage; mutants caught 30 of 30 general and 19 of 20 control, the
 survivor being release 1.1's in the packer's reset.
 
+signoff run --release on the ECO configuration, on the same build at
+commit a2e1626 (which records run 41's figures), gives SIGNOFF PASS with 31
+checks passed, the record among them.
+
 The picture (make eco-picture) shows the east part of the ECO'd top of run
 41 with the ECO's cells and new flops highlighted: most sit in the region
 north of the estimator, beside the register file and head 0's log
@@ -408,7 +412,6 @@ controller, and in the east strip beside the log RAMs.
   frozen placement; run 41 ran the ECO stages alone after the fix, in this
   checkout, on run 28's release 1.1 build, which run 40 had reproduced
   byte for byte.
-- signoff run --release on the ECO configuration.
 - The lock check in run 40, whose clone had no lock folder beside it; it
   ran in run 41.
 - Hand-off views of run 41 against those of another build; make handoff

@@ -6,7 +6,7 @@ The reader skew aligner sits between a dual-actuator hard-drive read channel's c
 
 The picture is the top of run 27, the release 1.1 build (runs/clean_build.rst), with its power mesh: 301.0 x 150.5 um, the four lanes in a 2 x 2 array with the south row mirrored, the estimator east of them, the top's own logic and the two skew logs at the east edge. The clock root sits in the centre channel's west mouth, the trunk's branch buffers in the clock island where the channels cross, and the repeaters in three bays: two in the vertical channel beside lanes 0 and 2, one halfway along the centre channel.
 
-**Status: release 1.1 signed off at every level; release 1.2, the ECO that adds the LAST0 and LAST1 registers, signed off (SIGNOFF PASS on its own configuration, run 41).** `signoff run --release` gives SIGNOFF PASS at the lane, the estimator and the top on the build of run 27 (runs/clean_build.rst), which `make signoff` made at commit cce2bc8 from an empty build folder on a fresh machine. Runs 28 and 40 rebuilt release 1.1 from other empty build folders (commits 4094bd2 and 15331e0, run 40 in a fresh clone): every level SIGNOFF PASS with run 27's top figures, the same flat timing and crossing table, and run 40's final databases of all three levels byte for byte run 28's. Every project check passes on it: flat timing in both modes at SS and FF, the crossing table, the top and abstract checks, scan shift and the unit benches and proofs. The ECO'd top of release 1.2 (run 41 at commit 3f6a25f, section Release 1.2 below) passes sign-off of its configuration, with the frozen checks and goals, and every own check: flat timing, the crossing table, the top check, scan shift and the unit benches on the patched sources. Still open: one `make signoff` from a clean checkout that builds both with the ECO of record (run 40's ECO, at an earlier commit, failed the frozen placement), and `signoff run --release` on the ECO configuration.
+**Status: release 1.1 signed off at every level; release 1.2, the ECO that adds the LAST0 and LAST1 registers, signed off (SIGNOFF PASS on its own configuration, also under `--release`, run 41).** `signoff run --release` gives SIGNOFF PASS at the lane, the estimator and the top on the build of run 27 (runs/clean_build.rst), which `make signoff` made at commit cce2bc8 from an empty build folder on a fresh machine. Runs 28 and 40 rebuilt release 1.1 from other empty build folders (commits 4094bd2 and 15331e0, run 40 in a fresh clone): every level SIGNOFF PASS with run 27's top figures, the same flat timing and crossing table, and run 40's final databases of all three levels byte for byte run 28's. Every project check passes on it: flat timing in both modes at SS and FF, the crossing table, the top and abstract checks, scan shift and the unit benches and proofs. The ECO'd top of release 1.2 (run 41 at commit 3f6a25f, section Release 1.2 below) passes sign-off of its configuration, with the frozen checks and goals, and every own check: flat timing, the crossing table, the top check, scan shift and the unit benches on the patched sources. `signoff run --release` on it gives SIGNOFF PASS (31 passed, the recorded figures compared). Still open: one `make signoff` from a clean checkout that builds both with the ECO of record (run 40's ECO, at an earlier commit, failed the frozen placement).
 
 ## Targets and results
 
@@ -42,7 +42,7 @@ Closed: the specification (doc/); the reference models of the lane and the estim
 
 Closed for release 1.2: the registers' specification (doc/interface.rst, section 3.3), the ECO plan with its depth and target derivations (doc/eco.rst), its review and the faults that the ECO's sign-off found after it (doc/design_review.rst, section 7, E1 to E9), the patch with the top bench's last_entry run and the unit benches, a patch generator that proves every reused net, the scripted ECO stage, its sign-off configuration, the ECO of record (run 41) with SIGNOFF PASS on the ECO configuration and every own check passing on the ECO'd top, and CI with the ECO configuration's bench, coverage and mutants.
 
-Open for release 1.2: one `make signoff` from a clean checkout that builds release 1.1 and the ECO of record together. Run 40 did so at commit c0aba6b in a fresh clone, with release 1.1 from an empty build folder and every level SIGNOFF PASS, and its ECO failed the frozen placement (a release flop moved 0.216 um); run 41, the ECO of record, ran the ECO stages alone after the fix, on run 28's release 1.1 build, which run 40 had reproduced byte for byte. Not run: `signoff run --release` on the ECO configuration.
+Open for release 1.2: one `make signoff` from a clean checkout that builds release 1.1 and the ECO of record together. Run 40 did so at commit c0aba6b in a fresh clone, with release 1.1 from an empty build folder and every level SIGNOFF PASS, and its ECO failed the frozen placement (a release flop moved 0.216 um); run 41, the ECO of record, ran the ECO stages alone after the fix, on run 28's release 1.1 build, which run 40 had reproduced byte for byte.
 
 Noticed and left alone: the ECO reroutes every signal net, since routing only the changed nets left hundreds of M2 violations beside the new cells, so its bound on rerouted nets (9,672) is the whole top's; its setup repair only sizes new cells and swaps their threshold, because pin swaps, buffering, cloning and buffer removal stopped on pins of held release cells (ODB-0370, ODB-0373); the estimator's synthesized netlist of run 40 differs from run 28's in net names while every final database is identical, which was not looked into. The partitions' views give setup and hold as scalars, so a slow slew at a partition pin shows only in flat timing (it passes there); the lane's power figure comes from its own bench's first case, not from the top's workload; release 1.1's top keeps 4.6 ps of hold at FF, in sign-off and flat alike, and its worst slew, 317.0 ps at a centre-bay repeater input, is 3 ps under the limit.
 
