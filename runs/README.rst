@@ -65,6 +65,7 @@ run    commit      level          stage reached   WNS (ps)  TNS (ps)   hold    o
 39     15331e0     tsa_top ECO    sign-off        +31.8     0          +5.2    0         0      1,230
 40     de8a8d3     all levels     sign-off        +64.4     0          +6.0    0         0      1,230
 41     3f6a25f     tsa_top ECO    sign-off        +67.3     0          +5.3    0         0      1,230
+42     5703c2f     all levels     sign-off        +67.3     0          +5.3    0         0      1,230
 =====  ==========  =============  ==============  ========  =========  ======  ========  =====  ===========
 
 Hold is the worst hold slack in ps after the tree's hold repair. Run 3 used
@@ -107,17 +108,23 @@ and its setup figure is sign-off's worst at SS, inside the top.
 
 Run 28 rebuilt every level from an empty build folder on this machine
 and repeated run 27's top figures, flat timing and crossing table. Runs 29 to 41 are the release 1.2 ECO on run
-28's top (runs/release_1_2.rst). Runs 30 to 33 and 36 to 39 ran with
+28's top, and run 42 is one make signoff of both releases (runs/release_1_2.rst). Runs 30 to 33 and 36 to 39 ran with
 changes to the ECO script beyond the commit named, which the later commits
 hold. The setup and hold figures of runs 31, 33, 34 and 38 are the ECO's
 own judge of the functional mode after its repair (run 34: sign-off was
 stopped before its report), the DRC figure is the detailed router's
 violation count, and the figures of runs 35, 39, 40 and 41 are sign-off's
-of the ECO configuration. Run 40 is make signoff in a fresh clone: release
+of the ECO configuration (runs 40 and 42 give the ECO configuration's
+figures in this table; their release 1.1 levels are listed in
+runs/release_1_2.rst). Run 40 is make signoff in a fresh clone: release
 1.1 rebuilt from an empty build folder, every level SIGNOFF PASS, and its
 ECO failing the frozen placement. Run 41 is the ECO of record, on run 28's
-release 1.1 build, which run 40 repeated byte for byte
-(runs/release_1_2.rst, section 5).
+release 1.1 build, whose netlists, DEFs and GDS geometry run 40 repeated
+(runs/release_1_2.rst, section 5). Run 42 is make signoff at commit
+5703c2f in a fresh clone from an empty build folder: SIGNOFF PASS at the
+lane, the estimator, the top and the ECO configuration, every own check
+passed, and every sign-off figure equal to runs 28 and 41
+(runs/release_1_2.rst, section 6).
 
 2. Records
 ==========
@@ -137,7 +144,7 @@ third_pass.rst                              runs 12 to 16, lane grid, gated scan
 fourth_pass.rst                             runs 17 to 19, falling-edge converter capture, centre bay, ECO
 release.rst                                 runs 20 to 24, closure, the release run and release 1.0
 clean_build.rst                             runs 25 to 27, the chain input's wire, release 1.1
-release_1_2.rst                             runs 28 to 41, release 1.1 rebuilt and the release 1.2 ECO
+release_1_2.rst                             runs 28 to 42, release 1.1 rebuilt and the release 1.2 ECO
 crossings.rst                               the crossing table of the release run, generated
 crossings_1_2.rst                           the crossing table of the ECO'd top (run 41), generated
 ==========================================  ==========================================================

@@ -71,6 +71,9 @@ run    commit      level          what ran
                                   build folder, every level SIGNOFF PASS; the ECO FAIL on
                                   frozen placement (section 5)
 41     3f6a25f     tsa_top ECO    the ECO of record (section 5)
+42     5703c2f     all levels     make signoff in a fresh clone from an empty build folder:
+                                  release 1.1 and the ECO, SIGNOFF PASS at all four
+                                  configurations, every own check passed (section 6)
 =====  ==========  =============  ===========================================================
 
 A run started between runs 38 and 39 with the new leaf buffers beside
@@ -265,8 +268,14 @@ the pending list and documents, before its ECO sign-off read them. No file
 that release 1.1's stages read differs between 15331e0 and de8a8d3.
 
 - Release 1.1: the final databases, netlists and DEFs of all three levels
-  are byte for byte those of run 28 (only the estimator's synthesized
-  netlist differs, in net names). Sign-off: tsa_lane, tsa_estimator and
+  have run 28's final netlists, DEFs and SDCs byte for byte, the same
+  SPEF but for its date line and the same GDS geometry (klayout's layout
+  compare); the .odb files of the lane and the estimator differ from run
+  28's in the order of some internal id lists, and the estimator's
+  synthesized netlist in cell names and order (the same 55,448 cells and
+  the same count of every master). An earlier version of this record
+  called the databases byte for byte identical, which held for the top's
+  .odb only. Sign-off: tsa_lane, tsa_estimator and
   tsa_top SIGNOFF PASS with run 27's figures (top +67.0 ps setup at SS,
   +4.6 ps hold at FF, 1.274% IR drop); flat timing passes with +26.5 and
   +23.9 ps at SS and +131.8 and +4.6 ps at FF, the crossing table lists
@@ -404,15 +413,54 @@ controller, and in the east strip beside the log RAMs.
 
 .. image:: pictures/tsa_top_eco_region.png
 
-6. Not Checked
+6. One make signoff from a Clean Checkout (run 42)
+==================================================
+
+Run 42 is make signoff SIGNOFF_FLAGS="--record -j 4" at commit 5703c2f in
+a fresh clone, into an empty build folder, with the lock folder beside
+the clone. It began at 09:04 and ended at 12:18 (3 h 14 min) with exit
+status 0, and built every stage of every level from synthesis, then the
+ECO stage, its sign-off and every own check on both tops:
+
+.. code-block:: text
+
+   SIGNOFF PASS tsa_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS tsa_estimator: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS tsa_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS tsa_top_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+   check_abstract: 20 passed, 0 failed
+   check_top: 16 passed, 0 failed        (release 1.1 top and ECO'd top)
+   FLAT PASS, CROSSINGS PASS             (release 1.1 top and ECO'd top)
+   SCAN PASS                             (release 1.1 top and ECO'd top)
+   units: 7 of 7 PASS; eco-units: tests/top/run and tests/xprop/run PASS
+
+The lock check passed at every level (2 of 2 at the partitions and the
+top, 1 of 1 in the ECO configuration). The ECO's report (eco.rpt) reads
+as in run 41, line for line. After the run the clone's checkout was
+unchanged: the figures that --record wrote into runs/signoff.csv equal
+the committed ones, and the flat summaries and both crossing tables equal
+runs/crossings.rst and runs/crossings_1_2.rst. Every figure of the four
+sign-off reports equals that of run 41's build (run 28's release 1.1 with
+run 41's ECO) except the bench's simulation time, and the top check gives
+the same port register skew (release 1.1: 23.5 and 20.7 ps; ECO'd top:
+20.4 and 18.8 ps). The results of all four configurations have run 28's
+and run 41's final netlists, DEFs and SDCs byte for byte, the same SPEF
+but for its date line, and the same GDS geometry by klayout's layout
+compare; the .odb files differ in the order of some internal id lists,
+and the estimator's synthesized netlist in cell names and order (the same
+55,448 cells and the same count of every master), as in run 40. make
+handoff on run 42's build gave HANDOFF PASS for both releases.
+
+The tables of section 5 therefore stand for run 42, and the picture of
+section 5 shows its layout.
+
+7. Not Checked
 ==============
 
-- One make signoff from a clean checkout that builds release 1.1 and the
-  ECO of record together. Run 40 did so at c0aba6b, and its ECO failed the
-  frozen placement; run 41 ran the ECO stages alone after the fix, in this
-  checkout, on run 28's release 1.1 build, which run 40 had reproduced
-  byte for byte.
 - The lock check in run 40, whose clone had no lock folder beside it; it
-  ran in run 41.
-- Hand-off views of run 41 against those of another build; make handoff
-  on run 41's build passed for both releases.
+  ran in runs 41 and 42.
+- Hand-off views of run 42 were written and passed the hand-off's own
+  checks; they were not compared file by file with run 41's.
+- The cause of the differing internal id order in the .odb files and of
+  the estimator's synthesized netlist names between builds was not looked
+  into.

@@ -6,7 +6,7 @@ The reader skew aligner sits between a dual-actuator hard-drive read channel's c
 
 The picture is the top of run 27, the release 1.1 build (runs/clean_build.rst), with its power mesh: 301.0 x 150.5 um, the four lanes in a 2 x 2 array with the south row mirrored, the estimator east of them, the top's own logic and the two skew logs at the east edge. The clock root sits in the centre channel's west mouth, the trunk's branch buffers in the clock island where the channels cross, and the repeaters in three bays: two in the vertical channel beside lanes 0 and 2, one halfway along the centre channel.
 
-**Status: release 1.1 signed off at every level; release 1.2, the ECO that adds the LAST0 and LAST1 registers, signed off (SIGNOFF PASS on its own configuration, also under `--release`, run 41).** `signoff run --release` gives SIGNOFF PASS at the lane, the estimator and the top on the build of run 27 (runs/clean_build.rst), which `make signoff` made at commit cce2bc8 from an empty build folder on a fresh machine. Runs 28 and 40 rebuilt release 1.1 from other empty build folders (commits 4094bd2 and 15331e0, run 40 in a fresh clone): every level SIGNOFF PASS with run 27's top figures, the same flat timing and crossing table, and run 40's final databases of all three levels byte for byte run 28's. Every project check passes on it: flat timing in both modes at SS and FF, the crossing table, the top and abstract checks, scan shift and the unit benches and proofs. The ECO'd top of release 1.2 (run 41 at commit 3f6a25f, section Release 1.2 below) passes sign-off of its configuration, with the frozen checks and goals, and every own check: flat timing, the crossing table, the top check, scan shift and the unit benches on the patched sources. `signoff run --release` on it gives SIGNOFF PASS (31 passed, the recorded figures compared). Still open: one `make signoff` from a clean checkout that builds both with the ECO of record (run 40's ECO, at an earlier commit, failed the frozen placement).
+**Status: release 1.1 signed off at every level; release 1.2, the ECO that adds the LAST0 and LAST1 registers, signed off (SIGNOFF PASS on its own configuration, also under `--release`); one `make signoff` at commit 5703c2f from a fresh clone builds and signs off both (run 42).** `signoff run --release` gives SIGNOFF PASS at the lane, the estimator and the top on the build of run 27 (runs/clean_build.rst), which `make signoff` made at commit cce2bc8 from an empty build folder on a fresh machine. Runs 28 and 40 rebuilt release 1.1 from other empty build folders (commits 4094bd2 and 15331e0, run 40 in a fresh clone): every level SIGNOFF PASS with run 27's top figures, the same flat timing and crossing table, and run 40's final netlists, DEFs and GDS geometry of all three levels those of run 28. Every project check passes on it: flat timing in both modes at SS and FF, the crossing table, the top and abstract checks, scan shift and the unit benches and proofs. The ECO'd top of release 1.2 (run 41 at commit 3f6a25f, section Release 1.2 below) passes sign-off of its configuration, with the frozen checks and goals, and every own check: flat timing, the crossing table, the top check, scan shift and the unit benches on the patched sources. `signoff run --release` on it gives SIGNOFF PASS (31 passed, the recorded figures compared). Run 42 is `make signoff SIGNOFF_FLAGS="--record -j 4"` at commit 5703c2f in a fresh clone into an empty build folder (3 h 14 min): SIGNOFF PASS at tsa_lane, tsa_estimator, tsa_top and the ECO configuration, every own check passing on both tops, every sign-off figure equal to those recorded here, and `make handoff` passing for both releases (runs/release_1_2.rst, section 6).
 
 ## Targets and results
 
@@ -40,11 +40,11 @@ The figures come from run 27 of runs/README.rst: one `make signoff SIGNOFF_FLAGS
 
 Closed: the specification (doc/); the reference models of the lane and the estimator; the RTL of every level at full size, frozen at commit e98d2fa with the changes that a failing case admitted (doc/design_review.rst); each partition's own bench bit-exact against its model and the self-checking top bench; the four-state check; constraints for the func and shift modes with budgets re-derived from the built floorplan (doc/budgets.rst); the converter captured on the falling edge and signed off from the clk_core pin (review case S3); the three repeater bays; a scripted ECO stage, with the first chain input's channel wire at double width and spacing; every level routed to GDS from an empty build folder and signed off under `--release`; the project's own checks (placed partitions, the top against its floorplan targets, the lane abstract in all four positions, flat timing with the slew at the partitions' pins and the scan_en switch, the crossing table, scan shift through every chain with the lane compare, the unit benches and the equivalence proofs of every mutant survivor); the hand-off views (`make handoff`, doc/integration.rst) and the generated pin order (doc/pin_order.rst); CI with every level's bench, coverage and mutants.
 
-Closed for release 1.2: the registers' specification (doc/interface.rst, section 3.3), the ECO plan with its depth and target derivations (doc/eco.rst), its review and the faults that the ECO's sign-off found after it (doc/design_review.rst, section 7, E1 to E9), the patch with the top bench's last_entry run and the unit benches, a patch generator that proves every reused net, the scripted ECO stage, its sign-off configuration, the ECO of record (run 41) with SIGNOFF PASS on the ECO configuration and every own check passing on the ECO'd top, and CI with the ECO configuration's bench, coverage and mutants.
+Closed for release 1.2: the registers' specification (doc/interface.rst, section 3.3), the ECO plan with its depth and target derivations (doc/eco.rst), its review and the faults that the ECO's sign-off found after it (doc/design_review.rst, section 7, E1 to E9), the patch with the top bench's last_entry run and the unit benches, a patch generator that proves every reused net, the scripted ECO stage, its sign-off configuration, the ECO of record (run 41) with SIGNOFF PASS on the ECO configuration and every own check passing on the ECO'd top, one `make signoff` from a clean checkout that builds and signs off release 1.1 and the ECO together (run 42), and CI with the ECO configuration's bench, coverage and mutants.
 
-Open for release 1.2: one `make signoff` from a clean checkout that builds release 1.1 and the ECO of record together. Run 40 did so at commit c0aba6b in a fresh clone, with release 1.1 from an empty build folder and every level SIGNOFF PASS, and its ECO failed the frozen placement (a release flop moved 0.216 um); run 41, the ECO of record, ran the ECO stages alone after the fix, on run 28's release 1.1 build, which run 40 had reproduced byte for byte.
+Open for release 1.2: nothing of its list. Run 40, an earlier `make signoff` in a fresh clone, failed the ECO's frozen placement at commit c0aba6b (a release flop moved 0.216 um); the fault is fixed (doc/design_review.rst, E9) and run 42 passed.
 
-Noticed and left alone: the ECO reroutes every signal net, since routing only the changed nets left hundreds of M2 violations beside the new cells, so its bound on rerouted nets (9,672) is the whole top's; its setup repair only sizes new cells and swaps their threshold, because pin swaps, buffering, cloning and buffer removal stopped on pins of held release cells (ODB-0370, ODB-0373); the estimator's synthesized netlist of run 40 differs from run 28's in net names while every final database is identical, which was not looked into. The partitions' views give setup and hold as scalars, so a slow slew at a partition pin shows only in flat timing (it passes there); the lane's power figure comes from its own bench's first case, not from the top's workload; release 1.1's top keeps 4.6 ps of hold at FF, in sign-off and flat alike, and its worst slew, 317.0 ps at a centre-bay repeater input, is 3 ps under the limit.
+Noticed and left alone: the ECO reroutes every signal net, since routing only the changed nets left hundreds of M2 violations beside the new cells, so its bound on rerouted nets (9,672) is the whole top's; its setup repair only sizes new cells and swaps their threshold, because pin swaps, buffering, cloning and buffer removal stopped on pins of held release cells (ODB-0370, ODB-0373); the estimator's synthesized netlist differs between builds in cell names and order (runs 40 and 42 against run 28: the same 55,448 cells and the same count of every master), and the final .odb files of runs 40 and 42 differ from run 28's in the order of some internal id lists while their netlists, DEFs, SPEF and GDS geometry are the same; neither cause was looked into. The partitions' views give setup and hold as scalars, so a slow slew at a partition pin shows only in flat timing (it passes there); the lane's power figure comes from its own bench's first case, not from the top's workload; release 1.1's top keeps 4.6 ps of hold at FF, in sign-off and flat alike, and its worst slew, 317.0 ps at a centre-bay repeater input, is 3 ps under the limit.
 
 ## Build and test
 
@@ -75,7 +75,7 @@ Release 1.1 is the build of run 27, made by `make signoff` at commit cce2bc8 int
 
 Release 1.2 adds the LAST0 and LAST1 registers (doc/interface.rst, section 3.3), each head's latest skew-log entry in one read, as a functional ECO on the routed top of release 1.1 (doc/eco.rst). rtl/ and the scripts that build release 1.1 are unchanged; the RTL and test change is eco/release_1_2.patch, which make applies to a copy of the sources. The ECO stage synthesizes the patched top with the release settings, finds the 183 changed endpoints against the release netlist by simulation and Yices proofs, copies their cones (483 cells, 68 of them scan flops) into the routed top, removes the release gates left without loads, gives the new flops seven clock leaves of their own, stitches them into a clk_core chain ahead of its scan_mode gate, reroutes and repairs in up to two rounds with every release cell held. Its sign-off configuration, signoff/tsa_top_eco.toml, includes the top's locked limits, a [frozen] table against release 1.1's top and the ECO's own goals. The partitions enter with their release 1.1 views and GDS.
 
-The figures below come from run 41 of runs/README.rst (runs/release_1_2.rst, section 5): the ECO stages at commit 3f6a25f (make eco-final, eco-signoff with `--record -j 4`, eco-flat, eco-scan, eco-units) on the release 1.1 build of run 28, beside run 40's sign-off of the release 1.1 top. Run 40 is `make signoff` in a fresh clone that rebuilt release 1.1 from an empty build folder, byte for byte run 28's databases, with every level SIGNOFF PASS and every own check passing; its ECO, at commit c0aba6b, failed the frozen placement (runs/release_1_2.rst, section 5). Power and IR drop count the SRAMs at the specification's figures and are estimates in that sense.
+The figures below come from run 41 of runs/README.rst (runs/release_1_2.rst, section 5), and run 42, one `make signoff` at commit 5703c2f from a fresh clone into an empty build folder, gave every one of them again (section 6 there): the ECO stages at commit 3f6a25f (make eco-final, eco-signoff with `--record -j 4`, eco-flat, eco-scan, eco-units) on the release 1.1 build of run 28, beside run 40's sign-off of the release 1.1 top. Run 40 is `make signoff` in a fresh clone that rebuilt release 1.1 from an empty build folder, with run 28's netlists, DEFs and GDS geometry, with every level SIGNOFF PASS and every own check passing; its ECO, at commit c0aba6b, failed the frozen placement (runs/release_1_2.rst, section 5). Power and IR drop count the SRAMs at the specification's figures and are estimates in that sense.
 
 | figure | release 1.1 (run 40) | release 1.2 (run 41) |
 |---|---|---|
@@ -103,4 +103,4 @@ The figures below come from run 41 of runs/README.rst (runs/release_1_2.rst, sec
 
 Release 1.2 is signed off: run 41's sign-off of the ECO configuration gives SIGNOFF PASS with 30 checks passed (antenna, rebuilt views and faults not applicable, the record written), among them the lock, the frozen checks (ports, pins, pin order, outline, placement and clock tree against release 1.1's top, with the new flops, their seven leaf buffers and the 183 removed gates excepted), equivalence with the resynthesized patched RTL, timing in both modes at every corner, slew and clock slew, DRC, LVS, IR drop, the bench with coverage and mutants (30 of 30 general, 19 of 20 control), gate-level simulation and the ECO's goals. The ECO stays off the top's margin: the worst setup path at SS is a release path, the first chain input into lane 2 (+67.3 ps in sign-off, +28.1 ps flat into lane 0), and the read data paths that the ECO copied were repaired to the release's own worst slack. On the ECO'd top every own check passes: flat timing in both modes at SS and FF, the crossing table (175 ports, runs/crossings_1_2.rst), the top check (16 of 16, with the port register skew and the IR shares), scan shift through every chain with the lane compare (clk_core chain 0 now 643 flops), and the top's unit benches and the four-state check on the patched sources. `make handoff` on run 41's build wrote its views into build/handoff_1_2 beside release 1.1's (HANDOFF PASS for both).
 
-CI measured 21 minutes at commit 301fa3c (13 of 13 steps passed, run beside run 40 on the same machine), set by the ECO configuration's mutants (1,278 s) beside the top's (1,218 s); at commit d79c3e6 it measured 18 minutes with the machine otherwise idle.
+CI took 940 s (16 minutes) on commit 5703c2f, as its landing run; it measured 21 minutes at commit 301fa3c (13 of 13 steps passed, run beside run 40 on the same machine), set by the ECO configuration's mutants (1,278 s) beside the top's (1,218 s); at commit d79c3e6 it measured 18 minutes with the machine otherwise idle.
