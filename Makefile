@@ -260,7 +260,8 @@ scan:
 # Project targets
 # ============================================================================
 # CI: the benches with coverage, every level's mutants (the ECO'd top's
-# too, from the patched sources), the unit benches,
+# too, from the patched sources), the lock and design checks of the release
+# 1.3 configurations, the unit benches,
 # the lane through global placement with its own checks, and early sign-off
 # of every level. The steps run side by
 # side, each into its own log, and the last line counts them. The lane's
@@ -268,7 +269,8 @@ scan:
 # reads.
 TEST_STEPS := mutants-tsa_top mutants-tsa_top_eco mutants-tsa_lane mutants-tsa_estimator \
               bench-tsa_lane bench-tsa_estimator bench-tsa_top bench-tsa_top_eco units \
-              check-tsa_lane early-tsa_lane early-tsa_estimator early-tsa_top
+              check-tsa_lane early-tsa_lane early-tsa_estimator early-tsa_top \
+              design-tsa_lane_1_3 design-tsa_estimator_1_3 design-tsa_top_1_3
 TEST_JOBS  ?= 5
 TEST_LOGS  := build/test
 
@@ -276,7 +278,7 @@ TEST_LOGS  := build/test
 # after the other, each into its own log. Every script runs even when an
 # earlier one fails.
 UNIT_SCRIPTS := tests/top/run tests/lane/run tests/lane/prove tests/estimator/run \
-                tests/xprop/run tests/equivalence/run tests/scan/run
+                tests/xprop/run tests/equivalence/run tests/scan/run tests/handoff/run
 UNIT_LOGS    := build/units
 
 .PHONY: test units signoff help
@@ -312,45 +314,69 @@ step-%:
 	echo "=== $*: $$result in $$(( $$(date +%s) - start )) s"; \
 	if [ $$result = FAIL ]; then tail -25 $(TEST_LOGS)/$*.log | sed 's/^/    /'; fi
 
-# Every level to GDS from its own build, then the top's flow beside the
-# partitions' sign-off runs, the top's sign-off beside the release 1.2 ECO,
-# the ECO's sign-off, and flat timing, the scan chains and the unit benches
-# of both tops. The estimator's tree is built to the lane's latency, so the lane
-# reaches its clock tree first; the two partitions then go on side by side
-# (8 and 4 threads), and the estimator finds the lane's tree stage up to
-# date. A failing step does not stop the later ones, and the target fails at
-# the end. Each stage key is written through a file of its own process,
-# since the parallel makes compare the partitions' keys at the same time.
+# Every level to GDS from its own build, the release 1.2 ECO on the top,
+# and the release 1.3 spares at every level, with release 1.3's sign-off at
+# every level and every own check on it: the lane abstract, the top check,
+# flat timing with the crossing table, scan shift and the unit benches.
+# SIGNOFF_RELEASES="1.1 1.2 1.3" signs off releases 1.1 and 1.2 as well,
+# with their own checks. The estimator's tree is built to the lane's
+# latency, so the lane reaches its clock tree first; the two partitions
+# then go on side by side (8 and 4 threads), and the estimator finds the
+# lane's tree stage up to date. A failing step does not stop the later
+# ones, and the target fails at the end. Each stage key is written through
+# a file of its own process, since the parallel makes compare the
+# partitions' keys at the same time.
+SIGNOFF_RELEASES ?= 1.3
+release_1_1       = $(filter 1.1,$(SIGNOFF_RELEASES))
+release_1_2       = $(filter 1.2,$(SIGNOFF_RELEASES))
+
 signoff:
 	status=0; \
 	$(MAKE) cts-tsa_lane || status=1; \
 	$(MAKE) -j2 -O abstract-tsa_lane abstract-tsa_estimator ABSTRACT_SOURCE=6_final || status=1; \
-	$(MAKE) -j3 -O signoff-level-tsa_lane signoff-level-tsa_estimator final-tsa_top \
+	$(MAKE) -j4 -O final-tsa_top spares-tsa_lane spares-tsa_estimator \
+	    $(if $(release_1_1),signoff-level-tsa_lane signoff-level-tsa_estimator) \
 	    ABSTRACT_SOURCE=6_final || status=1; \
-	$(MAKE) -j2 -O signoff-level-tsa_top eco-final ABSTRACT_SOURCE=6_final || status=1; \
-	$(MAKE) -j2 -O eco-signoff check-abstract LEVEL=tsa_lane ABSTRACT_SOURCE=6_final || status=1; \
-	$(MAKE) flat LEVEL=tsa_top || status=1; \
-	$(MAKE) eco-flat || status=1; \
-	$(MAKE) scan || status=1; \
-	$(MAKE) eco-scan || status=1; \
+	$(MAKE) -j4 -O eco-final spares-signoff-tsa_lane spares-signoff-tsa_estimator \
+	    $(if $(release_1_1),signoff-level-tsa_top) ABSTRACT_SOURCE=6_final || status=1; \
+	$(MAKE) -j3 -O spares-tsa_top spares-check-abstract \
+	    $(if $(release_1_2),eco-signoff) $(if $(release_1_1),check-abstract-tsa_lane) \
+	    ABSTRACT_SOURCE=6_final || status=1; \
+	$(MAKE) spares-signoff-tsa_top || status=1; \
+	$(MAKE) spares-check-top || status=1; \
+	$(MAKE) spares-flat || status=1; \
+	$(MAKE) spares-scan || status=1; \
+	$(if $(release_1_1),$(MAKE) flat LEVEL=tsa_top || status=1; $(MAKE) scan || status=1;) \
+	$(if $(release_1_2),$(MAKE) eco-flat || status=1; $(MAKE) eco-scan || status=1;) \
 	$(MAKE) units || status=1; \
 	$(MAKE) eco-units || status=1; \
 	exit $$status
 
 # Views for chip integration from every level's final database and sign-off
 # outputs, with the flat timing reports and the pin order, into
-# HANDOFF_BUILD/handoff for release 1.1 and HANDOFF_BUILD/handoff_1_2 for
-# the ECO'd top of release 1.2. Nothing is rebuilt or retimed.
+# HANDOFF_BUILD/handoff for release 1.1, HANDOFF_BUILD/handoff_1_2 for the
+# ECO'd top of release 1.2 and HANDOFF_BUILD/handoff_1_3 for the spared
+# levels of release 1.3, with their spare-cell lists, for the releases that
+# SIGNOFF_RELEASES names. Nothing is rebuilt or retimed.
 HANDOFF_BUILD ?= build
 
 .PHONY: handoff
 handoff:
-	HANDOFF_BUILD=$(HANDOFF_BUILD) FLOW_HOME=$(FLOW_HOME) scripts/handoff/handoff.sh
-	HANDOFF_BUILD=$(HANDOFF_BUILD) FLOW_HOME=$(FLOW_HOME) HANDOFF_DIR=$(HANDOFF_BUILD)/handoff_1_2 \
+	$(if $(release_1_1),HANDOFF_BUILD=$(HANDOFF_BUILD) FLOW_HOME=$(FLOW_HOME) scripts/handoff/handoff.sh)
+	$(if $(release_1_2),HANDOFF_BUILD=$(HANDOFF_BUILD) FLOW_HOME=$(FLOW_HOME) HANDOFF_DIR=$(HANDOFF_BUILD)/handoff_1_2 \
 	    HANDOFF_TOP_RESULTS=$(HANDOFF_BUILD)/tsa_top_eco/results \
 	    HANDOFF_TOP_SIGNOFF=$(HANDOFF_BUILD)/signoff/tsa_top_eco \
 	    HANDOFF_FLAT=$(HANDOFF_BUILD)/flat_eco HANDOFF_CROSSINGS=runs/crossings_1_2.rst \
-	    scripts/handoff/handoff.sh
+	    scripts/handoff/handoff.sh)
+	HANDOFF_BUILD=$(HANDOFF_BUILD) FLOW_HOME=$(FLOW_HOME) HANDOFF_DIR=$(HANDOFF_BUILD)/handoff_1_3 \
+	    HANDOFF_TOP_RESULTS=$(HANDOFF_BUILD)/tsa_top_1_3/results \
+	    HANDOFF_TOP_SIGNOFF=$(HANDOFF_BUILD)/signoff/tsa_top_1_3 \
+	    HANDOFF_LANE_RESULTS=$(HANDOFF_BUILD)/tsa_lane_1_3/results \
+	    HANDOFF_LANE_SIGNOFF=$(HANDOFF_BUILD)/signoff/tsa_lane_1_3 \
+	    HANDOFF_ESTIMATOR_RESULTS=$(HANDOFF_BUILD)/tsa_estimator_1_3/results \
+	    HANDOFF_ESTIMATOR_SIGNOFF=$(HANDOFF_BUILD)/signoff/tsa_estimator_1_3 \
+	    HANDOFF_FLAT=$(HANDOFF_BUILD)/flat_1_3 HANDOFF_CROSSINGS=runs/crossings_1_3.rst \
+	    HANDOFF_SPARES=1 scripts/handoff/handoff.sh
 
 help:
 	@echo "make STAGE LEVEL=NAME, or make STAGE-NAME"
@@ -358,7 +384,8 @@ help:
 	@echo "  checks: check paths picture early bench signoff-level"
 	@echo "  levels: $(LEVELS)"
 	@echo "make test       CI: benches, lane to global placement, own and early checks"
-	@echo "make signoff    every level to GDS and sign-off, flat timing and scan"
+	@echo "make signoff    releases 1.1 to 1.3 built, release 1.3 signed off with every own check"
+	@echo "                (SIGNOFF_RELEASES=\"1.1 1.2 1.3\" signs off all three)"
 	@echo "make flat       flat timing of the routed levels and the crossing table"
 	@echo "make scan       scan chains of every final netlist, traced and shifted"
 	@echo "make units      unit benches, four-state check and mutant equivalence proofs"
@@ -480,3 +507,128 @@ bench-tsa_top_eco: eco-source
 
 mutants-tsa_top_eco: eco-source
 	signoff run signoff/tsa_top_eco.toml --only mutants --out build/signoff/tsa_top_eco.mutants -j 1
+
+# ============================================================================
+# Release 1.3 spare cells
+# ============================================================================
+# Spares and their ties on free sites of each level's final database: the
+# partitions' release databases and release 1.2's top. The tie nets are
+# routed alone, every release wire is kept, and the partitions' views are
+# written again into folders of their own, which the release 1.3 top reads.
+SPARE_START.tsa_lane       := build/tsa_lane/results
+SPARE_START.tsa_estimator  := build/tsa_estimator/results
+SPARE_START.tsa_top        := build/tsa_top_eco/results
+SPARE_CONFIG.tsa_lane      := flow/tsa_lane/config.mk
+SPARE_CONFIG.tsa_estimator := flow/tsa_estimator/config.mk
+SPARE_CONFIG.tsa_top       := spares/flow/tsa_top.mk
+SPARE_LEFS.tsa_lane        := $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x28.lef
+SPARE_LEFS.tsa_estimator   :=
+SPARE_LEFS.tsa_top         := $(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x32.lef \
+                              build/tsa_lane_1_3/results/tsa_lane.lef \
+                              build/tsa_estimator_1_3/results/tsa_estimator.lef
+SPARE_INPUTS               := spares/clusters.json spares/flow/spare_plan.py spares/flow/hold_nets.py \
+                              spares/flow/spare_eco.tcl spares/flow/spare_stage.sh flow/common/flow.mk
+spare_views                 = $(foreach file,$(1).lef $(1)_slow.lib $(1)_typical.lib $(1)_fast.lib 6_final.gds,\
+                              build/$(1)_1_3/results/$(file))
+spare_orfs                  = $(MAKE) -j1 -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(SPARE_CONFIG.$(1)) \
+                              RESULTS_DIR=build/$(1)_1_3/results LOG_DIR=build/$(1)_1_3/logs \
+                              REPORTS_DIR=build/$(1)_1_3/reports OBJECTS_DIR=build/$(1)_1_3/objects \
+                              NUM_CORES=$(THREADS.$(1)) 'DONT_USE_CELLS=$(DONT_USE_CELLS)'
+
+# The key holds the release's final DEF and SDC, which repeat byte for byte
+# between builds, where its .odb does not.
+define spare_level
+build/$(1)_1_3/keys/spares.key: FORCE $(if $(filter tsa_top,$(1)),$(call spare_views,tsa_lane) $(call spare_views,tsa_estimator))
+	@mkdir -p $$(@D)
+	@test -s $(SPARE_START.$(1))/6_final.def || { echo "spares: no $(SPARE_START.$(1))/6_final.def"; exit 1; }
+	@next=$$@.next.$$$$$$$$; \
+	 { echo '$$(call spare_orfs,$(1))'; \
+	   cat $(SPARE_INPUTS) $(SPARE_CONFIG.$(1)) $(SPARE_START.$(1))/6_final.def $(SPARE_START.$(1))/5_route.sdc \
+	       $(if $(filter tsa_top,$(1)),eco/flow/config.mk flow/tsa_top/config.mk \
+	           $(call spare_views,tsa_lane) $(call spare_views,tsa_estimator)); } \
+	   | sha256sum > $$$$next; \
+	 if cmp -s $$$$next $$@; then rm $$$$next; \
+	 else mv $$$$next $$@; echo "$(1) spares: inputs changed"; fi
+
+build/$(1)_1_3/results/5_route.odb: build/$(1)_1_3/keys/spares.key
+	FLOW_HOME=$(FLOW_HOME) ORFS="$$(call spare_orfs,$(1))" SPARE_LEFS="$(SPARE_LEFS.$(1))" \
+	    spares/flow/spare_stage.sh $(1) $(SPARE_START.$(1)) build/$(1)_1_3/results
+	@touch $$@
+
+build/$(1)_1_3/results/6_final.gds: build/$(1)_1_3/results/5_route.odb
+	$$(call spare_orfs,$(1)) do-finish do-gds
+	@touch $$@
+
+build/$(1)_1_3/results/$(1).lef: build/$(1)_1_3/results/6_final.gds
+	for corner in slow typical fast; do \
+	    $$(call spare_orfs,$(1)) CORNERS=$$$$corner ABSTRACT_SOURCE=6_final \
+	        RUN_SCRIPT=flow/common/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$$$corner run || exit 1; \
+	done
+	@touch $$@
+
+$(foreach corner,slow typical fast,build/$(1)_1_3/results/$(1)_$(corner).lib) \
+build/$(1)_1_3/results/$(1)_latency_slow.txt: build/$(1)_1_3/results/$(1).lef
+endef
+$(foreach level,$(LEVELS),$(eval $(call spare_level,$(level))))
+
+.PHONY: spares spares-tsa_lane spares-tsa_estimator spares-tsa_top spares-signoff spares-flat \
+        spares-scan spares-check-abstract spares-check-top
+spares-tsa_lane:      build/tsa_lane_1_3/results/tsa_lane.lef
+spares-tsa_estimator: build/tsa_estimator_1_3/results/tsa_estimator.lef
+spares-tsa_top:       build/tsa_top_1_3/results/6_final.gds
+spares: spares-tsa_top
+
+# Each level's sign-off, then the top check on the spared top, which reads
+# every level's release 1.3 report for the IR shares
+spares-signoff-%: spares-%
+	signoff run signoff/$*_1_3.toml $(SIGNOFF_FLAGS)
+
+spares-check-top:
+	mkdir -p build/signoff/levels_1_3
+	for level in $(LEVELS); do ln -sfn ../$${level}_1_3 build/signoff/levels_1_3/$$level; done
+	$(call spare_orfs,tsa_top) PLACED_ODB=build/tsa_top_1_3/results/6_final.odb \
+	    SIGNOFF_REPORTS=build/signoff/levels_1_3 \
+	    RUN_SCRIPT=scripts/check_top.tcl RUN_LOG_NAME_STEM=check_top run
+
+spares-signoff: spares
+	status=0; \
+	$(MAKE) -j3 -O spares-signoff-tsa_lane spares-signoff-tsa_estimator spares-signoff-tsa_top || status=1; \
+	$(MAKE) spares-check-top || status=1; \
+	exit $$status
+
+spares-check-abstract: spares-tsa_lane spares-tsa_estimator
+	$(call spare_orfs,tsa_lane) ABSTRACT_DIR=build/tsa_lane_1_3/results \
+	    ESTIMATOR_LEF=build/tsa_estimator_1_3/results/tsa_estimator.lef \
+	    RUN_SCRIPT=scripts/check_abstract.tcl RUN_LOG_NAME_STEM=check_abstract run
+
+spares-flat: spares
+	FLAT_DIR=build/flat_1_3 TSA_TOP_RESULTS=build/tsa_top_1_3/results \
+	    TSA_LANE_RESULTS=build/tsa_lane_1_3/results TSA_ESTIMATOR_RESULTS=build/tsa_estimator_1_3/results \
+	    NUM_CORES=$(THREADS.tsa_top) FLOW_HOME=$(FLOW_HOME) scripts/flat_timing.sh; timing=$$?; \
+	python3 scripts/crossing_table.py build/flat_1_3; crossings=$$?; \
+	[ $$timing -eq 0 ] && [ $$crossings -eq 0 ]
+
+spares-scan: spares
+	FLOW_HOME=$(FLOW_HOME) python3 scripts/scan_shift.py \
+	    $(foreach level,$(LEVELS),--netlist $(level)=build/$(level)_1_3/results/6_final.v) --build build/scan_1_3
+
+# CI's part of release 1.3: the lock and the design checks of each level's
+# configuration, whose RTL and testbench are those of releases 1.1 and 1.2
+.PHONY: design-tsa_lane_1_3 design-tsa_estimator_1_3 design-tsa_top_1_3
+design-tsa_lane_1_3 design-tsa_estimator_1_3:
+	signoff run signoff/$(subst design-,,$@).toml --only lock,design --out build/signoff/$@
+
+design-tsa_top_1_3: eco-source
+	signoff run signoff/tsa_top_1_3.toml --only lock,design --out build/signoff/$@
+
+# Each spared level with its spares and ties highlighted
+# (runs/pictures/LEVEL_spares.png)
+SPARE_AREA.tsa_lane      := 0 0 98.28 68.04
+SPARE_AREA.tsa_estimator := 0 0 67.932 68.04
+SPARE_AREA.tsa_top       := 0 0 301.0 150.5
+
+.PHONY: spares-picture-tsa_lane spares-picture-tsa_estimator spares-picture-tsa_top
+spares-picture-%:
+	$(call spare_orfs,$*) PICTURE_ODB=build/$*_1_3/results/6_final.odb PICTURE_AREA="$(SPARE_AREA.$*)" \
+	    PICTURE_HIGHLIGHT="spare_*" RUN_SCRIPT=flow/common/picture.tcl RUN_LOG_NAME_STEM=picture run
+	cp build/$*_1_3/reports/pictures/6_final_region.png runs/pictures/$*_spares.png

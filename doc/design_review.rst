@@ -457,3 +457,98 @@ E9    The repair rounds read the release's  high      The names are read as writ
       and one moved 0.216 um (run 40),
       breaking the frozen placement.
 ====  ====================================  ========  ========================================  ==========================
+
+8. Findings of the Release 1.3 Review
+=====================================
+
+Release 1.3 adds spare cells at every level (Release 1.3). Its plan was
+reviewed before any ECO ran, against the specification, the release 1.2
+records and the locked limits, by working cases with OpenROAD and OpenSTA
+queries on the release databases of run 41's build: a model of the site
+rule, a track-grid router for the tie nets, a tie net in OpenSTA, the
+clock leaves and their TT figures, and leakage from the Liberty states.
+The model router ignores end-of-line, minimum-area and cut rules, and the
+leaf estimate rests on one leaf of run 35. The findings below are each
+fixed in the plan, which the table's last column covers.
+
+====  ====================================  ========  ========================================  ==========================
+case  failing case                          severity  fix                                       covered by
+====  ====================================  ========  ========================================  ==========================
+P1    Routing the tie nets on the routed    high      The tie nets are routed in a scratch      frozen layer checks and
+      database, with every other wire                 session whose DEF holds every release     the exact nets_rerouted
+      kept, is run 32's set-up (578 M2                net as a special net, and only their      goal at each level
+      faults). The router reroutes                    wiring is spliced into the placed DEF
+      neighbours and stops on untouched               (Release 1.3, section 7.1).
+      pins (DRT-1231), so neither a bound
+      of 64 rerouted nets nor unchanged
+      masks from V3 up could be held.
+P2    The centre bay holds 6,306 free       high      The centre bay gets no cluster, and the   cells_added goal of the
+      sites, but the centre channel's nets            planner stops when a cluster does not     top (exact)
+      run on M2 through it: only 7 BUFx6f             fit whole.
+      sites meet the site rule, all in one
+      fill run, and a greedy placement
+      fits one of four BUFx6f and no
+      BUFx4f.
+P3    The top's worst slew (315.1 ps at a   medium    The plan states that channel slew is      electrical check of the
+      centre-bay repeater of lane 0's                 repaired in metal by moving the wire to   top (worst slew before and
+      scan_in[2]) comes from 45 um of east            M4 or giving it double width and          after)
+      channel and 49 um of M2 in the                  spacing, not by a bay spare.
+      centre channel. A bay spare stands
+      at the load end and shortens no
+      wire.
+P4    Each frozen layer item is judged by   high      Tie nets are named tie_<cluster>_hi and   frozen checks of each
+      net name against except, so tie nets            _lo, the kept masks are V3 to M6 (and V6  release 1.3 configuration
+      named spare_* would be excused on               to M9 at the top), M1 is left out,
+      every layer. The check files each V1            netlist is kept, cells_removed has a
+      via under M1, the top's V7 to M9                goal of 0 and nets_rerouted is exact.
+      were not listed, and cells_removed
+      had no goal.
+P5    The lane's phase table (1,568 named   medium    The lane's clusters are 5 interpolator,   the planner's report of
+      cells) got no cluster, 35% of the               4 phase table, 3 loop, 3 delay line and   each cluster's spread
+      lane's cells lay over 20 um from a              1 capture. The top gets a seventh
+      cluster, four capture clusters                  cluster at log 1's read data in its
+      spread up to 33 um, and 5 of the                south part.
+      top's 6 clusters lay in its north-
+      east.
+P6    The leaf rules allowed gated leaves   medium    A leaf must be free-running, hold no      the hand-off list's leaf
+      (128 of the lane's 339 clock nets),             port register and no endpoint under 10    column, and the clocks
+      priced 10 um of wire while allowing             ps of FF hold, and its TT slew with the   check of the change's own
+      20 um (about 22 ps at run 35's slope            added load at run 35's slope must stay 5  run
+      of 5.1 ps a fF), measured to the                ps under 60. Distance is to the leaf's
+      leaf buffer (the top's stand in the             nearest sink, and hclk leaves serve the
+      edge rows, 32.5 um from packer 1),              AHB slave.
+      and left hclk out.
+P7    A tie net is one tree through its     medium    The hand-off list gives each spare        the hand-off list
+      spares' pins. Cutting the wire into             input's place in its tie tree, so that a
+      one spare can float those beyond it,            change cuts only a leaf stub.
+      with crowbar current in silicon and
+      X in gate-level simulation.
+P8    Decap cells refilled after routing    medium    The gaps are filled, decaps included,     routing and drc checks of
+      can break spacing to the new wires,             before the tie nets are routed, and the   each level
+      and a database written after                    database is written before any
+      extraction loses min-area patches.              extraction.
+P9    Spared partition views written into   medium    Release 1.3's partitions build into       make signoff of releases
+      the release folders would change                folders of their own, and only the        1.1 and 1.2 after 1.3,
+      what release 1.2's configuration                release 1.3 configurations name them.     against run 42's figures
+      reads.
+P10   Hold can move through a tie wire's    medium    No release net is rerouted (P1), and      slack check at SS, TT and
+      coupling (under 1 ps for a 5 um run)            hold is recorded per level and corner     FF and flat timing, before
+      or a rerouted release net (up to 7              before and after. The lane's thinnest     and after
+      ps); the plan quoted the lane's FF              hold is +10.9 ps at SS.
+      hold, not its thinnest.
+P11   The plan's input capacitance (0.6     low       Figures corrected: 23.1 fF on a TIEHI,    electrical, power and ir
+      fF) and decap counts were wrong, and            19.9 fF on a TIELO, 13,658 lane decaps,   checks
+      its leakage bound loose: a cluster              about 8 nW a cluster.
+      leaks about 8 nW at TT, 0.09% of the
+      lane's leakage.
+P12   The lane's views must stay those the  low       The LEF is compared byte for byte, and    check_abstract on the
+      top reads in four positions. The                each corner's Liberty and latency file    spared lane and a compare
+      LEF's obstructions cover the core on            figure by figure. The hand-off list       of its views
+      M1 to M6, so tie wires must stay in             gives lane coordinates and each copy's
+      the core.                                       placement.
+P13   The mix copied the top's control      low       The partitions take a datapath mix with   the ECO report's count by
+      logic, while the lane is arithmetic;            an XNOR2x1 and a MAJx2, and the plan      master
+      the plan said the library had no                states that a spare flop's state is
+      XNOR; a tied flop's output does not             unknown.
+      rest low.
+====  ====================================  ========  ========================================  ==========================

@@ -22,6 +22,9 @@ document                                           contents
 `Port Budgets <budgets.rst>`__                     budget of every partition port
 `Release 1.2 <eco.rst>`__                          the ECO that adds LAST0 and LAST1: logic,
                                                    added depth, layout method and targets
+`Release 1.3 <spares.rst>`__                       the spare cells of every level: amount,
+                                                   mix, clusters, tie-off, spare flops and
+                                                   the ECO that places and ties them
 `Design Review <design_review.rst>`__              review findings, fixes and covering runs
 `Integration Notes <integration.rst>`__            hand-off views and the block's neighbours
 `Pin Order <pin_order.rst>`__                      pin order and position on each edge of

@@ -96,6 +96,14 @@ gives a worst setup slack of +28.1 ps (func, SS) and a worst hold slack of
 +4.9 ps (shift, FF), and every flat path meets timing in both modes at SS
 and FF. make handoff wrote its views from that build (HANDOFF PASS).
 
+Release 1.3 adds spare cells to every level (*Reader Skew Aligner:
+Release 1.3*) and keeps every port, pin, outline and the pin order of
+release 1.1. The same command writes its views into build/handoff_1_3/ from
+the spared levels, which are built into folders of their own
+(build/tsa_lane_1_3, build/tsa_estimator_1_3 and build/tsa_top_1_3), with
+their own sign-off outputs and flat timing (runs/crossings_1_3.rst). That
+folder also holds the spare-cell list of section 7.
+
 The pin order of each level is given in *Reader Skew Aligner: Pin Order*,
 which is generated from the final databases. `make handoff` fails when it
 differs from them.
@@ -366,3 +374,152 @@ corners. The following rest on these views and are estimates:
 
 The chip must time the block again with the real macros' models, and check
 their layout once it replaces the empty cells.
+
+7. Spare Cells
+==============
+
+7.1 Ties
+--------
+
+From release 1.3 every level holds spare cells in clusters beside its
+units. Each cluster has its own TIEHIx1 and TIELOx1 (spare_<cluster>_tiehi
+and spare_<cluster>_tielo), whose nets tie_<cluster>_hi and tie_<cluster>_lo
+are routed on M2 and M3 only. Every spare input is tied and every spare
+output is open. The spare flops (SDFHx1_ASAP7_75t_L) have D, SI, SE and CLK
+tied low. They hold an unknown state, since their clock never rises, and
+they stay out of the scan chains.
+The clusters, their mix and the rules of their use are given in *Release
+1.3*, sections 2 to 6.
+
+A change made in metal only takes a spare by cutting the tie wire at the
+spare's inputs and routing its new nets on the same layers. The change must
+be signed off again at its level, and the chip must time the block with the
+changed views.
+
+7.2 Spare-cell List
+-------------------
+
+`make handoff` writes the list into build/handoff_1_3/spares/ from each
+level's final DEF, the LEF pin shapes, the planner's list of the spares and
+the level's sign-off outputs. It stops when a spare of the plan is missing
+from the DEF or differs from it in master or placement, when the DEF and
+the database differ, when a tie net has no routing or does not reach all of
+its inputs, or when a line of its inputs cannot be read. The files are
+listed below.
+
+====================  =========================================================
+file                  rows
+====================  =========================================================
+<level>.csv           one per tie cell output and per spare input
+<level>_clock.csv     one per spare flop and clock
+tsa_top_copies.csv    one per partition instance of the top
+README.txt            the columns and rules of this section
+====================  =========================================================
+
+So far the list has been written from a trial build of the lane only. The
+release 1.3 hand-off has not been run, because the estimator and the top of
+release 1.3 were not yet built.
+
+Locations are in um in the level's own coordinates and give the placement
+point (the lower left corner of the placed cell) and the orientation, as in
+the DEF. The columns of <level>.csv are given below.
+
+===================  ======================================================
+column               contents
+===================  ======================================================
+level                tsa_lane, tsa_estimator or tsa_top
+name, master         the spare or tie cell
+x_um, y_um, orient   its placement point and orientation
+tie_net, pin         the tie net and the pin on it
+place                driver, leaf or through
+floating             the number of inputs that a cut at this pin leaves
+                     without a tie
+===================  ======================================================
+
+7.3 Tie Topology
+----------------
+
+The router may pass a tie net through one spare's pin on its way to others,
+and a cut there leaves those spares floating, with crowbar current in
+silicon and unknowns in gate-level simulation (*Reader Skew Aligner: Design
+Review*, case P7). Each input is therefore judged on the routed net. Its
+pin shapes are taken out of the net, together with every piece of tie wire
+or via that is drawn over them on the same layer. If the tie cell still
+reaches every other input, the pin is a leaf and can be cut alone.
+Otherwise it is marked through, and floating gives the number of inputs
+beyond it. Those inputs must be tied again by another path before the pin
+is cut, or a leaf input of another spare of the same kind used instead. A
+tie cell's row gives the number of inputs on its net.
+
+The pins with M2 shapes of their own (D, SI and SE of SDFHx1 and both
+inputs of XOR2x1 and XNOR2x1) are the likeliest to be through, since a tie
+wire on M2 that touches them joins their shapes. The other spare pins lie
+on M1 and are reached through a via.
+
+7.4 Clock Leaves
+----------------
+
+A spare flop that is put to use must be joined to a leaf of its clock
+(clk_core, or hclk for the AHB slave at the top). For each spare flop and
+clock, <level>_clock.csv names the nearest leaf net that meets every rule
+below, with its driver, the distance from the flop's clock pin to the
+leaf's nearest sink, the leaf's worst clock pin slew at TT and the estimate
+of that slew after the join. At the top it names one leaf of each clock.
+The distance is measured between pin centres along x and y. The rules are
+those of *Release 1.3*, section 5.2, all four applied, and the list adds
+the ones on inverters and partition clock pins.
+
+==============  ==============================================  ===========================
+rule            a leaf qualifies when                           because
+==============  ==============================================  ===========================
+free-running    only buffers and an even number of inverters    the flop must be clocked
+                lie between the clock port and the leaf         every cycle on the rising
+                                                                edge
+port registers  none of its registers is a port register        the port budgets count
+                                                                from the mean arrival
+hold            none of its registers ends a path with under    the join slows the leaf
+                10 ps of hold at FF
+partitions      no partition clock pin hangs on it              the join would move the
+                                                                partition's own arrival
+clock slew      its estimate is at most 55 ps                   5 ps under the 60 ps limit
+==============  ==============================================  ===========================
+
+A port register is one that captures a timed path from an input or launches
+one to an output, as in the top check. The estimate is the worst clock pin
+slew of the leaf at TT plus 5.1 ps a fF for 0.46 fF of clock pin and 0.19
+fF an um of wire. The slews and hold figures are timed in OpenSTA on
+sign-off's parasitics and effective constraints of the functional mode, one
+corner a session. A flop for which no leaf qualifies gets the leaf none.
+The estimate is not a sign-off figure, and the change's own sign-off judges
+the clock slew and the port register skew.
+
+7.5 Partition Copies
+--------------------
+
+A partition's list gives its spares once, in the partition's coordinates.
+tsa_top_copies.csv gives the placement of each partition instance in the
+top, which release 1.3 keeps from release 1.1, as below.
+
+===========  =============  ================  ======
+instance     master         placement (um)    orient
+===========  =============  ================  ======
+u_lane0      tsa_lane       2.064, 80.160     R0
+u_lane1      tsa_lane       110.304, 80.160   R0
+u_lane2      tsa_lane       2.064, 2.160      MX
+u_lane3      tsa_lane       110.304, 2.160    MX
+u_estimator  tsa_estimator  218.544, 41.184   R0
+===========  =============  ================  ======
+
+A spare at x, y with orientation o in a partition of height H placed at X,
+Y lies in the top as given below, h being the cell's height (0.27 um). The
+lane's H is 68.04 um.
+
+===========  ====================  ======================
+copy orient  placement in the top  orientation in the top
+===========  ====================  ======================
+R0           X + x, Y + y          o
+MX           X + x, Y + H - y - h  MX for R0, R0 for MX
+===========  ====================  ======================
+
+For example, a lane spare placed at 10.0, 20.0 with R0 lies in u_lane2 at
+12.064, 49.930 with MX.

@@ -107,7 +107,10 @@ fresh machine; its partitions gave the figures of runs 20 and 21 again,
 and its setup figure is sign-off's worst at SS, inside the top.
 
 Run 28 rebuilt every level from an empty build folder on this machine
-and repeated run 27's top figures, flat timing and crossing table. Runs 29 to 41 are the release 1.2 ECO on run
+and repeated run 27's top figures, flat timing and crossing table. Its
+commit, 4094bd2, records release 1.1 and changes only documents, run
+records, the recorded figures (runs/signoff.csv), the crossing table, the
+pictures and the picture script. Runs 29 to 41 are the release 1.2 ECO on run
 28's top, and run 42 is one make signoff of both releases (runs/release_1_2.rst). Runs 30 to 33 and 36 to 39 ran with
 changes to the ECO script beyond the commit named, which the later commits
 hold. The setup and hold figures of runs 31, 33, 34 and 38 are the ECO's
@@ -120,7 +123,9 @@ runs/release_1_2.rst). Run 40 is make signoff in a fresh clone: release
 1.1 rebuilt from an empty build folder, every level SIGNOFF PASS, and its
 ECO failing the frozen placement. Run 41 is the ECO of record, on run 28's
 release 1.1 build, whose netlists, DEFs and GDS geometry run 40 repeated
-(runs/release_1_2.rst, section 5). Run 42 is make signoff at commit
+(runs/release_1_2.rst, section 5). make handoff on run 41's build wrote
+the views of both releases, those of the ECO'd top into build/handoff_1_2,
+with HANDOFF PASS for both. Run 42 is make signoff at commit
 5703c2f in a fresh clone from an empty build folder: SIGNOFF PASS at the
 lane, the estimator, the top and the ECO configuration, every own check
 passed, and every sign-off figure equal to runs 28 and 41

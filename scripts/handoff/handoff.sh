@@ -21,12 +21,28 @@ top_signoff=${HANDOFF_TOP_SIGNOFF:-$build/signoff/tsa_top}
 flat=${HANDOFF_FLAT:-$build/flat}
 crossings=${HANDOFF_CROSSINGS:-runs/crossings.rst}
 
+# The partitions' builds and sign-off, which release 1.3 takes from
+# folders of its own
+lane_results=${HANDOFF_LANE_RESULTS:-$build/tsa_lane/results}
+lane_signoff=${HANDOFF_LANE_SIGNOFF:-$build/signoff/tsa_lane}
+estimator_results=${HANDOFF_ESTIMATOR_RESULTS:-$build/tsa_estimator/results}
+estimator_signoff=${HANDOFF_ESTIMATOR_SIGNOFF:-$build/signoff/tsa_estimator}
+spares=${HANDOFF_SPARES:-0}
+
 results_of() {
-    if [ "$1" = tsa_top ]; then echo "$top_results"; else echo "$build/$1/results"; fi
+    case $1 in
+        tsa_top)       echo "$top_results" ;;
+        tsa_lane)      echo "$lane_results" ;;
+        tsa_estimator) echo "$estimator_results" ;;
+    esac
 }
 
 signoff_of() {
-    if [ "$1" = tsa_top ]; then echo "$top_signoff"; else echo "$build/signoff/$1"; fi
+    case $1 in
+        tsa_top)       echo "$top_signoff" ;;
+        tsa_lane)      echo "$lane_signoff" ;;
+        tsa_estimator) echo "$estimator_signoff" ;;
+    esac
 }
 
 levels="tsa_top tsa_lane tsa_estimator"
@@ -62,9 +78,20 @@ for level in $levels; do
 done
 for partition in $partitions; do
     for corner in $corners; do
-        inputs+=("$build/$partition/results/${partition}_${flow_corner[$corner]}.lib")
+        inputs+=("$(results_of $partition)/${partition}_${flow_corner[$corner]}.lib")
     done
 done
+if [ "$spares" = 1 ]; then
+    for level in $levels; do
+        inputs+=("$(results_of $level)/6_final.def" "$(results_of $level)/spares.txt")
+        for corner in TT FF; do
+            inputs+=("$(signoff_of $level)/timing/func/$corner/effective.sdc")
+        done
+    done
+    for partition in $partitions; do
+        inputs+=("$(results_of $partition)/$partition.lef")
+    done
+fi
 for mode in $modes; do
     for corner in slow fast; do
         inputs+=("$flat/${mode}_$corner/setup.rpt" "$flat/${mode}_$corner/hold.rpt")
@@ -150,19 +177,19 @@ done
 # Libraries
 # ----------------------------------------------------------------------------
 # The cell lists are the platform's own, with the Vt flavours of flow.mk.
-cells() {
+platform_files() {
     make -s -f - PLATFORM_DIR="$platform" print <<EOF
 include flow/common/flow.mk
 include $platform/config.mk
 print:
-	@echo \$(${1}_NLDM_LIB_FILES)
+	@echo $1
 EOF
 }
 
 srams="$platform/lib/NLDM/fakeram7_64x28.lib $platform/lib/NLDM/fakeram7_256x32.lib"
 declare -A libraries
 for corner in $corners; do
-    libraries[$corner]=$(cells "${cell_set[$corner]}")
+    libraries[$corner]=$(platform_files "\$(${cell_set[$corner]}_NLDM_LIB_FILES)")
     [ -n "${libraries[$corner]}" ] || fail "no $corner cell libraries from $platform/config.mk"
 done
 
@@ -183,7 +210,7 @@ rm -f "$slews"
 for corner in $corners; do
     flow_views=""
     for partition in $partitions; do
-        flow_views+=" $build/$partition/results/${partition}_${flow_corner[$corner]}.lib"
+        flow_views+=" $(results_of $partition)/${partition}_${flow_corner[$corner]}.lib"
     done
     HANDOFF_CORNER=$corner HANDOFF_CLOCK_SLEW=$out/logs/clock_slew_$corner.tsv \
     HANDOFF_LIBERTY="${libraries[$corner]} $srams$flow_views" \
@@ -267,7 +294,15 @@ echo "handoff: flat timing $(tail -1 "$out/flat/summary.txt")"
 # ----------------------------------------------------------------------------
 # Pin order
 # ----------------------------------------------------------------------------
-HANDOFF_BUILD=$build HANDOFF_TOP_RESULTS=$top_results PIN_ORDER_RST=$out/pin_order.rst PIN_ORDER_TSV=$out/pin_order.tsv \
+# pin_order.tcl finds the partitions' databases under HANDOFF_BUILD, so a
+# folder of links to their results stands in for the build folder.
+links=$(mktemp -d)
+trap 'rm -rf "$links"' EXIT
+for partition in $partitions; do
+    mkdir -p "$links/$partition"
+    ln -sfn "$(realpath "$(results_of $partition)")" "$links/$partition/results"
+done
+HANDOFF_BUILD=$links HANDOFF_TOP_RESULTS=$top_results PIN_ORDER_RST=$out/pin_order.rst PIN_ORDER_TSV=$out/pin_order.tsv \
     session pin_order scripts/handoff/pin_order.tcl
 
 if ! diff -q "$pin_order" "$out/pin_order.rst" > /dev/null; then
@@ -275,6 +310,35 @@ if ! diff -q "$pin_order" "$out/pin_order.rst" > /dev/null; then
     fail "$pin_order differs from $out/pin_order.rst; review the pin moves and copy it over"
 fi
 echo "handoff: $pin_order matches the final databases"
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+if [ "$spares" = 1 ]; then
+    lefs=()
+    for file in $(platform_files '$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)'); do
+        lefs+=(--lef "$file")
+    done
+    for level in $levels; do
+        options=(--clocks clk_core)
+        liberty_tt="${libraries[TT]} $srams"
+        liberty_ff="${libraries[FF]} $srams"
+        if [ $level = tsa_top ]; then
+            options=(--clocks "clk_core hclk")
+            for partition in $partitions; do
+                options+=(--copies $partition --lef "$(results_of $partition)/$partition.lef")
+                liberty_tt+=" $(results_of $partition)/${partition}_typical.lib"
+                liberty_ff+=" $(results_of $partition)/${partition}_fast.lib"
+            done
+        fi
+        results=$(results_of $level)
+        $python scripts/handoff/spare_list.py $level --def "$results/6_final.def" \
+            --plan "$results/spares.txt" --odb "$results/6_final.odb" --signoff "$(signoff_of $level)" \
+            "${lefs[@]}" --liberty-tt "$liberty_tt" --liberty-ff "$liberty_ff" "${options[@]}" \
+            --out "$out/spares" --logs "$out/logs" --threads $threads \
+            || fail "spare list of $level"
+    done
+fi
 
 # ----------------------------------------------------------------------------
 # Manifest

@@ -1,0 +1,11 @@
+# ============================================================================
+# tsa_top.mk : flow settings of the release 1.3 top
+# ============================================================================
+
+# Release 1.2's settings, with the spared partitions' views and GDS
+include eco/flow/config.mk
+
+export LANE_VIEWS              = build/tsa_lane_1_3/results
+export ESTIMATOR_VIEWS         = build/tsa_estimator_1_3/results
+export ADDITIONAL_GDS          = build/tsa_lane_1_3/results/6_final.gds \
+                                 build/tsa_estimator_1_3/results/6_final.gds
