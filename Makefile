@@ -278,7 +278,7 @@ TEST_LOGS  := build/test
 # after the other, each into its own log. Every script runs even when an
 # earlier one fails.
 UNIT_SCRIPTS := tests/top/run tests/lane/run tests/lane/prove tests/estimator/run \
-                tests/xprop/run tests/equivalence/run tests/scan/run tests/handoff/run
+                tests/xprop/run tests/equivalence/run tests/scan/run tests/handoff/run tests/spares/run
 UNIT_LOGS    := build/units
 
 .PHONY: test units signoff help
@@ -339,7 +339,7 @@ signoff:
 	    ABSTRACT_SOURCE=6_final || status=1; \
 	$(MAKE) -j4 -O eco-final spares-signoff-tsa_lane spares-signoff-tsa_estimator \
 	    $(if $(release_1_1),signoff-level-tsa_top) ABSTRACT_SOURCE=6_final || status=1; \
-	$(MAKE) -j3 -O spares-tsa_top spares-check-abstract \
+	$(MAKE) -j3 -O spares-tsa_top spares-check-abstract spares-views \
 	    $(if $(release_1_2),eco-signoff) $(if $(release_1_1),check-abstract-tsa_lane) \
 	    ABSTRACT_SOURCE=6_final || status=1; \
 	$(MAKE) spares-signoff-tsa_top || status=1; \
@@ -572,7 +572,7 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call spare_level,$(level))))
 
 .PHONY: spares spares-tsa_lane spares-tsa_estimator spares-tsa_top spares-signoff spares-flat \
-        spares-scan spares-check-abstract spares-check-top
+        spares-scan spares-check-abstract spares-check-top spares-views
 spares-tsa_lane:      build/tsa_lane_1_3/results/tsa_lane.lef
 spares-tsa_estimator: build/tsa_estimator_1_3/results/tsa_estimator.lef
 spares-tsa_top:       build/tsa_top_1_3/results/6_final.gds
@@ -594,6 +594,15 @@ spares-signoff: spares
 	status=0; \
 	$(MAKE) -j3 -O spares-signoff-tsa_lane spares-signoff-tsa_estimator spares-signoff-tsa_top || status=1; \
 	$(MAKE) spares-check-top || status=1; \
+	exit $$status
+
+# The spared partitions' views against their releases': the LEF the same,
+# every Liberty figure and latency within 1 ps
+spares-views: spares-tsa_lane spares-tsa_estimator
+	status=0; \
+	for level in $(PARTITIONS); do \
+	    python3 spares/flow/compare_views.py $$level build/$$level/results build/$${level}_1_3/results || status=1; \
+	done; \
 	exit $$status
 
 spares-check-abstract: spares-tsa_lane spares-tsa_estimator

@@ -125,7 +125,9 @@ if {$role eq "route"} {
     if {$grid ne "NULL"} {
         set cell [expr {[lindex [$grid getGridX] 1] - [lindex [$grid getGridX] 0]}]
     }
-    set die [$block getDieArea]
+    # Guides stay inside the core, since the partitions' abstract covers
+    # only the core with its obstructions.
+    set core [$block getCoreArea]
     set routed 0
     foreach net [$block getNets] {
         if {[$net isSpecial] || ![string match tie_* [$net getName]]} continue
@@ -137,10 +139,10 @@ if {$role eq "route"} {
             lappend ys [$box yMin] [$box yMax]
         }
         if {[llength $xs] == 0} continue
-        set left   [expr {max([$die xMin], ([tcl::mathfunc::min {*}$xs] / $cell - 1) * $cell)}]
-        set bottom [expr {max([$die yMin], ([tcl::mathfunc::min {*}$ys] / $cell - 1) * $cell)}]
-        set right  [expr {min([$die xMax], ([tcl::mathfunc::max {*}$xs] / $cell + 2) * $cell)}]
-        set top    [expr {min([$die yMax], ([tcl::mathfunc::max {*}$ys] / $cell + 2) * $cell)}]
+        set left   [expr {max([$core xMin], ([tcl::mathfunc::min {*}$xs] / $cell - 1) * $cell)}]
+        set bottom [expr {max([$core yMin], ([tcl::mathfunc::min {*}$ys] / $cell - 1) * $cell)}]
+        set right  [expr {min([$core xMax], ([tcl::mathfunc::max {*}$xs] / $cell + 2) * $cell)}]
+        set top    [expr {min([$core yMax], ([tcl::mathfunc::max {*}$ys] / $cell + 2) * $cell)}]
         foreach {layer via} {M1 M2 M2 M3 M3 M2} {
             odb::dbGuide_create $net [$tech findLayer $layer] [$tech findLayer $via] \
                 [odb::Rect x $left $bottom $right $top] 0
