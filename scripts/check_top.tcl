@@ -424,13 +424,19 @@ set bay_repeaters {}
 foreach bay $bays { dict set bay_repeaters [lindex $bay 0] 0 }
 set bay_other 0
 set bay_foreign 0
+set bay_spares 0
 foreach inst [$block getInsts] {
     if {[is_macro $inst]} continue
     set box [corners [$inst getBBox]]
     foreach bay $bays {
         lassign $bay name bay_box
         if {![overlap $box $bay_box] || [is_physical $inst]} continue
-        if {![is_repeater $inst]} {
+
+        # Release 1.3's spare repeaters and their ties, in the north and
+        # south bays only
+        if {[string match spare_bay_* [$inst getName]] && $name ne "centre"} {
+            incr bay_spares
+        } elseif {![is_repeater $inst]} {
             lappend island_faults "[$inst getName] in the $name repeater bay"
             incr bay_other
         } elseif {$name eq "centre" && ![joins_lane_to_east $inst] &&
@@ -465,7 +471,7 @@ if {$legal} {
     set cell_detail "[llength $inside] cells in channels, $mouth_cells cells in the mouth,\
         [llength $mouth_other] of them not port or clock buffers, $island_cells clock buffers in the island,\
         repeaters by bay [join [lmap {name count} $bay_repeaters {format "%s %d" $name $count}] {, }],\
-        $bay_other other cells and $bay_foreign repeaters off the lanes' nets in bays"
+        $bay_spares spare cells, $bay_other other cells and $bay_foreign repeaters off the lanes' nets in bays"
 } else {
     set judged $rows
     set cell_detail "cells not judged before legalization ([llength $inside] over channels now)"
