@@ -636,7 +636,6 @@ SPARE_AREA.tsa_lane      := 0 0 98.28 68.04
 SPARE_AREA.tsa_estimator := 0 0 67.932 68.04
 SPARE_AREA.tsa_top       := 0 0 301.0 150.5
 
-.PHONY: spares-picture-tsa_lane spares-picture-tsa_estimator spares-picture-tsa_top
 spares-picture-%:
 	$(call spare_orfs,$*) PICTURE_ODB=build/$*_1_3/results/6_final.odb PICTURE_AREA="$(SPARE_AREA.$*)" \
 	    PICTURE_HIGHLIGHT="spare_*" RUN_SCRIPT=flow/common/picture.tcl RUN_LOG_NAME_STEM=picture run

@@ -345,7 +345,10 @@ the database, which left 20 shorts on M2 in a trial. The tie nets are
 therefore routed in a scratch session of their own. Its DEF holds each
 release net's wiring as a ground net of its own without pins, which the
 router only avoids, and each tie net gets route guides on M1 to M3 over
-its pins and may leave them only on M2 and M3. The router keeps the
+its pins and may leave them only on M2 and M3. The guides stay inside the
+core, since a partition's abstract covers only the core with its
+obstructions (a tie wire above the estimator's top row grew them by 81 nm
+in a trial). The router keeps the
 release's own faults under its rules (282 in the lane, none of which
 sign-off counts), so it stops after eight iterations.
 
@@ -401,8 +404,11 @@ four positions, flat timing in both modes at SS and FF with the crossing
 table, the top check (port register skew at SS and FF, IR shares), scan
 shift through every chain with the lane compare, the four-state check and
 the unit benches. The partitions' views are compared with release 1.1's:
-the LEF byte for byte, whose obstructions already cover the whole core on
-M1 to M6, and each corner's Liberty and latency file figure by figure.
+the LEF must have the same pins, outline and obstructions (the latter
+already cover the whole core on M1 to M6), and every figure of each
+corner's Liberty file and latency file must lie within 1 ps of the
+release's, a fifth of the top's thinnest hold margin. The Liberty area
+grows by the spares' area.
 
 The thin margins are recorded per level and corner before and after: hold
 at FF (+5.3 ps at the top in release 1.2) and at SS (+10.9 ps in the

@@ -66,6 +66,19 @@ run    commit      level          stage reached   WNS (ps)  TNS (ps)   hold    o
 40     de8a8d3     all levels     sign-off        +64.4     0          +6.0    0         0      1,230
 41     3f6a25f     tsa_top ECO    sign-off        +67.3     0          +5.3    0         0      1,230
 42     5703c2f     all levels     sign-off        +67.3     0          +5.3    0         0      1,230
+43     f44a806     tsa_lane 1.3   tie routing     .         .          .       .         .      .
+44     f44a806     tsa_lane 1.3   tie routing     .         .          .       .         130    .
+45     f44a806     tsa_lane 1.3   sign-off        +16.6     0          +10.9   .         23     3,891
+46     f44a806     partitions     tie routing     .         .          .       .         19     .
+       1.3
+47     f44a806     partitions     tie routing     .         .          .       .         7      .
+       1.3
+48     f44a806     partitions     tie routing     .         .          .       .         0      .
+       1.3
+49     fa01434     partitions     sign-off        +16.5     0          +11.0   .         0      3,891
+       1.3
+50     572effe     all levels     sign-off        +66.6     0          +5.3    .         0      1,252
+       1.3
 =====  ==========  =============  ==============  ========  =========  ======  ========  =====  ===========
 
 Hold is the worst hold slack in ps after the tree's hold repair. Run 3 used
@@ -131,6 +144,18 @@ lane, the estimator, the top and the ECO configuration, every own check
 passed, and every sign-off figure equal to runs 28 and 41
 (runs/release_1_2.rst, section 6).
 
+Runs 43 to 50 are the release 1.3 spare-cell ECO on run 41's build
+(runs/release_1_3.rst). Runs 43 to 48 were trials in scratch folders with
+the ECO scripts then in the working tree: their DRC figure is the count of
+faults at the tie wiring, in the detailed router's own count for runs 44
+and 45 (sign-off found 20 shorts and 3 corner-spacing faults in run 45)
+and in the router's check of the routed database for runs 46 to 48, of
+the lane where one figure is given for both partitions (the estimator's
+were 19, 8 and 0). The figures of runs 45, 49 and 50 are sign-off's, the
+lane's in runs 45 and 49 and the top's in run 50, with the area of the
+level's cells. Run 49 was stopped after the partitions' sign-off, and run
+50 is the ECO of record.
+
 2. Records
 ==========
 
@@ -151,5 +176,7 @@ release.rst                                 runs 20 to 24, closure, the release 
 clean_build.rst                             runs 25 to 27, the chain input's wire, release 1.1
 release_1_2.rst                             runs 28 to 42, release 1.1 rebuilt and the release 1.2 ECO
 crossings.rst                               the crossing table of the release run, generated
+release_1_3.rst                             runs 43 to 50, the release 1.3 spare cells
 crossings_1_2.rst                           the crossing table of the ECO'd top (run 41), generated
+crossings_1_3.rst                           the crossing table of the spared levels (run 50), generated
 ==========================================  ==========================================================

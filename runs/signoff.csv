@@ -14,6 +14,21 @@ tsa_estimator,setup_slack_ns,0.017892
 tsa_estimator,synth_cells,55448
 tsa_estimator,timed_endpoints,6590
 tsa_estimator,wire_length_um,65220.5
+tsa_estimator_1_3,bench_lane_samples_per_cycle,1.9998
+tsa_estimator_1_3,bench_settings_latency_contended_cycles,69
+tsa_estimator_1_3,bench_settings_latency_cycles,63
+tsa_estimator_1_3,cell_area_um2,2767.88
+tsa_estimator_1_3,core_area_um2,4333.06
+tsa_estimator_1_3,die_area_um2,4622.09
+tsa_estimator_1_3,excepted_endpoints,0
+tsa_estimator_1_3,exceptions,2
+tsa_estimator_1_3,hold_slack_ns,0.011487
+tsa_estimator_1_3,period_ns,0.909
+tsa_estimator_1_3,power_mw,4.43347
+tsa_estimator_1_3,setup_slack_ns,0.017905
+tsa_estimator_1_3,synth_cells,55448
+tsa_estimator_1_3,timed_endpoints,6590
+tsa_estimator_1_3,wire_length_um,66394.2
 tsa_lane,cell_area_um2,3841.44
 tsa_lane,core_area_um2,6332.39
 tsa_lane,die_area_um2,6686.97
@@ -26,6 +41,18 @@ tsa_lane,setup_slack_ns,0.016589
 tsa_lane,synth_cells,27726
 tsa_lane,timed_endpoints,13910
 tsa_lane,wire_length_um,122877
+tsa_lane_1_3,cell_area_um2,3891.12
+tsa_lane_1_3,core_area_um2,6332.39
+tsa_lane_1_3,die_area_um2,6686.97
+tsa_lane_1_3,excepted_endpoints,0
+tsa_lane_1_3,exceptions,2
+tsa_lane_1_3,hold_slack_ns,0.010987
+tsa_lane_1_3,period_ns,0.909
+tsa_lane_1_3,power_mw,14.142
+tsa_lane_1_3,setup_slack_ns,0.016538
+tsa_lane_1_3,synth_cells,27726
+tsa_lane_1_3,timed_endpoints,13910
+tsa_lane_1_3,wire_length_um,123920
 tsa_top,bench_lane_samples_per_cycle,1.9998
 tsa_top,bench_settings_latency_contended_cycles,69
 tsa_top,bench_settings_latency_cycles,63
@@ -42,6 +69,22 @@ tsa_top,setup_slack_ns,0.066965
 tsa_top,synth_cells,6280
 tsa_top,timed_endpoints,6494
 tsa_top,wire_length_um,128257
+tsa_top_1_3,bench_lane_samples_per_cycle,1.9998
+tsa_top_1_3,bench_settings_latency_contended_cycles,69
+tsa_top_1_3,bench_settings_latency_cycles,63
+tsa_top_1_3,cell_area_um2,1252.44
+tsa_top_1_3,core_area_um2,43455.1
+tsa_top_1_3,die_area_um2,45300.5
+tsa_top_1_3,excepted_endpoints,292
+tsa_top_1_3,exceptions,8
+tsa_top_1_3,hold_slack_ns,0.005322
+tsa_top_1_3,max_delays_ns,10.909
+tsa_top_1_3,period_ns,0.909
+tsa_top_1_3,power_mw,78.765
+tsa_top_1_3,setup_slack_ns,0.066638
+tsa_top_1_3,synth_cells,6642
+tsa_top_1_3,timed_endpoints,6766
+tsa_top_1_3,wire_length_um,142232
 tsa_top_eco,bench_lane_samples_per_cycle,1.9998
 tsa_top_eco,bench_settings_latency_contended_cycles,69
 tsa_top_eco,bench_settings_latency_cycles,63

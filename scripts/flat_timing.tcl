@@ -228,20 +228,31 @@ set channel [open $out/check_setup.rpt w]
 puts -nonewline $channel $setup_check
 close $channel
 
+# Release 1.3's spare flops have their clock pins tied low, so they are
+# unclocked by design and counted apart from any other unclocked pin.
 set findings 0
 set unconstrained 0
+set unclocked 0
+set spare_clocks 0
 set section ""
 foreach line [split $setup_check \n] {
     if {[regexp {^Warning: There (?:is|are) \d+ (.*)\.$} $line -> section]} {
-        if {$section ni {"unconstrained endpoint" "unconstrained endpoints"}} { incr findings }
+        if {$section ni {"unconstrained endpoint" "unconstrained endpoints"
+                         "unclocked register/latch pin" "unclocked register/latch pins"}} { incr findings }
     } elseif {[string match "unconstrained endpoint*" $section] && [string match "  *" $line]
               && [string trim $line] ni $released} {
         incr unconstrained
+    } elseif {[string match "unclocked register*" $section] && [string match "  *" $line]} {
+        set instance [lindex [split [file dirname [string trim $line]] /] end]
+        if {[string match spare_* $instance]} { incr spare_clocks } else { incr unclocked }
     }
 }
 if {$unconstrained} { incr findings }
+if {$unclocked} { incr findings }
+if {$spare_clocks} { puts "flat_timing: $spare_clocks spare flop clock pins tied low, not timed" }
 if {$findings} {
-    fail "check_setup: $findings warnings ($unconstrained unconstrained endpoints), see check_setup.rpt"
+    fail "check_setup: $findings warnings ($unconstrained unconstrained endpoints, $unclocked unclocked\
+        register pins besides spares), see check_setup.rpt"
 }
 
 # OpenSTA gives an unconstrained slack as 1e30 s.

@@ -448,9 +448,16 @@ def trace_level(netlist, plan):
             continue
         if netlist.falling(name):
             counts["falling"] = counts.get("falling", 0) + 1
+        port, detail = netlist.root(netlist.pin(name, "SE"), False)
+
+        # Release 1.3's spare flops stay out of the chains with SE tied low
+        tie = str(detail).split(" ")[0].split(".")[-1]
+        if name.split(".")[-1].startswith("spare_") and name not in owner and port is None \
+                and tie.startswith("spare_") and "TIELO" in str(detail):
+            counts["spare"] = counts.get("spare", 0) + 1
+            continue
         if name not in owner:
             orphans.append(name)
-        port, detail = netlist.root(netlist.pin(name, "SE"), False)
         if port != "scan_en" or detail != 0:
             enables.append("%s from %s" % (name, port or detail))
     if orphans:
@@ -611,10 +618,11 @@ def run_level(level, arguments, overrides, models):
     plan = chain_plan(level)
     chains, problems, counts = trace_level(netlist, plan)
     notes = ["%s: %s" % (level, problem) for problem in problems]
-    notes.append("%s: %d scan flops (%d on the falling edge), %d other flip-flops, %d latches, "
-                 "%d clock gates, %d memories"
-                 % (level, counts.get("scan", 0), counts.get("falling", 0), counts.get("flop", 0),
-                    counts.get("latch", 0), counts.get("gate", 0), counts.get("macro", 0)))
+    notes.append("%s: %d scan flops (%d on the falling edge, %d spares out of the chains), "
+                 "%d other flip-flops, %d latches, %d clock gates, %d memories"
+                 % (level, counts.get("scan", 0), counts.get("falling", 0), counts.get("spare", 0),
+                    counts.get("flop", 0), counts.get("latch", 0), counts.get("gate", 0),
+                    counts.get("macro", 0)))
 
     # Stimulus, and at the top one lane 2 flop held after the first unload
     longest = max(len(entry["flops"]) for entry in chains)

@@ -4,16 +4,16 @@ The reader skew aligner sits between the converter and the two-dimensional equal
 
 ![Top level, routed](runs/pictures/tsa_top_routed.png)
 
-The picture shows the routed top of run 27, the build of release 1.1, with its supply mesh (release 1.2 keeps this layout and adds its ECO cells). The die is 301.0 x 150.5 um, with the four lanes in a 2 x 2 array (south row mirrored), the estimator east of them, and the top's own logic and the two skew logs at the east edge.
+The picture shows the routed top of run 27, the build of release 1.1, with its supply mesh (releases 1.2 and 1.3 keep this layout, adding the ECO's cells and the spares). The die is 301.0 x 150.5 um, with the four lanes in a 2 x 2 array (south row mirrored), the estimator east of them, and the top's own logic and the two skew logs at the east edge.
 
 ## 1. Targets and Results
 
-The specification's targets are set against the measured figures of release 1.2 in the table below. The top's figures come from run 41, the release 1.2 ECO of record, and run 42 gave each of them again. The partitions are unchanged in release 1.2, so their figures are those of run 27 (release 1.1), which runs 28, 40 and 42 repeated. A figure that only release 1.1 measured is given with the run that made it. Figures that rest on the SRAMs' typical-only views carry a 10% derate and are estimates in that sense. Power and IR drop count the SRAMs at the specification's figures and are estimates as well.
+The specification's targets are set against the measured figures of release 1.3, the current release, in the table below. Timing, slew, skew, IR drop and the sign-off row come from run 50, the release 1.3 ECO and its sign-off on run 41's build, whose spares moved no figure by more than 0.7 ps. Size and utilization are given without the spares, as the releases before measured them, and release 1.3 adds 400, 300 and 189 cells to the lane, the estimator and the top (runs/release_1_3.rst, section 2.2). A figure that only release 1.1 measured is given with the run that made it. Figures that rest on the SRAMs' typical-only views carry a 10% derate and are estimates in that sense. Power and IR drop count the SRAMs at the specification's figures and are estimates as well.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock, SS, func | 1.1 GHz (909 ps) | setup slack: top +67.3 ps, lane +16.6 ps, estimator +17.9 ps, flat +28.1 ps at SS and +132.9 ps at FF | 41 (top, flat), 27 (partitions) |
-| hold, SS and FF | met | top +23.5 ps (SS) and +5.3 ps (FF), lane +10.9 and +12.6 ps, estimator +13.9 and +11.5 ps, flat +23.5 and +5.3 ps (shift mode +4.9 ps at FF) | 41 (top, flat), 27 (partitions) |
+| clock, SS, func | 1.1 GHz (909 ps) | setup slack: top +66.6 ps, lane +16.5 ps, estimator +17.9 ps, flat +28.2 ps at SS and +133.3 ps at FF | 50 |
+| hold, SS and FF | met | top +23.4 ps (SS) and +5.3 ps (FF), lane +11.0 and +12.7 ps, estimator +13.8 and +11.5 ps, flat +23.4 and +5.3 ps (shift mode +4.9 ps at FF) | 50 |
 | converter input, timed at the clk_core pin | 0 to 320 ps | flat setup +332.1 ps and hold +50.2 ps at SS, +238.6 and +203.6 ps at FF (falling-edge capture in the lanes), the same worst pair (+238.6 and +50.2 ps) in run 41's crossing table | 27 (runs/crossings.rst), 41 (runs/crossings_1_2.rst) |
 | throughput | at least 1.99 samples per lane per cycle | 1.9998 on the top bench's workload | 41 |
 | settings latency | at most 96 cycles | 63 alone, 69 with both heads' gates in the fit unit at once (bound 78), top bench | 41 |
@@ -27,14 +27,14 @@ The specification's targets are set against the measured figures of release 1.2 
 | estimator utilization | 62% | core sized at 62.0%, 63.0% placed | 21, repeated by 27 |
 | channels | at most 10 um | 9.96 um | 27 (top check, passed again in 41) |
 | layers | partitions M1 to M6, top to M7, M8 and M9 for power | nothing above M6 in the partitions, top signals up to M7, M8 and M9 supply only | 27 (sign-off routing, top check), 41 (top check) |
-| port register skew | 5% of the period (45 ps), plan 30 ps | top 20.4 ps (SS) and 18.8 ps (FF), lane 15.3 ps, estimator 8.1 ps | 41 (top check), 27 (partitions) |
-| slew | 320 ps | worst 315.1 ps at the top, 287.4 ps in the lane, at most 287.6 ps at the partitions' input pins in release 1.1's flat timing | 41 (top), 27 (lane, flat) |
-| static IR drop | 3% per rail (top 2.0%, partitions 1.0% each) | top 1.274%, lane 0.660%, estimator 0.217%, lane and top together 1.934%, and 78.75 mW on the workload, all estimates | 41 (top, power), 27 (partitions, sum) |
+| port register skew | 5% of the period (45 ps), plan 30 ps | top 20.4 ps (SS) and 18.9 ps (FF), lane 15.3 ps, estimator 8.1 ps | 50 (top check, sign-off) |
+| slew | 320 ps | worst 315.1 ps at the top, 287.5 ps in the lane, at most 287.6 ps at the partitions' input pins in release 1.1's flat timing; clock slew at TT 45.2 ps (limit 60) | 50, 27 (flat pins) |
+| static IR drop | 3% per rail (top 2.0%, partitions 1.0% each) | top 1.274%, lane 0.660%, estimator 0.217%, lane and top together 1.934%, and 78.76 mW on the workload, all estimates | 50 |
 | mutants, own bench | 26 of 30 general, 14 of 20 control | top 30 and 19, lane 29 and 19, estimator 27 and 17 (30 and 19 with the extra benches), each survivor proved equivalent (*Design Review*, case C13) | 41 (top), 27 (partitions) |
 | coverage, own bench | 90% of lines and branches | lane 100% and 100%, estimator 99.2% and 98.3%, top 98.7% and 98.1% in release 1.1 (run 41 passed the coverage check on release 1.2) | 27 |
-| sign-off | SIGNOFF PASS at every level | lane, estimator and top PASS under `--release`, the release 1.2 ECO configuration PASS, also under `--release`, and all four again in one `make signoff` | 27, 41, 42 |
+| sign-off | SIGNOFF PASS at every level | release 1.3: SIGNOFF PASS at tsa_lane, tsa_estimator and tsa_top on their release 1.3 configurations; releases 1.1 and 1.2 PASS under `--release` and again in one `make signoff` | 50; 27, 41, 42 |
 
-Release 1.1's figures beside release 1.2's, and the ECO's own goals, are given in runs/release_1_2.rst, section 5.
+Release 1.1's figures beside release 1.2's are given in runs/release_1_2.rst, section 5, and release 1.2's beside release 1.3's, with the ECO's goals, in runs/release_1_3.rst, section 2.2.
 
 ## 2. Releases
 
@@ -45,7 +45,7 @@ The releases are listed below with the commit and run that made each.
 | 1.0 | 4ad43b8 | 24 | first release, every level closed and routed to GDS (runs/release.rst) | SIGNOFF PASS at every level under `--release`, with one own check open (flat setup -11.9 ps at SS on the first chain input) |
 | 1.1 | cce2bc8 | 27, rebuilt by runs 28, 40 and 42 | the first chain input's channel wire at double width and spacing, and every level built from committed files into an empty build folder (runs/clean_build.rst) | SIGNOFF PASS at every level under `--release`, all own checks passed |
 | 1.2 | 3f6a25f (ECO), 5703c2f (signed off) | 41, and 42 at 5703c2f | the LAST0 and LAST1 registers, added as a functional ECO on release 1.1's routed top (runs/release_1_2.rst) | SIGNOFF PASS on the ECO configuration, also under `--release`, all own checks passed |
-| 1.3 | none yet | none yet | spare cells at every level for metal-only changes (*Reader Skew Aligner: Release 1.3*) | in progress, not yet built or signed off |
+| 1.3 | 572effe (ECO), fixes of the own checks after it | 50 | 400, 300 and 189 spare and tie cells in the lane, the estimator and the top for metal-only changes, every release wire kept (*Reader Skew Aligner: Release 1.3*, runs/release_1_3.rst) | SIGNOFF PASS at tsa_lane, tsa_estimator and tsa_top on the release 1.3 configurations and every own check passing on run 41's build; not yet made by one `make signoff` from a clean checkout |
 
 Release 1.2's `--release` run was made at commit a2e1626 on run 41's build, and commit 5703c2f records it. Run 42 is one `make signoff` at 5703c2f from a fresh clone into an empty build folder, which built both releases and gave SIGNOFF PASS at the lane, the estimator, the top and the ECO configuration.
 
@@ -78,9 +78,19 @@ The following is closed for release 1.2:
 - one `make signoff` from a clean checkout that builds and signs off release 1.1 and the ECO together (run 42)
 - CI with the bench, coverage and mutants of the ECO configuration
 
+The following is closed for release 1.3:
+
+- the spare-cell plan with its derivations (*Reader Skew Aligner: Release 1.3*) and its review (*Design Review*, section 8, P1 to P13)
+- the scripted stage at every level: sites planned clear of the release wiring, spares and ties placed on free sites, tie nets routed alone in a scratch session with every release wire held, their wiring spliced back, the router's own check with keep-out rounds
+- the release 1.3 configurations with frozen masks and exact goals, SIGNOFF PASS at every level (run 50), and every own check on the spared levels: the views against the release's, the lane abstract, the top check, flat timing with the crossing table, scan shift and the unit benches
+- the spare-cell list of the hand-off, with each spare input's place in its tie tree and each spare flop's allowed clock leaf (*Integration Notes*, section 7)
+- the spare flops (32 in each lane, 24 in the estimator, 14 in the top's own logic) stay out of the scan chains with their clock, D, SI and SE tied low; every chain keeps its length, and scan shift counts the spares apart
+
 The following is open:
 
-- Release 1.3, spare cells at every level for metal-only changes (*Reader Skew Aligner: Release 1.3*), is planned and not yet built.
+- One `make signoff` from a clean checkout that builds the chain to release 1.3 and signs it off has not been run. A plain `make signoff` now signs off release 1.3 only, and `SIGNOFF_RELEASES="1.1 1.2 1.3"` adds releases 1.1 and 1.2; its time is estimated from runs 42 and 50 at about 3.5 hours for release 1.3 alone, not measured.
+- The own checks' rules for spares (the top check's bays, flat timing's unclocked pins, scan shift's unchained flops) were changed after run 50 had failed on them; only the top check's rule was seen to fail on a bad input.
+- The estimator's two settings-return clusters spread to 38 and 60 um from their anchors, where the west pins' wiring leaves few free sites.
 
 The following was noticed and left alone:
 
@@ -106,16 +116,18 @@ The make targets are listed below.
 | `make flat` | flat timing of the routed levels in both modes at SS and FF, with the slew at every partition input, the scan_en switch in shift mode and the crossing table |
 | `make scan` | every scan chain of every final netlist, traced and shifted, with the lane compare |
 | `make units` | the unit benches of the lane (with the loop-latency probe), the estimator and the top, the lane proof, the four-state check, the mutant equivalence proofs and the scan cases |
-| `make signoff` | every level to GDS and `signoff run` at every level (the top's flow beside the partitions' sign-off runs), the release 1.2 ECO beside the top's sign-off and then its own sign-off, the lane abstract check, and flat timing, scan and the unit benches of both tops. It fails at the end if any step failed, and `SIGNOFF_FLAGS="--record -j 4"` records the figures |
+| `make signoff` | every level to GDS, the release 1.2 ECO and the release 1.3 spares at every level, then release 1.3's sign-off at every level with every own check (views, lane abstract, top check, flat timing, scan, unit benches). `SIGNOFF_RELEASES="1.1 1.2 1.3"` signs off releases 1.1 and 1.2 as well with their own checks. It fails at the end if any step failed, and `SIGNOFF_FLAGS="--record -j 4"` records the figures |
+| `make spares` | the release 1.3 spare-cell stage of every level on the release databases (`make spares-tsa_lane` and so on), with the partitions' views written again into build/LEVEL_1_3 |
+| `make spares-signoff` | `signoff run` on the three release 1.3 configurations and the top check on the spared top; `make spares-views`, `spares-check-abstract`, `spares-flat`, `spares-scan` and `spares-picture-LEVEL` give the other own checks and the pictures |
 | `make eco-final` | the release 1.2 ECO on the release 1.1 top that the stages above build: the patch in eco/ applied to a copy of the sources (`make eco-source`), the patched top synthesized with the release settings (`make eco-synth`), the ECO on the routed database (`make eco-route`) and the finishing steps |
 | `make eco-signoff` | `signoff run signoff/tsa_top_eco.toml` and the top check on the ECO'd top. `make eco-flat`, `make eco-scan` and `make eco-units` give its flat timing with the crossing table, its scan shift and the top's unit benches and four-state check on the patched sources |
 | `make eco-picture` | the ECO'd top's changed region with the ECO's cells highlighted, copied to runs/pictures/tsa_top_eco_region.png |
-| `make handoff` | the hand-off views, flat reports and pin order from the final build into build/handoff (*Integration Notes*), and those of the ECO'd top into build/handoff_1_2 |
+| `make handoff` | the hand-off views, flat reports and pin order of the releases that SIGNOFF_RELEASES names, into build/handoff, build/handoff_1_2 and build/handoff_1_3, the last with the spare-cell lists (*Integration Notes*) |
 
 The eco stage repairs a routed database from its own extraction in the functional mode and keeps the repair only if no figure got worse. Thread counts are pinned per level in the Makefile, so a stage repeats exactly, and each stage reruns only when the content of its inputs changes. build/ holds every result and is never committed.
 
-CI took 940 s (16 minutes) as the landing run of commit 5703c2f. At commit 301fa3c it measured 21 minutes (13 of 13 steps passed, beside run 40 on the same machine), set by the mutants of the ECO configuration (1,278 s) and of the top (1,218 s). At commit d79c3e6, with the machine otherwise idle, it measured 18 minutes.
+CI took 1,405 s (23 minutes) as the landing run of commit f44a806, and 940 s (16 minutes) as that of commit 5703c2f; release 1.3 adds only the lock and design checks of its three configurations, about 20 s each. At commit 301fa3c it measured 21 minutes (13 of 13 steps passed, beside run 40 on the same machine), set by the mutants of the ECO configuration (1,278 s) and of the top (1,218 s). At commit d79c3e6, with the machine otherwise idle, it measured 18 minutes.
 
 ## 5. Source of the Figures
 
-The release 1.2 top's figures in this README are those of run 41 (the ECO at commit 3f6a25f), which run 42 gave again at commit 5703c2f, the commit that signs off release 1.2. The partitions' figures, and those that only release 1.1 measured, are those of run 27 at commit cce2bc8 unless the table names another run. runs/README.rst lists every run, and the records in runs/ give the history of each.
+The release 1.3 figures in this README are those of run 50, the spare-cell ECO at commit 572effe on run 41's build, whose own checks were run again with the fixes of commit f5ad67e and the next (runs/release_1_3.rst, section 3). Release 1.2's top figures are those of run 41 (commit 3f6a25f), which run 42 gave again at commit 5703c2f. Figures that only release 1.1 measured are those of run 27 at commit cce2bc8 unless the table names another run. runs/README.rst lists every run, and the records in runs/ give the history of each.
