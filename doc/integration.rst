@@ -416,9 +416,9 @@ tsa_top_copies.csv    one per partition instance of the top
 README.txt            the columns and rules of this section
 ====================  =========================================================
 
-So far the list has been written from a trial build of the lane only. The
-release 1.3 hand-off has not been run, because the estimator and the top of
-release 1.3 were not yet built.
+The lists of release 1.3 were written from run 50's build. Of the tied
+inputs, 25 in the lane, 20 in the estimator and 12 at the top are through,
+and the rest are leaves.
 
 Locations are in um in the level's own coordinates and give the placement
 point (the lower left corner of the placed cell) and the orientation, as in

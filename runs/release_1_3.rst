@@ -244,7 +244,12 @@ scan shift                SCAN PASS after the fix of section 3: every chain, the
                           top's whole netlist)
 unit benches, four-state  make units 9 of 9 PASS (the spares' and hand-off cases
 check                     among them), make eco-units 2 of 2 PASS
-hand-off                  HANDOFFRESULT
+hand-off                  HANDOFF PASS into build/handoff_1_3 with the spare-cell
+                          lists: 25, 20 and 12 spare inputs "through" in the lane,
+                          the estimator and the top (the rest leaves); every
+                          spare flop has an allowed clk_core leaf, and those of
+                          the logs, log 1's read data and packer 1 have no hclk
+                          leaf within the rules
 ========================  ==========================================================
 
 3. Faults Found by the Own Checks
