@@ -278,7 +278,7 @@ TEST_LOGS  := build/test
 # after the other, each into its own log. Every script runs even when an
 # earlier one fails.
 UNIT_SCRIPTS := tests/top/run tests/lane/run tests/lane/prove tests/estimator/run \
-                tests/xprop/run tests/equivalence/run tests/scan/run tests/handoff/run tests/spares/run
+                tests/xprop/run tests/equivalence/run tests/scan/run tests/flat/run tests/handoff/run tests/spares/run
 UNIT_LOGS    := build/units
 
 .PHONY: test units signoff help

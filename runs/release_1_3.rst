@@ -271,8 +271,13 @@ and each failed on run 50 for that reason alone:
   now counted apart, and every other unchained flop still fails.
 
 The check was then run again on run 50's databases, which did not change.
-Only the top check's new rule was seen to fail on a bad input; the other
-two were not given one.
+The top check's new rule was seen to fail on that copy. The other two were
+given small cases afterwards, which make units runs: tests/flat/run times a
+small design with a tied spare flop (passes, the pin counted apart) and the
+same flop named without the spare stem (fails in all four sessions), and
+tests/scan/run traces a lane netlist with a tied spare flop out of the
+chains (passes), a tied flop without the stem (fails) and a spare flop with
+its scan enable tied high (fails).
 
 4. Not Checked
 ==============

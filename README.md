@@ -89,7 +89,6 @@ The following is closed for release 1.3:
 The following is open:
 
 - One `make signoff` from a clean checkout that builds the chain to release 1.3 and signs it off has not been run. A plain `make signoff` now signs off release 1.3 only, and `SIGNOFF_RELEASES="1.1 1.2 1.3"` adds releases 1.1 and 1.2; its time is estimated from runs 42 and 50 at about 3.5 hours for release 1.3 alone, not measured.
-- The own checks' rules for spares (the top check's bays, flat timing's unclocked pins, scan shift's unchained flops) were changed after run 50 had failed on them; only the top check's rule was seen to fail on a bad input.
 - The estimator's two settings-return clusters spread to 38 and 60 um from their anchors, where the west pins' wiring leaves few free sites.
 
 The following was noticed and left alone:
@@ -115,7 +114,7 @@ The make targets are listed below.
 | `make check-abstract-tsa_lane` | the lane abstract in all four positions of the top |
 | `make flat` | flat timing of the routed levels in both modes at SS and FF, with the slew at every partition input, the scan_en switch in shift mode and the crossing table |
 | `make scan` | every scan chain of every final netlist, traced and shifted, with the lane compare |
-| `make units` | the unit benches of the lane (with the loop-latency probe), the estimator and the top, the lane proof, the four-state check, the mutant equivalence proofs and the scan cases |
+| `make units` | the unit benches of the lane (with the loop-latency probe), the estimator and the top, the lane proof, the four-state check, the mutant equivalence proofs, the scan and flat-timing cases (tied spare flops among them), the hand-off and spare-stage cases |
 | `make signoff` | every level to GDS, the release 1.2 ECO and the release 1.3 spares at every level, then release 1.3's sign-off at every level with every own check (views, lane abstract, top check, flat timing, scan, unit benches). `SIGNOFF_RELEASES="1.1 1.2 1.3"` signs off releases 1.1 and 1.2 as well with their own checks. It fails at the end if any step failed, and `SIGNOFF_FLAGS="--record -j 4"` records the figures |
 | `make spares` | the release 1.3 spare-cell stage of every level on the release databases (`make spares-tsa_lane` and so on), with the partitions' views written again into build/LEVEL_1_3 |
 | `make spares-signoff` | `signoff run` on the three release 1.3 configurations and the top check on the spared top; `make spares-views`, `spares-check-abstract`, `spares-flat`, `spares-scan` and `spares-picture-LEVEL` give the other own checks and the pictures |
