@@ -416,7 +416,8 @@ tsa_top_copies.csv    one per partition instance of the top
 README.txt            the columns and rules of this section
 ====================  =========================================================
 
-The lists of release 1.3 were written from run 50's build. Of the tied
+The lists of release 1.3 were written from run 50's build, and run 51's
+build from a clean checkout gave the same lists. Of the tied
 inputs, 25 in the lane, 20 in the estimator and 12 at the top are through,
 and the rest are leaves.
 

@@ -79,6 +79,8 @@ run    commit      level          stage reached   WNS (ps)  TNS (ps)   hold    o
        1.3
 50     572effe     all levels     sign-off        +66.6     0          +5.3    .         0      1,252
        1.3
+51     1b142c1     all levels     sign-off        +66.6     0          +5.3    .         0      1,252
+       1.3
 =====  ==========  =============  ==============  ========  =========  ======  ========  =====  ===========
 
 Hold is the worst hold slack in ps after the tree's hold repair. Run 3 used
@@ -154,7 +156,11 @@ the lane where one figure is given for both partitions (the estimator's
 were 19, 8 and 0). The figures of runs 45, 49 and 50 are sign-off's, the
 lane's in runs 45 and 49 and the top's in run 50, with the area of the
 level's cells. Run 49 was stopped after the partitions' sign-off, and run
-50 is the ECO of record.
+50 is the ECO of record. Run 51 is make signoff at commit 1b142c1 in a
+fresh clone from an empty build folder: the chain from the RTL to release
+1.3 in 3 hours 13 minutes, SIGNOFF PASS at the three release 1.3
+configurations, every own check passed, and every recorded figure equal to
+run 50's (runs/release_1_3.rst, section 2.4).
 
 2. Records
 ==========
@@ -176,7 +182,7 @@ release.rst                                 runs 20 to 24, closure, the release 
 clean_build.rst                             runs 25 to 27, the chain input's wire, release 1.1
 release_1_2.rst                             runs 28 to 42, release 1.1 rebuilt and the release 1.2 ECO
 crossings.rst                               the crossing table of the release run, generated
-release_1_3.rst                             runs 43 to 50, the release 1.3 spare cells
+release_1_3.rst                             runs 43 to 51, the release 1.3 spare cells
 crossings_1_2.rst                           the crossing table of the ECO'd top (run 41), generated
 crossings_1_3.rst                           the crossing table of the spared levels (run 50), generated
 ==========================================  ==========================================================

@@ -1,5 +1,5 @@
 .. ===========================================================================
-.. release_1_3.rst : runs 43 to 50, spare cells at every level
+.. release_1_3.rst : runs 43 to 51, spare cells at every level
 .. ===========================================================================
 
 ======================================
@@ -13,7 +13,9 @@ for the top. Runs 43 to 48 were trials in scratch folders, with the ECO
 scripts as they then stood in the working tree on commit f44a806. Run 49
 made the ECO with the make targets at commit fa01434 and was stopped after
 the partitions' sign-off, and run 50 is the ECO of record, at commit
-572effe.
+572effe. Run 51 is one make signoff at commit 1b142c1 in a fresh clone
+with an empty build folder, which built the whole chain from the RTL and
+gave run 50's results again (section 2.4).
 
 1. Trial Runs
 =============
@@ -252,6 +254,65 @@ hand-off                  HANDOFF PASS into build/handoff_1_3 with the spare-cel
                           leaf within the rules
 ========================  ==========================================================
 
+2.4 The chain from a clean checkout (run 51)
+--------------------------------------------
+
+Run 51 is one make signoff at commit 1b142c1, in a fresh clone of the
+repository with an empty build folder:
+
+.. code-block:: text
+
+    make signoff SIGNOFF_FLAGS="--record -j 4"       21:06 to 00:19, exit status 0
+    Elapsed (wall clock) time: 3:12:47               (GNU time; largest process 24 GB)
+
+It built release 1.1 at every level from the RTL, the release 1.2 ECO on
+that top and the release 1.3 spares at every level, and signed off release
+1.3 with every own check; releases 1.1 and 1.2 were built but not signed
+off, as a plain make signoff does (SIGNOFF_RELEASES). The times below are
+those of the stages' final files in the build folder.
+
+==========================================================  ==============
+step                                                        finished
+==========================================================  ==============
+lane to its clock tree                                      21:15
+partitions routed, finished, views at three corners         21:44, 21:59
+lane and estimator spares, views written again              22:15, 22:16
+release 1.1 top routed to GDS                               22:47
+sign-off of the spared lane and estimator                   22:58, 23:01
+release 1.2 ECO on the top                                  23:14
+top spares                                                  23:22
+sign-off of the spared top                                  00:02
+top check, flat timing and crossings, scan shift            00:05 to 00:13
+unit benches (make units, make eco-units)                   00:19
+==========================================================  ==============
+
+The run gave:
+
+.. code-block:: text
+
+    SIGNOFF PASS tsa_lane_1_3: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS tsa_estimator_1_3: 28 passed; not applicable: macros, antenna, rebuilt, levels, faults, record
+    VIEWS PASS tsa_lane
+    VIEWS PASS tsa_estimator
+    check_abstract: 20 passed, 0 failed
+    SIGNOFF PASS tsa_top_1_3: 30 passed; not applicable: antenna, rebuilt, faults, record
+    check_top: 16 passed, 0 failed
+    FLAT PASS
+    crossing_table: 175 ports, 0 failures, table in build/flat_1_3/crossings.rst
+    SCAN PASS
+    units: 9 of 9 PASS; eco-units: 2 of 2 PASS
+
+Its --record left runs/signoff.csv unchanged, so every recorded figure of
+the three configurations equals run 50's, and the frozen checks and goals
+passed as in run 50. Against run 50's build, the spared levels' netlists,
+DEFs and SPEF files are the same apart from their date lines, their GDS
+files the same apart from the dates in the library and structure records,
+and the flat timing summary, the crossing table and the top check's lines
+the same. make handoff on run 51's build gave HANDOFF PASS, with spare-cell
+lists equal to run 50's. make units at commit 1b142c1 ran nine scripts;
+the flat-timing and scan cases for tied spare flops came in the next
+commit and were run by make units in CI on a fresh clone at a38412d.
+
 3. Faults Found by the Own Checks
 =================================
 
@@ -282,8 +343,6 @@ its scan enable tied high (fails).
 4. Not Checked
 ==============
 
-- One make signoff from a clean checkout to release 1.3 has not been run.
-  Run 50 was made on run 41's build by the targets named above.
 - The spare-cell list's clock leaf estimate rests on run 35's slope from
   one leaf, and no spare flop has been joined to a leaf.
 - The router check (drt::check_drc) and sign-off's routing and drc checks

@@ -8,12 +8,12 @@ The picture shows the routed top of run 27, the build of release 1.1, with its s
 
 ## 1. Targets and Results
 
-The specification's targets are set against the measured figures of release 1.3, the current release, in the table below. Timing, slew, skew, IR drop and the sign-off row come from run 50, the release 1.3 ECO and its sign-off on run 41's build, whose spares moved no figure by more than 0.7 ps. Size and utilization are given without the spares, as the releases before measured them, and release 1.3 adds 400, 300 and 189 cells to the lane, the estimator and the top (runs/release_1_3.rst, section 2.2). A figure that only release 1.1 measured is given with the run that made it. Figures that rest on the SRAMs' typical-only views carry a 10% derate and are estimates in that sense. Power and IR drop count the SRAMs at the specification's figures and are estimates as well.
+The specification's targets are set against the measured figures of release 1.3, the current release, in the table below. Timing, slew, skew, IR drop and the sign-off row come from run 50, the release 1.3 ECO and its sign-off on run 41's build, whose spares moved no figure by more than 0.7 ps, and run 51, one `make signoff` from a clean checkout at commit 1b142c1, gave every one of them again. Size and utilization are given without the spares, as the releases before measured them, and release 1.3 adds 400, 300 and 189 cells to the lane, the estimator and the top (runs/release_1_3.rst, section 2.2). A figure that only release 1.1 measured is given with the run that made it. Figures that rest on the SRAMs' typical-only views carry a 10% derate and are estimates in that sense. Power and IR drop count the SRAMs at the specification's figures and are estimates as well.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock, SS, func | 1.1 GHz (909 ps) | setup slack: top +66.6 ps, lane +16.5 ps, estimator +17.9 ps, flat +28.2 ps at SS and +133.3 ps at FF | 50 |
-| hold, SS and FF | met | top +23.4 ps (SS) and +5.3 ps (FF), lane +11.0 and +12.7 ps, estimator +13.8 and +11.5 ps, flat +23.4 and +5.3 ps (shift mode +4.9 ps at FF) | 50 |
+| clock, SS, func | 1.1 GHz (909 ps) | setup slack: top +66.6 ps, lane +16.5 ps, estimator +17.9 ps, flat +28.2 ps at SS and +133.3 ps at FF | 50, 51 |
+| hold, SS and FF | met | top +23.4 ps (SS) and +5.3 ps (FF), lane +11.0 and +12.7 ps, estimator +13.8 and +11.5 ps, flat +23.4 and +5.3 ps (shift mode +4.9 ps at FF) | 50, 51 |
 | converter input, timed at the clk_core pin | 0 to 320 ps | flat setup +332.1 ps and hold +50.2 ps at SS, +238.6 and +203.6 ps at FF (falling-edge capture in the lanes), the same worst pair (+238.6 and +50.2 ps) in run 41's crossing table | 27 (runs/crossings.rst), 41 (runs/crossings_1_2.rst) |
 | throughput | at least 1.99 samples per lane per cycle | 1.9998 on the top bench's workload | 41 |
 | settings latency | at most 96 cycles | 63 alone, 69 with both heads' gates in the fit unit at once (bound 78), top bench | 41 |
@@ -27,12 +27,12 @@ The specification's targets are set against the measured figures of release 1.3,
 | estimator utilization | 62% | core sized at 62.0%, 63.0% placed | 21, repeated by 27 |
 | channels | at most 10 um | 9.96 um | 27 (top check, passed again in 41) |
 | layers | partitions M1 to M6, top to M7, M8 and M9 for power | nothing above M6 in the partitions, top signals up to M7, M8 and M9 supply only | 27 (sign-off routing, top check), 41 (top check) |
-| port register skew | 5% of the period (45 ps), plan 30 ps | top 20.4 ps (SS) and 18.9 ps (FF), lane 15.3 ps, estimator 8.1 ps | 50 (top check, sign-off) |
-| slew | 320 ps | worst 315.1 ps at the top, 287.5 ps in the lane, at most 287.6 ps at the partitions' input pins in release 1.1's flat timing; clock slew at TT 45.2 ps (limit 60) | 50, 27 (flat pins) |
-| static IR drop | 3% per rail (top 2.0%, partitions 1.0% each) | top 1.274%, lane 0.660%, estimator 0.217%, lane and top together 1.934%, and 78.76 mW on the workload, all estimates | 50 |
+| port register skew | 5% of the period (45 ps), plan 30 ps | top 20.4 ps (SS) and 18.9 ps (FF), lane 15.3 ps, estimator 8.1 ps | 50, 51 (top check, sign-off) |
+| slew | 320 ps | worst 315.1 ps at the top, 287.5 ps in the lane, at most 287.6 ps at the partitions' input pins in release 1.1's flat timing; clock slew at TT 45.2 ps (limit 60) | 50, 51; 27 (flat pins) |
+| static IR drop | 3% per rail (top 2.0%, partitions 1.0% each) | top 1.274%, lane 0.660%, estimator 0.217%, lane and top together 1.934%, and 78.76 mW on the workload, all estimates | 50, 51 |
 | mutants, own bench | 26 of 30 general, 14 of 20 control | top 30 and 19, lane 29 and 19, estimator 27 and 17 (30 and 19 with the extra benches), each survivor proved equivalent (*Design Review*, case C13) | 41 (top), 27 (partitions) |
 | coverage, own bench | 90% of lines and branches | lane 100% and 100%, estimator 99.2% and 98.3%, top 98.7% and 98.1% in release 1.1 (run 41 passed the coverage check on release 1.2) | 27 |
-| sign-off | SIGNOFF PASS at every level | release 1.3: SIGNOFF PASS at tsa_lane, tsa_estimator and tsa_top on their release 1.3 configurations; releases 1.1 and 1.2 PASS under `--release` and again in one `make signoff` | 50; 27, 41, 42 |
+| sign-off | SIGNOFF PASS at every level | release 1.3: SIGNOFF PASS at tsa_lane, tsa_estimator and tsa_top on their release 1.3 configurations, also in one `make signoff` from a clean checkout (3 hours 13 minutes); releases 1.1 and 1.2 PASS under `--release` and again in one `make signoff` | 50, 51; 27, 41, 42 |
 
 Release 1.1's figures beside release 1.2's are given in runs/release_1_2.rst, section 5, and release 1.2's beside release 1.3's, with the ECO's goals, in runs/release_1_3.rst, section 2.2.
 
@@ -45,9 +45,9 @@ The releases are listed below with the commit and run that made each.
 | 1.0 | 4ad43b8 | 24 | first release, every level closed and routed to GDS (runs/release.rst) | SIGNOFF PASS at every level under `--release`, with one own check open (flat setup -11.9 ps at SS on the first chain input) |
 | 1.1 | cce2bc8 | 27, rebuilt by runs 28, 40 and 42 | the first chain input's channel wire at double width and spacing, and every level built from committed files into an empty build folder (runs/clean_build.rst) | SIGNOFF PASS at every level under `--release`, all own checks passed |
 | 1.2 | 3f6a25f (ECO), 5703c2f (signed off) | 41, and 42 at 5703c2f | the LAST0 and LAST1 registers, added as a functional ECO on release 1.1's routed top (runs/release_1_2.rst) | SIGNOFF PASS on the ECO configuration, also under `--release`, all own checks passed |
-| 1.3 | 572effe (ECO), fixes of the own checks after it | 50 | 400, 300 and 189 spare and tie cells in the lane, the estimator and the top for metal-only changes, every release wire kept (*Reader Skew Aligner: Release 1.3*, runs/release_1_3.rst) | SIGNOFF PASS at tsa_lane, tsa_estimator and tsa_top on the release 1.3 configurations and every own check passing on run 41's build; not yet made by one `make signoff` from a clean checkout |
+| 1.3 | 572effe (ECO), 1b142c1 (signed off) | 50, and 51 at 1b142c1 | 400, 300 and 189 spare and tie cells in the lane, the estimator and the top for metal-only changes, every release wire kept (*Reader Skew Aligner: Release 1.3*, runs/release_1_3.rst) | SIGNOFF PASS at tsa_lane, tsa_estimator and tsa_top on the release 1.3 configurations, all own checks passed, on run 41's build (run 50) and in one `make signoff` from a clean checkout (run 51) |
 
-Release 1.2's `--release` run was made at commit a2e1626 on run 41's build, and commit 5703c2f records it. Run 42 is one `make signoff` at 5703c2f from a fresh clone into an empty build folder, which built both releases and gave SIGNOFF PASS at the lane, the estimator, the top and the ECO configuration.
+Release 1.2's `--release` run was made at commit a2e1626 on run 41's build, and commit 5703c2f records it. Run 42 is one `make signoff` at 5703c2f from a fresh clone into an empty build folder, which built both releases and gave SIGNOFF PASS at the lane, the estimator, the top and the ECO configuration. Run 51 is one `make signoff` at 1b142c1 in the same way: it built the chain from the RTL to release 1.3 in 3 hours 13 minutes on this 15-core machine and gave SIGNOFF PASS at the three release 1.3 configurations, with every own check passing and every recorded figure equal to run 50's (runs/release_1_3.rst, section 2.4).
 
 ## 3. Closed and Open
 
@@ -82,13 +82,13 @@ The following is closed for release 1.3:
 
 - the spare-cell plan with its derivations (*Reader Skew Aligner: Release 1.3*) and its review (*Design Review*, section 8, P1 to P13)
 - the scripted stage at every level: sites planned clear of the release wiring, spares and ties placed on free sites, tie nets routed alone in a scratch session with every release wire held, their wiring spliced back, the router's own check with keep-out rounds
-- the release 1.3 configurations with frozen masks and exact goals, SIGNOFF PASS at every level (run 50), and every own check on the spared levels: the views against the release's, the lane abstract, the top check, flat timing with the crossing table, scan shift and the unit benches
+- the release 1.3 configurations with frozen masks and exact goals, SIGNOFF PASS at every level (run 50, and run 51 from a clean checkout), and every own check on the spared levels: the views against the release's, the lane abstract, the top check, flat timing with the crossing table, scan shift and the unit benches
 - the spare-cell list of the hand-off, with each spare input's place in its tie tree and each spare flop's allowed clock leaf (*Integration Notes*, section 7)
 - the spare flops (32 in each lane, 24 in the estimator, 14 in the top's own logic) stay out of the scan chains with their clock, D, SI and SE tied low; every chain keeps its length, and scan shift counts the spares apart
 
 The following is open:
 
-- One `make signoff` from a clean checkout that builds the chain to release 1.3 and signs it off has not been run. A plain `make signoff` now signs off release 1.3 only, and `SIGNOFF_RELEASES="1.1 1.2 1.3"` adds releases 1.1 and 1.2; its time is estimated from runs 42 and 50 at about 3.5 hours for release 1.3 alone, not measured.
+- A plain `make signoff` signs off release 1.3 only (run 51: 3 hours 13 minutes). `SIGNOFF_RELEASES="1.1 1.2 1.3"` adds the sign-off and own checks of releases 1.1 and 1.2; that run has not been timed; from runs 42 and 51 it is estimated at 4 to 4.5 hours, under the 5-hour bound but close enough to it that the plain target leaves it out.
 - The estimator's two settings-return clusters spread to 38 and 60 um from their anchors, where the west pins' wiring leaves few free sites.
 
 The following was noticed and left alone:
@@ -98,6 +98,9 @@ The following was noticed and left alone:
 - The estimator's synthesized netlist differs between builds in cell names and order (the same 55,448 cells and the same count of every master), and the final .odb files of runs 40 and 42 differ from run 28's in the order of some internal id lists. Their netlists, DEFs, SPEF and GDS geometry are the same. Neither cause was looked into.
 - The partitions' views give setup and hold as scalars, so a slow slew at a partition pin shows only in flat timing, where it passes.
 - The lane's power figure comes from the first case of its own bench, not from the top's workload.
+- The router's own check (drt::check_drc) counts 282, 161 and 114 faults (end-of-line keep-out, metal and corner spacing) in the released lane, estimator and top themselves, which sign-off's drc does not count. The spare stage requires only that none lies at the tie wiring, and the release's faults were not looked into.
+- In the hand-off list, 25, 20 and 12 spare inputs of the lane, the estimator and the top are "through": their tie wire runs over the pin's own M2 shapes to the next pin, so such an input cannot be cut from its tie alone (*Integration Notes*, section 7).
+- The spare flops of the two log clusters, the log 1 read-data cluster and the packer 1 cluster (8 of the top's 14) have no hclk leaf within the leaf rules, so a metal-only change that needs an hclk flop there must take one from another cluster.
 - Release 1.1's top keeps 4.6 ps of hold at FF, in sign-off and flat timing alike, and its worst slew (317.0 ps at a centre-bay repeater input) is 3 ps under the limit. Release 1.2 gives 5.3 ps and 315.1 ps.
 
 ## 4. Build and Test
@@ -125,8 +128,8 @@ The make targets are listed below.
 
 The eco stage repairs a routed database from its own extraction in the functional mode and keeps the repair only if no figure got worse. Thread counts are pinned per level in the Makefile, so a stage repeats exactly, and each stage reruns only when the content of its inputs changes. build/ holds every result and is never committed.
 
-CI took 1,405 s (23 minutes) as the landing run of commit f44a806, and 940 s (16 minutes) as that of commit 5703c2f; release 1.3 adds only the lock and design checks of its three configurations, about 20 s each. `.ci/run` in a fresh clone at commit a98b096 took 24 minutes (16 of 16 steps passed), set by the mutants. At commit 301fa3c it measured 21 minutes (13 of 13 steps passed, beside run 40 on the same machine), set by the mutants of the ECO configuration (1,278 s) and of the top (1,218 s). At commit d79c3e6, with the machine otherwise idle, it measured 18 minutes.
+CI took 1,405 s (23 minutes) as the landing run of commit f44a806, and 940 s (16 minutes) as that of commit 5703c2f; release 1.3 adds only the lock and design checks of its three configurations, about 20 s each. `.ci/run` in a fresh clone at commit a38412d took 27 minutes (16 of 16 steps passed), run at low priority beside run 51, and at commit a98b096 24 minutes, set by the mutants. At commit 301fa3c it measured 21 minutes (13 of 13 steps passed, beside run 40 on the same machine), set by the mutants of the ECO configuration (1,278 s) and of the top (1,218 s). At commit d79c3e6, with the machine otherwise idle, it measured 18 minutes.
 
 ## 5. Source of the Figures
 
-The release 1.3 figures in this README are those of run 50, the spare-cell ECO at commit 572effe on run 41's build, whose own checks were run again with the fixes of commit f5ad67e and the next (runs/release_1_3.rst, section 3). Release 1.2's top figures are those of run 41 (commit 3f6a25f), which run 42 gave again at commit 5703c2f. Figures that only release 1.1 measured are those of run 27 at commit cce2bc8 unless the table names another run. runs/README.rst lists every run, and the records in runs/ give the history of each.
+The release 1.3 figures in this README are those of run 50, the spare-cell ECO at commit 572effe on run 41's build, whose own checks were run again with the fixes of commit f5ad67e and the next (runs/release_1_3.rst, section 3), and run 51 at commit 1b142c1 gave each of them again from a clean checkout (section 2.4 there). Release 1.2's top figures are those of run 41 (commit 3f6a25f), which run 42 gave again at commit 5703c2f. Figures that only release 1.1 measured are those of run 27 at commit cce2bc8 unless the table names another run. runs/README.rst lists every run, and the records in runs/ give the history of each.
