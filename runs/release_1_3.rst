@@ -303,8 +303,11 @@ The run gave:
     units: 9 of 9 PASS; eco-units: 2 of 2 PASS
 
 Its --record left runs/signoff.csv unchanged, so every recorded figure of
-the three configurations equals run 50's, and the frozen checks and goals
-passed as in run 50. Against run 50's build, the spared levels' netlists,
+the three configurations equals run 50's. The frozen checks passed all 15,
+15 and 21 of their items in the lane, the estimator and the top (ports,
+netlist, pins, pin order, outline, placement, logic, clock tree and every
+kept mask, 0 changes each), and the goals all 8, 8 and 10 (cells added
+400, 300 and 189, nets rerouted 32, 24 and 16). Against run 50's build, the spared levels' netlists,
 DEFs and SPEF files are the same apart from their date lines, their GDS
 files the same apart from the dates in the library and structure records,
 and the flat timing summary, the crossing table and the top check's lines
