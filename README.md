@@ -128,7 +128,7 @@ The make targets are listed below.
 
 The eco stage repairs a routed database from its own extraction in the functional mode and keeps the repair only if no figure got worse. Thread counts are pinned per level in the Makefile, so a stage repeats exactly, and each stage reruns only when the content of its inputs changes. build/ holds every result and is never committed.
 
-CI took 1,405 s (23 minutes) as the landing run of commit f44a806, and 940 s (16 minutes) as that of commit 5703c2f; release 1.3 adds only the lock and design checks of its three configurations, about 20 s each. `.ci/run` in a fresh clone at commit a38412d took 27 minutes (16 of 16 steps passed), run at low priority beside run 51, and at commit a98b096 24 minutes, set by the mutants. At commit 301fa3c it measured 21 minutes (13 of 13 steps passed, beside run 40 on the same machine), set by the mutants of the ECO configuration (1,278 s) and of the top (1,218 s). At commit d79c3e6, with the machine otherwise idle, it measured 18 minutes.
+CI took 1,405 s (23 minutes) as the landing run of commit f44a806, and 940 s (16 minutes) as that of commit 5703c2f; release 1.3 adds only the lock and design checks of its three configurations, about 20 s each. `.ci/run` in a fresh clone at commit a00114a took 19 minutes (16 of 16 steps passed) with the machine otherwise idle, at commit a38412d 27 minutes (16 of 16 steps passed), run at low priority beside run 51, and at commit a98b096 24 minutes, set by the mutants. At commit 301fa3c it measured 21 minutes (13 of 13 steps passed, beside run 40 on the same machine), set by the mutants of the ECO configuration (1,278 s) and of the top (1,218 s). At commit d79c3e6, with the machine otherwise idle, it measured 18 minutes.
 
 ## 5. Source of the Figures
 
