@@ -56,7 +56,8 @@
       "+test=gates",
       "+test=bad_reader",
       "+test=delay_range",
-      "+test=exact_cells"
+      "+test=exact_cells",
+      "+test=last_entry"
     ]
   },
   "spec": "doc/plan.rst",

@@ -562,6 +562,7 @@ initial begin
         "bad_reader":       run_bad_reader();
         "delay_range":      run_delay_range();
         "exact_cells":      run_exact_cells();
+        "last_entry":       run_last_entry();
         default:            fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

@@ -20,6 +20,8 @@ localparam logic [11:0] ADDR_LOCK       = 12'h028;
 localparam logic [11:0] ADDR_PHASE_ADDR = 12'h030;
 localparam logic [11:0] ADDR_PHASE_DATA = 12'h034;
 localparam logic [11:0] ADDR_LOG_COUNT  = 12'h040;
+localparam logic [11:0] ADDR_LAST0      = 12'h044;
+localparam logic [11:0] ADDR_LAST1      = 12'h048;
 localparam logic [11:0] ADDR_LOG0       = 12'h800;
 localparam logic [11:0] ADDR_LOG1       = 12'hC00;
 
@@ -224,6 +226,10 @@ endtask
 
 function automatic logic [11:0] log_address(input int h, input int sequence_number);
     return (h == 0 ? ADDR_LOG0 : ADDR_LOG1) + 12'(4 * (sequence_number & 255));
+endfunction
+
+function automatic logic [11:0] last_address(input int h);
+    return (h == 0) ? ADDR_LAST0 : ADDR_LAST1;
 endfunction
 
 task automatic log_count(input int h, output int count);

@@ -65,6 +65,9 @@ int     preamble_start [2] = '{0, 0};
 // must be zero.
 int     log_base [2] = '{0, 0};
 
+// LAST of each head as last read
+logic [31:0] last_value [2] = '{32'h0, 32'h0};
+
 task automatic set_nominal(input int d0, input int d1);
     nominal_raw[0] = 6'(d0);
     nominal_raw[1] = 6'(d1);
@@ -121,20 +124,28 @@ function automatic int aligned_cycle_of(input int gate);
     return gate + CAPTURE_LAG + CAPTURE_PAIRS - 1 + SETTINGS_LATENCY;
 endfunction
 
+// Cleared when ahb_at_cycle misses its cycle or gets no OKAY
+bit ahb_aim_met = 1'b0;
+
 // One transfer, presented so that it reaches the core in the given cycle.
 // The bus must be idle, so that no earlier handshake holds the bridge.
 task automatic ahb_at_cycle(input int cycle, input logic write, input logic [11:0] address,
                             input logic [31:0] wdata, output logic [31:0] rdata);
+    ahb_aim_met = 1'b1;
     ahb_next_edge();
     while (transfer_core_cycle(0) < cycle)
         ahb_next_edge();
-    if (transfer_core_cycle(0) != cycle)
+    if (transfer_core_cycle(0) != cycle) begin
+        ahb_aim_met = 1'b0;
         fail($sformatf("bench: no hclk edge presents a transfer for core cycle %0d", cycle));
+    end
     xfer_set(0, write, address, wdata);
     ahb_run(1, 1'b1);
-    if (xfer_resp[0] != RESP_OKAY)
+    if (xfer_resp[0] != RESP_OKAY) begin
+        ahb_aim_met = 1'b0;
         fail($sformatf("%s of 0x%03h aimed at core cycle %0d ended with %s", write ? "write" : "read",
                        address, cycle, response_name(xfer_resp[0])));
+    end
     rdata = xfer_rdata[0];
 endtask
 
@@ -386,6 +397,26 @@ task automatic check_entry(input int h, input int i, input string what);
     end
 endtask
 
+// LAST holds the entry at LOG_COUNT - 1 with bit 23 set, and reads zero
+// until the head writes an entry after a core reset
+task automatic check_last(input int h, input string what);
+    logic [31:0] last;
+    logic [31:0] entry;
+    int          count;
+    log_count(h, count);
+    reg_read(last_address(h), last);
+    last_value[h] = last;
+    if (record_count[h] == 0 && log_base[h] == 0) begin
+        if (last != 32'h0)
+            fail($sformatf("%s: LAST%0d reads 0x%08h with no entry since the core reset", what, h, last));
+        return;
+    end
+    reg_read(log_address(h, count - 1), entry);
+    if (last != (entry | 32'h0080_0000) || last[31:24] != 8'(count - 1))
+        fail($sformatf("%s: LAST%0d reads 0x%08h, log entry %0d holds 0x%08h", what, h, last,
+                       (count - 1) & 255, entry));
+endtask
+
 task automatic check_entries(input int h, input string what);
     int count;
     log_count(h, count);
@@ -394,6 +425,7 @@ task automatic check_entries(input int h, input string what);
                        (log_base[h] + record_count[h]) & 255));
     for (int i = 0; i < record_count[h]; i++)
         check_entry(h, i, what);
+    check_last(h, what);
 endtask
 
 // ----------------------------------------------------------------------------
@@ -709,21 +741,27 @@ task automatic registers_reset_values();
         reg_expect(RW_ADDR[i], RW_RESET[i], "reset value");
     expect_status_idle("STATUS after reset");
     reg_expect(ADDR_ERROR, 32'h0, "ERROR after reset");
+    reg_expect(ADDR_LAST0, 32'h0, "LAST0 after reset");
+    reg_expect(ADDR_LAST1, 32'h0, "LAST1 after reset");
 endtask
 
 task automatic registers_access();
     logic [31:0] patterns [3] = '{32'hFFFF_FFFF, 32'h0, 32'h5555_5555};
-    logic [11:0] unmapped [6] = '{12'h02C, 12'h038, 12'h03C, 12'h044, 12'h100, 12'h7FC};
+    logic [11:0] unmapped [7] = '{12'h02C, 12'h038, 12'h03C, 12'h04C, 12'h07C, 12'h100, 12'h7FC};
 
     // Read-only registers keep their value
     foreach (patterns[p]) begin
         reg_write(ADDR_ID, patterns[p]);
         reg_write(ADDR_STATUS, patterns[p]);
         reg_write(ADDR_LOG_COUNT, patterns[p]);
+        reg_write(ADDR_LAST0, patterns[p]);
+        reg_write(ADDR_LAST1, patterns[p]);
     end
     reg_expect(ADDR_ID, ID_VALUE, "ID after writes");
     expect_status_idle("STATUS after writes");
     reg_expect(ADDR_LOG_COUNT, {16'h0, 8'(log_base[1]), 8'(log_base[0])}, "LOG_COUNT after writes");
+    reg_expect(ADDR_LAST0, 32'h0, "LAST0 after writes");
+    reg_expect(ADDR_LAST1, 32'h0, "LAST1 after writes");
 
     // Read-write registers hold exactly their own bits
     for (int i = 0; i < RW_COUNT; i++) begin
@@ -851,6 +889,7 @@ task automatic registers_log_collision(input int round, input int aim, input bit
     logic [31:0] acquire;
     logic [11:0] address;
     int          rises;
+    bit          met;
 
     reg_read(ADDR_ACQUIRE, acquire);
     address = log_address(0, log_base[0] + record_count[0] + (neighbour ? 1 : 0));
@@ -863,6 +902,7 @@ task automatic registers_log_collision(input int round, input int aim, input bit
     wait_core(120);
 
     ahb_at_cycle(aligned_cycle_of(gate_cycle[0]) + aim, 1'b0, address, 32'h0, data);
+    met = ahb_aim_met;
     wait_aligned(0, rises, "log collision");
     if (aligned_cycle[0] != aligned_cycle_of(gate_cycle[0]))
         fail($sformatf("log collision round %0d: rg_aligned rose in cycle %0d, expected %0d", round,
@@ -883,7 +923,7 @@ task automatic registers_log_collision(input int round, input int aim, input bit
         if (aim >= 0 && data != new_word)
             fail($sformatf("log collision round %0d: read %0d cycle(s) after the write's cycle gave 0x%08h, new entry 0x%08h",
                            round, aim, data, new_word));
-        if (aim == 0)
+        if (aim == 0 && met && aligned_cycle[0] == aligned_cycle_of(gate_cycle[0]))
             log_collisions = log_collisions + 1;
     end
 
@@ -1700,4 +1740,324 @@ task automatic run_exact_cells();
 
     check_entries(0, "exact_cells");
     check_entries(1, "exact_cells");
+endtask
+
+// ============================================================================
+// last_entry
+// ============================================================================
+
+localparam int LAST_WRAP_ENTRIES = 258;
+localparam int ABORT_SETTLE      = 10;      // gate rise to a read after the aborted entry
+localparam int ACQUIRE_CYCLES    = 320;     // ACQUIRE at reset
+
+// The gate stays high until the preamble decisions end, so the stream check
+// judges a settled loop
+task automatic finish_sector(input int h);
+    while (core_cycle < gate_cycle[h] + ACQUIRE_CYCLES + 16)
+        wait_core(1);
+    close_sector(h);
+    wait_core(8);
+endtask
+
+task automatic expect_last_kept(input int h, input string what);
+    reg_expect(last_address(h), last_value[h], $sformatf("%s: LAST%0d of the other head", what, h));
+endtask
+
+// Writes to LAST end OKAY and change nothing
+task automatic last_writes(input string what);
+    for (int h = 0; h < 2; h++) begin
+        reg_write(last_address(h), 32'hFFFF_FFFF);
+        reg_write(last_address(h), ~last_value[h]);
+        reg_write(last_address(h), 32'h0);
+        reg_expect(last_address(h), last_value[h], $sformatf("%s: LAST%0d after writes", what, h));
+    end
+endtask
+
+// One estimate of head h from a fresh preamble, gate held until the entry
+task automatic last_estimate(input int h, input int kind, input string what);
+    int rises;
+    rises = aligned_rises[h];
+    open_sector(h);
+    add_record(h, kind, kind != KIND_NORMAL);
+    if (kind == KIND_NORMAL)
+        wait_aligned(h, rises, what);
+    else
+        wait_log_count(h, record_count[h], what);
+    check_last(h, what);
+    expect_last_kept(1 - h, what);
+    if (kind == KIND_FLAGGED && !last_value[h][22])
+        fail($sformatf("%s: LAST%0d 0x%08h without the fit guard", what, h, last_value[h]));
+    if (kind == KIND_NORMAL && last_value[h][22:21] != 2'b00)
+        fail($sformatf("%s: LAST%0d 0x%08h flagged", what, h, last_value[h]));
+    finish_sector(h);
+endtask
+
+// A LAST read aimed at the cycle of the log write, one cycle either side,
+// and at the other head's LAST in that cycle. LAST loads at the end of the
+// write's cycle, yet a read that reaches the core in it returns the new
+// entry.
+int last_collisions = 0;
+int last_collisions_aimed = 0;
+
+task automatic last_collision(input int round, input int h, input int aim, input bit other);
+    logic [31:0] old_word;
+    logic [31:0] new_word;
+    logic [31:0] data;
+    logic [11:0] address;
+    int          rises;
+    int          write_cycle;
+    bit          met;
+    string       what;
+
+    what    = $sformatf("LAST collision round %0d", round);
+    address = last_address(other ? 1 - h : h);
+    reg_read(address, old_word);
+    rises = aligned_rises[h];
+    set_head(h, ((h == 0) ? 2.4 : -3.3) + 1.2 * round, 1.0, 0.0, 1.0, 1.0);
+    set_nominal(nominal_for(skew[0]), nominal_for(skew[1]));
+    open_sector(h, PREAMBLE_CYCLES, RELEASE_TARGET, aligned_cycle_of(0) + aim);
+    add_record(h, KIND_NORMAL, 1'b0);
+    wait_core(120);
+
+    write_cycle = aligned_cycle_of(gate_cycle[h]);
+    ahb_at_cycle(write_cycle + aim, 1'b0, address, 32'h0, data);
+    met = ahb_aim_met;
+    wait_aligned(h, rises, what);
+    if (aligned_cycle[h] != write_cycle) begin
+        met = 1'b0;
+        fail($sformatf("%s: rg_aligned[%0d] rose in cycle %0d, expected %0d", what, h, aligned_cycle[h],
+                       write_cycle));
+    end
+    reg_read(address, new_word);
+
+    if (other) begin
+        if (data != old_word || new_word != old_word)
+            fail($sformatf("%s: LAST%0d read 0x%08h in head %0d's write, then 0x%08h, held 0x%08h",
+                           what, 1 - h, data, h, new_word, old_word));
+    end else begin
+        if (new_word == old_word)
+            fail($sformatf("%s: LAST%0d still 0x%08h after the entry", what, h, new_word));
+        if (aim < 0 && data != old_word)
+            fail($sformatf("%s: read %0d cycle(s) before the write gave 0x%08h, old LAST%0d 0x%08h",
+                           what, -aim, data, h, old_word));
+        if (aim >= 0 && data != new_word)
+            fail($sformatf("%s: read %0d cycle(s) after the write's cycle gave 0x%08h, new LAST%0d 0x%08h",
+                           what, aim, data, h, new_word));
+        if (aim == 0) begin
+            last_collisions_aimed = last_collisions_aimed + 1;
+            if (met)
+                last_collisions = last_collisions + 1;
+        end
+    end
+    check_last(h, what);
+    expect_last_kept(1 - h, what);
+    finish_sector(h);
+endtask
+
+task automatic run_last_entry();
+    logic [31:0] data;
+    logic [31:0] expected;
+    int          response;
+    int          rises;
+    int          count;
+    reset_all();
+
+    // Reset values and writes
+    reg_expect(ADDR_LAST0, 32'h0, "LAST0 after reset");
+    reg_expect(ADDR_LAST1, 32'h0, "LAST1 after reset");
+    last_writes("LAST at reset");
+
+    // Normal estimates, one head at a time
+    set_head(0, 3.4, 1.0, 0.0, 1.0, 1.0);
+    set_head(1, -6.7, 1.0, 0.0, 1.0, 1.0);
+    set_nominal(3, -7);
+    last_estimate(0, KIND_NORMAL, "LAST0 after a normal estimate");
+    last_estimate(1, KIND_NORMAL, "LAST1 after a normal estimate");
+    last_writes("LAST after estimates");
+
+    // Flagged by the floor on head 1, by the fit guard on head 0
+    set_floor(4000);
+    last_estimate(1, KIND_FLAGGED, "LAST1 after a peak below FLOOR");
+    set_floor(256);
+    reader_mode[0][1]  = READER_CONSTANT;
+    reader_value[0][1] = 5;
+    last_estimate(0, KIND_FLAGGED, "LAST0 after a fit guard");
+    reader_mode[0][1] = READER_NORMAL;
+    reg_write(ADDR_ERROR, 32'hFFFF_FFFF);
+
+    // Gate rises again in an estimate: the aborted entry, then the new one
+    rises = aligned_rises[0];
+    open_sector(0, 800);
+    wait_core(CAPTURE_LAG + CAPTURE_PAIRS + 6);
+    gate_request[0] = 1'b0;
+    wait_core(4);
+    gate_request[0] = 1'b1;
+    wait_core(1);
+    record_kind[0][record_count[0]] = KIND_ABORTED;
+    record_count[0] = record_count[0] + 1;
+    add_record(0, KIND_NORMAL, 1'b0);
+    wait_core(ABORT_SETTLE);
+    check_last(0, "LAST0 after an aborted estimate");
+    if (last_value[0][23:0] != 24'hA0_0000)
+        fail($sformatf("LAST0 0x%08h after an aborted estimate", last_value[0]));
+    expect_last_kept(1, "aborted estimate on head 0");
+    wait_aligned(0, rises, "estimate after the abort");
+    check_last(0, "LAST0 after the estimate that followed the abort");
+    finish_sector(0);
+
+    // Reads meeting the log write
+    last_collision(0, 0, 0, 1'b0);
+    last_collision(1, 0, -1, 1'b0);
+    last_collision(2, 0, 1, 1'b0);
+    last_collision(3, 1, 0, 1'b0);
+    last_collision(4, 1, -1, 1'b0);
+    last_collision(5, 0, 0, 1'b1);
+    last_collision(6, 1, 0, 1'b1);
+    if (last_collisions == 0 || last_collisions != last_collisions_aimed)
+        fail($sformatf("%0d of %0d LAST reads aimed at a log write met it in its cycle", last_collisions,
+                       last_collisions_aimed));
+    check_entries(0, "last_entry before core reset");
+    check_entries(1, "last_entry before core reset");
+
+    // Core reset alone with both heads tracking and a LAST read in flight
+    set_head(0, 5.1, 1.0, 0.2, 4600.0, 1.0);
+    set_head(1, -8.4, 1.0, 0.2, 4800.0, 1.0);
+    set_nominal(5, -8);
+    start_both("last_entry before core reset");
+    check_last(0, "LAST0 while tracking");
+    check_last(1, "LAST1 while tracking");
+    fork
+        ahb_read(ADDR_LAST0, data, response);
+        begin
+            do
+                @(posedge hclk);
+            while (!(ahb_hsel && ahb_htrans == HTRANS_NONSEQ));
+            @(posedge hclk);
+            #0.7 rst_core_n = 1'b0;
+        end
+    join
+    if (response != RESP_ERROR)
+        fail($sformatf("LAST0 read in flight at core reset ended with %s", response_name(response)));
+    wait_core(10);
+    gate_request = 2'b00;
+    wait_core(30);
+
+    // First transfers served after the release: address phases at the
+    // fourth and fifth hclk edges
+    @(posedge hclk);
+    #0.5 rst_core_n = 1'b1;
+    log_base     = '{0, 0};
+    record_count = '{0, 0};
+    nominal_raw  = '{6'd0, 6'd0};
+    floor_value  = 256;
+    last_value   = '{32'h0, 32'h0};
+    repeat (3) @(posedge hclk);
+    #(DRIVE_SKEW);
+    xfer_set(0, 1'b0, ADDR_LAST0, 32'h0);
+    xfer_set(1, 1'b0, ADDR_LAST1, 32'h0);
+    ahb_run(2, 1'b1);
+    for (int h = 0; h < 2; h++)
+        if (xfer_resp[h] != RESP_OKAY || xfer_rdata[h] != 32'h0)
+            fail($sformatf("LAST%0d read in the first cycle served after core reset ended with %s, data 0x%08h",
+                           h, response_name(xfer_resp[h]), xfer_rdata[h]));
+    reg_expect(ADDR_LOG_COUNT, 32'h0, "LOG_COUNT after core reset");
+
+    // A head that writes again sets bit 23, the other still reads zero
+    set_head(1, -4.2, 1.0, 0.0, 1.0, 1.0);
+    set_nominal(0, -4);
+    last_estimate(1, KIND_NORMAL, "LAST1 after core reset");
+    if (last_value[1][31:23] != 9'h001)
+        fail($sformatf("LAST1 0x%08h for the first entry after core reset", last_value[1]));
+    check_last(0, "LAST0 with no entry since core reset");
+
+    // hresetn alone: a write to LAST cut by it, then an entry written while
+    // the slave is held in reset
+    set_head(0, 2.2, 1.0, 0.2, 3900.0, 1.0);
+    set_head(1, -1.6, 1.0, 0.2, 4100.0, 1.0);
+    set_nominal(2, -2);
+    start_both("last_entry before hresetn");
+    reg_write(ADDR_ERROR, 32'hFFFF_FFFF);
+    check_last(0, "LAST0 before hresetn");
+    check_last(1, "LAST1 before hresetn");
+    fork
+        ahb_write(ADDR_LAST0, ~last_value[0], response);
+        begin
+            do
+                @(posedge hclk);
+            while (!(ahb_hsel && ahb_htrans == HTRANS_NONSEQ));
+            #2.9 hresetn = 1'b0;
+        end
+    join
+    if (response != RESP_DROPPED)
+        fail($sformatf("LAST0 write cut by hresetn ended with %s", response_name(response)));
+    wait_hclk(3);
+    ahb_next_edge();
+    hresetn = 1'b1;
+    xfer_set(0, 1'b0, ADDR_LAST0, 32'h0);
+    ahb_run(1, 1'b1);
+    if (xfer_resp[0] != RESP_OKAY || xfer_rdata[0] != last_value[0])
+        fail($sformatf("LAST0 read in the first cycle after hresetn ended with %s, data 0x%08h, held 0x%08h",
+                       response_name(xfer_resp[0]), xfer_rdata[0], last_value[0]));
+    expect_last_kept(1, "hresetn");
+
+    close_sector(1);
+    wait_core(8);
+    rises = aligned_rises[1];
+    open_sector(1);
+    add_record(1, KIND_NORMAL, 1'b0);
+    @(posedge hclk);
+    #0.9 hresetn = 1'b0;
+    wait_aligned(1, rises, "estimate under hresetn");
+    wait_core(10);
+    ahb_next_edge();
+    hresetn = 1'b1;
+    xfer_set(0, 1'b0, ADDR_LAST1, 32'h0);
+    ahb_run(1, 1'b1);
+    expected = last_value[1];
+    expected[31:24] = expected[31:24] + 8'd1;
+    if (xfer_resp[0] != RESP_OKAY || xfer_rdata[0][31:23] != expected[31:23])
+        fail($sformatf("LAST1 read in the first cycle after hresetn ended with %s, data 0x%08h, expected the entry after 0x%08h",
+                       response_name(xfer_resp[0]), xfer_rdata[0], last_value[1]));
+    check_last(1, "LAST1 after an entry under hresetn");
+    expect_last_kept(0, "entry under hresetn");
+    finish_sector(1);
+    stop_both();
+
+    check_entries(0, "last_entry");
+    check_entries(1, "last_entry");
+    reg_expect(ADDR_ERROR, 32'h0, "last_entry: no error cause");
+
+    // Aborted entries until head 0's sequence number wraps. Random readers
+    // keep the run short, because the estimates are aborted anyway. This
+    // comes last, since it outlasts the channel's bit sequence.
+    log_count(0, count);
+    log_base[0]        = count;
+    record_count[0]    = 0;
+    reader_mode[0][0]  = READER_RANDOM;
+    reader_mode[0][1]  = READER_RANDOM;
+    reader_value[0][0] = 3;
+    reader_value[0][1] = 3;
+    raise_gate(0);
+    wait_core(1);
+    for (int i = 0; i < LAST_WRAP_ENTRIES; i++) begin
+        while (core_cycle < gate_cycle[0] + CAPTURE_LAG + CAPTURE_PAIRS + 6)
+            wait_core(1);
+        gate_request[0] = 1'b0;
+        wait_core(4);
+        gate_request[0] = 1'b1;
+        wait_core(1 + ABORT_SETTLE);
+        expected = {8'(log_base[0] + i), 24'hA0_0000};
+        reg_read(ADDR_LAST0, data);
+        if (data != expected)
+            fail($sformatf("LAST0 0x%08h after aborted entry %0d, expected 0x%08h", data, i, expected));
+    end
+    close_sector(0);
+    wait_core(20);
+    reader_mode[0][0] = READER_NORMAL;
+    reader_mode[0][1] = READER_NORMAL;
+    log_count(0, count);
+    if (count != ((log_base[0] + LAST_WRAP_ENTRIES) & 255))
+        fail($sformatf("LOG_COUNT of head 0 is %0d after %0d more entries", count, LAST_WRAP_ENTRIES));
+    check_last(0, "LAST0 after the sequence number wrapped");
+    expect_last_kept(1, "head 0 aborting");
 endtask

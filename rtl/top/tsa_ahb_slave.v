@@ -63,11 +63,13 @@ module tsa_ahb_slave (
 
     assign size_ok = (ahb_hsize == 3'd2) & (ahb_haddr[1:0] == 2'b00);
 
-    // ID to LOCK, PHASE_ADDR, PHASE_DATA, LOG_COUNT
+    // ID to LOCK, PHASE_ADDR, PHASE_DATA, LOG_COUNT, LAST0, LAST1
     assign low_word = (ahb_haddr[6:2] <= 5'd10)
                     | (ahb_haddr[6:2] == 5'd12)
                     | (ahb_haddr[6:2] == 5'd13)
-                    | (ahb_haddr[6:2] == 5'd16);
+                    | (ahb_haddr[6:2] == 5'd16)
+                    | (ahb_haddr[6:2] == 5'd17)
+                    | (ahb_haddr[6:2] == 5'd18);
 
     // log windows fill 0x800 to 0xFFF
     assign mapped = ahb_haddr[11] | ((ahb_haddr[10:7] == 4'd0) & low_word);

@@ -16,7 +16,8 @@ module tsa_log_control (
     input  wire [7:0]  read_address,
     output reg         read_done,
     output reg  [31:0] read_data,
-    output reg  [7:0]  count
+    output reg  [7:0]  count,
+    output reg  [31:0] last_entry
 );
 
     reg         entry_valid_q;
@@ -58,6 +59,15 @@ module tsa_log_control (
             count <= 8'd0;
         end else if (write_now) begin
             count <= count + 8'd1;
+        end
+    end
+
+    // last entry, bit 23 marks one written since the core reset
+    always @(posedge clk_core) begin
+        if (!core_rst_n) begin
+            last_entry <= 32'd0;
+        end else if (write_now) begin
+            last_entry <= {count, 1'b1, entry_data_q[22:0]};
         end
     end
 

@@ -40,6 +40,8 @@ module tsa_register_file (
     input  wire [31:0] log_rdata1,
     input  wire [7:0]  log_count0,
     input  wire [7:0]  log_count1,
+    input  wire [31:0] last_entry0,
+    input  wire [31:0] last_entry1,
 
     // head status
     input  wire [1:0]  head_state0,
@@ -70,6 +72,8 @@ module tsa_register_file (
     localparam WORD_PHASE_ADDR = 5'd12;
     localparam WORD_PHASE_DATA = 5'd13;
     localparam WORD_LOG_COUNT  = 5'd16;
+    localparam WORD_LAST0      = 5'd17;
+    localparam WORD_LAST1      = 5'd18;
 
     localparam IDENTITY        = 32'h5453_4101;
 
@@ -78,6 +82,9 @@ module tsa_register_file (
     wire        register_write;
     wire [4:0]  word;
     wire        plain_access;
+    wire [1:0]  last_read;
+    reg  [1:0]  last_pending;
+    reg  [1:0]  last_done;
 
     reg  [3:0]  lane_locked_q;
     reg  [3:0]  lane_overrun_q;
@@ -106,8 +113,11 @@ module tsa_register_file (
     assign log_read[0] = command_valid & log_window & ~command_write & ~command_address[8];
     assign log_read[1] = command_valid & log_window & ~command_write & command_address[8];
 
+    assign last_read[0] = register_access & ~command_write & (word == WORD_LAST0);
+    assign last_read[1] = register_access & ~command_write & (word == WORD_LAST1);
+
     // log window writes are answered here and change nothing
-    assign plain_access = (register_access & (word != WORD_PHASE_DATA))
+    assign plain_access = (register_access & (word != WORD_PHASE_DATA) & ~(|last_read))
                         | (command_valid & log_window & command_write);
 
     // ------------------------------------------------------------------------
@@ -270,11 +280,25 @@ module tsa_register_file (
         endcase
     end
 
+    // A read of LAST samples the register two cycles after the command, so
+    // it sees every log write up to the cycle in which it reaches the core,
+    // as a log read does. The register's own decode stays off the read mux.
+    always @(posedge clk_core) begin
+        if (!core_rst_n) begin
+            last_pending <= 2'b00;
+            last_done <= 2'b00;
+        end else begin
+            last_pending <= last_read;
+            last_done <= last_pending;
+        end
+    end
+
     always @(posedge clk_core) begin
         if (!core_rst_n) begin
             response_valid <= 1'b0;
         end else begin
-            response_valid <= plain_access | table_done | log_done[0] | log_done[1];
+            response_valid <= plain_access | table_done | log_done[0] | log_done[1]
+                            | last_done[0] | last_done[1];
         end
     end
 
@@ -283,6 +307,10 @@ module tsa_register_file (
             response_data <= log_rdata0;
         end else if (log_done[1]) begin
             response_data <= log_rdata1;
+        end else if (last_done[0]) begin
+            response_data <= last_entry0;
+        end else if (last_done[1]) begin
+            response_data <= last_entry1;
         end else if (table_done) begin
             response_data <= {24'd0, table_rdata};
         end else begin

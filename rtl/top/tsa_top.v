@@ -91,6 +91,8 @@ module tsa_top (
     wire [31:0] log_rdata1;
     wire [7:0]  log_count0;
     wire [7:0]  log_count1;
+    wire [31:0] last_entry0;
+    wire [31:0] last_entry1;
     wire [1:0]  fit_guard;
     wire [1:0]  packer_slip;
 
@@ -268,6 +270,8 @@ module tsa_top (
         .log_rdata1          (log_rdata1),
         .log_count0          (log_count0),
         .log_count1          (log_count1),
+        .last_entry0         (last_entry0),
+        .last_entry1         (last_entry1),
         .head_state0         (head_state0),
         .head_state1         (head_state1),
         .rg_aligned          (rg_aligned),
@@ -359,7 +363,8 @@ module tsa_top (
         .read_address (command_address[7:0]),
         .read_done    (log_done[0]),
         .read_data    (log_rdata0),
-        .count        (log_count0)
+        .count        (log_count0),
+        .last_entry   (last_entry0)
     );
 
     tsa_log_control u_log1 (
@@ -372,7 +377,8 @@ module tsa_top (
         .read_address (command_address[7:0]),
         .read_done    (log_done[1]),
         .read_data    (log_rdata1),
-        .count        (log_count1)
+        .count        (log_count1),
+        .last_entry   (last_entry1)
     );
 
     // ------------------------------------------------------------------------

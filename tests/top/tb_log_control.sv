@@ -14,6 +14,7 @@ module tb_log_control;
     wire        read_done;
     wire [31:0] read_data;
     wire [7:0]  count;
+    wire [31:0] last_entry;
 
     initial begin
         forever begin
@@ -32,7 +33,8 @@ module tb_log_control;
         .read_address (read_address),
         .read_done    (read_done),
         .read_data    (read_data),
-        .count        (count)
+        .count        (count),
+        .last_entry   (last_entry)
     );
 
     // ------------------------------------------------------------------------
@@ -68,7 +70,14 @@ module tb_log_control;
         cycle <= cycle + 1;
     end
 
+    // last_entry as seen in each cycle
+    localparam  HISTORY = 4096;
+    reg  [31:0] last_history [0:HISTORY-1];
+
     always @(negedge clk_core) begin
+        if (cycle < HISTORY) begin
+            last_history[cycle] = last_entry;
+        end
         if (read_done) begin
             done_cycle = cycle;
             done_data = read_data;
@@ -97,6 +106,8 @@ module tb_log_control;
 
     // Issues an entry (offset cycles after the read request, negative for
     // before) and a read, and returns the read latency and data.
+    integer     request_at = 0;
+
     task automatic read_against_write(input [7:0] address, input integer offset, input [23:0] data,
                                       output integer latency, output [31:0] value);
         integer request_cycle;
@@ -111,6 +122,7 @@ module tb_log_control;
                 read_request = 1'b1;
                 read_address = address;
                 request_cycle = cycle;
+                request_at = cycle;
             end
             next_cycle();
         end
@@ -123,6 +135,23 @@ module tb_log_control;
         read_against_write(address, 99, 24'd0, latency, value);
     endtask
 
+    function automatic [31:0] last_of(input [7:0] sequence_number, input [23:0] data);
+        last_of = {sequence_number, 1'b1, data[22:0]};
+    endfunction
+
+    // An entry set in cycle n is written in n+1 and stands on last_entry from
+    // n+2, whatever the read port does. A read requested in cycle r takes the
+    // port in r+1, so last_entry in r+2 must agree with the word it returns.
+    task automatic check_last(input string group, input string what, input integer offset,
+                              input [31:0] old_value, input [31:0] new_value, input [31:0] word);
+        integer entry_cycle;
+        entry_cycle = request_at + offset;
+        check(group, {what, ", last_entry in the write's cycle"}, last_history[entry_cycle + 1], old_value);
+        check(group, {what, ", last_entry after the write"}, last_history[entry_cycle + 2], new_value);
+        check(group, {what, ", last_entry against the read"}, last_history[request_at + 2],
+              {word[31:24], 1'b1, word[22:0]});
+    endtask
+
     // ------------------------------------------------------------------------
     // Sequence
     // ------------------------------------------------------------------------
@@ -133,6 +162,7 @@ module tb_log_control;
     reg  [7:0]  slot;
     reg  [7:0]  fill_start;
     integer     entry;
+    reg  [31:0] last_before;
 
     initial begin
         if (!$value$plusargs("break=%s", break_name)) begin
@@ -142,12 +172,17 @@ module tb_log_control;
         repeat (4) next_cycle();
         core_rst_n = 1'b1;
         next_cycle();
+        check("reset", "last_entry out of reset", last_entry, 32'd0);
 
-        // fill the whole log once
+        // fill the whole log once, last_entry one entry behind the cycle
+        // after each entry_valid
         for (entry = 0; entry < 256; entry = entry + 1) begin
             write_entry(24'hA0_0000 | entry[23:0]);
+            check("sequence", $sformatf("last_entry in the cycle after entry %0d", entry), last_entry,
+                  (entry == 0) ? 32'd0 : last_of(8'(entry - 1), 24'hA0_0000 | 24'(entry - 1)));
         end
         next_cycle();
+        check("sequence", "last_entry after the fill", last_entry, last_of(8'd255, 24'hA0_00FF));
         fill_start = count;
         slot = count;
 
@@ -158,27 +193,36 @@ module tb_log_control;
 
         // write and read in the same cycle, same address: written value, one later
         slot = count;
+        last_before = last_entry;
         read_against_write(slot, 0, 24'h12_3456, latency, value);
         check("collision", "same address latency", latency, base_latency + 1);
         check("collision", "same address returns written value", value, {slot, 24'h12_3456});
+        check_last("collision", "same address", 0, last_before, last_of(slot, 24'h12_3456), value);
 
         // same cycle, other address: old contents, one cycle later
         slot = count;
         read_against_write(slot - 8'd1, 0, 24'h65_4321, latency, value);
         check("collision", "other address latency", latency, base_latency + 1);
         check("collision", "other address returns its own entry", value, {slot - 8'd1, 24'h12_3456});
+        check("collision", "other address, last_entry after the write", last_history[request_at + 2],
+              last_of(slot, 24'h65_4321));
 
         // entry a cycle before the read: no wait, written value
         slot = count;
+        last_before = last_entry;
         read_against_write(slot, -1, 24'h0B_0B0B, latency, value);
         check("order", "write one cycle earlier latency", latency, base_latency);
         check("order", "write one cycle earlier data", value, {slot, 24'h0B_0B0B});
+        check_last("order", "write one cycle earlier", -1, last_before, last_of(slot, 24'h0B_0B0B), value);
 
         // entry a cycle after the read: read goes first and sees the old entry
         slot = count;
+        last_before = last_entry;
         read_against_write(slot, 1, 24'h0C_0C0C, latency, value);
         check("order", "write one cycle later latency", latency, base_latency);
         check("order", "write one cycle later returns old entry", value, {slot, 24'hA0_0000 | {16'd0, 8'(slot - fill_start)}});
+        check_last("order", "write one cycle later", 1, last_before, last_of(slot, 24'h0C_0C0C),
+                   last_before);
         plain_read(slot, latency, value);
         check("order", "entry then present", value, {slot, 24'h0C_0C0C});
 
@@ -191,6 +235,7 @@ module tb_log_control;
         check("sequence", "count after 300 more", {24'd0, count}, {24'd0, 8'(slot + 8'd44)});
         plain_read(8'(slot + 8'd43), latency, value);
         check("sequence", "sequence number in bits 31:24", {24'd0, value[31:24]}, {24'd0, 8'(slot + 8'd43)});
+        check("sequence", "last_entry after the wrap", last_entry, last_of(8'(slot + 8'd43), 24'd0));
 
         // fit guard flag of an entry
         guard_count = 0;
@@ -199,6 +244,7 @@ module tb_log_control;
         write_entry(24'hC0_0000);
         repeat (3) next_cycle();
         check("fit_guard", "entries with bit 22", guard_count, 32'd2);
+        check("fit_guard", "last_entry keeps the flags", last_entry, last_of(8'(count - 8'd1), 24'hC0_0000));
 
         // a core reset clears the count and keeps the contents
         slot = count;
@@ -208,8 +254,12 @@ module tb_log_control;
         core_rst_n = 1'b1;
         next_cycle();
         check("reset", "count cleared", {24'd0, count}, 32'd0);
+        check("reset", "last_entry cleared", last_entry, 32'd0);
         plain_read(slot, latency, value);
         check("reset", "entry kept", value, {slot, 24'h77_7777});
+        write_entry(24'h05_0505);
+        next_cycle();
+        check("reset", "first entry after reset", last_entry, last_of(8'd0, 24'h05_0505));
 
         if (failures == 0) begin
             $display("PASS tb_log_control: %0d checks", checks);

@@ -142,6 +142,8 @@ module tb_registers;
     localparam A_PHASE_ADDR = 12'h030;
     localparam A_PHASE_DATA = 12'h034;
     localparam A_LOG_COUNT  = 12'h040;
+    localparam A_LAST0      = 12'h044;
+    localparam A_LAST1      = 12'h048;
     localparam A_LOG0       = 12'h800;
     localparam A_LOG1       = 12'hC00;
 
@@ -299,6 +301,8 @@ module tb_registers;
         expect_read("reset_values", "ACQUIRE", A_ACQUIRE, 32'd320);
         expect_read("reset_values", "LOCK", A_LOCK, 32'd24);
         expect_read("reset_values", "PHASE_ADDR", A_PHASE_ADDR, 32'd0);
+        expect_read("reset_values", "LAST0", A_LAST0, 32'd0);
+        expect_read("reset_values", "LAST1", A_LAST1, 32'd0);
         check("reset_values", "rg_error", {30'd0, rg_error}, 32'd0);
         check("reset_values", "rg_aligned", {30'd0, rg_aligned}, 32'd0);
         check("reset_values", "rg_locked", {30'd0, rg_locked}, 32'd0);
@@ -344,6 +348,10 @@ module tb_registers;
         expect_read("access", "STATUS after write", A_STATUS, 32'h0);
         expect_write("access", "LOG_COUNT", A_LOG_COUNT, 32'hFFFF_FFFF);
         expect_read("access", "LOG_COUNT after write", A_LOG_COUNT, {16'd0, dut.u_log1.count, dut.u_log0.count});
+        expect_write("access", "LAST0", A_LAST0, 32'hFFFF_FFFF);
+        expect_write("access", "LAST1", A_LAST1, 32'h5A5A_5A5A);
+        expect_read("access", "LAST0 after write", A_LAST0, 32'h0);
+        expect_read("access", "LAST1 after write", A_LAST1, 32'h0);
 
         // settings reach the partitions
         expect_write("access", "LOOP", A_LOOP, 32'h0000_0A05);
@@ -508,7 +516,9 @@ module tb_registers;
         expect_error("unmapped", "write 0x02C", 1'b1, 12'h02C, 3'd2);
         expect_error("unmapped", "read 0x038", 1'b0, 12'h038, 3'd2);
         expect_error("unmapped", "read 0x03C", 1'b0, 12'h03C, 3'd2);
-        expect_error("unmapped", "write 0x044", 1'b1, 12'h044, 3'd2);
+        expect_error("unmapped", "write 0x04C", 1'b1, 12'h04C, 3'd2);
+        expect_error("unmapped", "read 0x04C", 1'b0, 12'h04C, 3'd2);
+        expect_error("unmapped", "read 0x07C", 1'b0, 12'h07C, 3'd2);
         expect_error("unmapped", "read 0x054", 1'b0, 12'h054, 3'd2);
         expect_error("unmapped", "write 0x094", 1'b1, 12'h094, 3'd2);
         expect_error("unmapped", "read 0x414", 1'b0, 12'h414, 3'd2);
@@ -560,6 +570,12 @@ module tb_registers;
         expect_read("log_read", "LOG0 first", A_LOG0 + {2'd0, count0, 2'd0}, {count0, 24'h12_3456});
         expect_read("log_read", "LOG0 second", A_LOG0 + {2'd0, count0 + 8'd1, 2'd0}, {count0 + 8'd1, 24'h65_4321});
         expect_read("log_read", "LOG1 first", A_LOG1 + {2'd0, count1, 2'd0}, {count1, 24'h0A_BCDE});
+        expect_read("log_read", "LAST0", A_LAST0, {count0 + 8'd1, 24'hE5_4321});
+        expect_read("log_read", "LAST1", A_LAST1, {count1, 24'h8A_BCDE});
+        expect_write("log_read", "LAST0 write", A_LAST0, 32'h0);
+        expect_write("log_read", "LAST1 write", A_LAST1, 32'hFFFF_FFFF);
+        expect_read("log_read", "LAST0 after write", A_LAST0, {count0 + 8'd1, 24'hE5_4321});
+        expect_read("log_read", "LAST1 after write", A_LAST1, {count1, 24'h8A_BCDE});
 
         // log windows ignore writes
         expect_write("log_read", "LOG0 write", A_LOG0 + {2'd0, count0, 2'd0}, 32'h0);
@@ -571,6 +587,8 @@ module tb_registers;
         expect_read("log_kept", "LOG_COUNT after core reset", A_LOG_COUNT, 32'd0);
         expect_read("log_kept", "LOG0 after core reset", A_LOG0 + {2'd0, count0 + 8'd1, 2'd0}, {count0 + 8'd1, 24'h65_4321});
         expect_read("log_kept", "LOOP back to default", A_LOOP, 32'h0000_0803);
+        expect_read("log_kept", "LAST0 cleared by core reset", A_LAST0, 32'd0);
+        expect_read("log_kept", "LAST1 cleared by core reset", A_LAST1, 32'd0);
         read_word(A_LOG1 + {2'd0, count1, 2'd0}, result);
         check("log_kept", "LOG1 after core reset", result.rdata, {count1, 24'h0A_BCDE});
     endtask
@@ -663,6 +681,19 @@ module tb_registers;
             end
             hclk_cycles(4);
         end
+
+        // LAST cleared and served at the first edge that is served
+        log_entry(0, 24'h2A_AAAA);
+        core_cycles(3);
+        expect_read("first_access", "LAST0 before the reset", A_LAST0, {dut.u_log0.count - 8'd1, 24'hAA_AAAA});
+        rst_core_n = 1'b0;
+        hclk_cycles(8);
+        rst_core_n = 1'b1;
+        hclk_cycles(3);
+        read_word(A_LAST0, result);
+        check("first_access", "LAST0 served at edge 4", {31'd0, result.error}, 32'd0);
+        check("first_access", "LAST0 at edge 4", result.rdata, 32'd0);
+        hclk_cycles(4);
     endtask
 
     // ------------------------------------------------------------------------
@@ -671,6 +702,8 @@ module tb_registers;
 
     // stage 0: in the address phase, 1: first data cycle, then ns after the
     // request rises. The write must land whole or not at all.
+    reg [31:0] last1_held = 32'd0;
+
     task automatic ahb_reset_in_write(input integer stage, input integer length);
         result_t result;
         result_t first;
@@ -713,11 +746,14 @@ module tb_registers;
         expect_read("ahb_reset", "LOOP kept", A_LOOP, 32'h0000_0704);
         expect_read("ahb_reset", "CONTROL kept", A_CONTROL, 32'h0000_0003);
         expect_read("ahb_reset", "NOMINAL kept", A_NOMINAL, 32'h0000_0A07);
+        expect_read("ahb_reset", "LAST1 kept", A_LAST1, last1_held);
         expect_write("ahb_reset", "SLICER restore", A_SLICER, 32'h42);
     endtask
 
     task automatic test_ahb_reset;
         integer stage;
+        last1_held = {dut.u_log1.count, 24'hB1_4159};
+        log_entry(1, 24'h31_4159);
         expect_write("ahb_reset", "LOOP", A_LOOP, 32'h0000_0704);
         expect_write("ahb_reset", "NOMINAL", A_NOMINAL, 32'h0000_0A07);
         expect_write("ahb_reset", "SLICER", A_SLICER, 32'h42);
