@@ -163,7 +163,7 @@ sees in any position.
 ports                                  dir  other end                    far end   driven  max    min    load
                                                                          (um)      (um)    (ps)   (ps)   (fF)
 =====================================  ===  ===========================  ========  ======  =====  =====  ======
-adc_sample                             in   top port adc_laneN           8, 121    .       760    0      .
+adc_sample                             in   top port adc_laneN           8, 121    .       760    40     .
 seq_capture, seq_acquire               in   read-gate sequencer          140, 275  .       682    40     .
 core_rst_n                             in   reset pipeline               164, 282  .       682    20     .
 cap_read, cap_addr                     in   estimator cap\ *N*\ _        10, 137   .       682    70     .
@@ -366,10 +366,14 @@ two gates. The budgets are given below.
 ports                                   clock      func   shift     min
                                                    (ps)   (ps)      (ps)
 ======================================  =========  =====  ========  =====
-scan_in[9:0], scan_out[13:0]            clk_core   273    3,000     0
+scan_in[9:0]                            clk_core   50     3,000     0
+scan_out[13:0]                          clk_core   273    3,000     0
 scan_in[10], scan_out[14]               hclk       750    3,000     0
 scan_en, scan_mode                      both       0      .         0
 ======================================  =========  =====  ========  =====
+
+The clk_core chain inputs keep only 50 ps in func, because scan_in[0] still
+reaches the lanes' falling-edge converter registers, half a cycle away.
 
 scan_en and scan_mode are held low in func and high in shift by case
 analysis. In the flow mode they are left free and get the whole cycle, so

@@ -164,7 +164,7 @@ estimate error of 0.05 sample, and the bench's estimate_offsets run showed it
 on the RTL. The packer now scores the two lanes' first 32 cells after each
 clear at shifts of -1, 0 and +1 cell and corrects the pairing before it sends
 a word (Reader Skew Aligner: Top Level, section 8). The cost is the first 36
-to 42 cells of each lane after a load, which must still be preamble. A
+to 41 cells of each lane after a load, which must still be preamble. A
 misalignment of two cells or more is not corrected by this rule.
 
 4. Findings of the Bench

@@ -255,8 +255,9 @@ scan control           scan_en, scan_mode             south  2     .            
 
 An output budget of 455 ps leaves the equalizer 455 ps of the cycle for its
 wiring and setup, and the other budgets give their neighbours the stated
-share in the same way. In the functional mode the chain ports keep 273 ps
-against clk_core and 750 ps against hclk, although scan_out is then low.
+share in the same way. In the functional mode the clk_core chain inputs
+keep 50 ps and outputs 273 ps, and the hclk chain ports 750 ps, although
+scan_out is then low.
 
 The partition ports are budgeted in *Reader Skew Aligner: Port Budgets*, from
 distances measured on the routed top. Each partition port is timed against
@@ -268,7 +269,7 @@ ports                                    maximum                       minimum  
 =======================================  ============================  ===========  ===============
 partition outputs                        682 ps                        -15 ps       10.0 to 29.6 fF
 partition inputs                         682 ps                        10 to 70 ps  .
-lane adc_sample, from the falling edge   760 ps                        0 ps         .
+lane adc_sample, from the falling edge   760 ps                        40 ps        .
 scan_en and scan_mode, flow mode only    350 ps lane, 150 ps           10 to 25 ps  .
                                          estimator
 =======================================  ============================  ===========  ===============

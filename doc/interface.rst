@@ -227,12 +227,15 @@ that the project's generator gives for the lane's tap count.
 A transfer reaches the core domain in the clk_core cycle that begins at the
 fourth rising edge after hclk edge H + 1, where H is the hclk edge that
 samples its address phase, when no earlier transfer is still in the bridge.
-A write to a RW register is in effect from that cycle. The sequencer and the
-lanes read the registers every cycle. An estimate reads NOMINAL in its
-est_start cycle (section 6) and FLOOR 49 cycles later, in the cycle before
-its fit starts, or later by the wait when the other head holds the fit unit.
-A write that takes effect after the cycle in which the estimate reads the
-register leaves that estimate unchanged and is used by the next one.
+A write to a RW register is in effect from that cycle. The cycle before it
+is the transfer's command cycle, and a read of any register but PHASE_DATA,
+LAST0 and LAST1 returns the register's value in that cycle. The sequencer
+and the lanes read the registers every cycle. An estimate reads NOMINAL in
+its est_start cycle (section 6) and FLOOR 49 cycles later, in the cycle
+before its fit starts, or later by the wait when the other head holds the
+fit unit. A write that takes effect after the cycle in which the estimate
+reads the register leaves that estimate unchanged and is used by the next
+one.
 
 3.2 Skew Log
 ------------
@@ -240,7 +243,10 @@ register leaves that estimate unchanged and is used by the next one.
 Each estimate, aborted or flagged ones too, writes one entry into its head's
 log at the address given by its sequence number, which then advances by one
 and wraps from 255 to 0. The log RAM keeps its contents through both resets,
-and a core reset returns the sequence numbers to zero.
+and a core reset returns the sequence numbers to zero. An entry whose
+est_log_valid comes in a cycle that ends by the second clk_core rising edge
+after rst_core_n falls is still written, and one whose est_log_valid comes
+later is not.
 Entries not yet written since power-up read as unknown values.
 
 =======  ==========================================================
@@ -430,12 +436,14 @@ rg_gate is high at the port.
 ==========  ================================  ===========================================
 state       entered when                      actions
 ==========  ================================  ===========================================
-idle        reset, or rg_gate low             packer FIFOs empty, eq\_ valid low
+idle        reset, or rg_gate low             packer FIFOs cleared and eq\_ valid low
+                                              from the fourth cycle of idle
 capture     rg_gate rises and the head is     seq_capture to both lanes, seq_acquire
             enabled                           high, 128 cycles
 estimate    capture ends                      est_start; waits for the log entry
-track       the log entry arrives             packer runs; seq_acquire falls ACQUIRE
-                                              cycles after the gate rose
+track       the log entry arrives             packer runs; seq_acquire falls ACQUIRE + 2
+                                              cycles after rg_gate is first high at the
+                                              port, or at the return to idle if earlier
 ==========  ================================  ===========================================
 
 rg_gate falling in capture ends the capture and returns the head to idle
@@ -446,9 +454,11 @@ aborted log entry, and starts a new capture at once.
 
 rg_aligned[a] rises in the cycle after est_loaded[a], the first cycle in
 which both lanes of head a use the new settings, and falls when the head
-leaves track. A flagged or aborted estimate loads nothing, leaves rg_aligned
-low and, when flagged, sets the ERROR cause. rg_locked[a] is high while both
-lanes of head a report out_locked.
+leaves track. An est_loaded[a] in the cycle in which the head leaves
+estimate for idle or capture leaves rg_aligned[a] low. A flagged or aborted
+estimate loads nothing, leaves rg_aligned low and, when flagged, sets the
+ERROR cause. rg_locked[a] is high while both lanes of head a report
+out_locked.
 
 The packer of head a keeps an 8-cell FIFO for each of its two lanes and
 pairs the lanes' cells by out_index. After a clear, the later of the two

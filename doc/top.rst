@@ -197,7 +197,9 @@ samples captured at the adc\_ ports        c+1 to c+128          256 samples, as
 est_start                                 c+130                 estimate state from c+130
 rg_aligned rises                          one after est_loaded
 track                                     one after the entry   on est_log_valid of the head
-seq_acquire falls                         c+ACQUIRE             ACQUIRE is read at seq_capture
+seq_acquire falls                         c+ACQUIRE             ACQUIRE is read in cycle c-1, and the
+                                                                fall comes at the return to idle if
+                                                                that is earlier
 ========================================  ====================  ======================================
 
 The capture state lasts 130 cycles, which leaves the lanes one cycle after
@@ -213,8 +215,8 @@ The special cases are handled as follows.
   the new sector's preamble is already passing. The estimator must therefore
   accept an abort for a head that has just finished.
 - rg_aligned is set by est_loaded in estimate or track and cleared when the
-  head goes to idle or capture. rg_locked is the AND of the two lanes'
-  out_locked, registered.
+  head goes to idle or capture. The clear wins over an est_loaded in the
+  same cycle. rg_locked is the AND of the two lanes' out_locked, registered.
 - est_busy is not used by the top.
 
 7. Skew Logs
@@ -267,11 +269,14 @@ higher (1 to 3 ahead)                      slip, the lane dropped a cell
 =========================================  ==========================================
 
 A word leaves when both FIFOs hold at least two cells. A slip is also raised
-when the two occupancies differ by more than 2. A slip sets the head's slip
-cause and clears both FIFOs one cycle after it is found, and the next cells
-set a new start. Both FIFOs are also cleared while the head is not in track
-and in the three cycles that start with est_loaded, because the lanes still
-deliver cells of the old numbering in the load cycle and the one after it.
+when the two occupancies differ by more than 2. A slip clears both FIFOs one
+cycle after it is found and sets the head's slip cause at the end of that
+clearing cycle, and the next cells set a new start. The cycle of the first
+word after a slip clear, or after the shift clear when the lanes do not
+deliver two cells in every cycle, is free. Both FIFOs are also cleared while
+the head is not in track and in the three cycles that start with
+est_loaded, because the lanes still deliver cells of the old numbering in
+the load cycle and the one after it.
 Once the start alignment below is done, a lane cell presented in cycle n
 leaves on eq_act\ *a* in cycle n+4 at the earliest.
 
@@ -324,10 +329,11 @@ first word after a clear, for lanes that deliver two cells in every cycle
 from cycle n on.
 
 ==============================  ====================  ======================
-case                            first word on eq_act  cells of a lane unsent
+case                            first word on eq_act  cells unsent, A and B
 ==============================  ====================  ======================
-pairing kept                    cycle n+22            36
-shift taken                     cycle n+25            42
+pairing kept                    cycle n+22            36 and 36
+shift taken, S(-1) wins         cycle n+25            41 and 40
+shift taken, S(+1) wins         cycle n+25            40 and 41
 ==============================  ====================  ======================
 
 The lanes' first cells after a load appear 15 cycles after est_loaded, so
@@ -370,7 +376,8 @@ slave state, ahb_hreadyout, ahb_hresp           hresetn         yes
 bridge request                                  hclk flag       yes, through hresetn
 held address, data, direction, read data        none            loaded only by a transfer
 registers, sequencers, packers, log control     core_rst_n      yes, through hresetn
-log sequence numbers, log RAM                   none            both resets
+log sequence numbers                            core_rst_n      yes, through hresetn
+log RAM                                         none            both resets
 rg_gate port register, edge detector            none            sampled every cycle
 ==============================================  ==============  ==========================================
 
