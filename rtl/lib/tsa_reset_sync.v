@@ -5,6 +5,7 @@
 module tsa_reset_sync (
     input  wire clk,
     input  wire reset_n_in,
+    input  wire data_in,
     input  wire scan_mode,
     output wire reset_n_out
 );
@@ -16,10 +17,11 @@ module tsa_reset_sync (
 
     // Asynchronous assertion, so a reset shorter than a clock period is
     // still seen. No scan flop has an asynchronous reset, so these stay
-    // out of the chains and scan_mode bypasses them.
+    // out of the chains and scan_mode bypasses them. The release follows
+    // data_in, which is tied high where nothing else holds the reset.
     DFFASRHQNx1_ASAP7_75t_R u_stage1 (
         .CLK    (clk),
-        .D      (1'b1),
+        .D      (data_in),
         .RESETN (reset_n_in),
         .SETN   (1'b1),
         .QN     (stage1_qn)

@@ -7,16 +7,21 @@ module tsa_ahb_bridge (
     input  wire        hclk,
     input  wire        core_down,
     input  wire        start,
+    input  wire        queue,
     input  wire [9:0]  start_address,
     input  wire        start_write,
     input  wire [31:0] start_wdata,
     output wire        free,
+    output reg         queued,
+    output wire        launch_queued,
     output wire        done,
     output reg  [31:0] held_rdata,
+    output reg         reset_seen,
 
     // clk_core side
     input  wire        clk_core,
     input  wire        core_rst_n,
+    input  wire        core_open,
     output reg         command_valid,
     output reg  [9:0]  command_address,
     output reg         command_write,
@@ -29,12 +34,45 @@ module tsa_ahb_bridge (
     reg  [9:0] held_address;
     reg        held_write;
     reg [31:0] held_wdata;
+    reg  [9:0] queued_address;
+    reg        queued_write;
+    reg [31:0] queued_wdata;
+    wire       launch;
     wire       acknowledge_hclk;
 
     wire       request_core;
     reg        armed;
     reg        acknowledge;
     wire       command_start;
+
+    // ------------------------------------------------------------------------
+    // Queued transfer, hclk
+    // ------------------------------------------------------------------------
+
+    // A transfer that finds the previous handshake still running waits here
+    // with the write data of its first data-phase cycle. hresetn resets
+    // neither the slot nor the request, so a transfer sampled before
+    // hresetn still reaches the core domain.
+    always @(posedge hclk) begin
+        if (core_down) begin
+            queued <= 1'b0;
+        end else if (queue) begin
+            queued <= 1'b1;
+        end else if (launch_queued) begin
+            queued <= 1'b0;
+        end
+    end
+
+    always @(posedge hclk) begin
+        if (queue) begin
+            queued_address <= start_address;
+            queued_write <= start_write;
+            queued_wdata <= start_wdata;
+        end
+    end
+
+    assign launch_queued = queued & free & ~core_down;
+    assign launch = start | launch_queued;
 
     // ------------------------------------------------------------------------
     // Request side, hclk
@@ -46,7 +84,7 @@ module tsa_ahb_bridge (
     always @(posedge hclk) begin
         if (core_down) begin
             request <= 1'b0;
-        end else if (start) begin
+        end else if (launch) begin
             request <= 1'b1;
         end else if (acknowledge_hclk) begin
             request <= 1'b0;
@@ -55,7 +93,11 @@ module tsa_ahb_bridge (
 
     // held for the core, no reset
     always @(posedge hclk) begin
-        if (start) begin
+        if (launch_queued) begin
+            held_address <= queued_address;
+            held_write <= queued_write;
+            held_wdata <= queued_wdata;
+        end else if (start) begin
             held_address <= start_address;
             held_write <= start_write;
             held_wdata <= start_wdata;
@@ -71,6 +113,12 @@ module tsa_ahb_bridge (
     assign free = ~request & ~acknowledge_hclk;
     assign done = request & acknowledge_hclk;
 
+    // A core reset has been taken once the slave has registered it and the
+    // request is low. The request then stays low until the core side opens.
+    always @(posedge hclk) begin
+        reset_seen <= core_down & ~request;
+    end
+
     // ------------------------------------------------------------------------
     // Acknowledge side, clk_core
     // ------------------------------------------------------------------------
@@ -82,11 +130,12 @@ module tsa_ahb_bridge (
     );
 
     // Cleared by reset and by each start, set again only once the request is
-    // seen low, so a request left high across a core reset is ignored.
+    // seen low with the core side open, so neither a request left high
+    // across a core reset nor one raised as it began is served.
     always @(posedge clk_core) begin
         if (!core_rst_n) begin
             armed <= 1'b0;
-        end else if (!request_core) begin
+        end else if (!request_core && core_open) begin
             armed <= 1'b1;
         end else if (command_start) begin
             armed <= 1'b0;

@@ -23,19 +23,23 @@ module tsa_ahb_slave (
 
     // bridge
     output wire        bridge_start,
+    output wire        bridge_queue,
     output reg  [9:0]  request_address,
     output reg         request_write,
     input  wire        bridge_free,
+    input  wire        bridge_queued,
+    input  wire        bridge_launch_queued,
     input  wire        bridge_done,
     input  wire [31:0] bridge_rdata
 );
 
-    localparam STATE_IDLE   = 2'd0;
-    localparam STATE_ACCESS = 2'd1;
-    localparam STATE_ANSWER = 2'd2;
-    localparam STATE_ERROR  = 2'd3;
+    localparam STATE_IDLE   = 3'd0;
+    localparam STATE_ACCESS = 3'd1;
+    localparam STATE_QUEUED = 3'd2;
+    localparam STATE_ANSWER = 3'd3;
+    localparam STATE_ERROR  = 3'd4;
 
-    reg  [1:0] state;
+    reg  [2:0] state;
 
     wire       transfer;
     wire       size_ok;
@@ -88,7 +92,12 @@ module tsa_ahb_slave (
     // Data phase
     // ------------------------------------------------------------------------
 
-    assign bridge_start = (state == STATE_ACCESS) & bridge_free & ~core_down;
+    // A transfer goes to the bridge, or to its queue while the previous
+    // handshake runs, at the first data-phase edge, whatever hresetn does
+    // there. The queue may still hold a transfer sampled before hresetn,
+    // and the new one then waits for it.
+    assign bridge_start = (state == STATE_ACCESS) & bridge_free & ~bridge_queued & ~core_down;
+    assign bridge_queue = (state == STATE_ACCESS) & ~bridge_free & ~bridge_queued & ~core_down;
 
     always @(posedge hclk) begin
         if (!hresetn) begin
@@ -116,7 +125,18 @@ module tsa_ahb_slave (
                     if (core_down) begin
                         state <= STATE_ERROR;
                         ahb_hresp <= 1'b1;
-                    end else if (bridge_free) begin
+                    end else if (bridge_start) begin
+                        state <= STATE_ANSWER;
+                    end else if (bridge_queue) begin
+                        state <= STATE_QUEUED;
+                    end
+                end
+
+                STATE_QUEUED: begin
+                    if (core_down) begin
+                        state <= STATE_ERROR;
+                        ahb_hresp <= 1'b1;
+                    end else if (bridge_launch_queued) begin
                         state <= STATE_ANSWER;
                     end
                 end

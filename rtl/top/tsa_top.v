@@ -52,14 +52,19 @@ module tsa_top (
     // ------------------------------------------------------------------------
 
     wire        core_rst_n;
+    wire        core_open;
     wire        core_ready_hclk;
     wire        core_down;
+    wire        reset_seen;
 
     // AHB bridge
     wire        bridge_start;
+    wire        bridge_queue;
     wire [9:0]  request_address;
     wire        request_write;
     wire        bridge_free;
+    wire        bridge_queued;
+    wire        bridge_launch_queued;
     wire        bridge_done;
     wire [31:0] bridge_rdata;
     wire        command_valid;
@@ -186,7 +191,9 @@ module tsa_top (
         .hclk            (hclk),
         .rst_core_n      (rst_core_n),
         .scan_mode       (scan_mode),
+        .reset_seen      (reset_seen),
         .core_rst_n      (core_rst_n),
+        .core_open       (core_open),
         .core_ready_hclk (core_ready_hclk)
     );
 
@@ -195,39 +202,47 @@ module tsa_top (
     // ------------------------------------------------------------------------
 
     tsa_ahb_slave u_ahb_slave (
-        .hclk            (hclk),
-        .hresetn         (hresetn),
-        .ahb_hsel        (ahb_hsel),
-        .ahb_haddr       (ahb_haddr),
-        .ahb_htrans      (ahb_htrans),
-        .ahb_hwrite      (ahb_hwrite),
-        .ahb_hsize       (ahb_hsize),
-        .ahb_hready      (ahb_hready),
-        .ahb_hreadyout   (ahb_hreadyout),
-        .ahb_hresp       (ahb_hresp),
-        .ahb_hrdata      (ahb_hrdata),
-        .core_ready      (core_ready_hclk),
-        .core_down       (core_down),
-        .bridge_start    (bridge_start),
-        .request_address (request_address),
-        .request_write   (request_write),
-        .bridge_free     (bridge_free),
-        .bridge_done     (bridge_done),
-        .bridge_rdata    (bridge_rdata)
+        .hclk                 (hclk),
+        .hresetn              (hresetn),
+        .ahb_hsel             (ahb_hsel),
+        .ahb_haddr            (ahb_haddr),
+        .ahb_htrans           (ahb_htrans),
+        .ahb_hwrite           (ahb_hwrite),
+        .ahb_hsize            (ahb_hsize),
+        .ahb_hready           (ahb_hready),
+        .ahb_hreadyout        (ahb_hreadyout),
+        .ahb_hresp            (ahb_hresp),
+        .ahb_hrdata           (ahb_hrdata),
+        .core_ready           (core_ready_hclk),
+        .core_down            (core_down),
+        .bridge_start         (bridge_start),
+        .bridge_queue         (bridge_queue),
+        .request_address      (request_address),
+        .request_write        (request_write),
+        .bridge_free          (bridge_free),
+        .bridge_queued        (bridge_queued),
+        .bridge_launch_queued (bridge_launch_queued),
+        .bridge_done          (bridge_done),
+        .bridge_rdata         (bridge_rdata)
     );
 
     tsa_ahb_bridge u_ahb_bridge (
         .hclk            (hclk),
         .core_down       (core_down),
         .start           (bridge_start),
+        .queue           (bridge_queue),
         .start_address   (request_address),
         .start_write     (request_write),
         .start_wdata     (ahb_hwdata),
         .free            (bridge_free),
+        .queued          (bridge_queued),
+        .launch_queued   (bridge_launch_queued),
         .done            (bridge_done),
         .held_rdata      (bridge_rdata),
+        .reset_seen      (reset_seen),
         .clk_core        (clk_core),
         .core_rst_n      (core_rst_n),
+        .core_open       (core_open),
         .command_valid   (command_valid),
         .command_address (command_address),
         .command_write   (command_write),
