@@ -259,18 +259,16 @@ scan:
 # ============================================================================
 # Project targets
 # ============================================================================
-# CI: the benches with coverage, every level's mutants (the ECO'd top's
-# too, from the patched sources), the lock and design checks of the release
-# 1.3 configurations, the unit benches,
-# the lane through global placement with its own checks, and early sign-off
-# of every level. The steps run side by
-# side, each into its own log, and the last line counts them. The lane's
-# early sign-off waits for its check, which builds the placed database it
-# reads.
-TEST_STEPS := mutants-tsa_top mutants-tsa_top_eco mutants-tsa_lane mutants-tsa_estimator \
-              bench-tsa_lane bench-tsa_estimator bench-tsa_top bench-tsa_top_eco units \
+# CI: the benches with coverage, every level's mutants, the lock and design
+# checks of the release 1.4 configurations, the unit benches, the lane
+# through global placement with its own checks, and early sign-off of every
+# level. The steps run side by side, each into its own log, and the last
+# line counts them. The lane's early sign-off waits for its check, which
+# builds the placed database it reads.
+TEST_STEPS := mutants-tsa_top mutants-tsa_lane mutants-tsa_estimator \
+              bench-tsa_lane bench-tsa_estimator bench-tsa_top units \
               check-tsa_lane early-tsa_lane early-tsa_estimator early-tsa_top \
-              design-tsa_lane_1_3 design-tsa_estimator_1_3 design-tsa_top_1_3
+              design-tsa_lane_1_3 design-tsa_estimator_1_3 design-tsa_top_1_4
 TEST_JOBS  ?= 5
 TEST_LOGS  := build/test
 
@@ -295,7 +293,6 @@ units:
 test:
 	@rm -rf $(TEST_LOGS)
 	@mkdir -p $(TEST_LOGS)
-	@$(MAKE) eco-source > $(TEST_LOGS)/eco-source.log 2>&1 || true
 	@$(MAKE) -k -j$(TEST_JOBS) $(addprefix step-,$(TEST_STEPS)) || true
 	@passed=0; failed=0; \
 	for step in $(TEST_STEPS); do \
@@ -314,68 +311,47 @@ step-%:
 	echo "=== $*: $$result in $$(( $$(date +%s) - start )) s"; \
 	if [ $$result = FAIL ]; then tail -25 $(TEST_LOGS)/$*.log | sed 's/^/    /'; fi
 
-# Every level to GDS from its own build, the release 1.2 ECO on the top,
-# and the release 1.3 spares at every level, with release 1.3's sign-off at
-# every level and every own check on it: the lane abstract, the top check,
-# flat timing with the crossing table, scan shift and the unit benches.
-# SIGNOFF_RELEASES="1.1 1.2 1.3" signs off releases 1.1 and 1.2 as well,
-# with their own checks. The estimator's tree is built to the lane's
-# latency, so the lane reaches its clock tree first; the two partitions
-# then go on side by side (8 and 4 threads), and the estimator finds the
-# lane's tree stage up to date. A failing step does not stop the later
-# ones, and the target fails at the end. Each stage key is written through
-# a file of its own process, since the parallel makes compare the
+# Every level to GDS from its own build and the spares at every level, with
+# the sign-off of release 1.4 (the partitions of release 1.3 and the top
+# built again from the RTL) and every own check on it: the partitions'
+# views, the lane abstract, the top check, flat timing with the crossing
+# table, scan shift and the unit benches. The estimator's tree is built to
+# the lane's latency, so the lane reaches its clock tree first; the two
+# partitions then go on side by side (8 and 4 threads), and the estimator
+# finds the lane's tree stage up to date. A failing step does not stop the
+# later ones, and the target fails at the end. Each stage key is written
+# through a file of its own process, since the parallel makes compare the
 # partitions' keys at the same time.
-SIGNOFF_RELEASES ?= 1.3
-release_1_1       = $(filter 1.1,$(SIGNOFF_RELEASES))
-release_1_2       = $(filter 1.2,$(SIGNOFF_RELEASES))
-
 signoff:
 	status=0; \
 	$(MAKE) cts-tsa_lane || status=1; \
 	$(MAKE) -j2 -O abstract-tsa_lane abstract-tsa_estimator ABSTRACT_SOURCE=6_final || status=1; \
-	$(MAKE) -j4 -O final-tsa_top spares-tsa_lane spares-tsa_estimator \
-	    $(if $(release_1_1),signoff-level-tsa_lane signoff-level-tsa_estimator) \
+	$(MAKE) -j3 -O final-tsa_top spares-tsa_lane spares-tsa_estimator ABSTRACT_SOURCE=6_final || status=1; \
+	$(MAKE) -j4 -O spares-tsa_top spares-signoff-tsa_lane spares-signoff-tsa_estimator spares-views \
 	    ABSTRACT_SOURCE=6_final || status=1; \
-	$(MAKE) -j4 -O eco-final spares-signoff-tsa_lane spares-signoff-tsa_estimator \
-	    $(if $(release_1_1),signoff-level-tsa_top) ABSTRACT_SOURCE=6_final || status=1; \
-	$(MAKE) -j3 -O spares-tsa_top spares-check-abstract spares-views \
-	    $(if $(release_1_2),eco-signoff) $(if $(release_1_1),check-abstract-tsa_lane) \
-	    ABSTRACT_SOURCE=6_final || status=1; \
-	$(MAKE) spares-signoff-tsa_top || status=1; \
+	$(MAKE) -j2 -O spares-signoff-tsa_top spares-check-abstract ABSTRACT_SOURCE=6_final || status=1; \
 	$(MAKE) spares-check-top || status=1; \
 	$(MAKE) spares-flat || status=1; \
 	$(MAKE) spares-scan || status=1; \
-	$(if $(release_1_1),$(MAKE) flat LEVEL=tsa_top || status=1; $(MAKE) scan || status=1;) \
-	$(if $(release_1_2),$(MAKE) eco-flat || status=1; $(MAKE) eco-scan || status=1;) \
 	$(MAKE) units || status=1; \
-	$(MAKE) eco-units || status=1; \
 	exit $$status
 
-# Views for chip integration from every level's final database and sign-off
-# outputs, with the flat timing reports and the pin order, into
-# HANDOFF_BUILD/handoff for release 1.1, HANDOFF_BUILD/handoff_1_2 for the
-# ECO'd top of release 1.2 and HANDOFF_BUILD/handoff_1_3 for the spared
-# levels of release 1.3, with their spare-cell lists, for the releases that
-# SIGNOFF_RELEASES names. Nothing is rebuilt or retimed.
+# Views for chip integration from every level's spared database and
+# sign-off outputs, with the flat timing reports, the pin order and the
+# spare-cell lists, into HANDOFF_BUILD/handoff_1_4. Nothing is rebuilt or
+# retimed.
 HANDOFF_BUILD ?= build
 
 .PHONY: handoff
 handoff:
-	$(if $(release_1_1),HANDOFF_BUILD=$(HANDOFF_BUILD) FLOW_HOME=$(FLOW_HOME) scripts/handoff/handoff.sh)
-	$(if $(release_1_2),HANDOFF_BUILD=$(HANDOFF_BUILD) FLOW_HOME=$(FLOW_HOME) HANDOFF_DIR=$(HANDOFF_BUILD)/handoff_1_2 \
-	    HANDOFF_TOP_RESULTS=$(HANDOFF_BUILD)/tsa_top_eco/results \
-	    HANDOFF_TOP_SIGNOFF=$(HANDOFF_BUILD)/signoff/tsa_top_eco \
-	    HANDOFF_FLAT=$(HANDOFF_BUILD)/flat_eco HANDOFF_CROSSINGS=runs/crossings_1_2.rst \
-	    scripts/handoff/handoff.sh)
-	HANDOFF_BUILD=$(HANDOFF_BUILD) FLOW_HOME=$(FLOW_HOME) HANDOFF_DIR=$(HANDOFF_BUILD)/handoff_1_3 \
-	    HANDOFF_TOP_RESULTS=$(HANDOFF_BUILD)/tsa_top_1_3/results \
-	    HANDOFF_TOP_SIGNOFF=$(HANDOFF_BUILD)/signoff/tsa_top_1_3 \
+	HANDOFF_BUILD=$(HANDOFF_BUILD) FLOW_HOME=$(FLOW_HOME) HANDOFF_DIR=$(HANDOFF_BUILD)/handoff_1_4 \
+	    HANDOFF_TOP_RESULTS=$(HANDOFF_BUILD)/tsa_top_1_4/results \
+	    HANDOFF_TOP_SIGNOFF=$(HANDOFF_BUILD)/signoff/tsa_top_1_4 \
 	    HANDOFF_LANE_RESULTS=$(HANDOFF_BUILD)/tsa_lane_1_3/results \
 	    HANDOFF_LANE_SIGNOFF=$(HANDOFF_BUILD)/signoff/tsa_lane_1_3 \
 	    HANDOFF_ESTIMATOR_RESULTS=$(HANDOFF_BUILD)/tsa_estimator_1_3/results \
 	    HANDOFF_ESTIMATOR_SIGNOFF=$(HANDOFF_BUILD)/signoff/tsa_estimator_1_3 \
-	    HANDOFF_FLAT=$(HANDOFF_BUILD)/flat_1_3 HANDOFF_CROSSINGS=runs/crossings_1_3.rst \
+	    HANDOFF_FLAT=$(HANDOFF_BUILD)/flat_1_4 HANDOFF_CROSSINGS=runs/crossings_1_4.rst \
 	    HANDOFF_SPARES=1 scripts/handoff/handoff.sh
 
 help:
@@ -384,140 +360,27 @@ help:
 	@echo "  checks: check paths picture early bench signoff-level"
 	@echo "  levels: $(LEVELS)"
 	@echo "make test       CI: benches, lane to global placement, own and early checks"
-	@echo "make signoff    releases 1.1 to 1.3 built, release 1.3 signed off with every own check"
-	@echo "                (SIGNOFF_RELEASES=\"1.1 1.2 1.3\" signs off all three)"
+	@echo "make signoff    every level built with its spares, release 1.4 signed off with every own check"
 	@echo "make flat       flat timing of the routed levels and the crossing table"
 	@echo "make scan       scan chains of every final netlist, traced and shifted"
 	@echo "make units      unit benches, four-state check and mutant equivalence proofs"
 	@echo "make handoff    hand-off views, flat reports and pin order from the final build"
 
 # ============================================================================
-# Release 1.2 ECO
+# Spare cells
 # ============================================================================
-# The patch in eco/ applies to a copy of the frozen sources and tests. The
-# patched top is synthesized with the release settings, and the ECO script
-# carries the changed cones into release 1.1's routed top, which the stages
-# above build unchanged. The partitions enter through their release views.
-ECO_PATCH    := eco/release_1_2.patch
-ECO_SOURCE   := build/eco/source
-ECO_BUILD    := build/tsa_top_eco
-ECO_RESULTS  := $(ECO_BUILD)/results
-ECO_KEYS     := $(ECO_BUILD)/keys
-RELEASE_TOP  := build/tsa_top/results
-ECO_ORFS      = $(MAKE) -j1 -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=eco/flow/config.mk \
-                RESULTS_DIR=$(ECO_RESULTS) LOG_DIR=$(ECO_BUILD)/logs \
-                REPORTS_DIR=$(ECO_BUILD)/reports OBJECTS_DIR=$(ECO_BUILD)/objects \
-                NUM_CORES=$(THREADS.tsa_top) 'DONT_USE_CELLS=$(DONT_USE_CELLS)'
-
-.PHONY: eco-source eco-synth eco-route eco-final eco-signoff eco-flat eco-scan eco-units
-
-# The copy is replaced only when its content changes, so that steps running
-# side by side may each ask for it. Its own benches build under its build/.
-eco-source:
-	@next=$(ECO_SOURCE).next.$$$$; rm -rf $$next; mkdir -p $$next; \
-	 cp -r rtl tb tests sim $$next/; \
-	 patch -s -d $$next -p1 --forward --no-backup-if-mismatch --reject-file=- < $(ECO_PATCH) \
-	     || { rm -rf $$next; echo "eco-source: $(ECO_PATCH) does not apply"; exit 1; }; \
-	 if diff -r -q -x build $$next $(ECO_SOURCE) > /dev/null 2>&1; then rm -rf $$next; \
-	 else rm -rf $(ECO_SOURCE); mv $$next $(ECO_SOURCE); echo "eco-source: patched sources written"; fi
-
-# Stage keys as for the levels, from the content of each stage's inputs.
-define eco_key
-$(ECO_KEYS)/$(1).key: $(2) FORCE
-	@mkdir -p $(ECO_KEYS)
-	@next=$$@.next.$$$$$$$$; \
-	 cat $(3) | sha256sum > $$$$next; \
-	 if cmp -s $$$$next $$@; then rm $$$$next; \
-	 else mv $$$$next $$@; echo "tsa_top_eco $(1): inputs changed"; fi
-endef
-$(eval $(call eco_key,synth,eco-source,$(ECO_SOURCE)/rtl/lib/*.v $(ECO_SOURCE)/rtl/top/*.v \
-    eco/flow/config.mk flow/tsa_top/config.mk flow/common/flow.mk build/tsa_top/keys/synth.key))
-$(eval $(call eco_key,route,$(ECO_KEYS)/synth.key,$(ECO_KEYS)/synth.key build/tsa_top/keys/final.key \
-    eco/flow/functional_eco.tcl eco/flow/cone_patch.py flow/common/eco.tcl flow/tsa_top/legalize.tcl))
-$(eval $(call eco_key,final,$(ECO_KEYS)/route.key,$(ECO_KEYS)/route.key))
-
-$(ECO_RESULTS)/1_2_yosys.v: $(ECO_KEYS)/synth.key
-	$(ECO_ORFS) do-yosys-canonicalize do-yosys
-	@touch $@
-
-$(ECO_RESULTS)/5_route.odb: $(ECO_KEYS)/route.key | $(ECO_RESULTS)/1_2_yosys.v
-	cp $(RELEASE_TOP)/6_final.odb $(ECO_RESULTS)/release.odb
-	cp $(RELEASE_TOP)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
-	$(ECO_ORFS) ECO_RELEASE_NETLIST=$(RELEASE_TOP)/1_2_yosys.v \
-	    RUN_SCRIPT=eco/flow/functional_eco.tcl RUN_LOG_NAME_STEM=5_4_functional_eco run
-	@touch $@
-	@cmp -s $(ECO_RESULTS)/tsa_top_eco.frozen.toml signoff/tsa_top_eco.frozen.toml || \
-	    { echo "eco-route: signoff/tsa_top_eco.frozen.toml differs from the ECO's list in $(ECO_RESULTS)"; exit 1; }
-
-$(ECO_RESULTS)/6_final.gds: $(ECO_KEYS)/final.key | $(ECO_RESULTS)/5_route.odb
-	$(ECO_ORFS) do-finish do-gds
-	@touch $@
-
-eco-synth: $(ECO_RESULTS)/1_2_yosys.v
-eco-route: $(ECO_RESULTS)/5_route.odb
-eco-final: $(ECO_RESULTS)/6_final.gds
-
-# The ECO's sign-off, then the top check on the ECO'd top, which reads the
-# ECO's report for the top's IR share and the release reports for the
-# partitions'.
-eco-signoff: eco-final
-	status=0; signoff run signoff/tsa_top_eco.toml $(SIGNOFF_FLAGS) || status=1; \
-	mkdir -p build/signoff/eco_levels; \
-	ln -sfn ../tsa_top_eco build/signoff/eco_levels/tsa_top; \
-	ln -sfn ../tsa_lane build/signoff/eco_levels/tsa_lane; \
-	ln -sfn ../tsa_estimator build/signoff/eco_levels/tsa_estimator; \
-	$(ECO_ORFS) PLACED_ODB=$(ECO_RESULTS)/6_final.odb SIGNOFF_REPORTS=build/signoff/eco_levels \
-	    RUN_SCRIPT=scripts/check_top.tcl RUN_LOG_NAME_STEM=check_top run || status=1; \
-	exit $$status
-
-eco-flat:
-	FLAT_DIR=build/flat_eco TSA_TOP_RESULTS=$(ECO_RESULTS) NUM_CORES=$(THREADS.tsa_top) \
-	    FLOW_HOME=$(FLOW_HOME) scripts/flat_timing.sh; timing=$$?; \
-	python3 scripts/crossing_table.py build/flat_eco; crossings=$$?; \
-	[ $$timing -eq 0 ] && [ $$crossings -eq 0 ]
-
-eco-scan:
-	FLOW_HOME=$(FLOW_HOME) python3 scripts/scan_shift.py tsa_top \
-	    --netlist tsa_top=$(ECO_RESULTS)/6_final.v --build build/scan_eco
-
-# The changed region of the ECO'd top, the east part with the register file
-# and both log controllers, with the ECO's cells and new flops highlighted
-# (runs/pictures/tsa_top_eco_region.png)
-.PHONY: eco-picture
-eco-picture:
-	$(ECO_ORFS) PICTURE_ODB=$(ECO_RESULTS)/6_final.odb PICTURE_AREA="170 0 301 150.5" \
-	    PICTURE_HIGHLIGHT="eco_* last_entry* *last_pending* *last_done*" \
-	    RUN_SCRIPT=flow/common/picture.tcl RUN_LOG_NAME_STEM=picture run
-
-# The top's unit benches and the four-state check on the patched sources
-eco-units: eco-source
-	@mkdir -p $(UNIT_LOGS); status=0; \
-	for script in tests/top/run tests/xprop/run; do \
-	    log=$(UNIT_LOGS)/eco_$$(echo $$script | tr / _).log; \
-	    if FLOW_HOME=$(FLOW_HOME) bash $(ECO_SOURCE)/$$script > $$log 2>&1; \
-	    then result=PASS; else result=FAIL; status=1; fi; \
-	    echo "eco-units: $$script $$result (log $$log)"; \
-	done; \
-	exit $$status
-
-# The ECO configuration's lock, design, bench and coverage, and its mutants
-.PHONY: bench-tsa_top_eco mutants-tsa_top_eco
-bench-tsa_top_eco: eco-source
-	signoff run signoff/tsa_top_eco.toml --only lock,design,bench,coverage --out build/signoff/tsa_top_eco.bench
-
-mutants-tsa_top_eco: eco-source
-	signoff run signoff/tsa_top_eco.toml --only mutants --out build/signoff/tsa_top_eco.mutants -j 1
-
-# ============================================================================
-# Release 1.3 spare cells
-# ============================================================================
-# Spares and their ties on free sites of each level's final database: the
-# partitions' release databases and release 1.2's top. The tie nets are
-# routed alone, every release wire is kept, and the partitions' views are
-# written again into folders of their own, which the release 1.3 top reads.
+# Spares and their ties on free sites of each level's final database. The
+# tie nets are routed alone, every other wire is kept, and the partitions'
+# views are written again into folders of their own, which the spared top
+# reads. Each spared level has a folder and a sign-off configuration named
+# after its release: the partitions are those of release 1.3, the top that
+# of release 1.4.
+SPARED.tsa_lane            := tsa_lane_1_3
+SPARED.tsa_estimator       := tsa_estimator_1_3
+SPARED.tsa_top             := tsa_top_1_4
 SPARE_START.tsa_lane       := build/tsa_lane/results
 SPARE_START.tsa_estimator  := build/tsa_estimator/results
-SPARE_START.tsa_top        := build/tsa_top_eco/results
+SPARE_START.tsa_top        := build/tsa_top/results
 SPARE_CONFIG.tsa_lane      := flow/tsa_lane/config.mk
 SPARE_CONFIG.tsa_estimator := flow/tsa_estimator/config.mk
 SPARE_CONFIG.tsa_top       := spares/flow/tsa_top.mk
@@ -529,45 +392,45 @@ SPARE_LEFS.tsa_top         := $(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x32.l
 SPARE_INPUTS               := spares/clusters.json spares/flow/spare_plan.py spares/flow/hold_nets.py \
                               spares/flow/spare_eco.tcl spares/flow/spare_stage.sh flow/common/flow.mk
 spare_views                 = $(foreach file,$(1).lef $(1)_slow.lib $(1)_typical.lib $(1)_fast.lib 6_final.gds,\
-                              build/$(1)_1_3/results/$(file))
+                              build/$(SPARED.$(1))/results/$(file))
 spare_orfs                  = $(MAKE) -j1 -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(SPARE_CONFIG.$(1)) \
-                              RESULTS_DIR=build/$(1)_1_3/results LOG_DIR=build/$(1)_1_3/logs \
-                              REPORTS_DIR=build/$(1)_1_3/reports OBJECTS_DIR=build/$(1)_1_3/objects \
+                              RESULTS_DIR=build/$(SPARED.$(1))/results LOG_DIR=build/$(SPARED.$(1))/logs \
+                              REPORTS_DIR=build/$(SPARED.$(1))/reports OBJECTS_DIR=build/$(SPARED.$(1))/objects \
                               NUM_CORES=$(THREADS.$(1)) 'DONT_USE_CELLS=$(DONT_USE_CELLS)'
 
 # The key holds the release's final DEF and SDC, which repeat byte for byte
 # between builds, where its .odb does not.
 define spare_level
-build/$(1)_1_3/keys/spares.key: FORCE $(if $(filter tsa_top,$(1)),$(call spare_views,tsa_lane) $(call spare_views,tsa_estimator))
+build/$(SPARED.$(1))/keys/spares.key: FORCE $(if $(filter tsa_top,$(1)),$(call spare_views,tsa_lane) $(call spare_views,tsa_estimator))
 	@mkdir -p $$(@D)
 	@test -s $(SPARE_START.$(1))/6_final.def || { echo "spares: no $(SPARE_START.$(1))/6_final.def"; exit 1; }
 	@next=$$@.next.$$$$$$$$; \
 	 { echo '$$(call spare_orfs,$(1))'; \
 	   cat $(SPARE_INPUTS) $(SPARE_CONFIG.$(1)) $(SPARE_START.$(1))/6_final.def $(SPARE_START.$(1))/5_route.sdc \
-	       $(if $(filter tsa_top,$(1)),eco/flow/config.mk flow/tsa_top/config.mk \
+	       $(if $(filter tsa_top,$(1)),flow/tsa_top/config.mk \
 	           $(call spare_views,tsa_lane) $(call spare_views,tsa_estimator)); } \
 	   | sha256sum > $$$$next; \
 	 if cmp -s $$$$next $$@; then rm $$$$next; \
 	 else mv $$$$next $$@; echo "$(1) spares: inputs changed"; fi
 
-build/$(1)_1_3/results/5_route.odb: build/$(1)_1_3/keys/spares.key
+build/$(SPARED.$(1))/results/5_route.odb: build/$(SPARED.$(1))/keys/spares.key
 	FLOW_HOME=$(FLOW_HOME) ORFS="$$(call spare_orfs,$(1))" SPARE_LEFS="$(SPARE_LEFS.$(1))" \
-	    spares/flow/spare_stage.sh $(1) $(SPARE_START.$(1)) build/$(1)_1_3/results
+	    spares/flow/spare_stage.sh $(1) $(SPARE_START.$(1)) build/$(SPARED.$(1))/results
 	@touch $$@
 
-build/$(1)_1_3/results/6_final.gds: build/$(1)_1_3/results/5_route.odb
+build/$(SPARED.$(1))/results/6_final.gds: build/$(SPARED.$(1))/results/5_route.odb
 	$$(call spare_orfs,$(1)) do-finish do-gds
 	@touch $$@
 
-build/$(1)_1_3/results/$(1).lef: build/$(1)_1_3/results/6_final.gds
+build/$(SPARED.$(1))/results/$(1).lef: build/$(SPARED.$(1))/results/6_final.gds
 	for corner in slow typical fast; do \
 	    $$(call spare_orfs,$(1)) CORNERS=$$$$corner ABSTRACT_SOURCE=6_final \
 	        RUN_SCRIPT=flow/common/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$$$corner run || exit 1; \
 	done
 	@touch $$@
 
-$(foreach corner,slow typical fast,build/$(1)_1_3/results/$(1)_$(corner).lib) \
-build/$(1)_1_3/results/$(1)_latency_slow.txt: build/$(1)_1_3/results/$(1).lef
+$(foreach corner,slow typical fast,build/$(SPARED.$(1))/results/$(1)_$(corner).lib) \
+build/$(SPARED.$(1))/results/$(1)_latency_slow.txt: build/$(SPARED.$(1))/results/$(1).lef
 endef
 $(foreach level,$(LEVELS),$(eval $(call spare_level,$(level))))
 
@@ -575,19 +438,19 @@ $(foreach level,$(LEVELS),$(eval $(call spare_level,$(level))))
         spares-scan spares-check-abstract spares-check-top spares-views
 spares-tsa_lane:      build/tsa_lane_1_3/results/tsa_lane.lef
 spares-tsa_estimator: build/tsa_estimator_1_3/results/tsa_estimator.lef
-spares-tsa_top:       build/tsa_top_1_3/results/6_final.gds
+spares-tsa_top:       build/tsa_top_1_4/results/6_final.gds
 spares: spares-tsa_top
 
 # Each level's sign-off, then the top check on the spared top, which reads
-# every level's release 1.3 report for the IR shares
+# every spared level's report for the IR shares
 spares-signoff-%: spares-%
-	signoff run signoff/$*_1_3.toml $(SIGNOFF_FLAGS)
+	signoff run signoff/$(SPARED.$*).toml $(SIGNOFF_FLAGS)
 
 spares-check-top:
-	mkdir -p build/signoff/levels_1_3
-	for level in $(LEVELS); do ln -sfn ../$${level}_1_3 build/signoff/levels_1_3/$$level; done
-	$(call spare_orfs,tsa_top) PLACED_ODB=build/tsa_top_1_3/results/6_final.odb \
-	    SIGNOFF_REPORTS=build/signoff/levels_1_3 \
+	mkdir -p build/signoff/levels_1_4
+	for level in $(LEVELS); do ln -sfn ../$(SPARED.$$level) build/signoff/levels_1_4/$$level; done
+	$(call spare_orfs,tsa_top) PLACED_ODB=build/tsa_top_1_4/results/6_final.odb \
+	    SIGNOFF_REPORTS=build/signoff/levels_1_4 \
 	    RUN_SCRIPT=scripts/check_top.tcl RUN_LOG_NAME_STEM=check_top run
 
 spares-signoff: spares
@@ -611,24 +474,21 @@ spares-check-abstract: spares-tsa_lane spares-tsa_estimator
 	    RUN_SCRIPT=scripts/check_abstract.tcl RUN_LOG_NAME_STEM=check_abstract run
 
 spares-flat: spares
-	FLAT_DIR=build/flat_1_3 TSA_TOP_RESULTS=build/tsa_top_1_3/results \
+	FLAT_DIR=build/flat_1_4 TSA_TOP_RESULTS=build/tsa_top_1_4/results \
 	    TSA_LANE_RESULTS=build/tsa_lane_1_3/results TSA_ESTIMATOR_RESULTS=build/tsa_estimator_1_3/results \
 	    NUM_CORES=$(THREADS.tsa_top) FLOW_HOME=$(FLOW_HOME) scripts/flat_timing.sh; timing=$$?; \
-	python3 scripts/crossing_table.py build/flat_1_3; crossings=$$?; \
+	python3 scripts/crossing_table.py build/flat_1_4; crossings=$$?; \
 	[ $$timing -eq 0 ] && [ $$crossings -eq 0 ]
 
 spares-scan: spares
 	FLOW_HOME=$(FLOW_HOME) python3 scripts/scan_shift.py \
-	    $(foreach level,$(LEVELS),--netlist $(level)=build/$(level)_1_3/results/6_final.v) --build build/scan_1_3
+	    $(foreach level,$(LEVELS),--netlist $(level)=build/$(SPARED.$(level))/results/6_final.v) --build build/scan_1_4
 
-# CI's part of release 1.3: the lock and the design checks of each level's
-# configuration, whose RTL and testbench are those of releases 1.1 and 1.2
-.PHONY: design-tsa_lane_1_3 design-tsa_estimator_1_3 design-tsa_top_1_3
-design-tsa_lane_1_3 design-tsa_estimator_1_3:
+# CI's part of release 1.4: the lock and the design checks of each spared
+# level's configuration
+.PHONY: design-tsa_lane_1_3 design-tsa_estimator_1_3 design-tsa_top_1_4
+design-tsa_lane_1_3 design-tsa_estimator_1_3 design-tsa_top_1_4:
 	signoff run signoff/$(subst design-,,$@).toml --only lock,design --out build/signoff/$@
-
-design-tsa_top_1_3: eco-source
-	signoff run signoff/tsa_top_1_3.toml --only lock,design --out build/signoff/$@
 
 # Each spared level with its spares and ties highlighted
 # (runs/pictures/LEVEL_spares.png)
@@ -637,6 +497,6 @@ SPARE_AREA.tsa_estimator := 0 0 67.932 68.04
 SPARE_AREA.tsa_top       := 0 0 301.0 150.5
 
 spares-picture-%:
-	$(call spare_orfs,$*) PICTURE_ODB=build/$*_1_3/results/6_final.odb PICTURE_AREA="$(SPARE_AREA.$*)" \
+	$(call spare_orfs,$*) PICTURE_ODB=build/$(SPARED.$*)/results/6_final.odb PICTURE_AREA="$(SPARE_AREA.$*)" \
 	    PICTURE_HIGHLIGHT="spare_*" RUN_SCRIPT=flow/common/picture.tcl RUN_LOG_NAME_STEM=picture run
-	cp build/$*_1_3/reports/pictures/6_final_region.png runs/pictures/$*_spares.png
+	cp build/$(SPARED.$*)/reports/pictures/6_final_region.png runs/pictures/$*_spares.png

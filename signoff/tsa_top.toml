@@ -125,6 +125,16 @@ from   = ["bridge_rdata"]
 reason = "The core side holds the read data from raising the acknowledge until the request falls, and hclk takes it only on the synchronized acknowledge."
 
 [[crossing]]
+scheme = "synchroniser"
+from   = ["u_ahb_bridge.reset_seen"]
+reason = "The hclk side reports that it has taken a core reset with its request low. The level holds until the core side has opened, and a two-flop synchronizer carries it into clk_core."
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_reset_control.u_core_open"]
+reason = "The core side's open flag, cleared with the clk_core reset synchronizer's output and set once the core domain has left reset, releases the hclk flag through the two stages of u_core_flag_sync, which rst_core_n clears."
+
+[[crossing]]
 scheme = "reset"
 modes  = ["func"]
 from   = ["rst_core_n"]

@@ -1,9 +1,9 @@
 # ============================================================================
-# tsa_top.mk : flow settings of the release 1.3 top
+# tsa_top.mk : flow settings of the spared top
 # ============================================================================
 
-# Release 1.2's settings, with the spared partitions' views and GDS
-include eco/flow/config.mk
+# The top's settings, with the spared partitions' views and GDS
+include flow/tsa_top/config.mk
 
 export LANE_VIEWS              = build/tsa_lane_1_3/results
 export ESTIMATOR_VIEWS         = build/tsa_estimator_1_3/results
