@@ -180,10 +180,12 @@ rst_core_n may be asserted at any time and for any length, and it is
 released through a two-flop synchronizer in clk_core. The eq\_ valid and rg\_
 outputs are low from the third clk_core rising edge after rst_core_n falls.
 The bound counts clk_core edges, so it holds only while clk_core runs. While
-the core domain is in reset, every AHB transfer ends with an ERROR response.
-After the release, the first transfer served is one whose address phase is
-sampled at the fourth hclk rising edge after rst_core_n rises, and a transfer
-sampled earlier also ends with ERROR.
+the core domain is in reset, and after rst_core_n until clk_core has run for
+five cycles, every AHB transfer ends with an ERROR response and has no
+effect. The first transfer served is one whose address phase is sampled at
+the fourth hclk rising edge after the fifth clk_core rising edge after
+rst_core_n rises, or later. *Ports and Registers*, section 2, gives the
+later cases, which follow a short reset.
 
 rg_gate is sampled by a port register without reset. After a core reset a
 rise is taken only when that register samples the gate high at the fourth
@@ -195,7 +197,8 @@ rises again.
 hresetn must be released synchronously to hclk, as AHB-Lite requires, and
 it is timed as an AHB input. The slave accepts a transfer in the first cycle
 after the release. A write whose address phase was sampled before hresetn
-was asserted still lands in the core domain, and its response is dropped.
+was asserted still lands in the core domain, also when it waited behind the
+previous transfer, and its response is dropped.
 What each reset does alone is given in *Ports and Registers*, section 2.
 
 3.4 Scan

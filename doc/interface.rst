@@ -94,8 +94,9 @@ every clock gate is enabled.
 
 clk_core and hclk are asynchronous. The only crossing is the AHB bridge,
 a four-phase request and acknowledge handshake through two-flop
-synchronizers. Address, data and direction are held stable while the
-request is high.
+synchronizers, with a second handshake of the same kind that reopens the
+bridge after a core reset. Address, data and direction are held stable while
+the request is high.
 
 rst_core_n is asserted asynchronously and released through a two-flop
 synchronizer in clk_core. The partitions get the synchronized reset as the
@@ -103,8 +104,9 @@ registered synchronous reset core_rst_n. hresetn must be released
 synchronously to hclk, as AHB-Lite requires, so the AHB slave takes it
 directly as a synchronous reset and accepts a transfer in the first cycle
 after its release. The hclk domain also keeps a flag that rst_core_n sets
-asynchronously and that is released two hclk edges after rst_core_n rises,
-so no core reset, however short, goes unseen by the slave.
+asynchronously, so no core reset, however short, goes unseen by the slave.
+The flag is released only after the core domain has left reset, so it stays
+set while clk_core is stopped.
 
 The table gives what each reset alone does.
 
@@ -112,23 +114,27 @@ The table gives what each reset alone does.
 event           core domain                                      hclk domain
 ==============  ===============================================  ===============================================
 rst_core_n      lanes, estimator, sequencer, packers and         every transfer to the block, including one in
-alone           register file return to their reset values;      flight, ends with an ERROR response until the
-                eq\_ valid and rg\_ outputs are low from the     core domain has left reset and the slave has
-                third clk_core rising edge after rst_core_n      seen the request return to zero
+alone           register file return to their reset values;      flight or queued, ends with an ERROR response
+                eq\_ valid and rg\_ outputs are low from the     and has no effect, until the core side of the
+                third clk_core rising edge after rst_core_n      bridge has opened and the slave has seen it
                 falls; the skew log contents are kept and
                 LOG_COUNT, LAST0 and LAST1 return to zero
 hresetn alone   keeps running with its programmed registers;     the slave returns to idle with ahb_hreadyout
-                a transfer whose address phase was sampled       high; the held address, data and direction
-                before hresetn is asserted completes in the      registers keep their values
-                core domain, so a write lands, and its
+                a transfer whose address phase was sampled       high; the bridge's request, its queued
+                before hresetn is asserted completes in the      transfer and the held address, data and
+                core domain, so a write lands, and its           direction registers keep their values
                 response is dropped
 ==============  ===============================================  ===============================================
 
-The core side of the bridge ignores a request that is already high when the
-core domain leaves reset until it has seen the request low. The first
-transfer served after a core reset is one whose address phase is sampled at
-the fourth hclk rising edge after rst_core_n rises. A transfer sampled at an
-earlier edge ends with an ERROR response.
+After a core reset the core side of the bridge opens at the fifth clk_core
+rising edge after rst_core_n rises. After a shorter reset it opens later, at
+the third clk_core rising edge after the hclk side has taken the reset, which
+it does at the second hclk rising edge after rst_core_n falls, or at the
+third if a request is high then. While clk_core is stopped the core side does
+not open. The first transfer served is one whose address phase is sampled at
+the fourth hclk rising edge after the core side opens, or at the fifth when
+that rising edge falls within the resolution time of the synchronizer. A
+transfer sampled at an earlier edge ends with an ERROR response.
 
 rg_gate is sampled by a port register without reset. After a core reset the
 sequencer takes a rise only when that register samples the gate high at the

@@ -75,10 +75,12 @@ then.
 
 The bridge carries one transfer at a time from hclk to clk_core with a
 four-phase request and acknowledge, each synchronized by tsa_sync. In the
-first data-phase cycle, or as soon as the previous handshake has returned to
-zero, the hclk side loads the held address, direction and write data and
-raises the request. The held registers have no reset and load only then, so
-they are stable for as long as clk_core can see the request. The core side
+first data-phase cycle the hclk side loads the held address, direction and
+write data and raises the request. If the previous handshake has not yet
+returned to zero, it puts them into a one-entry queue in that cycle instead,
+and loads them from there as soon as the handshake has returned to zero. The
+held registers have no reset and load only then, so they are stable for as
+long as clk_core can see the request. The core side
 copies them into its command registers in the cycle in which the
 synchronized request is first seen, answers from the register file, holds
 the read data and raises the acknowledge. The hclk side takes the read data
@@ -103,20 +105,28 @@ phase lies between theirs at these clocks.
 
 Two rules keep the handshake whole across a reset of one side.
 
-- hresetn does not reset the request. A request already raised completes its
-  four phases in the background, the write lands in the core domain, and the
-  response is dropped. A transfer accepted in the first cycle after hresetn
-  waits in its data phase until that handshake has returned to zero. This
-  avoids a short request pulse that the core side could acknowledge after a
-  new request has been raised.
-- The hclk flag of a core reset drops the request and ends the transfer with
-  ERROR. Coming out of reset, the core side ignores a request that is high
-  until it has seen it low, so a request dropped late is never served.
+- hresetn resets neither the request nor the queue. A request already raised
+  completes its four phases in the background, a queued transfer is launched
+  when that handshake has returned to zero, the writes land in the core
+  domain, and the responses are dropped. A transfer accepted after hresetn
+  waits in its data phase until the queue is free. This avoids a short
+  request pulse that the core side could acknowledge after a new request has
+  been raised.
+- The hclk flag of a core reset drops the request and the queued transfer
+  and ends the transfer with ERROR. The hclk side then reports the reset as
+  taken (reset_seen) once its request is low. The core side opens only when
+  it has left reset and sees reset_seen, and it arms for a request only when
+  it is open and sees the request low. A request raised at the hclk edge at
+  which the flag is first registered is therefore seen low again before the
+  core side arms, and a request dropped late is never served. The hclk flag
+  is released from the core side's open flag, so the slave accepts nothing
+  while the core domain is in reset.
 
-The second rule relies on the core side leaving reset, four clk_core edges
-after rst_core_n rises, before the slave can raise a new request, which is at
-the fifth hclk edge at the earliest. This holds while clk_core is at least as
-fast as hclk. A stopped clk_core leaves a transfer waiting.
+Both rules hold at any ratio of the two clocks and with clk_core stopped. A
+stopped clk_core without a core reset leaves a transfer waiting. One case is
+not covered: a transfer accepted after hresetn, while the queue still holds a
+transfer sampled before it, has no place in the queue, and a second hresetn
+during its wait drops it.
 
 4. Register File
 ================
@@ -355,17 +365,22 @@ instance                   clock     output                      release after r
 =========================  ========  ==========================  ===========================================
 u_core_reset_sync          clk_core  core reset, synchronized    second clk_core edge
 core_rst_n pipeline        clk_core  core_rst_n, two stages      fourth clk_core edge
-u_core_flag_sync           hclk      hclk flag of a core reset   second hclk edge
-flag register in slave     hclk      core_down                   third hclk edge
+u_core_open                clk_core  core side open              fifth clk_core edge at the earliest
+u_core_flag_sync           hclk      hclk flag of a core reset   second hclk edge after u_core_open rises
+flag register in slave     hclk      core_down                   third hclk edge after u_core_open rises
 =========================  ========  ==========================  ===========================================
 
 Both tsa_reset_sync instances assert asynchronously, so a core reset of any
-length is seen in both domains, and scan_mode bypasses them. core_rst_n is
-the synchronous reset of the partitions and of every clk_core unit in the
-top, and its last stage is meant to be buffered out as a tree. The hclk flag
-is registered once more in the slave because its assertion is asynchronous
-to hclk. A transfer whose address phase is sampled at the fourth hclk edge
-after rst_core_n rises is the first one served.
+length is seen in both domains, and scan_mode bypasses them. u_core_open is
+cleared by the clk_core synchronizer's output, so it falls at once as well.
+It rises when the pipeline has passed the reset and the hclk side's
+reset_seen has arrived through its own tsa_sync (Ports and Registers,
+section 2, gives the edges). core_rst_n is the synchronous reset of the
+partitions and of every clk_core unit in the top, and its last stage is
+meant to be buffered out as a tree. The hclk flag is registered once more in
+the slave because its assertion is asynchronous to hclk. A transfer whose
+address phase is sampled at the fourth hclk edge after u_core_open rises is
+the first one served.
 
 The reset of each part of the top is given below.
 
@@ -373,8 +388,11 @@ The reset of each part of the top is given below.
 flip-flops                                      reset           kept through the other reset
 ==============================================  ==============  ==========================================
 slave state, ahb_hreadyout, ahb_hresp           hresetn         yes
-bridge request                                  hclk flag       yes, through hresetn
-held address, data, direction, read data        none            loaded only by a transfer
+bridge request, queued flag                     hclk flag       yes, through hresetn
+held and queued address, data, direction        none            loaded only by a transfer
+held read data                                  none            loaded only by a transfer
+reset_seen                                      none            follows the flag and the request
+core side open flag                             core reset      yes, through hresetn
 registers, sequencers, packers, log control     core_rst_n      yes, through hresetn
 log sequence numbers                            core_rst_n      yes, through hresetn
 log RAM                                         none            both resets
