@@ -103,6 +103,25 @@ task automatic wait_hclk(input int cycles);
     repeat (cycles) @(posedge hclk);
 endtask
 
+// ----------------------------------------------------------------------------
+// Core domain release, counted at the ports
+// ----------------------------------------------------------------------------
+
+// The core domain leaves reset at the fifth clk_core rising edge after
+// rst_core_n rises. No transfer sampled before the fourth hclk rising edge
+// after that may be served, and one sampled twelve cycles later must be.
+localparam int CORE_RELEASE_EDGES = 5;
+localparam int HCLK_RELEASE_EDGES = 4;
+localparam int SERVED_EDGES       = HCLK_RELEASE_EDGES + 12;
+
+int core_release_edges = 0;   // clk_core rising edges since rst_core_n rose
+int hclk_release_edges = 0;   // hclk rising edges since the core domain left reset
+
+always @(negedge rst_core_n) begin
+    core_release_edges = 0;
+    hclk_release_edges = 0;
+end
+
 `include "tsa_tb_channel.svh"
 `include "tsa_tb_ahb.svh"
 `include "tsa_tb_expect.svh"
@@ -111,19 +130,35 @@ endtask
 // Clocks
 // ----------------------------------------------------------------------------
 
-real core_period_ns = 0.909;
-localparam real HCLK_PERIOD_NS = 2.5;
+localparam real HCLK_NOMINAL_NS = 2.5;
 
+real core_period_ns = 0.909;
+bit  core_clock_on  = 1'b1;
+real hclk_period_ns = HCLK_NOMINAL_NS;
+real hclk_pause_ns  = 0.0;
+
+// A stopped clk_core rests low and starts again on its own half-period grid
 initial begin
     if (!$value$plusargs("period_ns=%f", core_period_ns))
         core_period_ns = 0.909;
-    forever #(core_period_ns / 2.0) clk_core = ~clk_core;
+    forever begin
+        #(core_period_ns / 2.0);
+        if (core_clock_on || clk_core)
+            clk_core = ~clk_core;
+    end
 end
 
-// hclk starts at an odd offset so its edges walk across clk_core's
+// hclk starts at an odd offset so its edges walk across clk_core's. A
+// pause lengthens one low phase, which moves hclk against clk_core.
 initial begin
     #0.37;
-    forever #(HCLK_PERIOD_NS / 2.0) hclk = ~hclk;
+    forever begin
+        #(hclk_period_ns / 2.0) hclk = ~hclk;
+        if (!hclk && hclk_pause_ns > 0.0) begin
+            #(hclk_pause_ns);
+            hclk_pause_ns = 0.0;
+        end
+    end
 end
 
 // ----------------------------------------------------------------------------
@@ -224,6 +259,7 @@ always @(posedge clk_core) begin
     core_cycle   = core_cycle + 1;
     core_step_ns = $realtime - core_edge_ns;
     core_edge_ns = $realtime;
+    core_release_edges = rst_core_n ? core_release_edges + 1 : 0;
 
     // Output monitors
     if (monitors_on) begin
@@ -495,13 +531,32 @@ bit  error_first_cycle = 1'b0;
 int  hreset_low_edges  = 0;
 real hclk_edge_ns      = 0.0;
 
+bit          early_open    = 1'b0;    // data phase of a transfer sampled before the bound
+logic [11:0] early_address = 12'h0;
+string       early_when    = "";
+
 always @(posedge hclk) begin
     hclk_edge_ns = $realtime;
+    hclk_release_edges = (core_release_edges >= CORE_RELEASE_EDGES) ? hclk_release_edges + 1 : 0;
     if (monitors_on && hresetn) begin
         if (error_first_cycle && !(ahb_hresp && ahb_hreadyout))
             fail($sformatf("ERROR response not completed: hresp %b hreadyout %b", ahb_hresp, ahb_hreadyout));
         if (!error_first_cycle && ahb_hresp && ahb_hreadyout)
             fail("ERROR response without its first cycle");
+    end
+
+    // Served before the core domain release bound
+    if (monitors_on && hresetn && early_open && ahb_hreadyout && !ahb_hresp)
+        fail($sformatf("transfer to 0x%03h sampled %s was served, first allowed at the fourth hclk edge after the core domain left reset",
+                       early_address, early_when));
+    if (!hresetn || ahb_hreadyout)
+        early_open = 1'b0;
+    if (hresetn && ahb_hsel && ahb_htrans[1] && ahb_hready && hclk_release_edges < HCLK_RELEASE_EDGES) begin
+        early_open    = 1'b1;
+        early_address = ahb_haddr;
+        early_when    = (core_release_edges < CORE_RELEASE_EDGES)
+                      ? "while the core domain was in reset"
+                      : $sformatf("at hclk edge %0d after the core domain left reset", hclk_release_edges);
     end
     if (monitors_on && !hresetn && hreset_low_edges > 0 && (!ahb_hreadyout || ahb_hresp))
         fail($sformatf("slave in reset but hreadyout %b hresp %b", ahb_hreadyout, ahb_hresp));
@@ -513,12 +568,15 @@ end
 // Watchdog and verdict
 // ----------------------------------------------------------------------------
 
+// Each test sets its own deadline when it starts
 real watchdog_ns = 60000.0;
+real deadline_ns = 60001.0;
 
 initial begin
-    #1;
-    #(watchdog_ns);
-    fail($sformatf("watchdog: run did not finish in %0.0f ns", watchdog_ns));
+    do
+        #1000;
+    while ($realtime < deadline_ns);
+    fail($sformatf("watchdog: test did not finish in %0.0f ns", watchdog_ns));
     $display("BENCH FAIL %s: %0d check(s) failed", test_name, error_count);
     $finish;
 end
@@ -544,27 +602,44 @@ endtask
 // Run selection
 // ----------------------------------------------------------------------------
 
+task automatic run_test(input string name);
+    test_name   = name;
+    monitors_on = 1'b0;
+    watchdog_ns = 60000.0;
+    deadline_ns = $realtime + watchdog_ns;
+    case (name)
+        "workload":           run_workload();
+        "estimate_offsets":   run_estimate_offsets();
+        "contention":         run_contention();
+        "slow_rate":          run_slow_rate();
+        "registers":          run_registers();
+        "core_reset":         run_core_reset();
+        "ahb_reset":          run_ahb_reset();
+        "gates":              run_gates();
+        "bad_reader":         run_bad_reader();
+        "delay_range":        run_delay_range();
+        "exact_cells":        run_exact_cells();
+        "last_entry":         run_last_entry();
+        default:              fail($sformatf("unknown test %s", name));
+    endcase
+endtask
+
+// +test takes one test or a comma-separated list, run in turn
 initial begin
+    string test_list;
+    int    first;
     for (int lane = 0; lane < 4; lane++)
         adc_lane[lane] = 14'h0;
     channel_init();
-    if (!$value$plusargs("test=%s", test_name))
-        test_name = "workload";
-    case (test_name)
-        "workload":         run_workload();
-        "estimate_offsets": run_estimate_offsets();
-        "contention":       run_contention();
-        "slow_rate":        run_slow_rate();
-        "registers":        run_registers();
-        "core_reset":       run_core_reset();
-        "ahb_reset":        run_ahb_reset();
-        "gates":            run_gates();
-        "bad_reader":       run_bad_reader();
-        "delay_range":      run_delay_range();
-        "exact_cells":      run_exact_cells();
-        "last_entry":       run_last_entry();
-        default:            fail($sformatf("unknown test %s", test_name));
-    endcase
+    if (!$value$plusargs("test=%s", test_list))
+        test_list = "workload";
+    first = 0;
+    for (int i = 0; i <= test_list.len(); i++)
+        if (i == test_list.len() || test_list.getc(i) == ",") begin
+            run_test(test_list.substr(first, i - 1));
+            first = i + 1;
+        end
+    test_name = test_list;
     finish_run();
 end
 

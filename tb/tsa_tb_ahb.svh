@@ -65,6 +65,8 @@ logic [31:0] xfer_wdata [XFER_MAX];
 logic [31:0] xfer_rdata [XFER_MAX];
 int          xfer_resp  [XFER_MAX];
 int          xfer_waits [XFER_MAX];
+int          xfer_release [XFER_MAX];   // hclk_release_edges at the address phase
+real         xfer_end_ns  [XFER_MAX];   // edge that ended the data phase
 
 function automatic void xfer_set(input int i, input logic write, input logic [11:0] address,
                                  input logic [31:0] data);
@@ -77,6 +79,8 @@ function automatic void xfer_set(input int i, input logic write, input logic [11
     xfer_rdata[i] = 32'h0;
     xfer_resp[i]  = RESP_DROPPED;
     xfer_waits[i] = 0;
+    xfer_release[i] = -1;
+    xfer_end_ns[i]  = -1.0;
 endfunction
 
 task automatic ahb_present(input int i);
@@ -138,13 +142,16 @@ task automatic ahb_run(input int count, input bit at_edge = 1'b0);
         end
         if (ready) begin
             if (active >= 0) begin
-                xfer_resp[active]  = response ? RESP_ERROR : RESP_OKAY;
-                xfer_rdata[active] = data;
-                xfer_waits[active] = waits;
+                xfer_resp[active]   = response ? RESP_ERROR : RESP_OKAY;
+                xfer_rdata[active]  = data;
+                xfer_waits[active]  = waits;
+                xfer_end_ns[active] = $realtime - DRIVE_SKEW;
             end
             active = presented;
-            if (active >= 0)
+            if (active >= 0) begin
                 ahb_hwdata = xfer_wdata[active];
+                xfer_release[active] = hclk_release_edges;
+            end
             if (next < count) begin
                 ahb_present(next);
                 presented = next;
@@ -157,6 +164,10 @@ task automatic ahb_run(input int count, input bit at_edge = 1'b0);
         end else begin
             waits = waits + 1;
             if (waits > AHB_TIMEOUT) begin
+                // With no transfer of its own in its data phase, the slave
+                // is still busy with one that an earlier call gave up on.
+                if (active < 0)
+                    active = presented;
                 fail($sformatf("AHB transfer to 0x%03h hung for %0d hclk cycles",
                                xfer_addr[active], waits));
                 xfer_resp[active] = RESP_HUNG;

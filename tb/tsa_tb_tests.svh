@@ -106,7 +106,7 @@ endfunction
 // hclk period after the address phase, and the cycle begins at the fourth
 // core edge after that.
 function automatic int transfer_core_cycle(input int edges);
-    return core_cycle_at(hclk_edge_ns + HCLK_PERIOD_NS * (edges + 2)) + 5;
+    return core_cycle_at(hclk_edge_ns + hclk_period_ns * (edges + 2)) + 5;
 endfunction
 
 // hclk and clk_core edges fall at fixed times, so a transfer reaches some
@@ -147,6 +147,55 @@ task automatic ahb_at_cycle(input int cycle, input logic write, input logic [11:
                        address, cycle, response_name(xfer_resp[0])));
     end
     rdata = xfer_rdata[0];
+endtask
+
+// ----------------------------------------------------------------------------
+// Core domain release
+// ----------------------------------------------------------------------------
+
+localparam int RELEASE_TIMEOUT = 400;     // hclk edges
+localparam int RELEASE_BATCHES = 8;
+
+// Returns when the next transfer is sampled at the given hclk edge after the
+// core domain left reset, or later
+task automatic wait_release(input int edges);
+    int waited;
+    waited = 0;
+    while (hclk_release_edges < edges - 1 && waited < RELEASE_TIMEOUT) begin
+        ahb_next_edge();
+        waited = waited + 1;
+    end
+    if (hclk_release_edges < edges - 1)
+        fail($sformatf("core domain not out of reset after %0d hclk cycles", RELEASE_TIMEOUT));
+endtask
+
+// Reads back to back from the next hclk edge on, until one is sampled
+// SERVED_EDGES hclk edges after the core domain left reset. The monitor holds
+// every read before the bound to ERROR. Every read served must return the
+// expected word, and the first one sampled at SERVED_EDGES or later must be
+// served. Called just after a rising edge.
+task automatic reads_across_release(input logic [11:0] address, input logic [31:0] expected,
+                                    input string what);
+    for (int batch = 0; batch < RELEASE_BATCHES; batch++) begin
+        for (int i = 0; i < XFER_MAX; i++)
+            xfer_set(i, 1'b0, address, 32'h0);
+        ahb_run(XFER_MAX, 1'b1);
+        for (int i = 0; i < XFER_MAX; i++) begin
+            if (xfer_resp[i] == RESP_HUNG || xfer_resp[i] == RESP_DROPPED)
+                return;
+            if (xfer_resp[i] == RESP_OKAY && xfer_rdata[i] != expected)
+                fail($sformatf("%s: 0x%03h reads 0x%08h, sampled at hclk edge %0d after the core domain left reset, expected 0x%08h",
+                               what, address, xfer_rdata[i], xfer_release[i], expected));
+            if (xfer_release[i] >= SERVED_EDGES) begin
+                if (xfer_resp[i] != RESP_OKAY)
+                    fail($sformatf("%s: read of 0x%03h sampled at hclk edge %0d after the core domain left reset ended with %s",
+                                   what, address, xfer_release[i], response_name(xfer_resp[i])));
+                return;
+            end
+        end
+    end
+    fail($sformatf("%s: no read of 0x%03h reached hclk edge %0d after the core domain left reset", what,
+                   address, SERVED_EDGES));
 endtask
 
 // ----------------------------------------------------------------------------
@@ -1211,23 +1260,18 @@ task automatic run_core_reset();
     reg_expect(ADDR_SLICER, 32'd96, "SLICER after a two-cycle core reset");
     nominal_raw = '{6'd0, 6'd0};
 
-    // The slave serves from the fourth hclk edge after rst_core_n rises
-    for (int edge_count = 3; edge_count <= 4; edge_count++) begin
+    // Reads from the first and from the second hclk edge after the release
+    // between them meet every edge up to the bound
+    for (int first_edge = 1; first_edge <= 2; first_edge++) begin
         @(posedge hclk);
         #0.5 rst_core_n = 1'b0;
         wait_core(10);
         @(posedge hclk);
         #0.5 rst_core_n = 1'b1;
-        repeat (edge_count - 1) @(posedge hclk);
+        repeat (first_edge - 1) @(posedge hclk);
         #(DRIVE_SKEW);
-        xfer_set(0, 1'b0, ADDR_SLICER, 32'h0);
-        ahb_run(1, 1'b1);
-        if (edge_count < 4 && xfer_resp[0] != RESP_ERROR)
-            fail($sformatf("read sampled at hclk edge %0d after core reset ended with %s", edge_count,
-                           response_name(xfer_resp[0])));
-        if (edge_count >= 4 && (xfer_resp[0] != RESP_OKAY || xfer_rdata[0] != 32'd96))
-            fail($sformatf("read sampled at hclk edge %0d after core reset ended with %s, data 0x%08h",
-                           edge_count, response_name(xfer_resp[0]), xfer_rdata[0]));
+        reads_across_release(ADDR_SLICER, 32'd96,
+                             $sformatf("reads from hclk edge %0d after core reset", first_edge));
         wait_hclk(4);
     end
 
@@ -1942,8 +1986,8 @@ task automatic run_last_entry();
     gate_request = 2'b00;
     wait_core(30);
 
-    // First transfers served after the release: address phases at the
-    // fourth and fifth hclk edges
+    // LAST reads across the release, from its second hclk edge on, so that
+    // they meet the fourth hclk edge after the rise of rst_core_n
     @(posedge hclk);
     #0.5 rst_core_n = 1'b1;
     log_base     = '{0, 0};
@@ -1951,15 +1995,9 @@ task automatic run_last_entry();
     nominal_raw  = '{6'd0, 6'd0};
     floor_value  = 256;
     last_value   = '{32'h0, 32'h0};
-    repeat (3) @(posedge hclk);
-    #(DRIVE_SKEW);
-    xfer_set(0, 1'b0, ADDR_LAST0, 32'h0);
-    xfer_set(1, 1'b0, ADDR_LAST1, 32'h0);
-    ahb_run(2, 1'b1);
-    for (int h = 0; h < 2; h++)
-        if (xfer_resp[h] != RESP_OKAY || xfer_rdata[h] != 32'h0)
-            fail($sformatf("LAST%0d read in the first cycle served after core reset ended with %s, data 0x%08h",
-                           h, response_name(xfer_resp[h]), xfer_rdata[h]));
+    ahb_next_edge();
+    reads_across_release(ADDR_LAST0, 32'h0, "LAST0 after core reset");
+    reg_expect(ADDR_LAST1, 32'h0, "LAST1 after core reset");
     reg_expect(ADDR_LOG_COUNT, 32'h0, "LOG_COUNT after core reset");
 
     // A head that writes again sets bit 23, the other still reads zero

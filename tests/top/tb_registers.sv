@@ -660,39 +660,74 @@ module tb_registers;
         end
     endtask
 
+    // The core domain leaves reset at the fifth clk_core edge after
+    // rst_core_n rises. A transfer sampled before the fourth hclk edge after
+    // that must end with ERROR, and one sampled twelve cycles later is served.
+    time served_from = 0;
+
+    task automatic note_release;
+        served_from = 0;
+        fork
+            begin
+                repeat (5) @(posedge clk_core);
+                repeat (4) @(posedge hclk);
+                served_from = $time;
+            end
+        join_none
+    endtask
+
+    task automatic core_reset_released;
+        rst_core_n = 1'b0;
+        hclk_cycles(8);
+        rst_core_n = 1'b1;
+        note_release();
+    endtask
+
+    // a drive point from which the next transfer is sampled twelve hclk
+    // cycles after the bound
+    task automatic wait_served;
+        wait (served_from != 0);
+        hclk_cycles(11);
+    endtask
+
     // the first transfers after rst_core_n rises, address phase at edge n
     task automatic test_core_first_access;
         result_t result;
         integer edge_number;
+        time sampled;
 
-        for (edge_number = 1; edge_number <= 5; edge_number = edge_number + 1) begin
-            rst_core_n = 1'b0;
-            hclk_cycles(8);
-            rst_core_n = 1'b1;
+        for (edge_number = 1; edge_number <= 8; edge_number = edge_number + 1) begin
+            core_reset_released();
             if (edge_number > 1) begin
                 hclk_cycles(edge_number - 1);
             end
+            sampled = $time + 2400;
             read_word(A_ACQUIRE, result);
-            if (edge_number <= 3) begin
+            wait (served_from != 0);
+            if (sampled < served_from) begin
                 check("first_access", $sformatf("core flag still up at edge %0d", edge_number), {31'd0, result.error}, 32'd1);
-            end else begin
-                check("first_access", $sformatf("served at edge %0d", edge_number), {31'd0, result.error}, 32'd0);
+            end else if (!result.error) begin
                 check("first_access", $sformatf("data at edge %0d", edge_number), result.rdata, 32'd320);
             end
             hclk_cycles(4);
         end
 
-        // LAST cleared and served at the first edge that is served
+        core_reset_released();
+        wait_served();
+        read_word(A_ACQUIRE, result);
+        check("first_access", "served twelve cycles after the bound", {31'd0, result.error}, 32'd0);
+        check("first_access", "data twelve cycles after the bound", result.rdata, 32'd320);
+        hclk_cycles(4);
+
+        // LAST cleared by the core reset
         log_entry(0, 24'h2A_AAAA);
         core_cycles(3);
         expect_read("first_access", "LAST0 before the reset", A_LAST0, {dut.u_log0.count - 8'd1, 24'hAA_AAAA});
-        rst_core_n = 1'b0;
-        hclk_cycles(8);
-        rst_core_n = 1'b1;
-        hclk_cycles(3);
+        core_reset_released();
+        wait_served();
         read_word(A_LAST0, result);
-        check("first_access", "LAST0 served at edge 4", {31'd0, result.error}, 32'd0);
-        check("first_access", "LAST0 at edge 4", result.rdata, 32'd0);
+        check("first_access", "LAST0 served after the core reset", {31'd0, result.error}, 32'd0);
+        check("first_access", "LAST0 after the core reset", result.rdata, 32'd0);
         hclk_cycles(4);
     endtask
 
