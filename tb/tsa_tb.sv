@@ -606,6 +606,8 @@ task automatic run_test(input string name);
     test_name   = name;
     monitors_on = 1'b0;
     watchdog_ns = 60000.0;
+    if (name == "core_reset_error")
+        watchdog_ns = 1000000.0;
     deadline_ns = $realtime + watchdog_ns;
     case (name)
         "workload":           run_workload();
@@ -620,6 +622,7 @@ task automatic run_test(input string name);
         "delay_range":        run_delay_range();
         "exact_cells":        run_exact_cells();
         "last_entry":         run_last_entry();
+        "core_reset_error":   run_core_reset_error();
         default:              fail($sformatf("unknown test %s", name));
     endcase
 endtask

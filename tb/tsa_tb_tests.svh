@@ -2099,3 +2099,204 @@ task automatic run_last_entry();
     check_last(0, "LAST0 after the sequence number wrapped");
     expect_last_kept(1, "head 0 aborting");
 endtask
+
+// ============================================================================
+// AHB bridge across resets: shared steps
+// ============================================================================
+
+localparam real PULSE_WIDTH_NS [2] = '{0.08, 0.3};
+localparam real PULSE_STEP_NS      = 0.02;
+localparam real PULSE_FIRST_NS     = 0.01;    // clear of the hclk edge itself
+localparam int  PULSE_POINTS       = 32;      // 640 ps after an hclk edge
+localparam real SLOW_HCLK_NS       = 10.0;
+localparam int  SLOW_PULSE_POINTS  = 500;     // the whole slow hclk cycle
+
+int saved_reader_mode  [2][2];
+int saved_reader_value [2][2];
+
+// Constant converter samples keep the AHB sweeps short
+task automatic quiet_readers();
+    saved_reader_mode  = reader_mode;
+    saved_reader_value = reader_value;
+    for (int h = 0; h < 2; h++)
+        for (int r = 0; r < 2; r++) begin
+            reader_mode[h][r]  = READER_CONSTANT;
+            reader_value[h][r] = 0;
+        end
+endtask
+
+task automatic restore_readers();
+    reader_mode  = saved_reader_mode;
+    reader_value = saved_reader_value;
+endtask
+
+function automatic real core_phase(input real time_ns);
+    real phase;
+    phase = (time_ns - core_edge_ns) / core_step_ns;
+    return phase - $floor(phase);
+endfunction
+
+// Waits for an hclk rising edge and lengthens the low phase after it, so
+// that the next rising edge falls the given fraction of a clk_core period
+// after a clk_core rising edge. clk_core must run.
+task automatic align_hclk(input real fraction);
+    real shift;
+    @(posedge hclk);
+    shift = fraction - core_phase($realtime + hclk_period_ns);
+    hclk_pause_ns = (shift - $floor(shift)) * core_step_ns;
+endtask
+
+// Returns at H, the hclk edge that samples an address phase to address
+task automatic wait_address_phase(input logic [11:0] address, output bit found);
+    int waited;
+    waited = 0;
+    do begin
+        @(negedge hclk);
+        waited = waited + 1;
+    end while (!(ahb_hsel && ahb_htrans[1] && ahb_haddr == address && ahb_hreadyout) && waited <= AHB_TIMEOUT);
+    found = (waited <= AHB_TIMEOUT);
+    if (!found)
+        fail($sformatf("bench: no address phase to 0x%03h was sampled", address));
+    else
+        @(posedge hclk);
+endtask
+
+// rst_core_n pulse start_ns after hclk edge H + cycle, where H samples the
+// address phase to address
+task automatic pulse_after(input logic [11:0] address, input int cycle, input real start_ns,
+                           input real width_ns, output real edge_phase, output real fall_ns);
+    bit found;
+    fall_ns = -1.0;
+    wait_address_phase(address, found);
+    if (!found)
+        return;
+    edge_phase = core_phase($realtime);
+    repeat (cycle) @(posedge hclk);
+    #(start_ns);
+    fall_ns    = $realtime;
+    rst_core_n = 1'b0;
+    #(width_ns);
+    rst_core_n = 1'b1;
+endtask
+
+// Outcome of a write, kept apart from the transfer list that reads reuse
+typedef struct {
+    logic [11:0] address;
+    logic [31:0] data;
+    int          response;
+    real         end_ns;
+} write_t;
+
+function automatic write_t write_outcome(input int i);
+    write_t outcome;
+    outcome.address  = xfer_addr[i];
+    outcome.data     = xfer_wdata[i];
+    outcome.response = xfer_resp[i];
+    outcome.end_ns   = xfer_end_ns[i];
+    return outcome;
+endfunction
+
+// A write answered with ERROR must leave its register at the reset value,
+// and one answered OKAY must have landed. A write that ended by the first
+// hclk edge after the pulse began took effect before the reset cleared it.
+task automatic check_landed(input write_t write, input logic [31:0] reset_value, input real fall_ns,
+                            input real period_ns, input string where);
+    logic [31:0] data;
+    bit          ended_first;
+    reg_read(write.address, data);
+    ended_first = (write.end_ns < fall_ns + period_ns);
+    if (write.response == RESP_ERROR && data != reset_value)
+        fail($sformatf("write of 0x%08h to 0x%03h answered ERROR took effect, reads 0x%08h, reset value 0x%08h (%s)",
+                       write.data, write.address, data, reset_value, where));
+    if (write.response == RESP_OKAY && ended_first && data != reset_value)
+        fail($sformatf("write of 0x%08h to 0x%03h ended OKAY before the core reset, yet reads 0x%08h after it (%s)",
+                       write.data, write.address, data, where));
+    if (write.response == RESP_OKAY && !ended_first && data != write.data)
+        fail($sformatf("write of 0x%08h to 0x%03h answered OKAY did not land, reads 0x%08h (%s)",
+                       write.data, write.address, data, where));
+endtask
+
+// ============================================================================
+// core_reset_error
+// ============================================================================
+
+// FLOOR then RATE back to back, so the RATE write waits in its data phase for
+// the FLOOR handshake, with a core reset pulse after hclk edge H + cycle
+task automatic error_trial_queued(input int trial, input real fraction, input int cycle,
+                                  input real start_ns, input real width_ns);
+    real    edge_phase;
+    real    fall_ns;
+    write_t writes [2];
+    align_hclk(fraction);
+    #(DRIVE_SKEW);
+    xfer_set(0, 1'b1, ADDR_FLOOR, 32'h1000 + 32'(trial));
+    xfer_set(1, 1'b1, ADDR_RATE, 32'h800 + 32'(trial % 2048));
+    fork
+        ahb_run(2, 1'b1);
+        pulse_after(ADDR_RATE, cycle, start_ns, width_ns, edge_phase, fall_ns);
+    join
+    if (fall_ns < 0.0)
+        return;
+    writes[0] = write_outcome(0);
+    writes[1] = write_outcome(1);
+    wait_release(SERVED_EDGES);
+    for (int i = 0; i < 2; i++)
+        check_landed(writes[i], (i == 0) ? 32'd256 : 32'd0, fall_ns, hclk_period_ns,
+                     $sformatf("FLOOR then RATE, %0.0f ps pulse %0.0f ps after H + %0d, H at clk_core phase %0.2f",
+                               1000.0 * width_ns, 1000.0 * start_ns, cycle, edge_phase));
+endtask
+
+// An isolated ACQUIRE write at the slow hclk with a core reset pulse in the
+// cycle after its address phase. hclk returns to nominal for the recovery.
+task automatic error_trial_single(input int trial, input real fraction, input real start_ns,
+                                  input real width_ns);
+    real    edge_phase;
+    real    fall_ns;
+    write_t write;
+    hclk_period_ns = SLOW_HCLK_NS;
+    align_hclk(fraction);
+    #(DRIVE_SKEW);
+    xfer_set(0, 1'b1, ADDR_ACQUIRE, 32'hF00 + 32'(trial % 256));
+    fork
+        ahb_run(1, 1'b1);
+        pulse_after(ADDR_ACQUIRE, 0, start_ns, width_ns, edge_phase, fall_ns);
+    join
+    hclk_period_ns = HCLK_NOMINAL_NS;
+    if (fall_ns < 0.0)
+        return;
+    write = write_outcome(0);
+    wait_release(SERVED_EDGES);
+    check_landed(write, 32'd320, fall_ns, SLOW_HCLK_NS,
+                 $sformatf("ACQUIRE at hclk %0.1f ns, %0.0f ps pulse %0.0f ps after H, H at clk_core phase %0.2f",
+                           SLOW_HCLK_NS, 1000.0 * width_ns, 1000.0 * start_ns, edge_phase));
+endtask
+
+task automatic run_core_reset_error();
+    real queued_phases [5] = '{0.0, 0.2, 0.4, 0.6, 0.8};
+    real single_phases [2] = '{0.2, 0.7};
+    int  trial;
+    reset_all();
+    quiet_readers();
+
+    // Queued write at nominal clocks, pulse after H + 1 and after H + 2
+    trial = 0;
+    foreach (queued_phases[p])
+        for (int cycle = 1; cycle <= 2; cycle++)
+            for (int w = 0; w < 2; w++)
+                for (int k = 0; k < PULSE_POINTS; k++) begin
+                    error_trial_queued(trial, queued_phases[p], cycle, PULSE_FIRST_NS + k * PULSE_STEP_NS,
+                                       PULSE_WIDTH_NS[w]);
+                    trial = trial + 1;
+                end
+
+    // Isolated write with hclk at 100 MHz, pulse across the cycle after H
+    foreach (single_phases[p])
+        for (int w = 0; w < 2; w++)
+            for (int k = 0; k < SLOW_PULSE_POINTS; k++) begin
+                error_trial_single(trial, single_phases[p], PULSE_FIRST_NS + k * PULSE_STEP_NS,
+                                   PULSE_WIDTH_NS[w]);
+                trial = trial + 1;
+            end
+
+    restore_readers();
+endtask
