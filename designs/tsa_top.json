@@ -51,7 +51,7 @@
       "+test=contention",
       "+test=slow_rate",
       "+test=registers",
-      "+test=core_reset,core_reset_error",
+      "+test=core_reset_stopped,core_reset,core_reset_error",
       "+test=ahb_reset",
       "+test=gates",
       "+test=bad_reader",

@@ -623,6 +623,7 @@ task automatic run_test(input string name);
         "exact_cells":        run_exact_cells();
         "last_entry":         run_last_entry();
         "core_reset_error":   run_core_reset_error();
+        "core_reset_stopped": run_core_reset_stopped();
         default:              fail($sformatf("unknown test %s", name));
     endcase
 endtask

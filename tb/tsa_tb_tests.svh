@@ -2300,3 +2300,95 @@ task automatic run_core_reset_error();
 
     restore_readers();
 endtask
+
+// ============================================================================
+// core_reset_stopped
+// ============================================================================
+
+localparam int  STOPPED_CYCLES        = 40;     // hclk cycles with clk_core stopped
+localparam real STOPPED_PULSE_NS [2]  = '{5.0, 0.1};
+
+task automatic stop_core_clock();
+    core_clock_on = 1'b0;
+    #(2.0 * core_period_ns);
+endtask
+
+// Transfers after a core reset with clk_core still stopped
+task automatic stopped_transfers(input string what);
+    xfer_set(0, 1'b1, ADDR_SLICER, 32'h77);
+    xfer_set(1, 1'b0, ADDR_ID, 32'h0);
+    xfer_set(2, 1'b1, ADDR_LOOP, 32'h405);
+    xfer_set(3, 1'b0, ADDR_SLICER, 32'h0);
+    ahb_run(4);
+    for (int i = 0; i < 4; i++)
+        if (xfer_resp[i] == RESP_OKAY)
+            fail($sformatf("%s: %s of 0x%03h ended OKAY", what, xfer_write[i] ? "write" : "read", xfer_addr[i]));
+endtask
+
+// ID reads across the restart of clk_core. Called just after an hclk edge.
+task automatic restart_reads(input string what);
+    fork
+        reads_across_release(ADDR_ID, ID_VALUE, what);
+        begin
+            wait_hclk(STOPPED_CYCLES / 4);
+            core_clock_on = 1'b1;
+        end
+    join
+endtask
+
+task automatic run_core_reset_stopped();
+    logic [31:0] data;
+    int          response;
+    string       what;
+
+    // Power-up with both resets released before clk_core first runs. At
+    // the start of a run the core flip-flops hold their power-up values.
+    core_clock_on = 1'b0;
+    rst_core_n    = 1'b0;
+    hresetn       = 1'b0;
+    quiet_readers();
+    wait_hclk(8);
+    ahb_next_edge();
+    hresetn = 1'b1;
+    #0.4 rst_core_n = 1'b1;
+    monitors_on = 1'b1;
+    wait_hclk(4);
+    fork
+        ahb_write(ADDR_LOOP, 32'h405, response);
+        begin
+            wait_hclk(STOPPED_CYCLES);
+            core_clock_on = 1'b1;
+        end
+    join
+    if (response == RESP_OKAY)
+        fail("LOOP write before clk_core first ran ended OKAY");
+    ahb_next_edge();
+    reads_across_release(ADDR_LOOP, 32'h803, "LOOP after clk_core first ran");
+
+    // Core reset with clk_core stopped: a read waiting on the stopped
+    // clock, transfers after the pulse, then clk_core restarts
+    reg_write(ADDR_SLICER, 32'd50);
+    for (int w = 0; w < 2; w++) begin
+        what = $sformatf("%0.1f ns core reset with clk_core stopped", STOPPED_PULSE_NS[w]);
+        stop_core_clock();
+        fork
+            ahb_read(ADDR_ID, data, response);
+            begin
+                wait_hclk(STOPPED_CYCLES / 2);
+                #0.3 rst_core_n = 1'b0;
+                #(STOPPED_PULSE_NS[w]) rst_core_n = 1'b1;
+            end
+        join
+        if (response != RESP_ERROR && response != RESP_HUNG)
+            fail($sformatf("%s: read waiting on clk_core ended with %s", what, response_name(response)));
+        stopped_transfers(what);
+        wait_hclk(STOPPED_CYCLES);
+        ahb_next_edge();
+        restart_reads($sformatf("%s, reads across the restart", what));
+        reg_expect(ADDR_SLICER, 32'd96, $sformatf("SLICER after the %s", what));
+        reg_expect(ADDR_LOOP, 32'h803, $sformatf("LOOP after the %s", what));
+        reg_write(ADDR_SLICER, 32'd50);
+    end
+
+    restore_readers();
+endtask
