@@ -52,7 +52,7 @@
       "+test=slow_rate",
       "+test=registers",
       "+test=core_reset_stopped,core_reset,core_reset_error",
-      "+test=ahb_reset",
+      "+test=ahb_reset,ahb_reset_queued",
       "+test=gates",
       "+test=bad_reader",
       "+test=delay_range",

@@ -624,6 +624,7 @@ task automatic run_test(input string name);
         "last_entry":         run_last_entry();
         "core_reset_error":   run_core_reset_error();
         "core_reset_stopped": run_core_reset_stopped();
+        "ahb_reset_queued":   run_ahb_reset_queued();
         default:              fail($sformatf("unknown test %s", name));
     endcase
 endtask

@@ -2392,3 +2392,67 @@ task automatic run_core_reset_stopped();
 
     restore_readers();
 endtask
+
+// ============================================================================
+// ahb_reset_queued
+// ============================================================================
+
+localparam logic [31:0] QUEUED_RATE = 32'h808;
+
+// ACQUIRE then RATE back to back. With reset_from above zero, hresetn holds
+// the slave in reset at hclk edges H + reset_from and the one after, where H
+// samples the RATE address phase. hresetn changes after the master's drive
+// point, as a synchronous reset would, so the master still drives the RATE
+// write data in the first data-phase cycle.
+task automatic queued_pair(input real fraction, input logic [31:0] acquire, input int reset_from);
+    bit found;
+    reg_write(ADDR_RATE, 32'h0);
+    align_hclk(fraction);
+    #(DRIVE_SKEW);
+    xfer_set(0, 1'b1, ADDR_ACQUIRE, acquire);
+    xfer_set(1, 1'b1, ADDR_RATE, QUEUED_RATE);
+    fork
+        ahb_run(2, 1'b1);
+        if (reset_from > 0) begin
+            wait_address_phase(ADDR_RATE, found);
+            if (found) begin
+                repeat (reset_from - 1) @(posedge hclk);
+                #(DRIVE_SKEW + 0.1) hresetn = 1'b0;
+                repeat (2) @(posedge hclk);
+                #(DRIVE_SKEW + 0.1) hresetn = 1'b1;
+            end
+        end
+    join
+endtask
+
+task automatic run_ahb_reset_queued();
+    real         phases [3] = '{0.1, 0.45, 0.8};
+    logic [31:0] acquire;
+    int          waits;
+    int          trial;
+    string       where;
+    reset_all();
+    quiet_readers();
+
+    // Nominal clocks, then hclk at the clk_core frequency
+    trial = 0;
+    for (int fast = 0; fast < 2; fast++) begin
+        hclk_period_ns = fast ? core_period_ns : HCLK_NOMINAL_NS;
+        foreach (phases[p]) begin
+            queued_pair(phases[p], 32'd330, 0);
+            waits = xfer_waits[1];
+            for (int from = 1; from <= waits; from++) begin
+                acquire = 32'h200 + 32'(trial);
+                trial   = trial + 1;
+                queued_pair(phases[p], acquire, from);
+                where = $sformatf("hresetn from H + %0d of %0d wait states at hclk %0.3f ns",
+                                  from, waits, hclk_period_ns);
+                reg_expect(ADDR_ACQUIRE, acquire, $sformatf("ACQUIRE written before hresetn, %s", where));
+                reg_expect(ADDR_RATE, QUEUED_RATE, $sformatf("RATE written behind ACQUIRE, %s", where));
+            end
+        end
+    end
+
+    hclk_period_ns = HCLK_NOMINAL_NS;
+    restore_readers();
+endtask
