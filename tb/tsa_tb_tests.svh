@@ -106,7 +106,7 @@ endfunction
 // hclk period after the address phase, and the cycle begins at the fourth
 // core edge after that.
 function automatic int transfer_core_cycle(input int edges);
-    return core_cycle_at(hclk_edge_ns + HCLK_PERIOD_NS * (edges + 2)) + 5;
+    return core_cycle_at(hclk_edge_ns + hclk_period_ns * (edges + 2)) + 5;
 endfunction
 
 // hclk and clk_core edges fall at fixed times, so a transfer reaches some
@@ -147,6 +147,55 @@ task automatic ahb_at_cycle(input int cycle, input logic write, input logic [11:
                        address, cycle, response_name(xfer_resp[0])));
     end
     rdata = xfer_rdata[0];
+endtask
+
+// ----------------------------------------------------------------------------
+// Core domain release
+// ----------------------------------------------------------------------------
+
+localparam int RELEASE_TIMEOUT = 400;     // hclk edges
+localparam int RELEASE_BATCHES = 8;
+
+// Returns when the next transfer is sampled at the given hclk edge after the
+// core domain left reset, or later
+task automatic wait_release(input int edges);
+    int waited;
+    waited = 0;
+    while (hclk_release_edges < edges - 1 && waited < RELEASE_TIMEOUT) begin
+        ahb_next_edge();
+        waited = waited + 1;
+    end
+    if (hclk_release_edges < edges - 1)
+        fail($sformatf("core domain not out of reset after %0d hclk cycles", RELEASE_TIMEOUT));
+endtask
+
+// Reads back to back from the next hclk edge on, until one is sampled
+// SERVED_EDGES hclk edges after the core domain left reset. The monitor holds
+// every read before the bound to ERROR. Every read served must return the
+// expected word, and the first one sampled at SERVED_EDGES or later must be
+// served. Called just after a rising edge.
+task automatic reads_across_release(input logic [11:0] address, input logic [31:0] expected,
+                                    input string what);
+    for (int batch = 0; batch < RELEASE_BATCHES; batch++) begin
+        for (int i = 0; i < XFER_MAX; i++)
+            xfer_set(i, 1'b0, address, 32'h0);
+        ahb_run(XFER_MAX, 1'b1);
+        for (int i = 0; i < XFER_MAX; i++) begin
+            if (xfer_resp[i] == RESP_HUNG || xfer_resp[i] == RESP_DROPPED)
+                return;
+            if (xfer_resp[i] == RESP_OKAY && xfer_rdata[i] != expected)
+                fail($sformatf("%s: 0x%03h reads 0x%08h, sampled at hclk edge %0d after the core domain left reset, expected 0x%08h",
+                               what, address, xfer_rdata[i], xfer_release[i], expected));
+            if (xfer_release[i] >= SERVED_EDGES) begin
+                if (xfer_resp[i] != RESP_OKAY)
+                    fail($sformatf("%s: read of 0x%03h sampled at hclk edge %0d after the core domain left reset ended with %s",
+                                   what, address, xfer_release[i], response_name(xfer_resp[i])));
+                return;
+            end
+        end
+    end
+    fail($sformatf("%s: no read of 0x%03h reached hclk edge %0d after the core domain left reset", what,
+                   address, SERVED_EDGES));
 endtask
 
 // ----------------------------------------------------------------------------
@@ -1211,23 +1260,18 @@ task automatic run_core_reset();
     reg_expect(ADDR_SLICER, 32'd96, "SLICER after a two-cycle core reset");
     nominal_raw = '{6'd0, 6'd0};
 
-    // The slave serves from the fourth hclk edge after rst_core_n rises
-    for (int edge_count = 3; edge_count <= 4; edge_count++) begin
+    // Reads from the first and from the second hclk edge after the release
+    // between them meet every edge up to the bound
+    for (int first_edge = 1; first_edge <= 2; first_edge++) begin
         @(posedge hclk);
         #0.5 rst_core_n = 1'b0;
         wait_core(10);
         @(posedge hclk);
         #0.5 rst_core_n = 1'b1;
-        repeat (edge_count - 1) @(posedge hclk);
+        repeat (first_edge - 1) @(posedge hclk);
         #(DRIVE_SKEW);
-        xfer_set(0, 1'b0, ADDR_SLICER, 32'h0);
-        ahb_run(1, 1'b1);
-        if (edge_count < 4 && xfer_resp[0] != RESP_ERROR)
-            fail($sformatf("read sampled at hclk edge %0d after core reset ended with %s", edge_count,
-                           response_name(xfer_resp[0])));
-        if (edge_count >= 4 && (xfer_resp[0] != RESP_OKAY || xfer_rdata[0] != 32'd96))
-            fail($sformatf("read sampled at hclk edge %0d after core reset ended with %s, data 0x%08h",
-                           edge_count, response_name(xfer_resp[0]), xfer_rdata[0]));
+        reads_across_release(ADDR_SLICER, 32'd96,
+                             $sformatf("reads from hclk edge %0d after core reset", first_edge));
         wait_hclk(4);
     end
 
@@ -1942,8 +1986,8 @@ task automatic run_last_entry();
     gate_request = 2'b00;
     wait_core(30);
 
-    // First transfers served after the release: address phases at the
-    // fourth and fifth hclk edges
+    // LAST reads across the release, from its second hclk edge on, so that
+    // they meet the fourth hclk edge after the rise of rst_core_n
     @(posedge hclk);
     #0.5 rst_core_n = 1'b1;
     log_base     = '{0, 0};
@@ -1951,15 +1995,9 @@ task automatic run_last_entry();
     nominal_raw  = '{6'd0, 6'd0};
     floor_value  = 256;
     last_value   = '{32'h0, 32'h0};
-    repeat (3) @(posedge hclk);
-    #(DRIVE_SKEW);
-    xfer_set(0, 1'b0, ADDR_LAST0, 32'h0);
-    xfer_set(1, 1'b0, ADDR_LAST1, 32'h0);
-    ahb_run(2, 1'b1);
-    for (int h = 0; h < 2; h++)
-        if (xfer_resp[h] != RESP_OKAY || xfer_rdata[h] != 32'h0)
-            fail($sformatf("LAST%0d read in the first cycle served after core reset ended with %s, data 0x%08h",
-                           h, response_name(xfer_resp[h]), xfer_rdata[h]));
+    ahb_next_edge();
+    reads_across_release(ADDR_LAST0, 32'h0, "LAST0 after core reset");
+    reg_expect(ADDR_LAST1, 32'h0, "LAST1 after core reset");
     reg_expect(ADDR_LOG_COUNT, 32'h0, "LOG_COUNT after core reset");
 
     // A head that writes again sets bit 23, the other still reads zero
@@ -2060,4 +2098,361 @@ task automatic run_last_entry();
         fail($sformatf("LOG_COUNT of head 0 is %0d after %0d more entries", count, LAST_WRAP_ENTRIES));
     check_last(0, "LAST0 after the sequence number wrapped");
     expect_last_kept(1, "head 0 aborting");
+endtask
+
+// ============================================================================
+// AHB bridge across resets: shared steps
+// ============================================================================
+
+localparam real PULSE_WIDTH_NS [2] = '{0.08, 0.3};
+localparam real PULSE_STEP_NS      = 0.02;
+localparam real PULSE_FIRST_NS     = 0.01;    // clear of the hclk edge itself
+localparam int  PULSE_POINTS       = 32;      // 640 ps after an hclk edge
+localparam real SLOW_HCLK_NS       = 10.0;
+localparam int  SLOW_PULSE_POINTS  = 500;     // the whole slow hclk cycle
+
+int saved_reader_mode  [2][2];
+int saved_reader_value [2][2];
+
+// Constant converter samples keep the AHB sweeps short
+task automatic quiet_readers();
+    saved_reader_mode  = reader_mode;
+    saved_reader_value = reader_value;
+    for (int h = 0; h < 2; h++)
+        for (int r = 0; r < 2; r++) begin
+            reader_mode[h][r]  = READER_CONSTANT;
+            reader_value[h][r] = 0;
+        end
+endtask
+
+task automatic restore_readers();
+    reader_mode  = saved_reader_mode;
+    reader_value = saved_reader_value;
+endtask
+
+function automatic real core_phase(input real time_ns);
+    real phase;
+    phase = (time_ns - core_edge_ns) / core_step_ns;
+    return phase - $floor(phase);
+endfunction
+
+// Waits for an hclk rising edge and lengthens the low phase after it, so
+// that the next rising edge falls the given fraction of a clk_core period
+// after a clk_core rising edge. clk_core must run.
+task automatic align_hclk(input real fraction);
+    real shift;
+    @(posedge hclk);
+    shift = fraction - core_phase($realtime + hclk_period_ns);
+    hclk_pause_ns = (shift - $floor(shift)) * core_step_ns;
+endtask
+
+// Returns at H, the hclk edge that samples an address phase to address
+task automatic wait_address_phase(input logic [11:0] address, output bit found);
+    int waited;
+    waited = 0;
+    do begin
+        @(negedge hclk);
+        waited = waited + 1;
+    end while (!(ahb_hsel && ahb_htrans[1] && ahb_haddr == address && ahb_hreadyout) && waited <= AHB_TIMEOUT);
+    found = (waited <= AHB_TIMEOUT);
+    if (!found)
+        fail($sformatf("bench: no address phase to 0x%03h was sampled", address));
+    else
+        @(posedge hclk);
+endtask
+
+// rst_core_n pulse start_ns after hclk edge H + cycle, where H samples the
+// address phase to address
+task automatic pulse_after(input logic [11:0] address, input int cycle, input real start_ns,
+                           input real width_ns, output real edge_phase, output real fall_ns);
+    bit found;
+    fall_ns = -1.0;
+    wait_address_phase(address, found);
+    if (!found)
+        return;
+    edge_phase = core_phase($realtime);
+    repeat (cycle) @(posedge hclk);
+    #(start_ns);
+    fall_ns    = $realtime;
+    rst_core_n = 1'b0;
+    #(width_ns);
+    rst_core_n = 1'b1;
+endtask
+
+// Outcome of a write, kept apart from the transfer list that reads reuse
+typedef struct {
+    logic [11:0] address;
+    logic [31:0] data;
+    int          response;
+    real         end_ns;
+} write_t;
+
+function automatic write_t write_outcome(input int i);
+    write_t outcome;
+    outcome.address  = xfer_addr[i];
+    outcome.data     = xfer_wdata[i];
+    outcome.response = xfer_resp[i];
+    outcome.end_ns   = xfer_end_ns[i];
+    return outcome;
+endfunction
+
+// A write answered with ERROR must leave its register at the reset value,
+// and one answered OKAY must have landed. A write that ended by the first
+// hclk edge after the pulse began took effect before the reset cleared it.
+task automatic check_landed(input write_t write, input logic [31:0] reset_value, input real fall_ns,
+                            input real period_ns, input string where);
+    logic [31:0] data;
+    bit          ended_first;
+    reg_read(write.address, data);
+    ended_first = (write.end_ns < fall_ns + period_ns);
+    if (write.response == RESP_ERROR && data != reset_value)
+        fail($sformatf("write of 0x%08h to 0x%03h answered ERROR took effect, reads 0x%08h, reset value 0x%08h (%s)",
+                       write.data, write.address, data, reset_value, where));
+    if (write.response == RESP_OKAY && ended_first && data != reset_value)
+        fail($sformatf("write of 0x%08h to 0x%03h ended OKAY before the core reset, yet reads 0x%08h after it (%s)",
+                       write.data, write.address, data, where));
+    if (write.response == RESP_OKAY && !ended_first && data != write.data)
+        fail($sformatf("write of 0x%08h to 0x%03h answered OKAY did not land, reads 0x%08h (%s)",
+                       write.data, write.address, data, where));
+endtask
+
+// ============================================================================
+// core_reset_error
+// ============================================================================
+
+// FLOOR then RATE back to back, so the RATE write waits in its data phase for
+// the FLOOR handshake, with a core reset pulse after hclk edge H + cycle
+task automatic error_trial_queued(input int trial, input real fraction, input int cycle,
+                                  input real start_ns, input real width_ns);
+    real    edge_phase;
+    real    fall_ns;
+    write_t writes [2];
+    align_hclk(fraction);
+    #(DRIVE_SKEW);
+    xfer_set(0, 1'b1, ADDR_FLOOR, 32'h1000 + 32'(trial));
+    xfer_set(1, 1'b1, ADDR_RATE, 32'h800 + 32'(trial % 2048));
+    fork
+        ahb_run(2, 1'b1);
+        pulse_after(ADDR_RATE, cycle, start_ns, width_ns, edge_phase, fall_ns);
+    join
+    if (fall_ns < 0.0)
+        return;
+    writes[0] = write_outcome(0);
+    writes[1] = write_outcome(1);
+    wait_release(SERVED_EDGES);
+    for (int i = 0; i < 2; i++)
+        check_landed(writes[i], (i == 0) ? 32'd256 : 32'd0, fall_ns, hclk_period_ns,
+                     $sformatf("FLOOR then RATE, %0.0f ps pulse %0.0f ps after H + %0d, H at clk_core phase %0.2f",
+                               1000.0 * width_ns, 1000.0 * start_ns, cycle, edge_phase));
+endtask
+
+// An isolated ACQUIRE write at the slow hclk with a core reset pulse in the
+// cycle after its address phase. hclk returns to nominal for the recovery.
+task automatic error_trial_single(input int trial, input real fraction, input real start_ns,
+                                  input real width_ns);
+    real    edge_phase;
+    real    fall_ns;
+    write_t write;
+    hclk_period_ns = SLOW_HCLK_NS;
+    align_hclk(fraction);
+    #(DRIVE_SKEW);
+    xfer_set(0, 1'b1, ADDR_ACQUIRE, 32'hF00 + 32'(trial % 256));
+    fork
+        ahb_run(1, 1'b1);
+        pulse_after(ADDR_ACQUIRE, 0, start_ns, width_ns, edge_phase, fall_ns);
+    join
+    hclk_period_ns = HCLK_NOMINAL_NS;
+    if (fall_ns < 0.0)
+        return;
+    write = write_outcome(0);
+    wait_release(SERVED_EDGES);
+    check_landed(write, 32'd320, fall_ns, SLOW_HCLK_NS,
+                 $sformatf("ACQUIRE at hclk %0.1f ns, %0.0f ps pulse %0.0f ps after H, H at clk_core phase %0.2f",
+                           SLOW_HCLK_NS, 1000.0 * width_ns, 1000.0 * start_ns, edge_phase));
+endtask
+
+task automatic run_core_reset_error();
+    real queued_phases [5] = '{0.0, 0.2, 0.4, 0.6, 0.8};
+    real single_phases [2] = '{0.2, 0.7};
+    int  trial;
+    reset_all();
+    quiet_readers();
+
+    // Queued write at nominal clocks, pulse after H + 1 and after H + 2
+    trial = 0;
+    foreach (queued_phases[p])
+        for (int cycle = 1; cycle <= 2; cycle++)
+            for (int w = 0; w < 2; w++)
+                for (int k = 0; k < PULSE_POINTS; k++) begin
+                    error_trial_queued(trial, queued_phases[p], cycle, PULSE_FIRST_NS + k * PULSE_STEP_NS,
+                                       PULSE_WIDTH_NS[w]);
+                    trial = trial + 1;
+                end
+
+    // Isolated write with hclk at 100 MHz, pulse across the cycle after H
+    foreach (single_phases[p])
+        for (int w = 0; w < 2; w++)
+            for (int k = 0; k < SLOW_PULSE_POINTS; k++) begin
+                error_trial_single(trial, single_phases[p], PULSE_FIRST_NS + k * PULSE_STEP_NS,
+                                   PULSE_WIDTH_NS[w]);
+                trial = trial + 1;
+            end
+
+    restore_readers();
+endtask
+
+// ============================================================================
+// core_reset_stopped
+// ============================================================================
+
+localparam int  STOPPED_CYCLES        = 40;     // hclk cycles with clk_core stopped
+localparam real STOPPED_PULSE_NS [2]  = '{5.0, 0.1};
+
+task automatic stop_core_clock();
+    core_clock_on = 1'b0;
+    #(2.0 * core_period_ns);
+endtask
+
+// Transfers after a core reset with clk_core still stopped
+task automatic stopped_transfers(input string what);
+    xfer_set(0, 1'b1, ADDR_SLICER, 32'h77);
+    xfer_set(1, 1'b0, ADDR_ID, 32'h0);
+    xfer_set(2, 1'b1, ADDR_LOOP, 32'h405);
+    xfer_set(3, 1'b0, ADDR_SLICER, 32'h0);
+    ahb_run(4);
+    for (int i = 0; i < 4; i++)
+        if (xfer_resp[i] == RESP_OKAY)
+            fail($sformatf("%s: %s of 0x%03h ended OKAY", what, xfer_write[i] ? "write" : "read", xfer_addr[i]));
+endtask
+
+// ID reads across the restart of clk_core. Called just after an hclk edge.
+task automatic restart_reads(input string what);
+    fork
+        reads_across_release(ADDR_ID, ID_VALUE, what);
+        begin
+            wait_hclk(STOPPED_CYCLES / 4);
+            core_clock_on = 1'b1;
+        end
+    join
+endtask
+
+task automatic run_core_reset_stopped();
+    logic [31:0] data;
+    int          response;
+    string       what;
+
+    // Power-up with both resets released before clk_core first runs. At
+    // the start of a run the core flip-flops hold their power-up values.
+    core_clock_on = 1'b0;
+    rst_core_n    = 1'b0;
+    hresetn       = 1'b0;
+    quiet_readers();
+    wait_hclk(8);
+    ahb_next_edge();
+    hresetn = 1'b1;
+    #0.4 rst_core_n = 1'b1;
+    monitors_on = 1'b1;
+    wait_hclk(4);
+    fork
+        ahb_write(ADDR_LOOP, 32'h405, response);
+        begin
+            wait_hclk(STOPPED_CYCLES);
+            core_clock_on = 1'b1;
+        end
+    join
+    if (response == RESP_OKAY)
+        fail("LOOP write before clk_core first ran ended OKAY");
+    ahb_next_edge();
+    reads_across_release(ADDR_LOOP, 32'h803, "LOOP after clk_core first ran");
+
+    // Core reset with clk_core stopped: a read waiting on the stopped
+    // clock, transfers after the pulse, then clk_core restarts
+    reg_write(ADDR_SLICER, 32'd50);
+    for (int w = 0; w < 2; w++) begin
+        what = $sformatf("%0.1f ns core reset with clk_core stopped", STOPPED_PULSE_NS[w]);
+        stop_core_clock();
+        fork
+            ahb_read(ADDR_ID, data, response);
+            begin
+                wait_hclk(STOPPED_CYCLES / 2);
+                #0.3 rst_core_n = 1'b0;
+                #(STOPPED_PULSE_NS[w]) rst_core_n = 1'b1;
+            end
+        join
+        if (response != RESP_ERROR && response != RESP_HUNG)
+            fail($sformatf("%s: read waiting on clk_core ended with %s", what, response_name(response)));
+        stopped_transfers(what);
+        wait_hclk(STOPPED_CYCLES);
+        ahb_next_edge();
+        restart_reads($sformatf("%s, reads across the restart", what));
+        reg_expect(ADDR_SLICER, 32'd96, $sformatf("SLICER after the %s", what));
+        reg_expect(ADDR_LOOP, 32'h803, $sformatf("LOOP after the %s", what));
+        reg_write(ADDR_SLICER, 32'd50);
+    end
+
+    restore_readers();
+endtask
+
+// ============================================================================
+// ahb_reset_queued
+// ============================================================================
+
+localparam logic [31:0] QUEUED_RATE = 32'h808;
+
+// ACQUIRE then RATE back to back. With reset_from above zero, hresetn holds
+// the slave in reset at hclk edges H + reset_from and the one after, where H
+// samples the RATE address phase. hresetn changes after the master's drive
+// point, as a synchronous reset would, so the master still drives the RATE
+// write data in the first data-phase cycle.
+task automatic queued_pair(input real fraction, input logic [31:0] acquire, input int reset_from);
+    bit found;
+    reg_write(ADDR_RATE, 32'h0);
+    align_hclk(fraction);
+    #(DRIVE_SKEW);
+    xfer_set(0, 1'b1, ADDR_ACQUIRE, acquire);
+    xfer_set(1, 1'b1, ADDR_RATE, QUEUED_RATE);
+    fork
+        ahb_run(2, 1'b1);
+        if (reset_from > 0) begin
+            wait_address_phase(ADDR_RATE, found);
+            if (found) begin
+                repeat (reset_from - 1) @(posedge hclk);
+                #(DRIVE_SKEW + 0.1) hresetn = 1'b0;
+                repeat (2) @(posedge hclk);
+                #(DRIVE_SKEW + 0.1) hresetn = 1'b1;
+            end
+        end
+    join
+endtask
+
+task automatic run_ahb_reset_queued();
+    real         phases [3] = '{0.1, 0.45, 0.8};
+    logic [31:0] acquire;
+    int          waits;
+    int          trial;
+    string       where;
+    reset_all();
+    quiet_readers();
+
+    // Nominal clocks, then hclk at the clk_core frequency
+    trial = 0;
+    for (int fast = 0; fast < 2; fast++) begin
+        hclk_period_ns = fast ? core_period_ns : HCLK_NOMINAL_NS;
+        foreach (phases[p]) begin
+            queued_pair(phases[p], 32'd330, 0);
+            waits = xfer_waits[1];
+            for (int from = 1; from <= waits; from++) begin
+                acquire = 32'h200 + 32'(trial);
+                trial   = trial + 1;
+                queued_pair(phases[p], acquire, from);
+                where = $sformatf("hresetn from H + %0d of %0d wait states at hclk %0.3f ns",
+                                  from, waits, hclk_period_ns);
+                reg_expect(ADDR_ACQUIRE, acquire, $sformatf("ACQUIRE written before hresetn, %s", where));
+                reg_expect(ADDR_RATE, QUEUED_RATE, $sformatf("RATE written behind ACQUIRE, %s", where));
+            end
+        end
+    end
+
+    hclk_period_ns = HCLK_NOMINAL_NS;
+    restore_readers();
 endtask
