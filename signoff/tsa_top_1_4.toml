@@ -128,7 +128,7 @@ reason = "The core side holds the read data from raising the acknowledge until t
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_ahb_bridge.reset_seen"]
+from   = ["reset_seen"]
 reason = "The hclk side reports that it has taken a core reset with its request low. The level holds until the core side has opened, and a two-flop synchronizer carries it into clk_core."
 
 [[crossing]]
