@@ -267,7 +267,7 @@ always @(posedge clk_core) begin
             word  = (h == 0) ? eq_act0_data : eq_act1_data;
             valid = (h == 0) ? eq_act0_valid : eq_act1_valid;
 
-            if (rg_aligned[h] && !aligned_before[h] && rst_core_n) begin
+            if (rg_aligned[h] && !aligned_before[h] && core_release_edges >= CORE_RELEASE_EDGES) begin
                 aligned_rises[h] = aligned_rises[h] + 1;
                 aligned_cycle[h] = core_cycle;
                 latency = core_cycle - (gate_cycle[h] + CAPTURE_LAG + CAPTURE_PAIRS - 1);
