@@ -2397,13 +2397,19 @@ endtask
 // ahb_reset_queued
 // ============================================================================
 
-localparam logic [31:0] QUEUED_RATE = 32'h808;
+localparam logic [31:0] QUEUED_RATE  = 32'h808;
+localparam logic [31:0] RESET_HWDATA = ~QUEUED_RATE;
 
 // ACQUIRE then RATE back to back. With reset_from above zero, hresetn holds
 // the slave in reset at hclk edges H + reset_from and the one after, where H
 // samples the RATE address phase. hresetn changes after the master's drive
 // point, as a synchronous reset would, so the master still drives the RATE
-// write data in the first data-phase cycle.
+// write data in the first data-phase cycle. From the first edge in reset the
+// master drives other HWDATA, and it reads ACQUIRE in the first cycle after
+// hresetn. RATE may still wait in the queue through both, and must keep its
+// own address and data. At the bench's clocks the queue is launched by the
+// edge after the read is sampled, so only the HWDATA driven in reset can
+// reach a queue that loads out of turn.
 task automatic queued_pair(input real fraction, input logic [31:0] acquire, input int reset_from);
     bit found;
     reg_write(ADDR_RATE, 32'h0);
@@ -2418,11 +2424,19 @@ task automatic queued_pair(input real fraction, input logic [31:0] acquire, inpu
             if (found) begin
                 repeat (reset_from - 1) @(posedge hclk);
                 #(DRIVE_SKEW + 0.1) hresetn = 1'b0;
-                repeat (2) @(posedge hclk);
+                ahb_next_edge();
+                ahb_hwdata = RESET_HWDATA;
+                @(posedge hclk);
                 #(DRIVE_SKEW + 0.1) hresetn = 1'b1;
             end
         end
     join
+
+    // read in the first cycle after hresetn
+    if (found) begin
+        xfer_set(0, 1'b0, ADDR_ACQUIRE, 32'h0);
+        ahb_run(1, 1'b1);
+    end
 endtask
 
 task automatic run_ahb_reset_queued();
@@ -2447,6 +2461,9 @@ task automatic run_ahb_reset_queued();
                 queued_pair(phases[p], acquire, from);
                 where = $sformatf("hresetn from H + %0d of %0d wait states at hclk %0.3f ns",
                                   from, waits, hclk_period_ns);
+                if (xfer_resp[0] != RESP_OKAY || xfer_rdata[0] !== acquire)
+                    fail($sformatf("ACQUIRE read after hresetn ended with %s and 0x%08h, expected OKAY and 0x%08h, %s",
+                                   response_name(xfer_resp[0]), xfer_rdata[0], acquire, where));
                 reg_expect(ADDR_ACQUIRE, acquire, $sformatf("ACQUIRE written before hresetn, %s", where));
                 reg_expect(ADDR_RATE, QUEUED_RATE, $sformatf("RATE written behind ACQUIRE, %s", where));
             end
