@@ -45,8 +45,8 @@ layer that the block occupies.
 2. Hand-off Views
 =================
 
-`make handoff` writes the views below into build/handoff/, one folder per
-level, from the final databases of one build. It stops when a database, GDS
+`make handoff` writes the views below into build/handoff_1_4/, one folder
+per level, from the final databases of one build. It stops when a database, GDS
 or constraint file has changed since sign-off read it, when flat timing is
 older than a final netlist or SPEF, or when a partition's GDS differs from
 its copy in the top's.
@@ -80,29 +80,22 @@ in the register that stands for the mean clock arrival.
 
 No view is committed. The repository holds the scripts that generate them,
 and the release record in the README gives the run and commit that built
-the views: run 27 of runs/README.rst, built at commit cce2bc8 from an
-empty build folder. Flat timing of that build gives a worst setup slack of
-+26.5 ps (func, SS) and a worst hold slack of +4.6 ps (func, FF); every
-flat path meets timing in both modes at SS and FF.
+the views. Release 1.4 is the current release. Its partitions are the
+spared partitions of release 1.3, and its top is built again from the RTL
+with the bridge mend of *Ports and Registers*, section 2, and spared in the
+same way. Every port, the pin order, the outline and the partitions' places
+are those of release 1.1. The views are written from the spared levels'
+folders (build/tsa_lane_1_3, build/tsa_estimator_1_3 and build/tsa_top_1_4)
+with their own sign-off outputs and flat timing (runs/crossings_1_4.rst),
+and the folder also holds the spare-cell list of section 7. Run 52 of
+runs/README.rst built release 1.4, and its flat timing gives a worst setup
+slack of +29.3 ps (func, SS) and a worst hold slack of +8.2 ps (func and
+shift, FF), with every flat path meeting timing in both modes at SS and FF.
+`make handoff` has not yet been run on that build.
 
-The same command writes the views of release 1.2, whose top is the ECO'd
-top of *Reader Skew Aligner: Release 1.2*, into build/handoff_1_2/, with the
-partitions' views of release 1.1, the ECO's own sign-off outputs and its
-flat timing (runs/crossings_1_2.rst). Release 1.2 keeps every port, the pin
-order and the outline of release 1.1, and adds LAST0 and LAST1 to the
-register map. Its top is that of run 41 of runs/README.rst (the ECO at
-commit 3f6a25f on run 28's release 1.1 build); flat timing of that build
-gives a worst setup slack of +28.1 ps (func, SS) and a worst hold slack of
-+4.9 ps (shift, FF), and every flat path meets timing in both modes at SS
-and FF. make handoff wrote its views from that build (HANDOFF PASS).
-
-Release 1.3 adds spare cells to every level (*Reader Skew Aligner:
-Release 1.3*) and keeps every port, pin, outline and the pin order of
-release 1.1. The same command writes its views into build/handoff_1_3/ from
-the spared levels, which are built into folders of their own
-(build/tsa_lane_1_3, build/tsa_estimator_1_3 and build/tsa_top_1_3), with
-their own sign-off outputs and flat timing (runs/crossings_1_3.rst). That
-folder also holds the spare-cell list of section 7.
+Releases 1.1 to 1.3 carry the bridge faults that release 1.4 mends. Their
+views are written by `make handoff` at commit c31b718, into build/handoff,
+build/handoff_1_2 and build/handoff_1_3.
 
 The pin order of each level is given in *Reader Skew Aligner: Pin Order*,
 which is generated from the final databases. `make handoff` fails when it
@@ -170,8 +163,8 @@ mouth, where the wire takes about 10 ps. The falling edge lies 454.5 ps
 after the rising one because the constraints give clk_core a 50% duty
 cycle, which the converter's divide by two provides. Duty-cycle distortion
 on the way to the pin comes off these margins. The crossing table of the
-release build gives +238.6 ps of setup slack and +50.2
-ps of hold slack at the lanes' adc_sample pins, worst over SS and FF.
+release 1.4 build (run 52) gives +224.5 ps of setup slack and +49.8 ps of
+hold slack at the lanes' adc_sample pins, worst over SS and FF.
 
 3.3 Resets
 ----------
@@ -307,15 +300,15 @@ points. The drop in the chip's grid up to the bumps is not included.
 
 The static drop limit is 3% per rail from the bumps, shared between the
 levels because their drops add. The shares and the worst rail of each level
-in the release build are given below.
+in the release 1.4 build (run 52) are given below.
 
 =====================  =====  ===================
 level                  share  drop, worst rail
 =====================  =====  ===================
-tsa_top                2.0%   1.274%
+tsa_top                2.0%   1.29%
 tsa_lane, each         1.0%   0.660%
 tsa_estimator          1.0%   0.217%
-lane and top together  3.0%   1.934%
+lane and top together  3.0%   1.95%
 =====================  =====  ===================
 
 The block takes 78.56 mW on the testbench's workload at TT, all levels
@@ -403,7 +396,7 @@ changed views.
 7.2 Spare-cell List
 -------------------
 
-`make handoff` writes the list into build/handoff_1_3/spares/ from each
+`make handoff` writes the list into build/handoff_1_4/spares/ from each
 level's final DEF, the LEF pin shapes, the planner's list of the spares and
 the level's sign-off outputs. It stops when a spare of the plan is missing
 from the DEF or differs from it in master or placement, when the DEF and
@@ -421,9 +414,10 @@ README.txt            the columns and rules of this section
 ====================  =========================================================
 
 The lists of release 1.3 were written from run 50's build, and run 51's
-build from a clean checkout gave the same lists. Of the tied
-inputs, 25 in the lane, 20 in the estimator and 12 at the top are through,
-and the rest are leaves.
+build from a clean checkout gave the same lists. Of the tied inputs, 25 in
+the lane, 20 in the estimator and 12 at the top are through, and the rest
+are leaves. Release 1.4 keeps the partitions' lists; its top's list has not
+been written yet.
 
 Locations are in um in the level's own coordinates and give the placement
 point (the lower left corner of the placed cell) and the orientation, as in
@@ -503,7 +497,7 @@ the clock slew and the port register skew.
 
 A partition's list gives its spares once, in the partition's coordinates.
 tsa_top_copies.csv gives the placement of each partition instance in the
-top, which release 1.3 keeps from release 1.1, as below.
+top, which every release keeps from release 1.1, as below.
 
 ===========  =============  ================  ======
 instance     master         placement (um)    orient
