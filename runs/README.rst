@@ -81,6 +81,8 @@ run    commit      level          stage reached   WNS (ps)  TNS (ps)   hold    o
        1.3
 51     1b142c1     all levels     sign-off        +66.6     0          +5.3    .         0      1,252
        1.3
+52     9fddff2     all levels     sign-off        +85.8     0          +8.9    0         .      .
+       1.4
 =====  ==========  =============  ==============  ========  =========  ======  ========  =====  ===========
 
 Hold is the worst hold slack in ps after the tree's hold repair. Run 3 used
@@ -160,7 +162,11 @@ level's cells. Run 49 was stopped after the partitions' sign-off, and run
 fresh clone from an empty build folder: the chain from the RTL to release
 1.3 in 3 hours 13 minutes, SIGNOFF PASS at the three release 1.3
 configurations, every own check passed, and every recorded figure equal to
-run 50's (runs/release_1_3.rst, section 2.4).
+run 50's (runs/release_1_3.rst, section 2.4). Run 52 built release 1.4, the
+top built again from the mended RTL and the partitions of release 1.3, from
+an empty build folder with the make targets started one after the other
+(runs/release_1_4.rst); its figures are the top's, read from its third
+sign-off run, which was stopped before drc finished.
 
 2. Records
 ==========
@@ -185,4 +191,6 @@ crossings.rst                               the crossing table of the release ru
 release_1_3.rst                             runs 43 to 51, the release 1.3 spare cells
 crossings_1_2.rst                           the crossing table of the ECO'd top (run 41), generated
 crossings_1_3.rst                           the crossing table of the spared levels (run 50), generated
+release_1_4.rst                             run 52, the bridge mend and the top built again
+crossings_1_4.rst                           the crossing table of release 1.4 (run 52), generated
 ==========================================  ==========================================================

@@ -2,19 +2,19 @@
 
 The reader skew aligner sits between the converter and the two-dimensional equalizer of a dual-actuator hard-drive read channel. Each head carries two readers, so the block contains four lane partitions (tsa_lane). A lane takes two 7-bit samples per cycle at 1.1 GHz, keeps the first 256 preamble samples in a capture buffer, and passes the stream through an integer delay line, a 6-tap fractional interpolator with a 32-phase table and a data-aided second-order PLL. The estimator partition (tsa_estimator) cross-correlates each head's second reader against its first around a nominal offset, refines the peak by a parabolic fit and loads new delay settings into both lanes before the sync mark. The top level (tsa_top) holds the AHB-Lite register block, the read-gate sequencers, a 256 x 32 skew log per head and the packers that send each head's aligned samples to the equalizer as one 32-bit stream. The four capture buffers and the two skew logs are SRAM macros. The target is ASAP7 at SS, 0.63 V, 100 C.
 
-![Top level, routed](runs/pictures/tsa_top_routed.png)
+![Top level, routed](runs/pictures/tsa_top_1_4_routed.png)
 
-The picture shows the routed top of run 27, the build of release 1.1, with its supply mesh (releases 1.2 and 1.3 keep this layout, adding the ECO's cells and the spares). The die is 301.0 x 150.5 um, with the four lanes in a 2 x 2 array (south row mirrored), the estimator east of them, and the top's own logic and the two skew logs at the east edge.
+The picture shows the routed and spared top of release 1.4 (run 52) with its supply mesh. The die is 301.0 x 150.5 um, with the four lanes in a 2 x 2 array (south row mirrored), the estimator east of them, and the top's own logic and the two skew logs at the east edge.
 
 ## 1. Targets and Results
 
-The specification's targets are set against the measured figures of release 1.3, the current release, in the table below. Timing, slew, skew, IR drop and the sign-off row come from run 50, the release 1.3 ECO and its sign-off on run 41's build, whose spares moved no figure by more than 0.7 ps, and run 51, one `make signoff` from a clean checkout at commit 1b142c1, gave every one of them again. Size and utilization are given without the spares, as the releases before measured them, and release 1.3 adds 400, 300 and 189 cells to the lane, the estimator and the top (runs/release_1_3.rst, section 2.2). A figure that only release 1.1 measured is given with the run that made it. Figures that rest on the SRAMs' typical-only views carry a 10% derate and are estimates in that sense. Power and IR drop count the SRAMs at the specification's figures and are estimates as well.
+The specification's targets are set against the measured figures of release 1.4, the current release, in the table below. The top's timing, slew, skew, IR drop and sign-off figures come from run 52, which built release 1.4 (commit 9fddff2); the partitions are those of release 1.3, built again in run 52 and signed off on their release 1.3 configurations with the figures of runs 50 and 51. Size and utilization are given without the spares, as the releases before measured them, and the spares add 400, 300 and 189 cells to the lane, the estimator and the top (runs/release_1_3.rst, section 2.2). A figure that only release 1.1 measured is given with the run that made it. Figures that rest on the SRAMs' typical-only views carry a 10% derate and are estimates in that sense. Power and IR drop count the SRAMs at the specification's figures and are estimates as well.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock, SS, func | 1.1 GHz (909 ps) | setup slack: top +66.6 ps, lane +16.5 ps, estimator +17.9 ps, flat +28.2 ps at SS and +133.3 ps at FF | 50, 51 |
-| hold, SS and FF | met | top +23.4 ps (SS) and +5.3 ps (FF), lane +11.0 and +12.7 ps, estimator +13.8 and +11.5 ps, flat +23.4 and +5.3 ps (shift mode +4.9 ps at FF) | 50, 51 |
-| converter input, timed at the clk_core pin | 0 to 320 ps | flat setup +332.1 ps and hold +50.2 ps at SS, +238.6 and +203.6 ps at FF (falling-edge capture in the lanes), the same worst pair (+238.6 and +50.2 ps) in run 41's crossing table | 27 (runs/crossings.rst), 41 (runs/crossings_1_2.rst) |
+| clock, SS, func | 1.1 GHz (909 ps) | setup slack: top +85.8 ps, lane +16.5 ps, estimator +17.9 ps, flat +29.3 ps at SS and +143.6 ps at FF | 52 |
+| hold, SS and FF | met | top +28.8 ps (SS) and +8.9 ps (FF), lane +11.0 and +12.7 ps, estimator +13.8 and +11.5 ps, flat +27.5 and +8.2 ps (shift mode +8.2 ps at FF) | 52 |
+| converter input, timed at the clk_core pin | 0 to 320 ps | +224.5 ps of setup and +49.8 ps of hold slack at the lanes' adc_sample pins, worst over SS and FF (falling-edge capture in the lanes) | 52 (runs/crossings_1_4.rst) |
 | throughput | at least 1.99 samples per lane per cycle | 1.9998 on the top bench's workload | 41 |
 | settings latency | at most 96 cycles | 63 alone, 69 with both heads' gates in the fit unit at once (bound 78), top bench | 41 |
 | PLL loop latency | at most 8 cycles | 7, lane unit bench | 27 (make units) |
@@ -27,12 +27,12 @@ The specification's targets are set against the measured figures of release 1.3,
 | estimator utilization | 62% | core sized at 62.0%, 63.0% placed | 21, repeated by 27 |
 | channels | at most 10 um | 9.96 um | 27 (top check, passed again in 41) |
 | layers | partitions M1 to M6, top to M7, M8 and M9 for power | nothing above M6 in the partitions, top signals up to M7, M8 and M9 supply only | 27 (sign-off routing, top check), 41 (top check) |
-| port register skew | 5% of the period (45 ps), plan 30 ps | top 20.4 ps (SS) and 18.9 ps (FF), lane 15.3 ps, estimator 8.1 ps | 50, 51 (top check, sign-off) |
-| slew | 320 ps | worst 315.1 ps at the top, 287.5 ps in the lane, at most 287.6 ps at the partitions' input pins in release 1.1's flat timing; clock slew at TT 45.2 ps (limit 60) | 50, 51; 27 (flat pins) |
-| static IR drop | 3% per rail (top 2.0%, partitions 1.0% each) | top 1.274%, lane 0.660%, estimator 0.217%, lane and top together 1.934%, and 78.76 mW on the workload, all estimates | 50, 51 |
+| port register skew | 5% of the period (45 ps), plan 30 ps | top 30.0 ps (SS, over the plan's 30 ps by a fraction, own check failed) and 28.0 ps (FF), lane 15.3 ps, estimator 8.1 ps | 52 (top check), 50, 51 |
+| slew | 320 ps | worst 312.4 ps at the top (SS), 287.5 ps in the lane, at most 287.6 ps at the partitions' input pins in release 1.1's flat timing; clock slew at TT 45.2 ps in release 1.3 (limit 60) | 52; 50, 51; 27 (flat pins) |
+| static IR drop | 3% per rail (top 2.0%, partitions 1.0% each) | top 1.29%, lane 0.660%, estimator 0.217%, lane and top together 1.95%, all estimates | 52; 50, 51 |
 | mutants, own bench | 26 of 30 general, 14 of 20 control | top 30 and 19, lane 29 and 19, estimator 27 and 17 (30 and 19 with the extra benches), each survivor proved equivalent (*Design Review*, case C13) | 41 (top), 27 (partitions) |
 | coverage, own bench | 90% of lines and branches | lane 100% and 100%, estimator 99.2% and 98.3%, top 98.7% and 98.1% in release 1.1 (run 41 passed the coverage check on release 1.2) | 27 |
-| sign-off | SIGNOFF PASS at every level | release 1.3: SIGNOFF PASS at tsa_lane, tsa_estimator and tsa_top on their release 1.3 configurations, also in one `make signoff` from a clean checkout (3 hours 13 minutes); releases 1.1 and 1.2 PASS under `--release` and again in one `make signoff` | 50, 51; 27, 41, 42 |
+| sign-off | SIGNOFF PASS at every level | release 1.4: SIGNOFF PASS at tsa_lane_1_3 and tsa_estimator_1_3; the top's run was stopped with 26 checks passed, rebuilt and antenna not applicable, and drc, mutants, levels, goals, faults and record still running; release 1.3: SIGNOFF PASS at every level (runs 50, 51) | 52; 50, 51 |
 
 Release 1.1's figures beside release 1.2's are given in runs/release_1_2.rst, section 5, and release 1.2's beside release 1.3's, with the ECO's goals, in runs/release_1_3.rst, section 2.2.
 
@@ -46,8 +46,13 @@ The releases are listed below with the commit and run that made each.
 | 1.1 | cce2bc8 | 27, rebuilt by runs 28, 40 and 42 | the first chain input's channel wire at double width and spacing, and every level built from committed files into an empty build folder (runs/clean_build.rst) | SIGNOFF PASS at every level under `--release`, all own checks passed |
 | 1.2 | 3f6a25f (ECO), 5703c2f (signed off) | 41, and 42 at 5703c2f | the LAST0 and LAST1 registers, added as a functional ECO on release 1.1's routed top (runs/release_1_2.rst) | SIGNOFF PASS on the ECO configuration, also under `--release`, all own checks passed |
 | 1.3 | 572effe (ECO), 1b142c1 (signed off) | 50, and 51 at 1b142c1 | 400, 300 and 189 spare and tie cells in the lane, the estimator and the top for metal-only changes, every release wire kept (*Reader Skew Aligner: Release 1.3*, runs/release_1_3.rst) | SIGNOFF PASS at tsa_lane, tsa_estimator and tsa_top on the release 1.3 configurations, all own checks passed, on run 41's build (run 50) and in one `make signoff` from a clean checkout (run 51) |
+| 1.4 | 282ac33 (RTL), 9fddff2 (signed off) | 52 | the AHB bridge mend: no transfer answered with ERROR takes effect after a short core reset, a core reset with clk_core stopped gives ERROR instead of hanging the bus, and a write queued behind the previous handshake lands through hresetn; the top built again from the RTL, which now holds release 1.2's registers, and spared as in release 1.3; the partitions are release 1.3's (runs/release_1_4.rst) | SIGNOFF PASS at tsa_lane_1_3 and tsa_estimator_1_3 (run 52); tsa_top_1_4 not yet signed off: its third sign-off run had passed 26 checks, gatesim among them, when it was stopped with drc and mutants running |
+
+Releases 1.1, 1.2 and 1.3 carry the three bridge faults that release 1.4 mends (runs/release_1_4.rst, section 1); the top bench's core_reset_error, core_reset_stopped and ahb_reset_queued runs fail on their RTL.
 
 Release 1.2's `--release` run was made at commit a2e1626 on run 41's build, and commit 5703c2f records it. Run 42 is one `make signoff` at 5703c2f from a fresh clone into an empty build folder, which built both releases and gave SIGNOFF PASS at the lane, the estimator, the top and the ECO configuration. Run 51 is one `make signoff` at 1b142c1 in the same way: it built the chain from the RTL to release 1.3 in 3 hours 13 minutes on this 15-core machine and gave SIGNOFF PASS at the three release 1.3 configurations, with every own check passing and every recorded figure equal to run 50's (runs/release_1_3.rst, section 2.4).
+
+Releases 1.1 to 1.3 are built by the make targets of commit c31b718: the release 1.2 ECO (eco/, `make eco-final`, signoff/tsa_top_eco.toml, designs/tsa_top_eco.json) and the release 1.3 top (signoff/tsa_top_1_3.toml) stay in the tree as their record but are no longer built or run in CI, because the sources now hold the ECO's patch and the bridge mend. `git checkout c31b718 && make signoff SIGNOFF_RELEASES="1.1 1.2 1.3"` builds and signs them off.
 
 ## 3. Closed and Open
 
@@ -86,21 +91,34 @@ The following is closed for release 1.3:
 - the spare-cell list of the hand-off, with each spare input's place in its tie tree and each spare flop's allowed clock leaf (*Integration Notes*, section 7)
 - the spare flops (32 in each lane, 24 in the estimator, 14 in the top's own logic) stay out of the scan chains with their clock, D, SI and SE tied low; every chain keeps its length, and scan shift counts the spares apart
 
+The following is closed for release 1.4:
+
+- the mend of the three bridge faults in the slave, the bridge and the reset control: the hclk flag released from the core side's open flag, the core side opening only after the hclk side has taken the reset with its request low, and a one-entry queue that keeps a waiting transfer through hresetn (*Ports and Registers*, section 2, and *Top Level*, sections 3 and 9, with the new bound on the first transfer served after a core reset)
+- a top bench run for each fault (core_reset_error, core_reset_stopped, ahb_reset_queued), each seen to fail on the RTL before the mend, and the new bound in the core_reset, last_entry and first_access checks
+- the top built again from the RTL and spared by the release 1.3 stage, with the release 1.4 configuration (signoff/tsa_top_1_4.toml) and its frozen masks and goals, and the partitions of release 1.3 built again from the same sources
+- SIGNOFF PASS at tsa_lane_1_3 and tsa_estimator_1_3 in run 52, with the views against release 1.3's, the lane abstract, flat timing with the crossing table (runs/crossings_1_4.rst) and scan shift on the spared levels
+
 The following is open:
 
-- A plain `make signoff` signs off release 1.3 only (run 51: 3 hours 13 minutes). `SIGNOFF_RELEASES="1.1 1.2 1.3"` adds the sign-off and own checks of releases 1.1 and 1.2; that run has not been timed; from runs 42 and 51 it is estimated at 4 to 4.5 hours, under the 5-hour bound but close enough to it that the plain target leaves it out.
+- The top of release 1.4 is not yet signed off. Run 52's third sign-off run of tsa_top_1_4 (commit 9fddff2) passed lock, placement, grid, size, structure, frozen (21 items), equiv, design, parasitics, electrical, slack, corners, crossings, routing, lvs, constrained, clocks, exceptions, sdc, power, coverage, macros, ir, rtl, bench and gatesim (rebuilt and antenna not applicable), and was stopped at the end of the session with drc (47 of 100 windows) and mutants still running, so drc, mutants, levels, goals, faults and record have no verdict. `make spares-signoff-tsa_top` runs it again.
+- The top check on release 1.4 fails port_skew.clk_core.SS: 30.0 ps against the plan's 30 ps (rg_error[0] +30.0 ps, a scan-fed packer register -16.7 ps), within the specification's 45 ps; FF gives 28.0 ps. Its IR shares were not read, since they need the top's sign-off report.
+- `make handoff` has not been run on release 1.4's build, so its views, the top's spare-cell list and the top's through and clock-leaf counts have not been written (the partitions' lists are release 1.3's).
+- Release 1.4 has not been built by one `make signoff` from a clean checkout. Run 52 made the same steps with the make targets one after the other in a build folder that started empty (runs/release_1_4.rst, section 3).
+- In run 52's sign-off (commit 9fddff2) one mutant of the new logic survived the top bench: the bridge's queue registers loaded in every hclk cycle instead of only when a transfer is queued. Commit 2a6a51e extends ahb_reset_queued (new HWDATA while hresetn is low, a read right after it), which fails on a copy of the RTL with that one edit and passes on the RTL. The mutant check was not run again at that commit outside CI. A queue that took a new address or direction but kept its data would still pass at the bench's clocks.
+- The bridge's queue holds one transfer. A transfer accepted after hresetn that waits behind a queued one is dropped by a second hresetn during its wait (*Top Level*, section 3), and no test covers that case.
 - The estimator's two settings-return clusters spread to 38 and 60 um from their anchors, where the west pins' wiring leaves few free sites.
 
 The following was noticed and left alone:
 
-- The ECO reroutes every signal net, because routing only the changed nets left hundreds of M2 violations beside the new cells. Its bound on rerouted nets (9,672) is therefore the whole top's.
-- The ECO's setup repair only sizes new cells and swaps their threshold, because pin swaps, buffering, cloning and buffer removal stopped on pins of held release cells (ODB-0370, ODB-0373).
+- Release 1.2's ECO rerouted every signal net, because routing only the changed nets left hundreds of M2 violations beside the new cells, and its setup repair only sized new cells, because pin swaps, buffering, cloning and buffer removal stopped on pins of held release cells (ODB-0370, ODB-0373). Release 1.4 rebuilt the top instead.
+- A write that the core domain had already executed when a core reset arrives is also answered with ERROR. The same reset returns the register file and the phase tables to their reset values, so such a write leaves no effect; no test looks at that order of events.
+- The top's size table in *Top Level*, section 12, gives the trial synthesis of the first RTL, not the present logic; the signed-off count is in the table above.
 - The estimator's synthesized netlist differs between builds in cell names and order (the same 55,448 cells and the same count of every master), and the final .odb files of runs 40 and 42 differ from run 28's in the order of some internal id lists. Their netlists, DEFs, SPEF and GDS geometry are the same. Neither cause was looked into.
 - The partitions' views give setup and hold as scalars, so a slow slew at a partition pin shows only in flat timing, where it passes.
 - The lane's power figure comes from the first case of its own bench, not from the top's workload.
 - The router's own check (drt::check_drc) counts 282, 161 and 114 faults (end-of-line keep-out, metal and corner spacing) in the released lane, estimator and top themselves, which sign-off's drc does not count. The spare stage requires only that none lies at the tie wiring, and the release's faults were not looked into.
-- In the hand-off list, 25, 20 and 12 spare inputs of the lane, the estimator and the top are "through": their tie wire runs over the pin's own M2 shapes to the next pin, so such an input cannot be cut from its tie alone (*Integration Notes*, section 7).
-- The spare flops of the two log clusters, the log 1 read-data cluster and the packer 1 cluster (8 of the top's 14) have no hclk leaf within the leaf rules, so a metal-only change that needs an hclk flop there must take one from another cluster.
+- In release 1.3's hand-off lists, 25, 20 and 12 spare inputs of the lane, the estimator and the top are "through": their tie wire runs over the pin's own M2 shapes to the next pin, so such an input cannot be cut from its tie alone (*Integration Notes*, section 7).
+- In release 1.3's top, the spare flops of the two log clusters, the log 1 read-data cluster and the packer 1 cluster (8 of the 14) have no hclk leaf within the leaf rules, so a metal-only change that needs an hclk flop there must take one from another cluster.
 - Release 1.1's top keeps 4.6 ps of hold at FF, in sign-off and flat timing alike, and its worst slew (317.0 ps at a centre-bay repeater input) is 3 ps under the limit. Release 1.2 gives 5.3 ps and 315.1 ps.
 
 ## 4. Build and Test
@@ -111,25 +129,22 @@ The make targets are listed below.
 
 | command | what it does |
 |---|---|
-| `make test` | the test command that CI runs: bench and coverage at every level and of the ECO configuration, the mutants of every level and of the ECO configuration, the unit benches and proofs (`make units`), the lane through global placement with its floorplan and report checks, and early sign-off of every level |
+| `make test` | the test command that CI runs: bench and coverage at every level, the mutants of every level, the unit benches and proofs (`make units`), the lane through global placement with its floorplan and report checks, early sign-off of every level, and the lock and design checks of the release 1.4 configurations |
 | `make place LEVEL=tsa_lane` | one level through a stage (synth, floorplan, gp, place, cts, route, eco, final, abstract) |
 | `make check LEVEL=tsa_top` | the project's own floorplan and target checks of a placed level, and at the top also the port register skew at SS and FF and the IR shares |
 | `make check-abstract-tsa_lane` | the lane abstract in all four positions of the top |
 | `make flat` | flat timing of the routed levels in both modes at SS and FF, with the slew at every partition input, the scan_en switch in shift mode and the crossing table |
 | `make scan` | every scan chain of every final netlist, traced and shifted, with the lane compare |
 | `make units` | the unit benches of the lane (with the loop-latency probe), the estimator and the top, the lane proof, the four-state check, the mutant equivalence proofs, the scan and flat-timing cases (tied spare flops among them), the hand-off and spare-stage cases |
-| `make signoff` | every level to GDS, the release 1.2 ECO and the release 1.3 spares at every level, then release 1.3's sign-off at every level with every own check (views, lane abstract, top check, flat timing, scan, unit benches). `SIGNOFF_RELEASES="1.1 1.2 1.3"` signs off releases 1.1 and 1.2 as well with their own checks. It fails at the end if any step failed, and `SIGNOFF_FLAGS="--record -j 4"` records the figures |
-| `make spares` | the release 1.3 spare-cell stage of every level on the release databases (`make spares-tsa_lane` and so on), with the partitions' views written again into build/LEVEL_1_3 |
-| `make spares-signoff` | `signoff run` on the three release 1.3 configurations and the top check on the spared top; `make spares-views`, `spares-check-abstract`, `spares-flat`, `spares-scan` and `spares-picture-LEVEL` give the other own checks and the pictures |
-| `make eco-final` | the release 1.2 ECO on the release 1.1 top that the stages above build: the patch in eco/ applied to a copy of the sources (`make eco-source`), the patched top synthesized with the release settings (`make eco-synth`), the ECO on the routed database (`make eco-route`) and the finishing steps |
-| `make eco-signoff` | `signoff run signoff/tsa_top_eco.toml` and the top check on the ECO'd top. `make eco-flat`, `make eco-scan` and `make eco-units` give its flat timing with the crossing table, its scan shift and the top's unit benches and four-state check on the patched sources |
-| `make eco-picture` | the ECO'd top's changed region with the ECO's cells highlighted, copied to runs/pictures/tsa_top_eco_region.png |
-| `make handoff` | the hand-off views, flat reports and pin order of the releases that SIGNOFF_RELEASES names, into build/handoff, build/handoff_1_2 and build/handoff_1_3, the last with the spare-cell lists (*Integration Notes*) |
+| `make signoff` | every level to GDS and the spares at every level, then release 1.4's sign-off (tsa_lane_1_3, tsa_estimator_1_3, tsa_top_1_4) with every own check (views, lane abstract, top check, flat timing, scan, unit benches). It fails at the end if any step failed, and `SIGNOFF_FLAGS="--record -j 4"` records the figures |
+| `make spares` | the spare-cell stage of every level on its final database (`make spares-tsa_lane` and so on), into build/tsa_lane_1_3, build/tsa_estimator_1_3 and build/tsa_top_1_4, with the partitions' views written again there |
+| `make spares-signoff` | `signoff run` on the three release 1.4 configurations and the top check on the spared top; `make spares-views`, `spares-check-abstract`, `spares-flat`, `spares-scan` and `spares-picture-LEVEL` give the other own checks and the pictures |
+| `make handoff` | the hand-off views, flat reports, pin order and spare-cell lists of release 1.4 into build/handoff_1_4 (*Integration Notes*) |
 
 The eco stage repairs a routed database from its own extraction in the functional mode and keeps the repair only if no figure got worse. Thread counts are pinned per level in the Makefile, so a stage repeats exactly, and each stage reruns only when the content of its inputs changes. build/ holds every result and is never committed.
 
-CI took 1,405 s (23 minutes) as the landing run of commit f44a806, and 940 s (16 minutes) as that of commit 5703c2f; release 1.3 adds only the lock and design checks of its three configurations, about 20 s each. `.ci/run` in a fresh clone at commit a00114a took 19 minutes (16 of 16 steps passed) with the machine otherwise idle, at commit a38412d 27 minutes (16 of 16 steps passed), run at low priority beside run 51, and at commit a98b096 24 minutes, set by the mutants. At commit 301fa3c it measured 21 minutes (13 of 13 steps passed, beside run 40 on the same machine), set by the mutants of the ECO configuration (1,278 s) and of the top (1,218 s). At commit d79c3e6, with the machine otherwise idle, it measured 18 minutes.
+`.ci/run` in a fresh clone at commit 546240b, with release 1.4's test steps, took 38 minutes (14 of 14 steps passed), run at low priority beside run 52's sign-off and flat timing; the top's mutants (2,310 s) set it, since the top bench's new runs take about 17.5 s of processor time instead of 6.5 s. CI took 1,405 s (23 minutes) as the landing run of commit f44a806, and 940 s (16 minutes) as that of commit 5703c2f; release 1.3 adds only the lock and design checks of its three configurations, about 20 s each. `.ci/run` in a fresh clone at commit a00114a took 19 minutes (16 of 16 steps passed) with the machine otherwise idle, at commit a38412d 27 minutes (16 of 16 steps passed), run at low priority beside run 51, and at commit a98b096 24 minutes, set by the mutants. At commit 301fa3c it measured 21 minutes (13 of 13 steps passed, beside run 40 on the same machine), set by the mutants of the ECO configuration (1,278 s) and of the top (1,218 s). At commit d79c3e6, with the machine otherwise idle, it measured 18 minutes.
 
 ## 5. Source of the Figures
 
-The release 1.3 figures in this README are those of run 50, the spare-cell ECO at commit 572effe on run 41's build, whose own checks were run again with the fixes of commit f5ad67e and the next (runs/release_1_3.rst, section 3), and run 51 at commit 1b142c1 gave each of them again from a clean checkout (section 2.4 there). Release 1.2's top figures are those of run 41 (commit 3f6a25f), which run 42 gave again at commit 5703c2f. Figures that only release 1.1 measured are those of run 27 at commit cce2bc8 unless the table names another run. runs/README.rst lists every run, and the records in runs/ give the history of each.
+The release 1.4 figures in this README are those of run 52 (runs/release_1_4.rst, section 3): the top built from the RTL of commit 282ac33 with the flow of commit 9e3a765, spared, and signed off at commit 9fddff2, and the partitions of release 1.3 built again and signed off in the same run, whose figures equal those of runs 50 and 51. Release 1.3's figures are those of run 50 and run 51 (runs/release_1_3.rst), release 1.2's top figures those of run 41 (commit 3f6a25f), which run 42 gave again at commit 5703c2f. Figures that only release 1.1 measured are those of run 27 at commit cce2bc8 unless the table names another run. runs/README.rst lists every run, and the records in runs/ give the history of each.
