@@ -174,8 +174,8 @@ and stopped it:
 
 with grid, size, structure, equiv, design, parasitics, electrical,
 corners, constrained, clocks, exceptions, sdc, power, coverage and macros
-passed as well, 26 checks in all. drc had finished 47 of its 100 windows
-and the mutant check 16 of its 50 runs, and levels, goals, faults and
+passed as well, 26 checks in all. drc had finished 86 of its 100 windows
+and the mutant check 33 of its 50 runs, and levels, goals, faults and
 record had not run, so release 1.4's top has no verdict and runs/signoff.csv
 holds no release 1.4 row. The top check, run on the spared top before the
 third run, failed port_skew.clk_core.SS at 30.0 ps against the plan's 30

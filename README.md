@@ -100,7 +100,7 @@ The following is closed for release 1.4:
 
 The following is open:
 
-- The top of release 1.4 is not yet signed off. Run 52's third sign-off run of tsa_top_1_4 (commit 9fddff2) passed lock, placement, grid, size, structure, frozen (21 items), equiv, design, parasitics, electrical, slack, corners, crossings, routing, lvs, constrained, clocks, exceptions, sdc, power, coverage, macros, ir, rtl, bench and gatesim (rebuilt and antenna not applicable), and was stopped at the end of the session with drc (47 of 100 windows) and mutants still running, so drc, mutants, levels, goals, faults and record have no verdict. `make spares-signoff-tsa_top` runs it again.
+- The top of release 1.4 is not yet signed off. Run 52's third sign-off run of tsa_top_1_4 (commit 9fddff2) passed lock, placement, grid, size, structure, frozen (21 items), equiv, design, parasitics, electrical, slack, corners, crossings, routing, lvs, constrained, clocks, exceptions, sdc, power, coverage, macros, ir, rtl, bench and gatesim (rebuilt and antenna not applicable), and was stopped at the end of the session with drc (86 of 100 windows) and mutants (33 of 50 runs) still running, so drc, mutants, levels, goals, faults and record have no verdict. `make spares-signoff-tsa_top` runs it again.
 - The top check on release 1.4 fails port_skew.clk_core.SS: 30.0 ps against the plan's 30 ps (rg_error[0] +30.0 ps, a scan-fed packer register -16.7 ps), within the specification's 45 ps; FF gives 28.0 ps. Its IR shares were not read, since they need the top's sign-off report.
 - `make handoff` has not been run on release 1.4's build, so its views, the top's spare-cell list and the top's through and clock-leaf counts have not been written (the partitions' lists are release 1.3's).
 - Release 1.4 has not been built by one `make signoff` from a clean checkout. Run 52 made the same steps with the make targets one after the other in a build folder that started empty (runs/release_1_4.rst, section 3).
