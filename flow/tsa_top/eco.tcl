@@ -19,6 +19,114 @@ if {[info exists ::env(ECO_ROLE)] && $::env(ECO_ROLE) eq "repair" &&
 }
 
 # ----------------------------------------------------------------------------
+# Port register skew
+# ----------------------------------------------------------------------------
+# The top check holds every clk_core register on a port path within 30 ps
+# of the mean arrival at the top's own registers, at SS and FF. In run 52
+# the error and sequencer status registers behind rg_ were 27 to 30 ps late
+# (rg_error[0] +30.2 ps at SS). Their leaves sit in the top row at x 221 to
+# 243 um, fed by one tree buffer that the tree builder had left in the
+# column at x 288 um, so its BUFx8 drove 18 leaves over 50 to 66 um of wire
+# (88 ps of slew at the farthest leaf). Each tree buffer that feeds the leaf
+# of a clk_core port register more than 20 ps late at either corner, and
+# stands more than 20 um from the centroid of its loads, moves to that
+# centroid; placement estimates of that move gave the registers
+# 14 ps earlier at both corners. Its cell and its input and output nets
+# stay; only the wires of those two nets are routed again. The repair's
+# timing keeps the extracted wires of those nets, so the judge after the
+# repair is the first to time the move.
+proc ::eco_driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+    }
+    return ""
+}
+
+proc ::port_register_skew {} {
+    set block [ord::get_db_block]
+    set late_limit 20e-12
+    set reach [expr {20 * [$block getDbUnitsPerMicron]}]
+
+    # Port registers as the top check finds them: those that capture timed
+    # paths from the inputs, and those that launch into timed outputs
+    set sources {}
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] { lappend sources [get_full_name $source] }
+    }
+    set inputs [lmap port [all_inputs] {
+        if {[get_full_name $port] in $sources} continue
+        set port
+    }]
+    set port_pins {}
+    foreach end [find_timing_paths -from $inputs -path_delay max -group_path_count 1000000] {
+        if {[$end is_path_delay] || !([$end is_check] || [$end is_latch_check])} continue
+        dict set port_pins [get_full_name [[$end target_clk_path] pin]] 1
+    }
+    foreach end [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 1000000] {
+        if {![$end is_output_delay]} continue
+        foreach start [get_fanin -to [[$end path] pin] -flat -startpoints_only] {
+            dict set port_pins [get_full_name $start] 1
+        }
+    }
+
+    set registers [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk_core]
+    set means {}
+    foreach corner {slow fast} {
+        set values [lmap {pin corners} $registers {dict get $corners $corner}]
+        dict set means $corner [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    }
+
+    set feeders {}
+    dict for {pin corners} $registers {
+        set name [get_full_name $pin]
+        if {![dict exists $port_pins $name]} continue
+        set offsets [dict map {corner time} $corners { expr {$time - [dict get $means $corner]} }]
+        if {[tcl::mathfunc::max {*}[dict values $offsets]] <= $late_limit} continue
+        set leaf [::eco_driver_of [[sta::sta_to_db_pin $pin] getNet]]
+        if {$leaf eq "" || ![string match BUF* [[$leaf getMaster] getName]]} continue
+        set feeder [::eco_driver_of [[$leaf findITerm A] getNet]]
+        if {$feeder eq "" || ![string match clkbuf_* [$feeder getName]]} continue
+        dict set feeders [$feeder getName] $feeder
+        puts [format "ECO: %s %+.1f / %+.1f ps (SS / FF) from the mean, leaf %s, fed by %s" $name \
+            [expr {1e12 * [dict get $offsets slow]}] [expr {1e12 * [dict get $offsets fast]}] \
+            [$leaf getName] [$feeder getName]]
+    }
+
+    set moved 0
+    dict for {name feeder} $feeders {
+        set output [[$feeder findITerm Y] getNet]
+        set sx 0
+        set sy 0
+        set loads 0
+        foreach iterm [$output getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            lassign [[$iterm getInst] getLocation] x y
+            incr sx $x
+            incr sy $y
+            incr loads
+        }
+        set cx [expr {$sx / $loads}]
+        set cy [expr {$sy / $loads}]
+        lassign [$feeder getLocation] fx fy
+        set distance [expr {abs($cx - $fx) + abs($cy - $fy)}]
+        if {$distance <= $reach} {
+            puts "ECO: $name stands [microns $distance] um from its loads' centroid and stays"
+            continue
+        }
+        $feeder setLocation $cx $cy
+        $feeder setPlacementStatus PLACED
+        set ::locked [lsearch -all -inline -not -exact $::locked $feeder]
+        foreach net [list [[$feeder findITerm A] getNet] $output] {
+            set wire [$net getWire]
+            if {$wire ne "NULL"} { ::odb::dbWire_destroy_stock $wire }
+        }
+        incr moved
+        puts "ECO: $name moves [microns $distance] um to its $loads loads' centroid ([microns $cx], [microns $cy])"
+    }
+    puts "ECO: $moved tree buffers moved for port register skew"
+}
+
+# ----------------------------------------------------------------------------
 # Slew
 # ----------------------------------------------------------------------------
 # At the top the stock repair_design legalized its buffers far from their
@@ -34,6 +142,8 @@ if {[info exists ::env(ECO_ROLE)] && $::env(ECO_ROLE) eq "repair" &&
     [info commands ::repair_design_stock] eq ""} {
     rename ::repair_design ::repair_design_stock
     proc ::repair_design {args} {
+        ::port_register_skew
+
         sta::redirect_string_begin
         report_check_types -max_slew -violators
         set text [sta::redirect_string_end]
