@@ -32,14 +32,41 @@ if {[info exists ::env(ECO_ROLE)] && $::env(ECO_ROLE) eq "repair" &&
 # stands more than 20 um from the centroid of its loads, moves to that
 # centroid; placement estimates of that move gave the registers
 # 14 ps earlier at both corners. Its cell and its input and output nets
-# stay; only the wires of those two nets are routed again. The repair's
-# timing keeps the extracted wires of those nets, so the judge after the
-# repair is the first to time the move.
+# stay; only the wires of those two nets are routed again. The hold repair
+# that follows must see the move: kept with their extracted wires, the two
+# nets timed as before it, and run 53's first ECO left hold at -8.8 ps at
+# FF and was dropped.
 proc ::eco_driver_of {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} { return [$iterm getInst] }
     }
     return ""
+}
+
+# Wire capacitance of a net in the session's unit (fF), as timed
+proc ::eco_wire_cap {net} {
+    sta::redirect_string_begin
+    report_net -digits 4 [$net getName]
+    set text [sta::redirect_string_end]
+    if {![regexp {Wire capacitance: ([0-9.]+)} $text -> cap]} {
+        error "eco.tcl: no wire capacitance in the report of [$net getName]"
+    }
+    return $cap
+}
+
+# Half perimeter of a net's pins' bounding box in um
+proc ::eco_span {net} {
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        lassign [$iterm getAvgXY] found x y
+        if {!$found} { lassign [[$iterm getInst] getLocation] x y }
+        lappend xs $x
+        lappend ys $y
+    }
+    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
+                    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    return [expr {max(1.0, double($span) / [[ord::get_db_block] getDbUnitsPerMicron])}]
 }
 
 proc ::port_register_skew {} {
@@ -113,12 +140,25 @@ proc ::port_register_skew {} {
             puts "ECO: $name stands [microns $distance] um from its loads' centroid and stays"
             continue
         }
+        set nets [list [[$feeder findITerm A] getNet] $output]
+        set per_um [lmap net $nets { expr {[::eco_wire_cap $net] / [::eco_span $net]} }]
         $feeder setLocation $cx $cy
         $feeder setPlacementStatus PLACED
         set ::locked [lsearch -all -inline -not -exact $::locked $feeder]
-        foreach net [list [[$feeder findITerm A] getNet] $output] {
+        foreach net $nets cap $per_um term {A Y} {
             set wire [$net getWire]
             if {$wire ne "NULL"} { ::odb::dbWire_destroy_stock $wire }
+            # Joined again, the net drops its extracted parasitics, and its
+            # wire capacitance is estimated from its new span at the
+            # capacitance per um that extraction gave it before the move.
+            # Without resistance the subtree times a little early, which
+            # errs on the safe side for the hold repair that follows.
+            set iterm [$feeder findITerm $term]
+            $iterm disconnect
+            $iterm connect $net
+            set estimate [expr {$cap * [::eco_span $net]}]
+            set_load $estimate [get_nets [$net getName]]
+            puts [format "ECO: %s estimated at %.2f fF of wire (%.3f fF/um)" [$net getName] $estimate $cap]
         }
         incr moved
         puts "ECO: $name moves [microns $distance] um to its $loads loads' centroid ([microns $cx], [microns $cy])"
