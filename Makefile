@@ -448,7 +448,7 @@ spares-signoff-%: spares-%
 
 spares-check-top:
 	mkdir -p build/signoff/levels_1_4
-	for level in $(LEVELS); do ln -sfn ../$(SPARED.$$level) build/signoff/levels_1_4/$$level; done
+	$(foreach level,$(LEVELS),ln -sfn ../$(SPARED.$(level)) build/signoff/levels_1_4/$(level);)
 	$(call spare_orfs,tsa_top) PLACED_ODB=build/tsa_top_1_4/results/6_final.odb \
 	    SIGNOFF_REPORTS=build/signoff/levels_1_4 \
 	    RUN_SCRIPT=scripts/check_top.tcl RUN_LOG_NAME_STEM=check_top run
