@@ -2146,8 +2146,9 @@ task automatic align_hclk(input real fraction);
     hclk_pause_ns = (shift - $floor(shift)) * core_step_ns;
 endtask
 
-// Returns at H, the hclk edge that samples an address phase to address
-task automatic wait_address_phase(input logic [11:0] address, output bit found);
+// Returns at the falling hclk edge before H, the edge that samples an
+// address phase to address
+task automatic wait_address_cycle(input logic [11:0] address, output bit found);
     int waited;
     waited = 0;
     do begin
@@ -2157,7 +2158,12 @@ task automatic wait_address_phase(input logic [11:0] address, output bit found);
     found = (waited <= AHB_TIMEOUT);
     if (!found)
         fail($sformatf("bench: no address phase to 0x%03h was sampled", address));
-    else
+endtask
+
+// Returns at H
+task automatic wait_address_phase(input logic [11:0] address, output bit found);
+    wait_address_cycle(address, found);
+    if (found)
         @(posedge hclk);
 endtask
 
@@ -2397,19 +2403,30 @@ endtask
 // ahb_reset_queued
 // ============================================================================
 
-localparam logic [31:0] QUEUED_RATE  = 32'h808;
-localparam logic [31:0] RESET_HWDATA = ~QUEUED_RATE;
+localparam logic [31:0] QUEUED_RATE   = 32'h808;
+localparam logic [31:0] RESET_HWDATA  = ~QUEUED_RATE;
+localparam int          RESTART_EDGES = 6;        // hclk edges of the LOCK read before clk_core runs
 
-// ACQUIRE then RATE back to back. With reset_from above zero, hresetn holds
-// the slave in reset at hclk edges H + reset_from and the one after, where H
-// samples the RATE address phase. hresetn changes after the master's drive
-// point, as a synchronous reset would, so the master still drives the RATE
-// write data in the first data-phase cycle. From the first edge in reset the
-// master drives other HWDATA, and it reads ACQUIRE in the first cycle after
+// hresetn holds the slave in reset at hclk edges H + reset_from and the one
+// after, where H samples the RATE address phase. Called at H. hresetn
+// changes after the master's drive point, as a synchronous reset would, so
+// the master still drives the RATE write data in the first data-phase
+// cycle. From the first edge in reset the master drives other HWDATA.
+task automatic reset_behind_rate(input int reset_from);
+    repeat (reset_from - 1) @(posedge hclk);
+    #(DRIVE_SKEW + 0.1) hresetn = 1'b0;
+    ahb_next_edge();
+    ahb_hwdata = RESET_HWDATA;
+    @(posedge hclk);
+    #(DRIVE_SKEW + 0.1) hresetn = 1'b1;
+endtask
+
+// ACQUIRE then RATE back to back, with hresetn from H + reset_from when
+// reset_from is above zero, and a read of ACQUIRE in the first cycle after
 // hresetn. RATE may still wait in the queue through both, and must keep its
-// own address and data. At the bench's clocks the queue is launched by the
-// edge after the read is sampled, so only the HWDATA driven in reset can
-// reach a queue that loads out of turn.
+// own address and data. At both clock settings the queue is launched by the
+// edge after the read is sampled at the latest, so only the HWDATA driven in
+// reset can reach a queue that loads out of turn here.
 task automatic queued_pair(input real fraction, input logic [31:0] acquire, input int reset_from);
     bit found;
     reg_write(ADDR_RATE, 32'h0);
@@ -2421,14 +2438,8 @@ task automatic queued_pair(input real fraction, input logic [31:0] acquire, inpu
         ahb_run(2, 1'b1);
         if (reset_from > 0) begin
             wait_address_phase(ADDR_RATE, found);
-            if (found) begin
-                repeat (reset_from - 1) @(posedge hclk);
-                #(DRIVE_SKEW + 0.1) hresetn = 1'b0;
-                ahb_next_edge();
-                ahb_hwdata = RESET_HWDATA;
-                @(posedge hclk);
-                #(DRIVE_SKEW + 0.1) hresetn = 1'b1;
-            end
+            if (found)
+                reset_behind_rate(reset_from);
         end
     join
 
@@ -2439,11 +2450,54 @@ task automatic queued_pair(input real fraction, input logic [31:0] acquire, inpu
     end
 endtask
 
+// The same pair with clk_core stopped half an hclk period before H, just
+// after the ACQUIRE request falls. The core side needs three clk_core edges
+// to drop its acknowledge, more than fit in half an hclk period at these
+// clocks, so RATE stays queued. The master reads LOCK in the first cycle
+// after hresetn, and clk_core runs again RESTART_EDGES hclk edges later. A
+// queue that took the LOCK address would write RATE's data to LOCK.
+task automatic stopped_pair(input real fraction, input logic [31:0] acquire, input logic [31:0] lock,
+                            input int reset_from, output bit found, output real restart_ns);
+    reg_write(ADDR_RATE, 32'h0);
+    reg_write(ADDR_LOCK, lock);
+    align_hclk(fraction);
+    #(DRIVE_SKEW);
+    xfer_set(0, 1'b1, ADDR_ACQUIRE, acquire);
+    xfer_set(1, 1'b1, ADDR_RATE, QUEUED_RATE);
+    fork
+        ahb_run(2, 1'b1);
+        begin
+            wait_address_cycle(ADDR_RATE, found);
+            if (found) begin
+                core_clock_on = 1'b0;
+                @(posedge hclk);
+                reset_behind_rate(reset_from);
+            end
+        end
+    join
+    if (!found)
+        return;
+
+    // LOCK read behind the queue, then clk_core restarts
+    xfer_set(0, 1'b0, ADDR_LOCK, 32'h0);
+    fork
+        ahb_run(1, 1'b1);
+        begin
+            wait_hclk(RESTART_EDGES);
+            restart_ns    = $realtime;
+            core_clock_on = 1'b1;
+        end
+    join
+endtask
+
 task automatic run_ahb_reset_queued();
     real         phases [3] = '{0.1, 0.45, 0.8};
     logic [31:0] acquire;
+    logic [31:0] lock;
     int          waits;
     int          trial;
+    bit          found;
+    real         restart_ns;
     string       where;
     reset_all();
     quiet_readers();
@@ -2466,6 +2520,27 @@ task automatic run_ahb_reset_queued();
                                    response_name(xfer_resp[0]), xfer_rdata[0], acquire, where));
                 reg_expect(ADDR_ACQUIRE, acquire, $sformatf("ACQUIRE written before hresetn, %s", where));
                 reg_expect(ADDR_RATE, QUEUED_RATE, $sformatf("RATE written behind ACQUIRE, %s", where));
+            end
+
+            // RATE held in the queue while LOCK is sampled
+            for (int from = 1; from <= 3; from++) begin
+                acquire = 32'h200 + 32'(trial);
+                lock    = 32'h40 + 32'(trial);
+                trial   = trial + 1;
+                stopped_pair(phases[p], acquire, lock, from, found, restart_ns);
+                if (!found)
+                    continue;
+                where = $sformatf("clk_core stopped before H, hresetn from H + %0d, hclk %0.3f ns, clk_core phase %0.2f",
+                                  from, hclk_period_ns, phases[p]);
+                if (xfer_resp[0] != RESP_OKAY || xfer_rdata[0] !== lock)
+                    fail($sformatf("LOCK read behind the queued RATE write ended with %s and 0x%08h, expected OKAY and 0x%08h, %s",
+                                   response_name(xfer_resp[0]), xfer_rdata[0], lock, where));
+                if (xfer_end_ns[0] < restart_ns)
+                    fail($sformatf("LOCK read ended at %0.3f ns, before clk_core restarted at %0.3f ns, %s",
+                                   xfer_end_ns[0], restart_ns, where));
+                reg_expect(ADDR_ACQUIRE, acquire, $sformatf("ACQUIRE written before hresetn, %s", where));
+                reg_expect(ADDR_RATE, QUEUED_RATE, $sformatf("RATE queued through hresetn, %s", where));
+                reg_expect(ADDR_LOCK, lock, $sformatf("LOCK read behind the queue, %s", where));
             end
         end
     end
