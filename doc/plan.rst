@@ -525,7 +525,10 @@ of each early branch's first buffer until the three lie within 15 ps of the
 latest at SS. SRAM clock pins are hung on the register tree of their level.
 
 The port registers of each top interface sit on one branch within 30 ps of
-their mean arrival, since the budgets count from that mean. hclk enters on the
+their mean arrival, since the budgets count from that mean. The routed
+repair (the eco stage) moves each tree buffer that feeds the leaf of a port
+register more than 20 ps after the mean, and stands more than 20 um from
+its loads, to the centroid of those loads. hclk enters on the
 north edge and has its own small tree in the north part of the east region.
 Clock gates are instances of the clock gate wrapper, enabled in shift mode.
 
