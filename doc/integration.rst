@@ -88,10 +88,11 @@ are those of release 1.1. The views are written from the spared levels'
 folders (build/tsa_lane_1_3, build/tsa_estimator_1_3 and build/tsa_top_1_4)
 with their own sign-off outputs and flat timing (runs/crossings_1_4.rst),
 and the folder also holds the spare-cell list of section 7. Run 52 of
-runs/README.rst built release 1.4, and its flat timing gives a worst setup
-slack of +29.3 ps (func, SS) and a worst hold slack of +8.2 ps (func and
-shift, FF), with every flat path meeting timing in both modes at SS and FF.
-`make handoff` has not yet been run on that build.
+runs/README.rst built release 1.4, and run 53 repaired the top's port
+register skew on its routed database. The views of release 1.4 come from
+run 53's build. Its flat timing gives a worst setup slack of +29.3 ps (func,
+SS) and a worst hold slack of +8.2 ps (func and shift, FF), with every flat
+path meeting timing in both modes at SS and FF.
 
 Releases 1.1 to 1.3 carry the bridge faults that release 1.4 mends. Their
 views are written by `make handoff` at commit c31b718, into build/handoff,
@@ -163,7 +164,7 @@ mouth, where the wire takes about 10 ps. The falling edge lies 454.5 ps
 after the rising one because the constraints give clk_core a 50% duty
 cycle, which the converter's divide by two provides. Duty-cycle distortion
 on the way to the pin comes off these margins. The crossing table of the
-release 1.4 build (run 52) gives +224.5 ps of setup slack and +49.8 ps of
+release 1.4 build (run 53) gives +224.7 ps of setup slack and +49.8 ps of
 hold slack at the lanes' adc_sample pins, worst over SS and FF.
 
 3.3 Resets
@@ -300,18 +301,18 @@ points. The drop in the chip's grid up to the bumps is not included.
 
 The static drop limit is 3% per rail from the bumps, shared between the
 levels because their drops add. The shares and the worst rail of each level
-in the release 1.4 build (run 52) are given below.
+in the release 1.4 build (run 53) are given below.
 
 =====================  =====  ===================
 level                  share  drop, worst rail
 =====================  =====  ===================
-tsa_top                2.0%   1.29%
+tsa_top                2.0%   1.28%
 tsa_lane, each         1.0%   0.660%
 tsa_estimator          1.0%   0.217%
-lane and top together  3.0%   1.95%
+lane and top together  3.0%   1.94%
 =====================  =====  ===================
 
-The block takes 78.56 mW on the testbench's workload at TT, all levels
+The block takes 78.81 mW on the testbench's workload at TT, all levels
 included. The estimator takes 4.43 mW on the same workload, and a lane
 14.14 mW on the first case of its own bench (rate 1.00 with two loads). The activity comes from a simulation without
 cell delays, and glitch power is left out. The SRAMs are counted at the
@@ -416,8 +417,9 @@ README.txt            the columns and rules of this section
 The lists of release 1.3 were written from run 50's build, and run 51's
 build from a clean checkout gave the same lists. Of the tied inputs, 25 in
 the lane, 20 in the estimator and 12 at the top are through, and the rest
-are leaves. Release 1.4 keeps the partitions' lists; its top's list has not
-been written yet.
+are leaves. Release 1.4's lists were written from run 53's build. The
+partitions give the same counts, and 5 of the top's 432 spare inputs are
+through.
 
 Locations are in um in the level's own coordinates and give the placement
 point (the lower left corner of the placed cell) and the orientation, as in

@@ -82,6 +82,7 @@ run    commit      level          stage reached   WNS (ps)  TNS (ps)   hold    o
 51     1b142c1     all levels     sign-off        +66.6     0          +5.3    .         0      1,252
        1.3
 52     9fddff2     all levels     sign-off        +85.8     0          +8.9    0         .      .
+53     f2d0eb1     tsa_top 1.4    sign-off        +86.9     0          +9.0    0         0      1,280
        1.4
 =====  ==========  =============  ==============  ========  =========  ======  ========  =====  ===========
 
@@ -166,7 +167,11 @@ run 50's (runs/release_1_3.rst, section 2.4). Run 52 built release 1.4, the
 top built again from the mended RTL and the partitions of release 1.3, from
 an empty build folder with the make targets started one after the other
 (runs/release_1_4.rst); its figures are the top's, read from its third
-sign-off run, which was stopped before drc finished.
+sign-off run, which was stopped before drc finished. That run, repeated at
+commit 6a98eb2 on the same build, gave SIGNOFF PASS. Run 53 ran the top's
+eco stage again on run 52's routed top with the port register skew repair
+of commit 1fc27da, spared it, and signed it off at commit f2d0eb1; its
+figures are sign-off's, with the area of the top's own cells.
 
 2. Records
 ==========
@@ -191,6 +196,6 @@ crossings.rst                               the crossing table of the release ru
 release_1_3.rst                             runs 43 to 51, the release 1.3 spare cells
 crossings_1_2.rst                           the crossing table of the ECO'd top (run 41), generated
 crossings_1_3.rst                           the crossing table of the spared levels (run 50), generated
-release_1_4.rst                             run 52, the bridge mend and the top built again
-crossings_1_4.rst                           the crossing table of release 1.4 (run 52), generated
+release_1_4.rst                             runs 52 and 53, the bridge mend and the top built again
+crossings_1_4.rst                           the crossing table of release 1.4 (run 53), generated
 ==========================================  ==========================================================

@@ -1,5 +1,5 @@
 .. ===========================================================================
-.. release_1_4.rst : run 52, the bridge mend and the top built again
+.. release_1_4.rst : runs 52 and 53, the bridge mend and the top built again
 .. ===========================================================================
 
 ======================================
@@ -13,7 +13,9 @@ holds release 1.2's registers as well, and was given its spares by the same
 stage as release 1.3. The partitions are those of release 1.3, built again
 from the same sources and signed off on their release 1.3 configurations.
 Run 52 is that build, made with the make targets of commit 9e3a765 and the
-RTL of commit 282ac33 in a build folder that started empty.
+RTL of commit 282ac33 in a build folder that started empty. Run 53 repaired
+the top's port register skew on run 52's routed database and signed off
+the result.
 
 1. Faults and Mend
 ==================
@@ -104,8 +106,22 @@ therefore has the master drive new write data from the first edge with
 hresetn low and read ACQUIRE right after hresetn. On a copy of the RTL with
 that one edit the test failed in seven trials (at hclk 0.909 ns: RATE reads
 0x7f7, expected 0x808), and it passes on the RTL, where the top bench
-passed all 12 runs with 98.7% line and 98.0% branch coverage. A queue that
-took a new address or direction but kept its data would still pass.
+passed all 12 runs with 98.7% line and 98.0% branch coverage.
+
+Sign-off on run 52's top (section 4) still left mutant 25 as a survivor in
+the logic of the queue's held address alone. With both clocks running at
+the bench's settings, the queued write is launched at H+2 (hclk 400 MHz) or
+H+4 (hclk at the clk_core frequency), before or just after the next address
+phase is sampled, so a queue that follows the slave's address never sends a
+queued write elsewhere. ahb_reset_queued therefore gained 18 trials (commit
+b1e10ba): clk_core stops half an hclk period before the RATE address phase
+is sampled, so RATE stays queued, hresetn is pulsed from H+1, H+2 or H+3,
+LOCK is read in the first cycle after it, and clk_core runs again six hclk
+edges later. The LOCK read must end OKAY with LOCK's value after clk_core
+restarts, and ACQUIRE, RATE and LOCK must then read as written. On a copy
+of the RTL with only the held address loaded in every cycle, all 18 trials
+failed (LOCK read 0x00000008, expected 0x00000046, and RATE 0); on the RTL
+the bench passed 16 of 16 items, with the top's runs taking 18.0 s in all.
 
 3. Run 52
 =========
@@ -199,3 +215,94 @@ flat setup, func, SS and FF         +28.2, +133.3   +29.3, +143.6
 flat hold, func, SS and FF          +23.4, +5.3     +27.5, +8.2
 port register skew, SS and FF       20.4, 18.9 ps   30.0, 28.0 ps
 ==================================  ==============  ==============
+
+4. Run 53
+=========
+
+Run 52's third sign-off run was started again at commit 6a98eb2 on the same
+build and gave SIGNOFF PASS at tsa_top_1_4 (30 checks passed, drc over 100
+windows with no marker outside the stock blocks' rules, mutants 96.7% and
+95.0%). Two mutants survived: the packer's clear_q reset constant, proved
+equivalent (*Design Review*, case C13), and mutant 25 of the new logic, the
+condition of the bridge's queue load stuck at 1 in the logic of its held
+address alone. The top check still failed its port register skew at SS, so
+run 53 mends the skew on the routed top and signs off the result.
+
+The late port registers were the error and status registers behind rg_,
+27 to 30 ps after the mean at SS. They lie on leaves of one tree buffer,
+clkbuf_4_11__f, which the tree builder had left in the buffer column at x
+288 um while its 18 leaves stand in the top row at x 221 to 243 um, so its
+BUFx8 drove 50 to 66 um of wire (88 ps of slew at the farthest leaf). The
+top's eco stage now moves each tree buffer that feeds the leaf of a port
+register more than 20 ps late, and stands more than 20 um from its loads,
+to their centroid (commit 653d2b3). The first ECO with the move left hold
+at -8.8 ps at FF and was dropped, because the hold repair timed the moved
+buffer's nets with their extracted wires from before the move. Those nets
+are now joined again, which drops their parasitics, and their wire
+capacitance is estimated from the new span (commit 1fc27da). The hold
+repair then saw 72 endpoints, scan inputs behind the moved subtree, and
+inserted 70 hold buffers.
+
+.. code-block:: text
+
+    ECO: clkbuf_4_11__f_clk_core_top moves 62.133 um to its 18 loads' centroid (233.982, 147.885)
+    ECO: 87 cells new, resized or moved, 87 of them need routing
+    before   setup    134.4 ps  hold      2.9 ps  slew     1  capacitance     0
+    after    setup    132.8 ps  hold      9.0 ps  slew     0  capacitance     0
+
+The final, spare and check stages then ran on the repaired top with the
+targets of commit 5599c44. The spare stage placed the same 189 cells and
+16 tie nets. The top check passed its 16 items once its links to the
+spared levels' sign-off reports were mended (commit 5599c44). Flat timing
+passed in all four sessions, the crossing table passed its 175 ports, and
+scan shift passed every chain.
+
+The spared top was signed off twice. The first run, with the bench of
+commit 6a98eb2, gave SIGNOFF PASS with mutant 25 still surviving. The
+second, at commit f2d0eb1 with the new queue trials (section 2) and
+--record, started at 18:38 and gave:
+
+.. code-block:: text
+
+    PASS  frozen       21 of 21 items passed
+    PASS  slack        45 of 45 items passed
+    PASS  crossings    8 of 8 items passed
+    PASS  bench        16 of 16 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  drc          3 of 3 items passed, 4793 s
+    PASS  mutants      2 of 2 items passed, 4875 s
+            note: survivor 98 (control): rtl/top/tsa_packer.v:119: bit 0 of a constant inverted in 'if (!core_rst_n) begin', in the logic of u_packer0.clear_q
+    PASS  goals        10 of 10 items passed
+    SIGNOFF PASS tsa_top_1_4: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+Mutant 25 is caught, so the general draw is 30 of 30, and the one control
+survivor is the packer's clear_q constant that *Design Review*, case C13,
+proves equivalent. The top check passed again with the top's report in
+place (IR shares 1.937% on VDD and 1.808% on VSS against 3%), and `make
+handoff` wrote the views and spare-cell lists of release 1.4 from this
+build (HANDOFF PASS). CI (.ci/run in a fresh clone at f2d0eb1) passed its
+14 steps in 35 minutes.
+
+The table compares the top's figures with run 52's, each from sign-off's
+report except the port register skew (top check) and flat timing.
+
+==================================  ==============  ===================
+figure                              run 52          run 53
+==================================  ==============  ===================
+setup slack, func, SS               +85.8 ps        +86.9 ps
+hold slack, func, SS                +28.8 ps        +29.5 ps
+hold slack, func and shift, FF      +8.9 ps         +9.0 ps
+worst slew, SS                      312.4 ps        312.3 ps
+clock skew, SS                      53.0 ps         46.5 ps
+static IR drop, worst rail          1.29%           1.28%
+port register skew, SS and FF       30.0, 28.0 ps   19.7, 17.1 ps
+latest port register                rg_error[0]     u_sequencer1.gate_q
+flat setup, func, SS and FF         +29.3, +143.6   +29.3, +143.4
+flat hold, func, SS and FF          +27.5, +8.2     +27.5, +8.2
+top's own cells, placed             9,117           9,186
+mutants, general and control        29/30, 19/20    30/30, 19/20
+==================================  ==============  ===================
+
+Not run: one make signoff from a clean checkout of release 1.4, and the
+mutant check with more than one worker.
+

@@ -85,6 +85,22 @@ tsa_top_1_3,setup_slack_ns,0.066638
 tsa_top_1_3,synth_cells,6642
 tsa_top_1_3,timed_endpoints,6766
 tsa_top_1_3,wire_length_um,142232
+tsa_top_1_4,bench_lane_samples_per_cycle,1.9998
+tsa_top_1_4,bench_settings_latency_contended_cycles,69
+tsa_top_1_4,bench_settings_latency_cycles,63
+tsa_top_1_4,cell_area_um2,1280.12
+tsa_top_1_4,core_area_um2,43455.1
+tsa_top_1_4,die_area_um2,45300.5
+tsa_top_1_4,excepted_endpoints,306
+tsa_top_1_4,exceptions,8
+tsa_top_1_4,hold_slack_ns,0.008973
+tsa_top_1_4,max_delays_ns,10.909
+tsa_top_1_4,period_ns,0.909
+tsa_top_1_4,power_mw,78.8147
+tsa_top_1_4,setup_slack_ns,0.086911
+tsa_top_1_4,synth_cells,6813
+tsa_top_1_4,timed_endpoints,6914
+tsa_top_1_4,wire_length_um,133625
 tsa_top_eco,bench_lane_samples_per_cycle,1.9998
 tsa_top_eco,bench_settings_latency_contended_cycles,69
 tsa_top_eco,bench_settings_latency_cycles,63

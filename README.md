@@ -4,35 +4,35 @@ The reader skew aligner sits between the converter and the two-dimensional equal
 
 ![Top level, routed](runs/pictures/tsa_top_1_4_routed.png)
 
-The picture shows the routed and spared top of release 1.4 (run 52) with its supply mesh. The die is 301.0 x 150.5 um, with the four lanes in a 2 x 2 array (south row mirrored), the estimator east of them, and the top's own logic and the two skew logs at the east edge.
+The picture shows the routed and spared top of release 1.4 (run 53) with its supply mesh. The die is 301.0 x 150.5 um, with the four lanes in a 2 x 2 array (south row mirrored), the estimator east of them, and the top's own logic and the two skew logs at the east edge.
 
 ## 1. Targets and Results
 
-The specification's targets are set against the measured figures of release 1.4, the current release, in the table below. The top's timing, slew, skew, IR drop and sign-off figures come from run 52, which built release 1.4 (commit 9fddff2); the partitions are those of release 1.3, built again in run 52 and signed off on their release 1.3 configurations with the figures of runs 50 and 51. Size and utilization are given without the spares, as the releases before measured them, and the spares add 400, 300 and 189 cells to the lane, the estimator and the top (runs/release_1_3.rst, section 2.2). A figure that only release 1.1 measured is given with the run that made it. Figures that rest on the SRAMs' typical-only views carry a 10% derate and are estimates in that sense. Power and IR drop count the SRAMs at the specification's figures and are estimates as well.
+The specification's targets are set against the measured figures of release 1.4, the current release, in the table below. The top's timing, slew, skew, IR drop and sign-off figures come from run 53, which repaired the port register skew of run 52's routed top (commit 1fc27da) and signed it off at commit f2d0eb1; the partitions are those of release 1.3, built again in run 52 and signed off on their release 1.3 configurations with the figures of runs 50 and 51. Size and utilization are given without the spares, as the releases before measured them, and the spares add 400, 300 and 189 cells to the lane, the estimator and the top (runs/release_1_3.rst, section 2.2). A figure that only release 1.1 measured is given with the run that made it. Figures that rest on the SRAMs' typical-only views carry a 10% derate and are estimates in that sense. Power and IR drop count the SRAMs at the specification's figures and are estimates as well.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock, SS, func | 1.1 GHz (909 ps) | setup slack: top +85.8 ps, lane +16.5 ps, estimator +17.9 ps, flat +29.3 ps at SS and +143.6 ps at FF | 52 |
-| hold, SS and FF | met | top +28.8 ps (SS) and +8.9 ps (FF), lane +11.0 and +12.7 ps, estimator +13.8 and +11.5 ps, flat +27.5 and +8.2 ps (shift mode +8.2 ps at FF) | 52 |
-| converter input, timed at the clk_core pin | 0 to 320 ps | +224.5 ps of setup and +49.8 ps of hold slack at the lanes' adc_sample pins, worst over SS and FF (falling-edge capture in the lanes) | 52 (runs/crossings_1_4.rst) |
+| clock, SS, func | 1.1 GHz (909 ps) | setup slack: top +86.9 ps, lane +16.5 ps, estimator +17.9 ps, flat +29.3 ps at SS and +143.4 ps at FF | 53 |
+| hold, SS and FF | met | top +29.5 ps (SS) and +9.0 ps (FF), lane +11.0 and +12.7 ps, estimator +13.8 and +11.5 ps, flat +27.5 and +8.2 ps (shift mode +8.2 ps at FF) | 53 |
+| converter input, timed at the clk_core pin | 0 to 320 ps | +224.7 ps of setup and +49.8 ps of hold slack at the lanes' adc_sample pins, worst over SS and FF (falling-edge capture in the lanes) | 53 (runs/crossings_1_4.rst) |
 | throughput | at least 1.99 samples per lane per cycle | 1.9998 on the top bench's workload | 41 |
 | settings latency | at most 96 cycles | 63 alone, 69 with both heads' gates in the fit unit at once (bound 78), top bench | 41 |
 | PLL loop latency | at most 8 cycles | 7, lane unit bench | 27 (make units) |
 | lane size | 20,000 cells, 6 to 10 taps | 25,221 cells at 6 taps (sign-off's count, buffers aside), 28,713 placed with scan, tree and repair | 27 |
 | estimator size | 20,000 cells | 21,240 cells (sign-off's count), 20,931 placed | 27 |
-| top's own size | 10,000 cells | 6,154 cells (sign-off's count), and in release 1.1 8,413 placed with scan, tree, hold buffers and 632 channel repeaters | 41 (count), 27 (placed) |
+| top's own size | 10,000 cells | 6,301 cells (sign-off's count), and 8,997 placed with scan, tree, hold buffers and 632 channel repeaters, without its 189 spares | 53 |
 | outlines | lane 6,700, estimator 4,640, top 45,400 um2 | 6,687, 4,622 and 45,300 um2 (top 301.0 x 150.5 um, 2:1) | 41 (top), 27 (partitions) |
 | SLVT share | at most 25% of cells | 0.4% of release 1.1's 144,196 placed cells | 27 (top check) |
 | lane utilization | 56% | core sized at 56.25%, 62.0% placed | 20, repeated by 27 |
 | estimator utilization | 62% | core sized at 62.0%, 63.0% placed | 21, repeated by 27 |
 | channels | at most 10 um | 9.96 um | 27 (top check, passed again in 41) |
 | layers | partitions M1 to M6, top to M7, M8 and M9 for power | nothing above M6 in the partitions, top signals up to M7, M8 and M9 supply only | 27 (sign-off routing, top check), 41 (top check) |
-| port register skew | 5% of the period (45 ps), plan 30 ps | top 30.0 ps (SS, over the plan's 30 ps by a fraction, own check failed) and 28.0 ps (FF), lane 15.3 ps, estimator 8.1 ps | 52 (top check), 50, 51 |
-| slew | 320 ps | worst 312.4 ps at the top (SS), 287.5 ps in the lane, at most 287.6 ps at the partitions' input pins in release 1.1's flat timing; clock slew at TT 45.2 ps in release 1.3 (limit 60) | 52; 50, 51; 27 (flat pins) |
-| static IR drop | 3% per rail (top 2.0%, partitions 1.0% each) | top 1.29%, lane 0.660%, estimator 0.217%, lane and top together 1.95%, all estimates | 52; 50, 51 |
-| mutants, own bench | 26 of 30 general, 14 of 20 control | top 30 and 19, lane 29 and 19, estimator 27 and 17 (30 and 19 with the extra benches), each survivor proved equivalent (*Design Review*, case C13) | 41 (top), 27 (partitions) |
-| coverage, own bench | 90% of lines and branches | lane 100% and 100%, estimator 99.2% and 98.3%, top 98.7% and 98.1% in release 1.1 (run 41 passed the coverage check on release 1.2) | 27 |
-| sign-off | SIGNOFF PASS at every level | release 1.4: SIGNOFF PASS at tsa_lane_1_3 and tsa_estimator_1_3; the top's run was stopped with 26 checks passed, rebuilt and antenna not applicable, and drc, mutants, levels, goals, faults and record still running; release 1.3: SIGNOFF PASS at every level (runs 50, 51) | 52; 50, 51 |
+| port register skew | 5% of the period (45 ps), plan 30 ps | top 19.7 ps (SS) and 17.1 ps (FF), lane 15.3 ps, estimator 8.1 ps | 53 (top check), 50, 51 |
+| slew | 320 ps | worst 312.3 ps at the top (SS), 287.5 ps in the lane, at most 287.6 ps at the partitions' input pins in release 1.1's flat timing; clock slew at TT 41.9 ps at the top and 45.2 ps in release 1.3's lane (limit 60) | 53; 50, 51; 27 (flat pins) |
+| static IR drop | 3% per rail (top 2.0%, partitions 1.0% each) | top 1.28%, lane 0.660%, estimator 0.217%, lane and top together 1.94%, all estimates | 53; 50, 51 |
+| mutants, own bench | 26 of 30 general, 14 of 20 control | top 30 and 19, lane 29 and 19, estimator 27 and 17 (30 and 19 with the extra benches), each survivor proved equivalent (*Design Review*, case C13) | 53 (top), 27 (partitions) |
+| coverage, own bench | 90% of lines and branches | lane 100% and 100%, estimator 99.2% and 98.3%, top 98.7% and 98.0% | 27 (partitions), 53 (top) |
+| sign-off | SIGNOFF PASS at every level | release 1.4: SIGNOFF PASS at tsa_lane_1_3 and tsa_estimator_1_3 (run 52) and at tsa_top_1_4 (run 53, 30 checks passed, antenna, rebuilt, faults and record not applicable); release 1.3: SIGNOFF PASS at every level (runs 50, 51) | 52, 53; 50, 51 |
 
 Release 1.1's figures beside release 1.2's are given in runs/release_1_2.rst, section 5, and release 1.2's beside release 1.3's, with the ECO's goals, in runs/release_1_3.rst, section 2.2.
 
@@ -46,7 +46,7 @@ The releases are listed below with the commit and run that made each.
 | 1.1 | cce2bc8 | 27, rebuilt by runs 28, 40 and 42 | the first chain input's channel wire at double width and spacing, and every level built from committed files into an empty build folder (runs/clean_build.rst) | SIGNOFF PASS at every level under `--release`, all own checks passed |
 | 1.2 | 3f6a25f (ECO), 5703c2f (signed off) | 41, and 42 at 5703c2f | the LAST0 and LAST1 registers, added as a functional ECO on release 1.1's routed top (runs/release_1_2.rst) | SIGNOFF PASS on the ECO configuration, also under `--release`, all own checks passed |
 | 1.3 | 572effe (ECO), 1b142c1 (signed off) | 50, and 51 at 1b142c1 | 400, 300 and 189 spare and tie cells in the lane, the estimator and the top for metal-only changes, every release wire kept (*Reader Skew Aligner: Release 1.3*, runs/release_1_3.rst) | SIGNOFF PASS at tsa_lane, tsa_estimator and tsa_top on the release 1.3 configurations, all own checks passed, on run 41's build (run 50) and in one `make signoff` from a clean checkout (run 51) |
-| 1.4 | 282ac33 (RTL), 9fddff2 (signed off) | 52 | the AHB bridge mend: no transfer answered with ERROR takes effect after a short core reset, a core reset with clk_core stopped gives ERROR instead of hanging the bus, and a write queued behind the previous handshake lands through hresetn; the top built again from the RTL, which now holds release 1.2's registers, and spared as in release 1.3; the partitions are release 1.3's (runs/release_1_4.rst) | SIGNOFF PASS at tsa_lane_1_3 and tsa_estimator_1_3 (run 52); tsa_top_1_4 not yet signed off: its third sign-off run had passed 26 checks, gatesim among them, when it was stopped with drc and mutants running |
+| 1.4 | 282ac33 (RTL), 1fc27da (top ECO), f2d0eb1 (signed off) | 52, and 53 on run 52's build | the AHB bridge mend: no transfer answered with ERROR takes effect after a short core reset, a core reset with clk_core stopped gives ERROR instead of hanging the bus, and a write queued behind the previous handshake lands through hresetn; the top built again from the RTL, which now holds release 1.2's registers, and spared as in release 1.3; the partitions are release 1.3's; the top's port register skew repaired on its routed database (runs/release_1_4.rst) | SIGNOFF PASS at tsa_lane_1_3 and tsa_estimator_1_3 (run 52) and at tsa_top_1_4 (run 53), all own checks passed |
 
 Releases 1.1, 1.2 and 1.3 carry the three bridge faults that release 1.4 mends (runs/release_1_4.rst, section 1); the top bench's core_reset_error, core_reset_stopped and ahb_reset_queued runs fail on their RTL.
 
@@ -96,16 +96,17 @@ The following is closed for release 1.4:
 - the mend of the three bridge faults in the slave, the bridge and the reset control: the hclk flag released from the core side's open flag, the core side opening only after the hclk side has taken the reset with its request low, and a one-entry queue that keeps a waiting transfer through hresetn (*Ports and Registers*, section 2, and *Top Level*, sections 3 and 9, with the new bound on the first transfer served after a core reset)
 - a top bench run for each fault (core_reset_error, core_reset_stopped, ahb_reset_queued), each seen to fail on the RTL before the mend, and the new bound in the core_reset, last_entry and first_access checks
 - the top built again from the RTL and spared by the release 1.3 stage, with the release 1.4 configuration (signoff/tsa_top_1_4.toml) and its frozen masks and goals, and the partitions of release 1.3 built again from the same sources
-- SIGNOFF PASS at tsa_lane_1_3 and tsa_estimator_1_3 in run 52, with the views against release 1.3's, the lane abstract, flat timing with the crossing table (runs/crossings_1_4.rst) and scan shift on the spared levels
+- SIGNOFF PASS at tsa_lane_1_3 and tsa_estimator_1_3 in run 52, with the views against release 1.3's and the lane abstract on the spared partitions
+- the top's port register skew repaired in its eco stage, which moves a tree buffer that feeds a late port register's leaf to its loads (*Design Plan*, section 6), and SIGNOFF PASS at tsa_top_1_4 in run 53, with the top check (all 16 items, port register skew 19.7 ps at SS), flat timing with the crossing table (runs/crossings_1_4.rst) and scan shift on the spared levels
+- a top bench trial that holds a write in the bridge's queue with clk_core stopped while another register is read, which catches a queue that takes a new address while it waits
+- the hand-off views and spare-cell lists of release 1.4 (`make handoff`, HANDOFF PASS on run 53's build)
 
 The following is open:
 
-- The top of release 1.4 is not yet signed off. Run 52's third sign-off run of tsa_top_1_4 (commit 9fddff2) passed lock, placement, grid, size, structure, frozen (21 items), equiv, design, parasitics, electrical, slack, corners, crossings, routing, lvs, constrained, clocks, exceptions, sdc, power, coverage, macros, ir, rtl, bench and gatesim (rebuilt and antenna not applicable), and was stopped at the end of the session with drc (86 of 100 windows) and mutants (33 of 50 runs) still running, so drc, mutants, levels, goals, faults and record have no verdict. `make spares-signoff-tsa_top` runs it again.
-- The top check on release 1.4 fails port_skew.clk_core.SS: 30.0 ps against the plan's 30 ps (rg_error[0] +30.0 ps, a scan-fed packer register -16.7 ps), within the specification's 45 ps; FF gives 28.0 ps. Its IR shares were not read, since they need the top's sign-off report.
-- `make handoff` has not been run on release 1.4's build, so its views, the top's spare-cell list and the top's through and clock-leaf counts have not been written (the partitions' lists are release 1.3's).
-- Release 1.4 has not been built by one `make signoff` from a clean checkout. Run 52 made the same steps with the make targets one after the other in a build folder that started empty (runs/release_1_4.rst, section 3).
-- In run 52's sign-off (commit 9fddff2) one mutant of the new logic survived the top bench: the bridge's queue registers loaded in every hclk cycle instead of only when a transfer is queued. Commit 2a6a51e extends ahb_reset_queued (new HWDATA while hresetn is low, a read right after it), which fails on a copy of the RTL with that one edit and passes on the RTL. The mutant check was not run again at that commit outside CI. A queue that took a new address or direction but kept its data would still pass at the bench's clocks.
+- Release 1.4 has not been built by one `make signoff` from a clean checkout. Runs 52 and 53 made the same steps with the make targets one after the other, from a build folder that started empty (runs/release_1_4.rst, sections 3 and 4).
 - The bridge's queue holds one transfer. A transfer accepted after hresetn that waits behind a queued one is dropped by a second hresetn during its wait (*Top Level*, section 3), and no test covers that case.
+- The queue trials that catch an out-of-turn load stop clk_core to hold the queue. With both clocks running at the bench's settings, the queued write is launched before the next address phase is sampled, so the window is only reached with clk_core stopped. The hresetn pulses are two hclk edges long and are not swept to one edge.
+- CI takes 35 to 40 minutes, about twice its aim of 20: the top's mutant check runs on one core (2,111 s at commit f2d0eb1), because more workers stopped one CI run in three on "Text file busy".
 - The estimator's two settings-return clusters spread to 38 and 60 um from their anchors, where the west pins' wiring leaves few free sites.
 
 The following was noticed and left alone:
@@ -118,7 +119,9 @@ The following was noticed and left alone:
 - The lane's power figure comes from the first case of its own bench, not from the top's workload.
 - The router's own check (drt::check_drc) counts 282, 161 and 114 faults (end-of-line keep-out, metal and corner spacing) in the released lane, estimator and top themselves, which sign-off's drc does not count. The spare stage requires only that none lies at the tie wiring, and the release's faults were not looked into.
 - In release 1.3's hand-off lists, 25, 20 and 12 spare inputs of the lane, the estimator and the top are "through": their tie wire runs over the pin's own M2 shapes to the next pin, so such an input cannot be cut from its tie alone (*Integration Notes*, section 7).
-- In release 1.3's top, the spare flops of the two log clusters, the log 1 read-data cluster and the packer 1 cluster (8 of the 14) have no hclk leaf within the leaf rules, so a metal-only change that needs an hclk flop there must take one from another cluster.
+- In the top of releases 1.3 and 1.4, the spare flops of the two log clusters, the log 1 read-data cluster and the packer 1 cluster (8 of the 14) have no hclk leaf within the leaf rules, so a metal-only change that needs an hclk flop there must take one from another cluster.
+- The tree builder left the top's level-four clock buffers in a column at the east edge, up to 66 um from leaves in the top and bottom rows. The eco stage moves only a buffer that feeds a late port register's leaf (one in run 53). The top's own clock skew is 46.5 ps at SS in sign-off.
+- `make check LEVEL=tsa_top` without `ABSTRACT_SOURCE=6_final` writes the lane's views again from its placed database, as the early top needs, and so starts the top again from synthesis on a routed build. The spared targets (`make spares-check-top`) read the routed views.
 - Release 1.1's top keeps 4.6 ps of hold at FF, in sign-off and flat timing alike, and its worst slew (317.0 ps at a centre-bay repeater input) is 3 ps under the limit. Release 1.2 gives 5.3 ps and 315.1 ps.
 
 ## 4. Build and Test
@@ -143,8 +146,8 @@ The make targets are listed below.
 
 The eco stage repairs a routed database from its own extraction in the functional mode and keeps the repair only if no figure got worse. Thread counts are pinned per level in the Makefile, so a stage repeats exactly, and each stage reruns only when the content of its inputs changes. build/ holds every result and is never committed.
 
-`.ci/run` in a fresh clone at commit 546240b, with release 1.4's test steps, took 38 minutes (14 of 14 steps passed), run at low priority beside run 52's sign-off and flat timing; the top's mutants (2,310 s) set it, since the top bench's new runs take about 17.5 s of processor time instead of 6.5 s. CI took 1,405 s (23 minutes) as the landing run of commit f44a806, and 940 s (16 minutes) as that of commit 5703c2f; release 1.3 adds only the lock and design checks of its three configurations, about 20 s each. `.ci/run` in a fresh clone at commit a00114a took 19 minutes (16 of 16 steps passed) with the machine otherwise idle, at commit a38412d 27 minutes (16 of 16 steps passed), run at low priority beside run 51, and at commit a98b096 24 minutes, set by the mutants. At commit 301fa3c it measured 21 minutes (13 of 13 steps passed, beside run 40 on the same machine), set by the mutants of the ECO configuration (1,278 s) and of the top (1,218 s). At commit d79c3e6, with the machine otherwise idle, it measured 18 minutes.
+`.ci/run` in a fresh clone at commit f2d0eb1 took 35 minutes (14 of 14 steps passed) at low priority beside run 53's sign-off, set by the top's mutants (2,111 s). At commit 546240b, with release 1.4's test steps, it took 38 minutes (14 of 14 steps passed), run at low priority beside run 52's sign-off and flat timing; the top's mutants (2,310 s) set it, since the top bench's new runs take about 17.5 s of processor time instead of 6.5 s. CI took 1,405 s (23 minutes) as the landing run of commit f44a806, and 940 s (16 minutes) as that of commit 5703c2f; release 1.3 adds only the lock and design checks of its three configurations, about 20 s each. `.ci/run` in a fresh clone at commit a00114a took 19 minutes (16 of 16 steps passed) with the machine otherwise idle, at commit a38412d 27 minutes (16 of 16 steps passed), run at low priority beside run 51, and at commit a98b096 24 minutes, set by the mutants. At commit 301fa3c it measured 21 minutes (13 of 13 steps passed, beside run 40 on the same machine), set by the mutants of the ECO configuration (1,278 s) and of the top (1,218 s). At commit d79c3e6, with the machine otherwise idle, it measured 18 minutes.
 
 ## 5. Source of the Figures
 
-The release 1.4 figures in this README are those of run 52 (runs/release_1_4.rst, section 3): the top built from the RTL of commit 282ac33 with the flow of commit 9e3a765, spared, and signed off at commit 9fddff2, and the partitions of release 1.3 built again and signed off in the same run, whose figures equal those of runs 50 and 51. Release 1.3's figures are those of run 50 and run 51 (runs/release_1_3.rst), release 1.2's top figures those of run 41 (commit 3f6a25f), which run 42 gave again at commit 5703c2f. Figures that only release 1.1 measured are those of run 27 at commit cce2bc8 unless the table names another run. runs/README.rst lists every run, and the records in runs/ give the history of each.
+The release 1.4 figures in this README are those of runs 52 and 53 (runs/release_1_4.rst, sections 3 and 4). Run 52 built the top from the RTL of commit 282ac33 with the flow of commit 9e3a765, and the partitions of release 1.3, which it signed off with the figures of runs 50 and 51. Run 53 ran the top's eco stage of commit 1fc27da on run 52's routed top, spared it, and signed it off with the own checks at commit f2d0eb1. Release 1.3's figures are those of run 50 and run 51 (runs/release_1_3.rst), release 1.2's top figures those of run 41 (commit 3f6a25f), which run 42 gave again at commit 5703c2f. Figures that only release 1.1 measured are those of run 27 at commit cce2bc8 unless the table names another run. runs/README.rst lists every run, and the records in runs/ give the history of each.
