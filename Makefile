@@ -260,7 +260,7 @@ scan:
 # Project targets
 # ============================================================================
 # CI: the benches with coverage, every level's mutants, the lock and design
-# checks of the release 1.4 configurations, the unit benches, the lane
+# checks of the release 1.5 configurations, the unit benches, the lane
 # through global placement with its own checks, and early sign-off of every
 # level. The steps run side by side, each into its own log, and the last
 # line counts them. The lane's early sign-off waits for its check, which
@@ -268,7 +268,7 @@ scan:
 TEST_STEPS := mutants-tsa_top mutants-tsa_lane mutants-tsa_estimator \
               bench-tsa_lane bench-tsa_estimator bench-tsa_top units \
               check-tsa_lane early-tsa_lane early-tsa_estimator early-tsa_top \
-              design-tsa_lane_1_3 design-tsa_estimator_1_3 design-tsa_top_1_4
+              design-tsa_lane_1_3 design-tsa_estimator_1_3 design-tsa_top_1_5
 TEST_JOBS  ?= 5
 TEST_LOGS  := build/test
 
@@ -312,7 +312,7 @@ step-%:
 	if [ $$result = FAIL ]; then tail -25 $(TEST_LOGS)/$*.log | sed 's/^/    /'; fi
 
 # Every level to GDS from its own build and the spares at every level, with
-# the sign-off of release 1.4 (the partitions of release 1.3 and the top
+# the sign-off of release 1.5 (the partitions of release 1.3 and the top
 # built again from the RTL) and every own check on it: the partitions'
 # views, the lane abstract, the top check, flat timing with the crossing
 # table, scan shift and the unit benches. The estimator's tree is built to
@@ -338,20 +338,20 @@ signoff:
 
 # Views for chip integration from every level's spared database and
 # sign-off outputs, with the flat timing reports, the pin order and the
-# spare-cell lists, into HANDOFF_BUILD/handoff_1_4. Nothing is rebuilt or
+# spare-cell lists, into HANDOFF_BUILD/handoff_1_5. Nothing is rebuilt or
 # retimed.
 HANDOFF_BUILD ?= build
 
 .PHONY: handoff
 handoff:
-	HANDOFF_BUILD=$(HANDOFF_BUILD) FLOW_HOME=$(FLOW_HOME) HANDOFF_DIR=$(HANDOFF_BUILD)/handoff_1_4 \
-	    HANDOFF_TOP_RESULTS=$(HANDOFF_BUILD)/tsa_top_1_4/results \
-	    HANDOFF_TOP_SIGNOFF=$(HANDOFF_BUILD)/signoff/tsa_top_1_4 \
+	HANDOFF_BUILD=$(HANDOFF_BUILD) FLOW_HOME=$(FLOW_HOME) HANDOFF_DIR=$(HANDOFF_BUILD)/handoff_1_5 \
+	    HANDOFF_TOP_RESULTS=$(HANDOFF_BUILD)/tsa_top_1_5/results \
+	    HANDOFF_TOP_SIGNOFF=$(HANDOFF_BUILD)/signoff/tsa_top_1_5 \
 	    HANDOFF_LANE_RESULTS=$(HANDOFF_BUILD)/tsa_lane_1_3/results \
 	    HANDOFF_LANE_SIGNOFF=$(HANDOFF_BUILD)/signoff/tsa_lane_1_3 \
 	    HANDOFF_ESTIMATOR_RESULTS=$(HANDOFF_BUILD)/tsa_estimator_1_3/results \
 	    HANDOFF_ESTIMATOR_SIGNOFF=$(HANDOFF_BUILD)/signoff/tsa_estimator_1_3 \
-	    HANDOFF_FLAT=$(HANDOFF_BUILD)/flat_1_4 HANDOFF_CROSSINGS=runs/crossings_1_4.rst \
+	    HANDOFF_FLAT=$(HANDOFF_BUILD)/flat_1_5 HANDOFF_CROSSINGS=runs/crossings_1_5.rst \
 	    HANDOFF_SPARES=1 scripts/handoff/handoff.sh
 
 help:
@@ -360,7 +360,7 @@ help:
 	@echo "  checks: check paths picture early bench signoff-level"
 	@echo "  levels: $(LEVELS)"
 	@echo "make test       CI: benches, lane to global placement, own and early checks"
-	@echo "make signoff    every level built with its spares, release 1.4 signed off with every own check"
+	@echo "make signoff    every level built with its spares, release 1.5 signed off with every own check"
 	@echo "make flat       flat timing of the routed levels and the crossing table"
 	@echo "make scan       scan chains of every final netlist, traced and shifted"
 	@echo "make units      unit benches, four-state check and mutant equivalence proofs"
@@ -374,10 +374,10 @@ help:
 # views are written again into folders of their own, which the spared top
 # reads. Each spared level has a folder and a sign-off configuration named
 # after its release: the partitions are those of release 1.3, the top that
-# of release 1.4.
+# of release 1.5.
 SPARED.tsa_lane            := tsa_lane_1_3
 SPARED.tsa_estimator       := tsa_estimator_1_3
-SPARED.tsa_top             := tsa_top_1_4
+SPARED.tsa_top             := tsa_top_1_5
 SPARE_START.tsa_lane       := build/tsa_lane/results
 SPARE_START.tsa_estimator  := build/tsa_estimator/results
 SPARE_START.tsa_top        := build/tsa_top/results
@@ -438,7 +438,7 @@ $(foreach level,$(LEVELS),$(eval $(call spare_level,$(level))))
         spares-scan spares-check-abstract spares-check-top spares-views
 spares-tsa_lane:      build/tsa_lane_1_3/results/tsa_lane.lef
 spares-tsa_estimator: build/tsa_estimator_1_3/results/tsa_estimator.lef
-spares-tsa_top:       build/tsa_top_1_4/results/6_final.gds
+spares-tsa_top:       build/tsa_top_1_5/results/6_final.gds
 spares: spares-tsa_top
 
 # Each level's sign-off, then the top check on the spared top, which reads
@@ -447,10 +447,10 @@ spares-signoff-%: spares-%
 	signoff run signoff/$(SPARED.$*).toml $(SIGNOFF_FLAGS)
 
 spares-check-top:
-	mkdir -p build/signoff/levels_1_4
-	$(foreach level,$(LEVELS),ln -sfn ../$(SPARED.$(level)) build/signoff/levels_1_4/$(level);)
-	$(call spare_orfs,tsa_top) PLACED_ODB=build/tsa_top_1_4/results/6_final.odb \
-	    SIGNOFF_REPORTS=build/signoff/levels_1_4 \
+	mkdir -p build/signoff/levels_1_5
+	$(foreach level,$(LEVELS),ln -sfn ../$(SPARED.$(level)) build/signoff/levels_1_5/$(level);)
+	$(call spare_orfs,tsa_top) PLACED_ODB=build/tsa_top_1_5/results/6_final.odb \
+	    SIGNOFF_REPORTS=build/signoff/levels_1_5 \
 	    RUN_SCRIPT=scripts/check_top.tcl RUN_LOG_NAME_STEM=check_top run
 
 spares-signoff: spares
@@ -474,20 +474,20 @@ spares-check-abstract: spares-tsa_lane spares-tsa_estimator
 	    RUN_SCRIPT=scripts/check_abstract.tcl RUN_LOG_NAME_STEM=check_abstract run
 
 spares-flat: spares
-	FLAT_DIR=build/flat_1_4 TSA_TOP_RESULTS=build/tsa_top_1_4/results \
+	FLAT_DIR=build/flat_1_5 TSA_TOP_RESULTS=build/tsa_top_1_5/results \
 	    TSA_LANE_RESULTS=build/tsa_lane_1_3/results TSA_ESTIMATOR_RESULTS=build/tsa_estimator_1_3/results \
 	    NUM_CORES=$(THREADS.tsa_top) FLOW_HOME=$(FLOW_HOME) scripts/flat_timing.sh; timing=$$?; \
-	python3 scripts/crossing_table.py build/flat_1_4; crossings=$$?; \
+	python3 scripts/crossing_table.py build/flat_1_5; crossings=$$?; \
 	[ $$timing -eq 0 ] && [ $$crossings -eq 0 ]
 
 spares-scan: spares
 	FLOW_HOME=$(FLOW_HOME) python3 scripts/scan_shift.py \
-	    $(foreach level,$(LEVELS),--netlist $(level)=build/$(SPARED.$(level))/results/6_final.v) --build build/scan_1_4
+	    $(foreach level,$(LEVELS),--netlist $(level)=build/$(SPARED.$(level))/results/6_final.v) --build build/scan_1_5
 
-# CI's part of release 1.4: the lock and the design checks of each spared
+# CI's part of release 1.5: the lock and the design checks of each spared
 # level's configuration
-.PHONY: design-tsa_lane_1_3 design-tsa_estimator_1_3 design-tsa_top_1_4
-design-tsa_lane_1_3 design-tsa_estimator_1_3 design-tsa_top_1_4:
+.PHONY: design-tsa_lane_1_3 design-tsa_estimator_1_3 design-tsa_top_1_5
+design-tsa_lane_1_3 design-tsa_estimator_1_3 design-tsa_top_1_5:
 	signoff run signoff/$(subst design-,,$@).toml --only lock,design --out build/signoff/$@
 
 # Each spared level with its spares and ties highlighted

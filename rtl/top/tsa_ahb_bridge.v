@@ -12,8 +12,11 @@ module tsa_ahb_bridge (
     input  wire        start_write,
     input  wire [31:0] start_wdata,
     output wire        free,
-    output reg         queued,
+    output wire        queue_empty,
+    output wire        queue_full,
+    output wire [1:0]  queue_slot,
     output wire        launch_queued,
+    output wire [1:0]  launch_slot,
     output wire        done,
     output reg  [31:0] held_rdata,
     output reg         reset_seen,
@@ -30,48 +33,59 @@ module tsa_ahb_bridge (
     input  wire [31:0] response_data
 );
 
-    reg        request;
-    reg  [9:0] held_address;
-    reg        held_write;
-    reg [31:0] held_wdata;
-    reg  [9:0] queued_address;
-    reg        queued_write;
-    reg [31:0] queued_wdata;
-    wire       launch;
-    wire       acknowledge_hclk;
+    reg          request;
+    reg    [9:0] held_address;
+    reg          held_write;
+    reg   [31:0] held_wdata;
+    reg    [2:0] queue_head;
+    reg    [2:0] queue_tail;
+    reg   [39:0] queue_address;
+    reg    [3:0] queue_write;
+    reg  [127:0] queue_wdata;
+    wire         launch;
+    wire         acknowledge_hclk;
 
-    wire       request_core;
-    reg        armed;
-    reg        acknowledge;
-    wire       command_start;
+    wire         request_core;
+    reg          armed;
+    reg          acknowledge;
+    wire         command_start;
 
     // ------------------------------------------------------------------------
-    // Queued transfer, hclk
+    // Queue, hclk
     // ------------------------------------------------------------------------
 
-    // A transfer that finds the previous handshake still running waits here
-    // with the write data of its first data-phase cycle. hresetn resets
-    // neither the slot nor the request, so a transfer sampled before
-    // hresetn still reaches the core domain.
+    // Transfers that find the previous handshake still running wait here in
+    // order, with the write data of their first data-phase cycle. hresetn
+    // resets neither the queue nor the request, so every transfer sampled
+    // before hresetn still reaches the core domain.
     always @(posedge hclk) begin
         if (core_down) begin
-            queued <= 1'b0;
-        end else if (queue) begin
-            queued <= 1'b1;
-        end else if (launch_queued) begin
-            queued <= 1'b0;
+            queue_head <= 3'd0;
+            queue_tail <= 3'd0;
+        end else begin
+            if (queue) begin
+                queue_tail <= queue_tail + 3'd1;
+            end
+            if (launch_queued) begin
+                queue_head <= queue_head + 3'd1;
+            end
         end
     end
 
     always @(posedge hclk) begin
         if (queue) begin
-            queued_address <= start_address;
-            queued_write <= start_write;
-            queued_wdata <= start_wdata;
+            queue_address[queue_tail[1:0]*10 +: 10] <= start_address;
+            queue_write[queue_tail[1:0]] <= start_write;
+            queue_wdata[queue_tail[1:0]*32 +: 32] <= start_wdata;
         end
     end
 
-    assign launch_queued = queued & free & ~core_down;
+    assign queue_empty = (queue_head == queue_tail);
+    assign queue_full = (queue_head == {~queue_tail[2], queue_tail[1:0]});
+    assign queue_slot = queue_tail[1:0];
+    assign launch_slot = queue_head[1:0];
+
+    assign launch_queued = ~queue_empty & free & ~core_down;
     assign launch = start | launch_queued;
 
     // ------------------------------------------------------------------------
@@ -94,9 +108,9 @@ module tsa_ahb_bridge (
     // held for the core, no reset
     always @(posedge hclk) begin
         if (launch_queued) begin
-            held_address <= queued_address;
-            held_write <= queued_write;
-            held_wdata <= queued_wdata;
+            held_address <= queue_address[queue_head[1:0]*10 +: 10];
+            held_write <= queue_write[queue_head[1:0]];
+            held_wdata <= queue_wdata[queue_head[1:0]*32 +: 32];
         end else if (start) begin
             held_address <= start_address;
             held_write <= start_write;

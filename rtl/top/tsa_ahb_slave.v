@@ -27,8 +27,11 @@ module tsa_ahb_slave (
     output reg  [9:0]  request_address,
     output reg         request_write,
     input  wire        bridge_free,
-    input  wire        bridge_queued,
+    input  wire        bridge_queue_empty,
+    input  wire        bridge_queue_full,
+    input  wire [1:0]  bridge_queue_slot,
     input  wire        bridge_launch_queued,
+    input  wire [1:0]  bridge_launch_slot,
     input  wire        bridge_done,
     input  wire [31:0] bridge_rdata
 );
@@ -40,6 +43,7 @@ module tsa_ahb_slave (
     localparam STATE_ERROR  = 3'd4;
 
     reg  [2:0] state;
+    reg  [1:0] own_slot;
 
     wire       transfer;
     wire       size_ok;
@@ -92,12 +96,19 @@ module tsa_ahb_slave (
     // Data phase
     // ------------------------------------------------------------------------
 
-    // A transfer goes to the bridge, or to its queue while the previous
-    // handshake runs, at the first data-phase edge, whatever hresetn does
-    // there. The queue may still hold a transfer sampled before hresetn,
-    // and the new one then waits for it.
-    assign bridge_start = (state == STATE_ACCESS) & bridge_free & ~bridge_queued & ~core_down;
-    assign bridge_queue = (state == STATE_ACCESS) & ~bridge_free & ~bridge_queued & ~core_down;
+    // A transfer goes to the bridge, or to the back of its queue, at the
+    // first data-phase edge, whatever hresetn does there. The queue may
+    // still hold transfers sampled before hresetn, whose responses are
+    // dropped, so the slave keeps the slot of its own.
+    assign bridge_start = (state == STATE_ACCESS) & bridge_free & bridge_queue_empty & ~core_down;
+    assign bridge_queue = (state == STATE_ACCESS) & ~(bridge_free & bridge_queue_empty)
+                        & ~bridge_queue_full & ~core_down;
+
+    always @(posedge hclk) begin
+        if (bridge_queue) begin
+            own_slot <= bridge_queue_slot;
+        end
+    end
 
     always @(posedge hclk) begin
         if (!hresetn) begin
@@ -136,7 +147,7 @@ module tsa_ahb_slave (
                     if (core_down) begin
                         state <= STATE_ERROR;
                         ahb_hresp <= 1'b1;
-                    end else if (bridge_launch_queued) begin
+                    end else if (bridge_launch_queued && (bridge_launch_slot == own_slot)) begin
                         state <= STATE_ANSWER;
                     end
                 end

@@ -63,8 +63,11 @@ module tsa_top (
     wire [9:0]  request_address;
     wire        request_write;
     wire        bridge_free;
-    wire        bridge_queued;
+    wire        bridge_queue_empty;
+    wire        bridge_queue_full;
+    wire [1:0]  bridge_queue_slot;
     wire        bridge_launch_queued;
+    wire [1:0]  bridge_launch_slot;
     wire        bridge_done;
     wire [31:0] bridge_rdata;
     wire        command_valid;
@@ -220,8 +223,11 @@ module tsa_top (
         .request_address      (request_address),
         .request_write        (request_write),
         .bridge_free          (bridge_free),
-        .bridge_queued        (bridge_queued),
+        .bridge_queue_empty   (bridge_queue_empty),
+        .bridge_queue_full    (bridge_queue_full),
+        .bridge_queue_slot    (bridge_queue_slot),
         .bridge_launch_queued (bridge_launch_queued),
+        .bridge_launch_slot   (bridge_launch_slot),
         .bridge_done          (bridge_done),
         .bridge_rdata         (bridge_rdata)
     );
@@ -235,8 +241,11 @@ module tsa_top (
         .start_write     (request_write),
         .start_wdata     (ahb_hwdata),
         .free            (bridge_free),
-        .queued          (bridge_queued),
+        .queue_empty     (bridge_queue_empty),
+        .queue_full      (bridge_queue_full),
+        .queue_slot      (bridge_queue_slot),
         .launch_queued   (bridge_launch_queued),
+        .launch_slot     (bridge_launch_slot),
         .done            (bridge_done),
         .held_rdata      (bridge_rdata),
         .reset_seen      (reset_seen),
