@@ -191,8 +191,12 @@ rises again.
 hresetn must be released synchronously to hclk, as AHB-Lite requires, and
 it is timed as an AHB input. The slave accepts a transfer in the first cycle
 after the release. A write whose address phase was sampled before hresetn
-was asserted still lands in the core domain, also when it waited behind the
-previous transfer, and its response is dropped.
+was asserted still lands in the core domain, also when it waited behind
+earlier transfers, and its response is dropped. This holds when at most
+three hresetn assertions, each as short as one hclk edge, begin within any
+stretch of time in which clk_core runs for less than 110 hclk periods in
+all: three in any 110 hclk cycles with clk_core running, and three with
+clk_core stopped until it has run for 110 hclk periods again.
 What each reset does alone is given in *Ports and Registers*, section 2.
 
 3.4 Scan

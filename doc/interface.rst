@@ -121,10 +121,23 @@ alone           register file return to their reset values;      flight or queue
                 LOG_COUNT, LAST0 and LAST1 return to zero
 hresetn alone   keeps running with its programmed registers;     the slave returns to idle with ahb_hreadyout
                 a transfer whose address phase was sampled       high; the bridge's request, its queued
-                before hresetn is asserted completes in the      transfer and the held address, data and
+                before hresetn is asserted completes in the      transfers and the held address, data and
                 core domain, so a write lands, and its           direction registers keep their values
                 response is dropped
 ==============  ===============================================  ===============================================
+
+The bridge holds five transfers, the one in its handshake and four queued
+behind it, and serves them in order. With clk_core at or above the hclk
+frequency a handshake takes at most 22 hclk periods of time in which clk_core
+runs. Each hresetn assertion can leave behind one transfer whose response is
+dropped, so hresetn is bounded as follows. Every transfer whose address
+phase has been sampled reaches the core domain when at most three hresetn
+assertions begin within any stretch of time in which clk_core runs for less
+than 110 hclk periods in all. An assertion may be as short as one hclk edge.
+With clk_core running this allows three assertions in any 110 hclk cycles,
+and with clk_core stopped three until it has run for 110 hclk periods again.
+Beyond the bound a transfer that finds the queue full waits in its data
+phase until a place is free, and an hresetn during that wait drops it.
 
 After a core reset the core side of the bridge opens at the fifth clk_core
 rising edge after rst_core_n rises. After a shorter reset it opens later, at

@@ -77,10 +77,12 @@ The bridge carries one transfer at a time from hclk to clk_core with a
 four-phase request and acknowledge, each synchronized by tsa_sync. In the
 first data-phase cycle the hclk side loads the held address, direction and
 write data and raises the request. If the previous handshake has not yet
-returned to zero, it puts them into a one-entry queue in that cycle instead,
-and loads them from there as soon as the handshake has returned to zero. The
-held registers have no reset and load only then, so they are stable for as
-long as clk_core can see the request. The core side
+returned to zero, or transfers already wait, it puts them at the back of a
+queue of four in that cycle instead, and the queue's head is loaded into the
+held registers as soon as the handshake has returned to zero. The slave
+keeps the queue slot of its own transfer and waits for that slot's launch.
+The held registers have no reset and load only then, so they are stable for
+as long as clk_core can see the request. The core side
 copies them into its command registers in the cycle in which the
 synchronized request is first seen, answers from the register file, holds
 the read data and raises the acknowledge. The hclk side takes the read data
@@ -106,13 +108,12 @@ phase lies between theirs at these clocks.
 Two rules keep the handshake whole across a reset of one side.
 
 - hresetn resets neither the request nor the queue. A request already raised
-  completes its four phases in the background, a queued transfer is launched
-  when that handshake has returned to zero, the writes land in the core
-  domain, and the responses are dropped. A transfer accepted after hresetn
-  waits in its data phase until the queue is free. This avoids a short
-  request pulse that the core side could acknowledge after a new request has
-  been raised.
-- The hclk flag of a core reset drops the request and the queued transfer
+  completes its four phases in the background, the queued transfers are
+  launched in order, the writes land in the core domain, and the responses
+  are dropped. A transfer accepted after hresetn takes its place behind
+  them at its first data-phase edge. This avoids a short request pulse that
+  the core side could acknowledge after a new request has been raised.
+- The hclk flag of a core reset drops the request and the queued transfers
   and ends the transfer with ERROR. The hclk side then reports the reset as
   taken (reset_seen) once its request is low. The core side opens only when
   it has left reset and sees reset_seen, and it arms for a request only when
@@ -123,10 +124,33 @@ Two rules keep the handshake whole across a reset of one side.
   while the core domain is in reset.
 
 Both rules hold at any ratio of the two clocks and with clk_core stopped. A
-stopped clk_core without a core reset leaves a transfer waiting. One case is
-not covered: a transfer accepted after hresetn, while the queue still holds a
-transfer sampled before it, has no place in the queue, and a second hresetn
-during its wait drops it.
+stopped clk_core without a core reset leaves a transfer waiting.
+
+The bound on hresetn in *Ports and Registers*, section 2, follows from the
+handshake time and the bridge's five places. The longest handshake, from
+one launch to the next, is listed below for the slowest access, a log read
+that meets a log write.
+
+=================================================  ======================
+step                                               edges, at most
+=================================================  ======================
+request through tsa_sync into clk_core             3 clk_core
+command cycle, log read, response, acknowledge     7 clk_core
+acknowledge through tsa_sync, request dropped      4 hclk
+request low through tsa_sync, acknowledge dropped  4 clk_core
+acknowledge low through tsa_sync, next launch      4 hclk
+=================================================  ======================
+
+The sum is 14 clk_core and 8 hclk periods, so 22 hclk periods with clk_core
+at the hclk frequency and fewer above it. Without hresetn the bridge holds
+at most two transfers, the slave's own and the one before it returning to
+zero. Each hresetn assertion can add one more that nobody waits for. The
+transfers are served in order, so the oldest of these was captured less than
+five handshakes, 110 hclk periods of running clk_core, before any later
+moment at which it still waits, and every one of them was left behind by an
+assertion since then. Three assertions within that time bring the bridge to
+its five places and never beyond. A transfer that finds the queue full waits
+in STATE_ACCESS until a place is free.
 
 4. Register File
 ================
@@ -388,8 +412,9 @@ The reset of each part of the top is given below.
 flip-flops                                      reset           kept through the other reset
 ==============================================  ==============  ==========================================
 slave state, ahb_hreadyout, ahb_hresp           hresetn         yes
-bridge request, queued flag                     hclk flag       yes, through hresetn
+bridge request, queue pointers                  hclk flag       yes, through hresetn
 held and queued address, data, direction        none            loaded only by a transfer
+own queue slot in slave                         none            loaded only by a transfer
 held read data                                  none            loaded only by a transfer
 reset_seen                                      none            follows the flag and the request
 core side open flag                             core reset      yes, through hresetn
