@@ -201,6 +201,30 @@ proc terminal_x {terminal} {
     return [expr {([$box xMin] + [$box xMax]) / 2}]
 }
 
+# Whether a terminal ends up east of x. A standard cell that the global
+# placer left over a partition or macro has no rows there, and legalization
+# takes it to the east region, so it counts as east. Judged by its global
+# placement alone, one such driver of cfg_select went without a centre
+# repeater and drove 117 um of channel from an INVx1.
+set ::hard_boxes {}
+foreach hard [$block getInsts] {
+    if {[[$hard getMaster] isBlock]} { lappend ::hard_boxes [$hard getBBox] }
+}
+
+proc lands_east {terminal x} {
+    if {[terminal_x $terminal] > $x} { return 1 }
+    if {[string match *dbBTerm* $terminal] || [[[$terminal getInst] getMaster] isBlock]} { return 0 }
+    set pin [$terminal getBBox]
+    set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    foreach box $::hard_boxes {
+        if {$pin_x >= [$box xMin] && $pin_x <= [$box xMax] && $pin_y >= [$box yMin] && $pin_y <= [$box yMax]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 # Rows of the centre bay, nearest the lane's side first.
 # This script is sourced inside a procedure, so what place_in_centre
 # shares lives in the global namespace.
@@ -252,7 +276,7 @@ foreach {lane side} {u_lane0 north u_lane2 south} {
         foreach other [$net getITerms] {
             if {$other eq $iterm} continue
             lappend others $other
-            if {[[[$other getInst] getBBox] xMax] > $east} { set crosses 1 }
+            if {[[[$other getInst] getBBox] xMax] > $east || [lands_east $other $east]} { set crosses 1 }
         }
         foreach bterm [$net getBTerms] {
             lappend others $bterm
@@ -271,11 +295,11 @@ foreach {lane side} {u_lane0 north u_lane2 south} {
         set far {}
         set near {}
         foreach other $others {
-            if {[terminal_x $other] > $centre_west} { lappend far $other } else { lappend near $other }
+            if {[lands_east $other $centre_west]} { lappend far $other } else { lappend near $other }
         }
         set driver_far 0
         foreach other $others {
-            if {![string match *dbBTerm* $other] && [$other isOutputSignal] && [terminal_x $other] > $centre_west} {
+            if {![string match *dbBTerm* $other] && [$other isOutputSignal] && [lands_east $other $centre_west]} {
                 set driver_far 1
             }
             if {[string match *dbBTerm* $other] && [$other getIoType] eq "INPUT" && [terminal_x $other] > $centre_west} {
@@ -373,8 +397,8 @@ foreach {lane side} {u_lane1 north u_lane3 south} {
         set driver_far 0
         foreach other [$net getITerms] {
             if {$other eq $iterm} continue
-            if {[terminal_x $other] > $east_of_bay} { lappend far $other } else { lappend near $other }
-            if {[$other isOutputSignal] && [terminal_x $other] > $east_of_bay} { set driver_far 1 }
+            if {[lands_east $other $east_of_bay]} { lappend far $other } else { lappend near $other }
+            if {[$other isOutputSignal] && [lands_east $other $east_of_bay]} { set driver_far 1 }
         }
         foreach bterm [$net getBTerms] {
             if {[terminal_x $bterm] > $east_of_bay} { lappend far $bterm } else { lappend near $bterm }
