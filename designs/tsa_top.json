@@ -52,7 +52,7 @@
       "+test=slow_rate",
       "+test=registers",
       "+test=core_reset_stopped,core_reset,core_reset_error",
-      "+test=ahb_reset,ahb_reset_queued",
+      "+test=ahb_reset,ahb_reset_queued,ahb_reset_three,ahb_reset_clocks,ahb_reset_stopped,ahb_reset_full",
       "+test=gates",
       "+test=bad_reader",
       "+test=delay_range",

@@ -625,6 +625,10 @@ task automatic run_test(input string name);
         "core_reset_error":   run_core_reset_error();
         "core_reset_stopped": run_core_reset_stopped();
         "ahb_reset_queued":   run_ahb_reset_queued();
+        "ahb_reset_three":    run_ahb_reset_three();
+        "ahb_reset_clocks":   run_ahb_reset_clocks();
+        "ahb_reset_stopped":  run_ahb_reset_stopped();
+        "ahb_reset_full":     run_ahb_reset_full();
         default:              fail($sformatf("unknown test %s", name));
     endcase
 endtask

@@ -2548,3 +2548,485 @@ task automatic run_ahb_reset_queued();
     hclk_period_ns = HCLK_NOMINAL_NS;
     restore_readers();
 endtask
+
+// ============================================================================
+// hresetn bound: shared steps
+// ============================================================================
+
+// A plan lists transfers in the xfer_ slots and hresetn pulses placed at
+// data-phase edges of those transfers. Edges are numbered from the call.
+localparam int PLAN_PULSES      = 8;
+localparam int PLAN_EDGE_LIMIT  = 600;
+localparam int BOUND_SETTLE     = 120;    // hclk cycles of running clk_core between rounds
+localparam logic [31:0] DROPPED_HWDATA = 32'hDEAD_BEEF;
+
+int  plan_count    = 0;
+int  plan_releases [XFER_MAX];            // hresetn releases before transfer i is presented
+int  pulse_count   = 0;
+int  pulse_owner   [PLAN_PULSES];         // transfer whose data phase places the pulse
+int  pulse_edge    [PLAN_PULSES];         // data-phase edge of its first reset edge, 1 for the first
+int  pulse_width   [PLAN_PULSES];         // edges in reset
+int  plan_stop     = -1;                  // clk_core stops once this transfer is sampled
+int  plan_restart  = -1;                  // clk_core runs again this many edges after the last pulse
+
+int  presented_edge [XFER_MAX];
+int  sampled_edge   [XFER_MAX];
+int  ended_edge     [XFER_MAX];
+int  pulse_first    [PLAN_PULSES];        // edge numbers actually held in reset
+int  restart_edge   = -1;
+
+function automatic void plan_clear();
+    plan_count   = 0;
+    pulse_count  = 0;
+    plan_stop    = -1;
+    plan_restart = -1;
+endfunction
+
+function automatic void plan_transfer(input logic write, input logic [11:0] address, input logic [31:0] data,
+                                      input int releases);
+    xfer_set(plan_count, write, address, data);
+    plan_releases[plan_count] = releases;
+    plan_count = plan_count + 1;
+endfunction
+
+function automatic void plan_pulse(input int owner, input int data_edge, input int width);
+    pulse_owner[pulse_count] = owner;
+    pulse_edge[pulse_count]  = data_edge;
+    pulse_width[pulse_count] = width;
+    pulse_count = pulse_count + 1;
+endfunction
+
+// Runs the plan one hclk edge at a time. The master drives HWDATA
+// DRIVE_SKEW after each edge, and hresetn and the next address phase change
+// 0.1 ns later, so a one-edge pulse holds the slave in reset at exactly one
+// rising edge and a transfer presented with the release is sampled at the
+// next. A transfer cut by hresetn keeps
+// RESP_DROPPED, and the master then drives other HWDATA, so that only the
+// data of the first data-phase cycle can reach the bridge. Called just
+// after an hclk edge with the bus idle and hresetn high.
+task automatic plan_run(input string where);
+    int   edge_number;
+    int   next;
+    int   presented;
+    int   active;
+    int   releases;
+    int   pulse;
+    int   reset_left;
+    int   last_reset;
+    int   waits;
+    bit   in_reset;
+    bit   going_low;
+    logic ready;
+    logic response;
+    logic [31:0] data;
+
+    for (int i = 0; i < plan_count; i++) begin
+        presented_edge[i] = -1;
+        sampled_edge[i]   = -1;
+        ended_edge[i]     = -1;
+    end
+    for (int p = 0; p < pulse_count; p++)
+        pulse_first[p] = -1;
+    restart_edge = -1;
+    edge_number  = 0;
+    next         = 0;
+    presented    = -1;
+    active       = -1;
+    releases     = 0;
+    pulse        = 0;
+    reset_left   = 0;
+    last_reset   = -1;
+    waits        = 0;
+    going_low    = 1'b0;
+
+    forever begin
+        // Present the next transfer once its releases have passed
+        if (presented < 0 && next < plan_count && !going_low && releases >= plan_releases[next]
+            && (next == 0 || sampled_edge[next - 1] >= 0)) begin
+            ahb_present(next);
+            presented = next;
+            presented_edge[next] = edge_number;
+            next = next + 1;
+        end else if (presented < 0)
+            ahb_idle();
+
+        if (next == plan_count && presented < 0 && active < 0 && pulse == pulse_count && reset_left == 0
+            && !going_low && core_clock_on)
+            break;
+        if (edge_number >= PLAN_EDGE_LIMIT) begin
+            fail($sformatf("%s: bus not idle after %0d hclk edges, transfer %0d in its data phase, %0d presented",
+                           where, edge_number, active, presented));
+            break;
+        end
+
+        // Edge
+        @(negedge hclk);
+        ready    = ahb_hreadyout;
+        response = ahb_hresp;
+        data     = ahb_hrdata;
+        in_reset = !hresetn;
+        ahb_next_edge();
+        edge_number = edge_number + 1;
+
+        if (in_reset) begin
+            last_reset = edge_number;
+            if (active >= 0)
+                ahb_hwdata = DROPPED_HWDATA;
+            active = -1;
+            if (presented >= 0) begin
+                next      = presented;
+                presented = -1;
+            end
+        end else if (ready) begin
+            if (active >= 0) begin
+                xfer_resp[active]  = response ? RESP_ERROR : RESP_OKAY;
+                xfer_rdata[active] = data;
+                xfer_waits[active] = waits;
+                ended_edge[active] = edge_number;
+            end
+            active    = presented;
+            presented = -1;
+            if (active >= 0) begin
+                sampled_edge[active] = edge_number;
+                ahb_hwdata = xfer_wdata[active];
+                if (plan_releases[active] > 0 && presented_edge[active] != edge_number - 1)
+                    fail($sformatf("%s: transfer %0d to 0x%03h presented after hresetn was sampled %0d edges later",
+                                   where, active, xfer_addr[active], edge_number - presented_edge[active]));
+            end
+            waits = 0;
+        end else
+            waits = waits + 1;
+
+        // clk_core
+        if (plan_stop >= 0 && sampled_edge[plan_stop] == edge_number)
+            core_clock_on = 1'b0;
+        if (plan_restart >= 0 && !core_clock_on && pulse == pulse_count && reset_left == 0
+            && edge_number == last_reset + plan_restart) begin
+            core_clock_on = 1'b1;
+            restart_edge  = edge_number;
+        end
+
+        // hresetn for the next edge
+        if (reset_left == 0 && pulse < pulse_count && sampled_edge[pulse_owner[pulse]] >= 0
+            && sampled_edge[pulse_owner[pulse]] + pulse_edge[pulse] == edge_number + 1) begin
+            reset_left = pulse_width[pulse];
+            pulse_first[pulse] = edge_number + 1;
+            pulse = pulse + 1;
+        end
+        going_low = (reset_left > 0);
+        if (going_low)
+            reset_left = reset_left - 1;
+        if (in_reset && !going_low)
+            releases = releases + 1;
+        if (going_low && presented >= 0) begin
+            next      = presented;
+            presented = -1;
+            ahb_idle();
+        end
+        #0.1 hresetn = !going_low;
+    end
+    ahb_idle();
+    #0.1;
+endtask
+
+// Expected register file after the plan's writes, in order
+function automatic void plan_apply(inout logic [31:0] expected [RW_COUNT]);
+    for (int t = 0; t < plan_count; t++)
+        if (xfer_write[t])
+            for (int i = 0; i < RW_COUNT; i++)
+                if (RW_ADDR[i] == xfer_addr[t])
+                    expected[i] = xfer_wdata[t] & RW_MASK[i];
+endfunction
+
+function automatic string edge_name(input int offset);
+    return (offset < 0) ? $sformatf("H%0d", offset) : $sformatf("H+%0d", offset);
+endfunction
+
+// Edge of every transfer and pulse against H, the edge that samples transfer 1
+function automatic string plan_story();
+    string story;
+    string kind;
+    int    h;
+    h     = sampled_edge[(plan_count > 1) ? 1 : 0];
+    story = "";
+    for (int t = 0; t < plan_count; t++) begin
+        kind  = xfer_write[t] ? "write" : "read";
+        story = {story, $sformatf(" %s 0x%03h at %s", kind, xfer_addr[t], edge_name(sampled_edge[t] - h))};
+    end
+    for (int p = 0; p < pulse_count; p++)
+        story = {story, $sformatf(" hresetn at %s x%0d", edge_name(pulse_first[p] - h), pulse_width[p])};
+    if (restart_edge >= 0)
+        story = {story, $sformatf(" clk_core at %s", edge_name(restart_edge - h))};
+    return story;
+endfunction
+
+// Register file against the expected words once the bridge has drained.
+// The words read become the expectation, so one lost write fails one round.
+task automatic plan_check(inout logic [31:0] expected [RW_COUNT], input string where);
+    logic [31:0] values [RW_COUNT];
+    string       story;
+    story = plan_story();
+    wait_hclk(BOUND_SETTLE);
+    ahb_next_edge();
+    read_all_rw(values);
+    for (int i = 0; i < RW_COUNT; i++)
+        if (values[i] !== expected[i])
+            fail($sformatf("%s: 0x%03h reads 0x%08h, expected 0x%08h;%s", where, RW_ADDR[i], values[i],
+                           expected[i], story));
+    expected = values;
+endtask
+
+// Start of each bound test, with the bound clear of the long reset
+task automatic bound_start();
+    reset_all();
+    quiet_readers();
+    wait_hclk(BOUND_SETTLE);
+endtask
+
+// ============================================================================
+// ahb_reset_three
+// ============================================================================
+
+// Four writes at nominal clocks with three hresetn assertions. ACQUIRE and
+// RATE go back to back, RATE is sampled at H and queued at H + 1 in reset,
+// then SLICER and FLOOR each follow a release and are cut by the next pulse.
+// Some rounds add a read after the last release, which waits behind the
+// queue and must return its own register.
+task automatic run_ahb_reset_three();
+    logic [31:0] expected [RW_COUNT];
+    logic [31:0] lock;
+    logic [31:0] read_expected;
+    logic [11:0] read_address;
+    int          round;
+    bit          with_read;
+    string       where;
+    bound_start();
+    read_all_rw(expected);
+
+    round = 0;
+    for (int width = 1; width <= 2; width++)
+        for (int last = 1; last <= 4; last++)
+            for (int read = 0; read < 2; read++) begin
+                with_read = (read == 1);
+                lock = 32'h30 + 32'(round);
+                reg_write(ADDR_LOCK, lock);
+                expected[7] = lock;
+
+                plan_clear();
+                plan_transfer(1'b1, ADDR_ACQUIRE, 32'h300 + 32'(round), 0);
+                plan_transfer(1'b1, ADDR_RATE, 32'h700 + 32'(round), 0);
+                plan_transfer(1'b1, ADDR_SLICER, 32'd236 - 32'(round), 1);
+                plan_transfer(1'b1, ADDR_FLOOR, 32'd60130 + 32'(round), 2);
+                plan_pulse(1, 1, 1);
+                plan_pulse(2, 1, width);
+                plan_pulse(3, last, width);
+                read_address  = (round % 4 == 1) ? ADDR_RATE : ADDR_LOCK;
+                read_expected = (round % 4 == 1) ? 32'h700 + 32'(round) : lock;
+                if (with_read)
+                    plan_transfer(1'b0, read_address, 32'h0, 3);
+
+                where = $sformatf("ahb_reset_three round %0d, pulses of %0d edges, last from FLOOR's data-phase edge %0d",
+                                  round, width, last);
+                align_hclk(0.1 + 0.27 * (round % 4));
+                #(DRIVE_SKEW);
+                plan_run(where);
+                plan_apply(expected);
+
+                if (xfer_resp[0] != RESP_OKAY)
+                    fail($sformatf("%s: ACQUIRE write ended with %s", where, response_name(xfer_resp[0])));
+                if (sampled_edge[1] != ended_edge[0])
+                    fail($sformatf("bench: %s, RATE not sampled at the edge that ends ACQUIRE;%s", where,
+                                   plan_story()));
+                if (with_read && (xfer_resp[4] != RESP_OKAY || xfer_rdata[4] !== read_expected))
+                    fail($sformatf("%s: read of 0x%03h after the last release ended with %s and 0x%08h, expected OKAY and 0x%08h;%s",
+                                   where, read_address, response_name(xfer_resp[4]), xfer_rdata[4],
+                                   read_expected, plan_story()));
+                plan_check(expected, where);
+                round = round + 1;
+            end
+
+    restore_readers();
+endtask
+
+// ============================================================================
+// ahb_reset_clocks
+// ============================================================================
+
+// ACQUIRE and RATE back to back, RATE queued at H + 1 in reset, then SLICER
+// after the release with hresetn from its first data-phase edge, at clock
+// ratios from clk_core at twice hclk down to both at 1.1 GHz
+task automatic run_ahb_reset_clocks();
+    real         core_periods [6] = '{1.25, 0.909, 0.909, 0.909, 0.909, 0.909};
+    real         hclk_periods [6] = '{2.5, 2.0, 1.6, 1.25, 1.0, 0.909};
+    real         phases       [3] = '{0.15, 0.5, 0.85};
+    logic [31:0] expected [RW_COUNT];
+    int          round;
+    string       where;
+    bound_start();
+    read_all_rw(expected);
+
+    round = 0;
+    foreach (core_periods[c]) begin
+        core_period_ns = core_periods[c];
+        hclk_period_ns = hclk_periods[c];
+        wait_hclk(BOUND_SETTLE);
+        foreach (phases[p])
+            for (int width = 1; width <= 2; width++) begin
+                plan_clear();
+                plan_transfer(1'b1, ADDR_ACQUIRE, 32'h400 + 32'(round), 0);
+                plan_transfer(1'b1, ADDR_RATE, 32'd3463 - 32'(round), 0);
+                plan_transfer(1'b1, ADDR_SLICER, 32'd69 + 32'(round), 1);
+                plan_pulse(1, 1, 1);
+                plan_pulse(2, 1, width);
+
+                where = $sformatf("ahb_reset_clocks round %0d, clk_core %0.3f ns, hclk %0.3f ns, phase %0.2f, second pulse %0d edges",
+                                  round, core_period_ns, hclk_period_ns, phases[p], width);
+                align_hclk(phases[p]);
+                #(DRIVE_SKEW);
+                plan_run(where);
+                plan_apply(expected);
+                if (xfer_resp[0] != RESP_OKAY)
+                    fail($sformatf("%s: ACQUIRE write ended with %s", where, response_name(xfer_resp[0])));
+                if (sampled_edge[1] != ended_edge[0])
+                    fail($sformatf("bench: %s, RATE not sampled at the edge that ends ACQUIRE;%s", where,
+                                   plan_story()));
+                plan_check(expected, where);
+                round = round + 1;
+            end
+    end
+
+    core_period_ns = 0.909;
+    hclk_period_ns = HCLK_NOMINAL_NS;
+    wait_hclk(8);
+    restore_readers();
+endtask
+
+// ============================================================================
+// ahb_reset_stopped
+// ============================================================================
+
+// clk_core stops once the first write is sampled. A one-edge pulse, a
+// write after its release, a second pulse two to five edges into that
+// write, a third write, and a third pulse from one of its first four
+// data-phase edges. clk_core runs again ten edges after the last pulse.
+// Odd rounds write PHASE_ADDR and then two PHASE_DATA words, so that any
+// other order puts a coefficient at another tap or in no lane at all.
+task automatic run_ahb_reset_stopped();
+    logic [31:0] expected [RW_COUNT];
+    logic [31:0] data;
+    logic [7:0]  original [2];
+    logic [7:0]  coefficient [2];
+    int          round;
+    int          phase;
+    bit          ordered;
+    string       where;
+    string       story;
+    bound_start();
+    read_all_rw(expected);
+
+    round = 0;
+    for (int second = 2; second <= 5; second++)
+        for (int third = 1; third <= 4; third++) begin
+            ordered = (round % 2 == 1);
+            phase = 3 + round;
+            plan_clear();
+            if (ordered) begin
+                reg_write(ADDR_PHASE_ADDR, phase_address(4'b0001, phase, 0));
+                reg_read(ADDR_PHASE_DATA, data);
+                original[0] = data[7:0];
+                reg_read(ADDR_PHASE_DATA, data);
+                original[1] = data[7:0];
+                reg_write(ADDR_PHASE_ADDR, phase_address(4'b0000, 0, 0));
+                coefficient[0] = original[0] ^ 8'h5A;
+                coefficient[1] = original[1] ^ 8'hA5;
+                plan_transfer(1'b1, ADDR_PHASE_ADDR, phase_address(4'b0001, phase, 0), 0);
+                plan_transfer(1'b1, ADDR_PHASE_DATA, {24'h0, coefficient[0]}, 1);
+                plan_transfer(1'b1, ADDR_PHASE_DATA, {24'h0, coefficient[1]}, 2);
+            end else begin
+                plan_transfer(1'b1, ADDR_ACQUIRE, 32'h500 + 32'(round), 0);
+                plan_transfer(1'b1, ADDR_RATE, 32'h900 + 32'(round), 1);
+                plan_transfer(1'b1, ADDR_SLICER, 32'd150 + 32'(round), 2);
+            end
+            plan_pulse(0, 2, 1);
+            plan_pulse(1, second, 1);
+            plan_pulse(2, third, 1);
+            plan_stop    = 0;
+            plan_restart = 10;
+
+            where = $sformatf("ahb_reset_stopped round %0d, second pulse at edge %0d and third at edge %0d of the data phase",
+                              round, second, third);
+            if (ordered)
+                where = {where, ", phase table"};
+            align_hclk(0.2 + 0.3 * (round % 3));
+            #(DRIVE_SKEW);
+            plan_run(where);
+            story = plan_story();
+            if (ordered)
+                expected[8] = phase_address(4'b0001, phase, 2);
+            else
+                plan_apply(expected);
+            plan_check(expected, where);
+
+            // Coefficients in order, then the originals back
+            if (ordered) begin
+                reg_write(ADDR_PHASE_ADDR, phase_address(4'b0001, phase, 0));
+                for (int i = 0; i < 2; i++) begin
+                    reg_read(ADDR_PHASE_DATA, data);
+                    if (data !== {24'h0, coefficient[i]})
+                        fail($sformatf("%s: lane 0 phase %0d tap %0d reads 0x%02h, expected 0x%02h from PHASE_DATA write %0d;%s",
+                                       where, phase, i, data, coefficient[i], i + 1, story));
+                end
+                reg_write(ADDR_PHASE_ADDR, phase_address(4'b0001, phase, 0));
+                reg_write(ADDR_PHASE_DATA, {24'h0, original[0]});
+                reg_write(ADDR_PHASE_DATA, {24'h0, original[1]});
+                reg_write(ADDR_PHASE_ADDR, 32'h0);
+                expected[8] = 32'h0;
+            end
+            round = round + 1;
+        end
+
+    restore_readers();
+endtask
+
+// ============================================================================
+// ahb_reset_full
+// ============================================================================
+
+// Beyond the bound. clk_core stops with one write in the handshake, and
+// four one-edge pulses, each followed by a write, fill the four queue
+// places. A fifth pulse and a sixth write find the queue full, so that write
+// waits in its data phase until clk_core runs again, with no further hresetn.
+localparam int FULL_WAIT_EDGES = 30;
+
+task automatic run_ahb_reset_full();
+    logic [11:0] targets [6] = '{ADDR_ACQUIRE, ADDR_RATE, ADDR_SLICER, ADDR_FLOOR, ADDR_LOCK, ADDR_LOOP};
+    logic [31:0] expected [RW_COUNT];
+    string       where;
+    bound_start();
+    read_all_rw(expected);
+
+    for (int round = 0; round < 2; round++) begin
+        plan_clear();
+        foreach (targets[t])
+            plan_transfer(1'b1, targets[t], 32'h101 * 32'(t + 1) + 32'(round), t);
+        for (int t = 0; t < 5; t++)
+            plan_pulse(t, 2 + round, 1);
+        plan_stop    = 0;
+        plan_restart = FULL_WAIT_EDGES;
+
+        where = $sformatf("ahb_reset_full round %0d, five pulses at data-phase edge %0d", round, 2 + round);
+        align_hclk(0.3 + 0.4 * round);
+        #(DRIVE_SKEW);
+        plan_run(where);
+        plan_apply(expected);
+        if (xfer_resp[5] != RESP_OKAY)
+            fail($sformatf("%s: write behind the full queue ended with %s;%s", where, response_name(xfer_resp[5]),
+                           plan_story()));
+        else if (ended_edge[5] <= restart_edge)
+            fail($sformatf("%s: write behind the full queue ended at edge %0d, before clk_core ran again at %0d;%s",
+                           where, ended_edge[5], restart_edge, plan_story()));
+        plan_check(expected, where);
+    end
+
+    restore_readers();
+endtask
