@@ -42,6 +42,11 @@ module tsa_ahb_bridge (
     reg   [39:0] queue_address;
     reg    [3:0] queue_write;
     reg  [127:0] queue_wdata;
+    reg    [9:0] head_address;
+    reg          head_write;
+    reg   [31:0] head_wdata;
+    integer      write_slot;
+    integer      read_slot;
     wire         launch;
     wire         acknowledge_hclk;
 
@@ -73,10 +78,25 @@ module tsa_ahb_bridge (
     end
 
     always @(posedge hclk) begin
-        if (queue) begin
-            queue_address[queue_tail[1:0]*10 +: 10] <= start_address;
-            queue_write[queue_tail[1:0]] <= start_write;
-            queue_wdata[queue_tail[1:0]*32 +: 32] <= start_wdata;
+        for (write_slot = 0; write_slot < 4; write_slot = write_slot + 1) begin
+            if (queue && (queue_tail[1:0] == write_slot)) begin
+                queue_address[write_slot*10 +: 10] <= start_address;
+                queue_write[write_slot] <= start_write;
+                queue_wdata[write_slot*32 +: 32] <= start_wdata;
+            end
+        end
+    end
+
+    always @(*) begin
+        head_address = 10'd0;
+        head_write = 1'b0;
+        head_wdata = 32'd0;
+        for (read_slot = 0; read_slot < 4; read_slot = read_slot + 1) begin
+            if (queue_head[1:0] == read_slot) begin
+                head_address = queue_address[read_slot*10 +: 10];
+                head_write = queue_write[read_slot];
+                head_wdata = queue_wdata[read_slot*32 +: 32];
+            end
         end
     end
 
@@ -108,9 +128,9 @@ module tsa_ahb_bridge (
     // held for the core, no reset
     always @(posedge hclk) begin
         if (launch_queued) begin
-            held_address <= queue_address[queue_head[1:0]*10 +: 10];
-            held_write <= queue_write[queue_head[1:0]];
-            held_wdata <= queue_wdata[queue_head[1:0]*32 +: 32];
+            held_address <= head_address;
+            held_write <= head_write;
+            held_wdata <= head_wdata;
         end else if (start) begin
             held_address <= start_address;
             held_write <= start_write;
