@@ -174,7 +174,7 @@ proc ::port_register_skew {} {
 # to 18, and the repair was dropped. The misses were two nets that run about
 # 75 um between the regions of the two heads from a weak driver: a scan
 # chain link from an SDFHx1 output, and a BUFx2 that feeds five loads beside
-# it and five at the other head. Each net with a pin over the limit now gets
+# it and five at the other head. Each net with a pin over the limit, or within 10 ps of it, gets
 # a BUFx4 beside its driver, which takes over the loads within 20 um of the
 # worst pin, so the long wire has a strong driver and the old driver a short
 # one. Capacitance had no miss, and repair_timing follows as for every level.
@@ -184,9 +184,13 @@ if {[info exists ::env(ECO_ROLE)] && $::env(ECO_ROLE) eq "repair" &&
     proc ::repair_design {args} {
         ::port_register_skew
 
+        # Nets within 10 ps of the limit are taken as well, because the
+        # round's own reroute moved a 75 um scan link from 314.6 to 329.7 ps.
+        set_max_transition 310 [current_design]
         sta::redirect_string_begin
         report_check_types -max_slew -violators
         set text [sta::redirect_string_end]
+        set_max_transition 320 [current_design]
 
         set block [ord::get_db_block]
         set reach [expr {20 * [$block getDbUnitsPerMicron]}]
