@@ -195,12 +195,26 @@ if {[info exists ::env(ECO_ROLE)] && $::env(ECO_ROLE) eq "repair" &&
         set block [ord::get_db_block]
         set reach [expr {20 * [$block getDbUnitsPerMicron]}]
 
+        # The first chain input's net is left to its own step below. Buffered
+        # here as well, it took flat setup into lanes 0 and 2 to -41.9 ps.
+        set chain_nets {}
+        set chain_port [$block findBTerm "scan_in\[0\]"]
+        if {$chain_port ne "NULL" && [$chain_port getNet] ne "NULL"} {
+            foreach iterm [[$chain_port getNet] getITerms] {
+                set chain_buffer [$iterm getInst]
+                if {[string match input* [$chain_buffer getName]]} {
+                    lappend chain_nets [[[$chain_buffer findITerm Y] getNet] getName]
+                }
+            }
+        }
+
         # Every net is chosen, with its worst pin, before any buffer goes in,
         # since a buffer moves the other pins of its net onto a new net.
         set nets {}
         foreach line [split $text \n] {
             if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> name]} continue
             set net_name [get_full_name [get_nets -of_objects [get_pins $name]]]
+            if {$net_name in $chain_nets} continue
             if {![dict exists $nets $net_name]} { dict set nets $net_name $name }
         }
 
