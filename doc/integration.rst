@@ -45,7 +45,7 @@ layer that the block occupies.
 2. Hand-off Views
 =================
 
-`make handoff` writes the views below into build/handoff_1_4/, one folder
+`make handoff` writes the views below into build/handoff_1_5/, one folder
 per level, from the final databases of one build. It stops when a database, GDS
 or constraint file has changed since sign-off read it, when flat timing is
 older than a final netlist or SPEF, or when a partition's GDS differs from
@@ -80,23 +80,26 @@ in the register that stands for the mean clock arrival.
 
 No view is committed. The repository holds the scripts that generate them,
 and the release record in the README gives the run and commit that built
-the views. Release 1.4 is the current release. Its partitions are the
+the views. Release 1.5 is the current release. Its partitions are the
 spared partitions of release 1.3, and its top is built again from the RTL
-with the bridge mend of *Ports and Registers*, section 2, and spared in the
-same way. Every port, the pin order, the outline and the partitions' places
-are those of release 1.1. The views are written from the spared levels'
-folders (build/tsa_lane_1_3, build/tsa_estimator_1_3 and build/tsa_top_1_4)
-with their own sign-off outputs and flat timing (runs/crossings_1_4.rst),
-and the folder also holds the spare-cell list of section 7. Run 52 of
-runs/README.rst built release 1.4, and run 53 repaired the top's port
-register skew on its routed database. The views of release 1.4 come from
-run 53's build. Its flat timing gives a worst setup slack of +29.3 ps (func,
-SS) and a worst hold slack of +8.2 ps (func and shift, FF), with every flat
-path meeting timing in both modes at SS and FF.
+with the bridge queue and the bound on hresetn of *Ports and Registers*,
+section 2, and spared in the same way. Every port, the pin order, the
+outline and the partitions' places are those of release 1.1. The views are
+written from the spared levels' folders (build/tsa_lane_1_3,
+build/tsa_estimator_1_3 and build/tsa_top_1_5) with their own sign-off
+outputs and flat timing (runs/crossings_1_5.rst), and the folder also holds
+the spare-cell list of section 7. Run 54 of runs/README.rst built release
+1.5. `make handoff` writes its views only once every level has SIGNOFF
+PASS, which the top of run 54 has not. Its flat timing gives a worst
+setup slack of +28.5 ps (func, SS) and a worst hold slack of +3.2 ps (func
+and shift, FF), with every flat path meeting timing in both modes at SS
+and FF.
 
-Releases 1.1 to 1.3 carry the bridge faults that release 1.4 mends. Their
-views are written by `make handoff` at commit c31b718, into build/handoff,
-build/handoff_1_2 and build/handoff_1_3.
+Releases 1.1 to 1.3 carry the bridge faults that release 1.4 mends, and
+releases 1.1 to 1.4 the loss of a write at hresetn that release 1.5 mends.
+The views of releases 1.1 to 1.3 are written by `make handoff` at commit
+c31b718, into build/handoff, build/handoff_1_2 and build/handoff_1_3, and
+those of release 1.4 at commit de7ab29, into build/handoff_1_4.
 
 The pin order of each level is given in *Reader Skew Aligner: Pin Order*,
 which is generated from the final databases. `make handoff` fails when it
@@ -164,7 +167,7 @@ mouth, where the wire takes about 10 ps. The falling edge lies 454.5 ps
 after the rising one because the constraints give clk_core a 50% duty
 cycle, which the converter's divide by two provides. Duty-cycle distortion
 on the way to the pin comes off these margins. The crossing table of the
-release 1.4 build (run 53) gives +224.7 ps of setup slack and +49.8 ps of
+release 1.5 build (run 54) gives +244.4 ps of setup slack and +20.5 ps of
 hold slack at the lanes' adc_sample pins, worst over SS and FF.
 
 3.3 Resets
@@ -305,7 +308,7 @@ points. The drop in the chip's grid up to the bumps is not included.
 
 The static drop limit is 3% per rail from the bumps, shared between the
 levels because their drops add. The shares and the worst rail of each level
-in the release 1.4 build (run 53) are given below.
+in the release 1.5 build (run 54) are given below.
 
 =====================  =====  ===================
 level                  share  drop, worst rail
@@ -316,7 +319,7 @@ tsa_estimator          1.0%   0.217%
 lane and top together  3.0%   1.94%
 =====================  =====  ===================
 
-The block takes 78.81 mW on the testbench's workload at TT, all levels
+The block takes 78.94 mW on the testbench's workload at TT, all levels
 included. The estimator takes 4.43 mW on the same workload, and a lane
 14.14 mW on the first case of its own bench (rate 1.00 with two loads). The activity comes from a simulation without
 cell delays, and glitch power is left out. The SRAMs are counted at the
@@ -401,7 +404,7 @@ changed views.
 7.2 Spare-cell List
 -------------------
 
-`make handoff` writes the list into build/handoff_1_4/spares/ from each
+`make handoff` writes the list into build/handoff_1_5/spares/ from each
 level's final DEF, the LEF pin shapes, the planner's list of the spares and
 the level's sign-off outputs. It stops when a spare of the plan is missing
 from the DEF or differs from it in master or placement, when the DEF and

@@ -84,6 +84,7 @@ run    commit      level          stage reached   WNS (ps)  TNS (ps)   hold    o
 52     9fddff2     all levels     sign-off        +85.8     0          +8.9    0         .      .
 53     f2d0eb1     tsa_top 1.4    sign-off        +86.9     0          +9.0    0         0      1,280
        1.4
+54     f371a77     tsa_top 1.5    sign-off        +101.1    0          +3.2    0         0      1,377
 =====  ==========  =============  ==============  ========  =========  ======  ========  =====  ===========
 
 Hold is the worst hold slack in ps after the tree's hold repair. Run 3 used
@@ -171,7 +172,11 @@ sign-off run, which was stopped before drc finished. That run, repeated at
 commit 6a98eb2 on the same build, gave SIGNOFF PASS. Run 53 ran the top's
 eco stage again on run 52's routed top with the port register skew repair
 of commit 1fc27da, spared it, and signed it off at commit f2d0eb1; its
-figures are sign-off's, with the area of the top's own cells.
+figures are sign-off's, with the area of the top's own cells. Run 54 built
+the top of release 1.5 from the RTL in run 52's build folder, with the flow
+fixes of three stopped attempts (runs/release_1_5.rst, section 3), spared
+it, and ran its sign-off at commit f371a77, which passed 29 of 30 checks;
+its figures are sign-off's, with the area of the top's own cells.
 
 2. Records
 ==========
@@ -198,4 +203,6 @@ crossings_1_2.rst                           the crossing table of the ECO'd top 
 crossings_1_3.rst                           the crossing table of the spared levels (run 50), generated
 release_1_4.rst                             runs 52 and 53, the bridge mend and the top built again
 crossings_1_4.rst                           the crossing table of release 1.4 (run 53), generated
+release_1_5.rst                             run 54, the bridge queue of four and its top
+crossings_1_5.rst                           the crossing table of release 1.5 (run 54), generated
 ==========================================  ==========================================================

@@ -24,7 +24,7 @@ tsa_estimator_1_3,excepted_endpoints,0
 tsa_estimator_1_3,exceptions,2
 tsa_estimator_1_3,hold_slack_ns,0.011487
 tsa_estimator_1_3,period_ns,0.909
-tsa_estimator_1_3,power_mw,4.43347
+tsa_estimator_1_3,power_mw,4.43337
 tsa_estimator_1_3,setup_slack_ns,0.017905
 tsa_estimator_1_3,synth_cells,55448
 tsa_estimator_1_3,timed_endpoints,6590
@@ -101,6 +101,22 @@ tsa_top_1_4,setup_slack_ns,0.086911
 tsa_top_1_4,synth_cells,6813
 tsa_top_1_4,timed_endpoints,6914
 tsa_top_1_4,wire_length_um,133625
+tsa_top_1_5,bench_lane_samples_per_cycle,1.9998
+tsa_top_1_5,bench_settings_latency_contended_cycles,69
+tsa_top_1_5,bench_settings_latency_cycles,63
+tsa_top_1_5,cell_area_um2,1376.94
+tsa_top_1_5,core_area_um2,43455.1
+tsa_top_1_5,die_area_um2,45300.5
+tsa_top_1_5,excepted_endpoints,306
+tsa_top_1_5,exceptions,8
+tsa_top_1_5,hold_slack_ns,0.003244
+tsa_top_1_5,max_delays_ns,10.909
+tsa_top_1_5,period_ns,0.909
+tsa_top_1_5,power_mw,74.51
+tsa_top_1_5,setup_slack_ns,0.101139
+tsa_top_1_5,synth_cells,7446
+tsa_top_1_5,timed_endpoints,7314
+tsa_top_1_5,wire_length_um,136848
 tsa_top_eco,bench_lane_samples_per_cycle,1.9998
 tsa_top_eco,bench_settings_latency_contended_cycles,69
 tsa_top_eco,bench_settings_latency_cycles,63
