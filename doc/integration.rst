@@ -89,8 +89,7 @@ written from the spared levels' folders (build/tsa_lane_1_3,
 build/tsa_estimator_1_3 and build/tsa_top_1_5) with their own sign-off
 outputs and flat timing (runs/crossings_1_5.rst), and the folder also holds
 the spare-cell list of section 7. Run 54 of runs/README.rst built release
-1.5. `make handoff` writes its views only once every level has SIGNOFF
-PASS, which the top of run 54 has not. Its flat timing gives a worst
+1.5, and its views come from run 54's build. Its flat timing gives a worst
 setup slack of +28.5 ps (func, SS) and a worst hold slack of +3.2 ps (func
 and shift, FF), with every flat path meeting timing in both modes at SS
 and FF.
@@ -424,8 +423,8 @@ README.txt            the columns and rules of this section
 The lists of release 1.3 were written from run 50's build, and run 51's
 build from a clean checkout gave the same lists. Of the tied inputs, 25 in
 the lane, 20 in the estimator and 12 at the top are through, and the rest
-are leaves. Release 1.4's lists were written from run 53's build. The
-partitions give the same counts, and 5 of the top's 432 spare inputs are
+are leaves. Release 1.5's lists were written from run 54's build. The
+partitions give the same counts, and 5 of the top's tied inputs are
 through.
 
 Locations are in um in the level's own coordinates and give the placement

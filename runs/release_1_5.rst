@@ -171,9 +171,23 @@ later ones.
             fail tsa_estimator: build/signoff/tsa_estimator_1_3/report.json says PASS, but changed since: rtl/top/tsa_ahb_bridge.v, rtl/top/tsa_ahb_slave.v, rtl/top/tsa_top.v
     PASS  goals        10 of 10 items passed, 0 s
 
-A third whole run was started once both earlier runs had ended, and had
-not ended when this record was written, so release 1.5's top has no
-SIGNOFF PASS. `make handoff`, which requires it, was not run.
+A third whole run, started once both earlier runs had ended, gave:
+
+.. code-block:: text
+
+    PASS  electrical   13 of 13 items passed, 51 s
+    PASS  slack        45 of 45 items passed, 52 s
+    PASS  bench        16 of 16 items passed, 476 s
+    PASS  gatesim      24 of 24 items passed, 577 s
+    PASS  mutants      2 of 2 items passed, 1763 s
+            note: survivor 98 (control): rtl/top/tsa_packer.v:119: bit 0 of a constant inverted in 'if (!core_rst_n) begin', in the logic of u_packer0.clear_q
+    PASS  drc          3 of 3 items passed, 1885 s
+    PASS  levels       2 of 2 items passed, 0 s
+    PASS  goals        10 of 10 items passed, 0 s
+    SIGNOFF PASS tsa_top_1_5: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+`make handoff` then wrote release 1.5's views and spare-cell lists from
+this build (HANDOFF PASS).
 
 The top check passed its 16 items on the spared top (port register skew
 15.2 ps at SS and 13.9 ps at FF, IR shares 1.935% on VDD and 1.682% on VSS

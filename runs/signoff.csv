@@ -112,7 +112,7 @@ tsa_top_1_5,exceptions,8
 tsa_top_1_5,hold_slack_ns,0.003244
 tsa_top_1_5,max_delays_ns,10.909
 tsa_top_1_5,period_ns,0.909
-tsa_top_1_5,power_mw,74.51
+tsa_top_1_5,power_mw,78.9434
 tsa_top_1_5,setup_slack_ns,0.101139
 tsa_top_1_5,synth_cells,7446
 tsa_top_1_5,timed_endpoints,7314

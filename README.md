@@ -8,7 +8,7 @@ The picture shows the routed and spared top of release 1.5 (run 54) with its sup
 
 ## 1. Targets and Results
 
-The specification's targets are set against the measured figures of release 1.5, the current release, in the table below. The top's timing, slew, skew, IR drop and sign-off figures come from run 54, which built the top from the RTL of commit bb3eec9 with the flow of commit f371a77 and ran its sign-off at commit f371a77; the partitions are those of release 1.3, built again in run 52 and signed off on their release 1.3 configurations with the figures of runs 50 and 51. Size and utilization are given without the spares, as the releases before measured them, and the spares add 400, 300 and 189 cells to the lane, the estimator and the top (runs/release_1_3.rst, section 2.2). A figure that only release 1.1 measured is given with the run that made it. Figures that rest on the SRAMs' typical-only views carry a 10% derate and are estimates in that sense. Power and IR drop count the SRAMs at the specification's figures and are estimates as well.
+The specification's targets are set against the measured figures of release 1.5, the current release, in the table below. The top's timing, slew, skew, IR drop and sign-off figures come from run 54, which built the top from the RTL of commit bb3eec9 with the flow of commit f371a77 and signed it off at commit f371a77; the partitions are those of release 1.3, built again in run 52 and signed off on their release 1.3 configurations with the figures of runs 50 and 51. Size and utilization are given without the spares, as the releases before measured them, and the spares add 400, 300 and 189 cells to the lane, the estimator and the top (runs/release_1_3.rst, section 2.2). A figure that only release 1.1 measured is given with the run that made it. Figures that rest on the SRAMs' typical-only views carry a 10% derate and are estimates in that sense. Power and IR drop count the SRAMs at the specification's figures and are estimates as well.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -32,7 +32,7 @@ The specification's targets are set against the measured figures of release 1.5,
 | static IR drop | 3% per rail (top 2.0%, partitions 1.0% each) | top 1.28%, lane 0.660%, estimator 0.217%, lane and top together 1.94%, all estimates | 54; 50, 51 |
 | mutants, own bench | 26 of 30 general, 14 of 20 control | top 30 and 19, lane 29 and 19, estimator 27 and 17 (30 and 19 with the extra benches), each survivor proved equivalent (*Design Review*, case C13) | 54 (top), 27 (partitions) |
 | coverage, own bench | 90% of lines and branches | lane 100% and 100%, estimator 99.2% and 98.3%, top 98.7% and 98.0% | 27 (partitions), 54 (top) |
-| sign-off | SIGNOFF PASS at every level | release 1.5: tsa_top_1_5 not signed off, 29 of 30 checks passed in run 54 with levels failed on the estimator's report and passing alone afterwards (runs/release_1_5.rst, section 4); SIGNOFF PASS at tsa_estimator_1_3 again in run 54 and at tsa_lane_1_3 (run 52); release 1.4: SIGNOFF PASS at every level (runs 52, 53) | 54, 52; 52, 53 |
+| sign-off | SIGNOFF PASS at every level | release 1.5: SIGNOFF PASS at tsa_top_1_5 (run 54, 30 checks passed, antenna, rebuilt, faults and record not applicable), at tsa_estimator_1_3 again in run 54 and at tsa_lane_1_3 (run 52); release 1.4: SIGNOFF PASS at every level (runs 52, 53) | 54, 52; 52, 53 |
 
 Release 1.1's figures beside release 1.2's are given in runs/release_1_2.rst, section 5, and release 1.2's beside release 1.3's, with the ECO's goals, in runs/release_1_3.rst, section 2.2.
 
@@ -48,7 +48,7 @@ The releases are listed below with the commit and run that made each.
 | 1.3 | 572effe (ECO), 1b142c1 (signed off) | 50, and 51 at 1b142c1 | 400, 300 and 189 spare and tie cells in the lane, the estimator and the top for metal-only changes, every release wire kept (*Reader Skew Aligner: Release 1.3*, runs/release_1_3.rst) | SIGNOFF PASS at tsa_lane, tsa_estimator and tsa_top on the release 1.3 configurations, all own checks passed, on run 41's build (run 50) and in one `make signoff` from a clean checkout (run 51) |
 | 1.4 | 282ac33 (RTL), 1fc27da (top ECO), f2d0eb1 (signed off) | 52, and 53 on run 52's build | the AHB bridge mend: no transfer answered with ERROR takes effect after a short core reset, a core reset with clk_core stopped gives ERROR instead of hanging the bus, and a write queued behind the previous handshake lands through hresetn; the top built again from the RTL, which now holds release 1.2's registers, and spared as in release 1.3; the partitions are release 1.3's; the top's port register skew repaired on its routed database (runs/release_1_4.rst) | SIGNOFF PASS at tsa_lane_1_3 and tsa_estimator_1_3 (run 52) and at tsa_top_1_4 (run 53), all own checks passed |
 
-| 1.5 | bb3eec9 (RTL), f371a77 (flow and sign-off runs) | 54 | the bridge's queue of four, kept through hresetn, with the slave waiting for its own slot, and the bound on hresetn (*Ports and Registers*, section 2); the top built again from the RTL and spared as in release 1.3; the partitions are release 1.3's (runs/release_1_5.rst) | tsa_top_1_5: 29 of 30 checks passed in two whole runs, levels failed on the estimator's report (runs/release_1_5.rst, section 4), levels alone passed afterwards, no verdict of a third whole run; SIGNOFF PASS at tsa_estimator_1_3 again and at tsa_lane_1_3 (run 52); top check, flat timing, crossings and scan passed |
+| 1.5 | bb3eec9 (RTL), f371a77 (flow, signed off) | 54 | the bridge's queue of four, kept through hresetn, with the slave waiting for its own slot, and the bound on hresetn (*Ports and Registers*, section 2); the top built again from the RTL and spared as in release 1.3; the partitions are release 1.3's (runs/release_1_5.rst) | SIGNOFF PASS at tsa_top_1_5 (run 54, 30 checks passed) and again at tsa_estimator_1_3, whose bench reads the top's RTL; tsa_lane_1_3 as run 52; all own checks passed |
 
 Releases 1.1, 1.2 and 1.3 carry the three bridge faults that release 1.4 mends (runs/release_1_4.rst, section 1); the top bench's core_reset_error, core_reset_stopped and ahb_reset_queued runs fail on their RTL. Releases 1.1 to 1.4 lose a write sampled before hresetn when a further hresetn meets it while it waits for a place in the bridge: releases 1.1 to 1.3 whenever it waits for the previous handshake, release 1.4 when its one-entry queue is taken. Release 1.5 mends this with a queue of four and a bound on hresetn (runs/release_1_5.rst, section 1).
 
@@ -108,11 +108,11 @@ The following is closed for release 1.5:
 - the bridge's queue of four transfers, which hresetn does not reset, with the slave keeping the slot of its own transfer, and the bound on hresetn derived from the handshake time: at most three assertions within any stretch in which clk_core runs for less than 110 hclk periods (*Ports and Registers*, section 2, *Top Level*, section 3, *Integration Notes*, section 3.3)
 - four top bench tests (ahb_reset_three, ahb_reset_clocks, ahb_reset_stopped, ahb_reset_full) with one-edge hresetn pulses at nominal clocks, at 800 MHz and other ratios, and with clk_core stopped, each seen to fail on release 1.4's RTL
 - the top's channel repeaters placed for drivers that global placement leaves over a partition, and the top's eco stage buffering nets within 10 ps of the slew limit
-- the top built again from the RTL and spared, with the release 1.5 configuration (signoff/tsa_top_1_5.toml), 29 of the 30 sign-off checks passed at tsa_top_1_5 in run 54, with the top check (16 items), flat timing with the crossing table (runs/crossings_1_5.rst) and scan shift on the spared levels, and the estimator's release 1.3 configuration signed off again because its bench reads the top's RTL
+- the hand-off views and spare-cell lists of release 1.5 (`make handoff`, HANDOFF PASS on run 54's build)
+- the top built again from the RTL and spared, with the release 1.5 configuration (signoff/tsa_top_1_5.toml), SIGNOFF PASS at tsa_top_1_5 in run 54 with the top check (16 items), flat timing with the crossing table (runs/crossings_1_5.rst) and scan shift on the spared levels, and the estimator's release 1.3 configuration signed off again because its bench reads the top's RTL
 
 The following is open:
 
-- Release 1.5's top has no SIGNOFF PASS. Its two whole sign-off runs in run 54 passed 29 of 30 checks and failed levels, first because the estimator's sign-off of run 52 had read the top's old RTL through its bench, then because the second run read the estimator's report while the estimator's new run was still writing it. The estimator's new run gave SIGNOFF PASS, and `--only levels` then passed 2 of 2 items, but a third whole run had not ended when this was written. `make handoff` was not run for release 1.5, since it requires the top's SIGNOFF PASS.
 - Release 1.5 has not been built by one `make signoff` from a clean checkout. Run 54 built the top with the make targets one after the other in run 52's build folder, whose partitions it kept (runs/release_1_5.rst, section 3), and release 1.4 was not built in one run either (runs 52 and 53).
 - CI takes 35 to 40 minutes, about twice its aim of 20: the top's mutant check runs on one core (2,111 s at commit f2d0eb1), because more workers stopped one CI run in three on "Text file busy".
 - The estimator's two settings-return clusters spread to 38 and 60 um from their anchors, where the west pins' wiring leaves few free sites.
@@ -127,7 +127,7 @@ The following was noticed and left alone:
 - The lane's power figure comes from the first case of its own bench, not from the top's workload.
 - The router's own check (drt::check_drc) counts 282, 161 and 114 faults (end-of-line keep-out, metal and corner spacing) in the released lane, estimator and top themselves, which sign-off's drc does not count. The spare stage requires only that none lies at the tie wiring, and the release's faults were not looked into.
 - In release 1.3's hand-off lists, 25, 20 and 12 spare inputs of the lane, the estimator and the top are "through": their tie wire runs over the pin's own M2 shapes to the next pin, so such an input cannot be cut from its tie alone (*Integration Notes*, section 7).
-- In the top of releases 1.3 and 1.4, the spare flops of the two log clusters, the log 1 read-data cluster and the packer 1 cluster (8 of the 14) have no hclk leaf within the leaf rules, so a metal-only change that needs an hclk flop there must take one from another cluster.
+- In the top of releases 1.3 to 1.5, the spare flops of the two log clusters, the log 1 read-data cluster and the packer 1 cluster (8 of the 14) have no hclk leaf within the leaf rules, so a metal-only change that needs an hclk flop there must take one from another cluster.
 - The tree builder left the top's level-four clock buffers in a column at the east edge, up to 66 um from leaves in the top and bottom rows. The eco stage moves only a buffer that feeds a late port register's leaf (one in runs 53 and 54). The top's own clock skew is 45.3 ps at SS in sign-off.
 - `make check LEVEL=tsa_top` without `ABSTRACT_SOURCE=6_final` writes the lane's views again from its placed database, as the early top needs, and so starts the top again from synthesis on a routed build. The spared targets (`make spares-check-top`) read the routed views.
 - Release 1.5's top keeps 3.2 ps of hold at FF, in sign-off and flat timing alike, on the scan link from u_sequencer1.seq_capture to u_packer0.first_data0_q[6], whose long branch the eco stage's slew round moved onto a buffer. The converter pins' hold slack fell from +49.8 ps in release 1.4 to +20.5 ps at lanes 0 and 2; neither was looked into.
@@ -160,4 +160,4 @@ The eco stage repairs a routed database from its own extraction in the functiona
 
 ## 5. Source of the Figures
 
-The release 1.5 figures in this README are those of run 54 (runs/release_1_5.rst, sections 3 and 4), which built the top from the RTL of commit bb3eec9 with the flow of commit f371a77 in run 52's build folder, spared it and ran its sign-off and own checks at commit f371a77. The partitions are release 1.3's as run 52 built them, with the figures of runs 50 and 51. Release 1.4's figures are those of runs 52 and 53 (runs/release_1_4.rst). Release 1.3's figures are those of run 50 and run 51 (runs/release_1_3.rst), release 1.2's top figures those of run 41 (commit 3f6a25f), which run 42 gave again at commit 5703c2f. Figures that only release 1.1 measured are those of run 27 at commit cce2bc8 unless the table names another run. runs/README.rst lists every run, and the records in runs/ give the history of each.
+The release 1.5 figures in this README are those of run 54 (runs/release_1_5.rst, sections 3 and 4), which built the top from the RTL of commit bb3eec9 with the flow of commit f371a77 in run 52's build folder, spared it and signed it off at commit f371a77 with the own checks. The partitions are release 1.3's as run 52 built them, with the figures of runs 50 and 51. Release 1.4's figures are those of runs 52 and 53 (runs/release_1_4.rst). Release 1.3's figures are those of run 50 and run 51 (runs/release_1_3.rst), release 1.2's top figures those of run 41 (commit 3f6a25f), which run 42 gave again at commit 5703c2f. Figures that only release 1.1 measured are those of run 27 at commit cce2bc8 unless the table names another run. runs/README.rst lists every run, and the records in runs/ give the history of each.
